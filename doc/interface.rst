@@ -1,0 +1,288 @@
+..
+   ==========================================================================
+   interface.rst : ports, registers and ordering of the byte meter
+   ==========================================================================
+
+=====================================
+Ingress Byte Meter: Interface
+=====================================
+
+1 Overview
+==========
+
+The meter top (``meter_top``) takes one frame descriptor per ``clk`` cycle on
+each of four groups, colors it against a two-rate meter and returns one result
+for it, in order, a fixed number of cycles later. A register port on
+``reg_clk`` reads and writes the meters, the rates, the per-port settings and
+the colored byte counters. The behaviour behind the ports is defined in the
+specification. This document is what a block that drives or checks the ports
+needs, and the reference model follows it.
+
+All times below count rising edges of ``clk``. "Sampled at edge n" means that
+the value on the pin just before rising edge n is taken.
+
+2 Ports
+=======
+
+2.1 Top level
+-------------
+
+The top level has the ports in the table below. ``g`` is the group, 0 to 3.
+
+=====================  =====  ========  ====================================================
+Port                   Width  Dir       Meaning
+=====================  =====  ========  ====================================================
+``clk``                1      in        packet clock, 1.2 GHz
+``rst_n``              1      in        reset of the ``clk`` domain, active low, asynchronous
+``reg_clk``            1      in        register clock, 200 MHz, asynchronous to ``clk``
+``reg_rst_n``          1      in        reset of the ``reg_clk`` domain, active low, asynchronous
+``descg_valid``        1      in        descriptor present
+``descg_meter``        9      in        meter index within the group
+``descg_port``         4      in        ingress port within the group
+``descg_length``       14     in        frame length in bytes, FCS included
+``descg_header``       256    in        first 32 bytes of the frame, byte 0 in bits 7:0
+``resg_valid``         1      out       result present
+``resg_color``         2      out       green 0, yellow 1, red 2
+``resg_meter``         9      out       meter index of the descriptor
+``resg_port``          4      out       port of the descriptor
+``resg_bytes``         16     out       wire bytes charged (section 4.1 of the specification)
+``reg_req``            1      in        register request level
+``reg_write``          1      in        1 for a write
+``reg_addr``           16     in        64-bit word address
+``reg_wdata``          64     in        write data
+``reg_ack``            1      out       acknowledge level
+``reg_rdata``          64     out       read data, valid while ``reg_ack`` is high
+``scan_en``            1      in        scan shift enable, 0 in function
+``scan_in``            40     in        scan chain inputs
+``scan_out``           40     out       scan chain outputs
+=====================  =====  ========  ====================================================
+
+Descriptor, result and ``scan_*`` pins are timed on ``clk``. All ``reg_*``
+pins other than ``reg_clk`` and ``reg_rst_n`` are timed on ``reg_clk``.
+Scan chains 0 to 31 run through the partitions (chain ``8g + k`` is chain
+``k`` of partition ``g``), chains 32 to 37 hold the top's ``clk`` registers,
+and chains 38 and 39 hold its ``reg_clk`` registers. In function
+``scan_en`` must be 0, and ``scan_in`` is not read.
+
+2.2 Partition
+-------------
+
+Each ``meter_partition`` has the descriptor and result ports of one group
+without the group digit (``desc_valid``, ``res_color``, and so on), and the
+ports below. All are timed on ``clk``.
+
+================  =====  ===  ==========================================================
+Port              Width  Dir  Meaning
+================  =====  ===  ==========================================================
+``clk``           1      in   packet clock
+``rst_n``         1      in   reset, active low, synchronous to ``clk``
+``cfg_valid``     1      in   one-cycle pulse that starts an access
+``cfg_write``     1      in   1 for a write, held with ``cfg_valid``
+``cfg_addr``      14     in   word address, held with ``cfg_valid``
+``cfg_wdata``     64     in   write data, held with ``cfg_valid``
+``cfg_ack``       1      out  one-cycle pulse once the access has taken effect
+``cfg_rdata``     64     out  read data, valid with ``cfg_ack`` (0 for a write)
+``scan_en``       1      in   scan shift enable
+``scan_in``       8      in   scan chain inputs
+``scan_out``      8      out  scan chain outputs
+================  =====  ===  ==========================================================
+
+At most one access is outstanding: ``cfg_valid`` is not pulsed again before
+the ``cfg_ack`` of the previous access. ``cfg_ack`` answers every access,
+writes and reserved addresses included. An access presented while the
+partition is in reset or in its initialization phase is not lost. It waits
+and is performed after the phase ends.
+
+3 Descriptors and results
+=========================
+
+A descriptor sampled with ``descg_valid`` high is accepted unless the
+``clk`` domain is in reset or initialization (section 5). Every accepted
+descriptor gives exactly one result on the same group. Results leave in the
+order of their descriptors, and the result of a descriptor sampled at edge n
+is on the ``resg_`` pins from edge n + 8 to edge n + 9, so that a block that
+samples them on ``clk`` takes it at edge n + 9. The latency is therefore 9
+cycles, against the specification's limit of 12. ``resg_valid`` is low in
+every other cycle. There is no back-pressure.
+
+The descriptor source must leave at least one cycle without a descriptor in
+every 128 consecutive cycles of each group. The refresh guarantee of the
+sweep (specification, section 5) rests on that.
+
+4 Register map
+==============
+
+4.1 Address decode
+------------------
+
+The 16-bit word address selects a group and a unit, as the table below gives.
+
+===============  ===========  ===============================================
+``reg_addr``     Unit         Partition address
+===============  ===========  ===============================================
+``[15:14]``      group g      
+``[13] = 0``     partition g  ``cfg_addr = {1'b0, reg_addr[12:0]}``
+``[13] = 1``     counters g   word ``reg_addr[5:0]``, with ``[12:6]`` zero
+===============  ===========  ===============================================
+
+Every address that the tables below do not name is reserved: a read returns
+zero and a write changes nothing. Both are acknowledged.
+
+4.2 Partition registers
+-----------------------
+
+The partition's registers are listed in the table below. ``m`` is the meter
+index (0 to 511) and ``p`` the port (0 to 15).
+
+=================  ======  ====  ==============================================================
+Address            Name    Kind  Fields
+=================  ======  ====  ==============================================================
+``0x0000 + m``     STATE   RW    ``[63:40] tc``, ``[39:16] tp``, ``[15:0] ts``
+``0x0200 + m``     RATE    RW    ``[63:48] cir``, ``[47:32] pir``, ``[31:16] cbs``, ``[15:0] pbs``
+``0x0400 + p``     PORT    RW    ``[5:0] gap``, ``[9:8] vlan``, ``[13:12] pppoe``
+``0x0410``         CONTROL RW    ``[8:0] tick_cycles``
+``0x0411``         LENGTH  RES   reserved in revision A0
+=================  ======  ====  ==============================================================
+
+The fields behave as follows.
+
+- STATE read: the meter is credited to the current tick exactly as a packet
+  would be, with no debit, the credited buckets and the current tick are
+  written back, and that word is returned. Repeated reads within one tick
+  therefore return the same word.
+- STATE write: ``tc`` and ``tp`` are replaced by ``wdata[63:40]`` and
+  ``wdata[39:16]``, ``ts`` is set to the current tick, and ``wdata[15:0]``
+  is ignored. A bucket written above its burst is brought down to the burst
+  at its next credit.
+- RATE read returns the word as written. RATE write is performed as two
+  operations on the meter: a refresh at the old rates (as a STATE read,
+  with no data returned) and then the write of the table. The sweep does not
+  refresh that meter between the two. Credit after the write is at the new
+  rates, and counts from the refresh or from any packet that came between.
+- PORT: ``gap`` is the preamble and interframe gap in bytes (reset 20).
+  ``vlan`` and ``pppoe`` are the egress actions: 0 keep, 1 push, 2 pop,
+  3 keep. Other bits read as zero.
+- CONTROL: ``tick_cycles`` is the length of a tick in ``clk`` cycles
+  (reset 16). A written value below 8 is stored as 8 and one above 256 as
+  256. It takes effect in the cycle in which the write is performed.
+- LENGTH (0x0411) reads as zero in revision A0, and writes change nothing.
+  Revision A1 gives it bit 0, which removes the 4-byte FCS from the wire
+  bytes.
+
+4.3 Counter registers
+---------------------
+
+Each group has 48 byte counters, one for each color and port. Their
+addresses are given in the table below.
+
+====================================  ====  ================================================
+Address (within the group's space)    Kind  Meaning
+====================================  ====  ================================================
+``0x2000 + 16 * color + port``        RW    64-bit sum of ``resg_bytes``, modulo 2^64
+====================================  ====  ================================================
+
+A read returns the counter. A write clears it to zero, whatever the data.
+Words with color 3 (``0x2030`` to ``0x203F``) are reserved.
+
+5 Resets
+========
+
+5.1 Reset of the clk domain
+---------------------------
+
+Let F be the first edge of ``clk`` that samples ``rst_n`` low, and E the
+first edge after it that samples it high again. ``rst_n`` must stay low for
+at least 8 ``clk`` cycles.
+
+- A descriptor sampled at edge F - 6 or earlier gives its result. One sampled
+  at edge F - 5 or later, up to edge E + 261, gives none.
+- Descriptors sampled at edge E + 262 or later are accepted. Between E and
+  E + 262 the partitions clear every memory (the initialization phase).
+- All meters, rates and counters are zero after the phase, every port holds
+  gap 20 with both actions keep, and ``tick_cycles`` is 16.
+- The tick counts from zero. A descriptor sampled at edge E + 262 + j sees
+  tick ``floor(j / 16) mod 65536`` while ``tick_cycles`` keeps its reset value.
+- No register access is performed and no acknowledge is raised between F and
+  E + 262. A request that is high then is served after E + 262, whether or
+  not it had been served before the reset (section 6).
+- The ``reg_clk`` domain is not reset.
+
+5.2 Reset of the reg_clk domain
+-------------------------------
+
+``reg_rst_n`` must stay low for at least 4 ``reg_clk`` cycles. While it is
+low, and for 2 ``reg_clk`` cycles after it rises, ``reg_ack`` is low and
+``reg_rdata`` is zero, and no request is taken. An access that the ``clk``
+domain is still performing is completed there but not acknowledged, and no
+new request is taken until that access has finished. The ``clk`` domain,
+the meters and the counters are not reset.
+
+5.3 Both resets
+---------------
+
+Both resets may be asserted together in any order. The outcome is that of
+both sections above. Both clocks must run during reset.
+
+6 Register transfers
+====================
+
+6.1 Handshake
+-------------
+
+The register port is a four-phase handshake.
+
+1. The requester sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and then
+   raises ``reg_req``. They are captured on the first ``reg_clk`` edge that
+   samples ``reg_req`` high while the port is idle, and must be held until
+   then.
+2. Once the access has taken effect, ``reg_ack`` rises, with ``reg_rdata``
+   valid for a read (zero for a write).
+3. The requester lowers ``reg_req``. ``reg_ack`` stays high until the first
+   ``reg_clk`` edge that samples ``reg_req`` low, and then falls.
+4. The next request is taken only after ``reg_ack`` has fallen and the
+   crossing to ``clk`` is idle again.
+
+One request gives exactly one access and one acknowledge. A request that
+falls before its acknowledge has been given is an abandoned access: it is
+still performed, no acknowledge is given, and the next request is served
+only after it has completed.
+
+6.2 Order against packets
+-------------------------
+
+Configuration accesses and the sweep use only cycles in which the group has
+no descriptor. Every access is performed in one such cycle (a RATE write in
+two) and is ordered against the group's packets by that cycle. From the
+pins:
+
+- a descriptor sampled before ``reg_req`` rises is ordered before the access;
+- a descriptor sampled after ``reg_ack`` rises is ordered after it;
+- a descriptor in between may fall on either side, but the outcome is always
+  that of one order of the access and the packets.
+
+The table below gives the outcome where requests meet on one meter, rate,
+port or counter.
+
+====================================================  ===================================================================
+Case                                                  Outcome
+====================================================  ===================================================================
+packet and STATE write, one meter                     the packet after the write sees the written buckets, credited
+                                                      from the write's tick, in any cycle distance
+packet and STATE read, one meter                      the read returns the buckets after every packet ordered ahead
+                                                      of it, credited to its tick
+packet and RATE write, one meter                      packets up to the table write use the old rates, later ones
+                                                      the new rates from the last update
+RATE write and the sweep on that meter                the sweep does not refresh the meter between the two
+                                                      operations, so the result does not depend on the sweep
+packet and the sweep, one meter                       the result never depends on the sweep (specification, 5)
+packet and PORT or CONTROL write                      packets ordered after the write use the new value
+result and counter read, one counter                  the read includes every result ordered ahead of it
+result and counter clear, one counter                 results ordered ahead are cleared, later ones count from zero
+two results on one counter, any distance              both are counted
+two accesses                                          one is outstanding at a time, in request order
+====================================================  ===================================================================
+
+For counter reads and clears, the same rules hold with results in place of
+descriptors: a result that has left the east pins before ``reg_req`` rises
+is ordered before the access, and one that leaves after ``reg_ack`` rises is
+ordered after it.

@@ -1,0 +1,271 @@
+..
+   ==========================================================================
+   specification.rst : function, pipeline, floorplan and clocking
+   ==========================================================================
+
+=========================================
+Ingress Byte Meter: Specification
+=========================================
+
+1 Design
+========
+
+The ingress byte meter colors every frame of a 3.2 Tb/s access aggregation
+switch against one of 512 two-rate meters of its port group and counts the
+colored bytes per port. Four identical meter partitions (``u_partition0`` in
+the north to ``u_partition3`` in the south) each serve one 800 Gb/s group at
+one descriptor per cycle of ``clk`` (1.2 GHz, so 1.19 Gpps of 64-byte
+frames). The top level (``meter_top``) holds the register port on
+``reg_clk`` (200 MHz), the configuration fan-out, the reset synchronizers and
+one byte counter unit per group. Ports, registers and the order of requests
+are given in the interface document, which this specification does not
+repeat.
+
+2 Numbers and formats
+=====================
+
+2.1 Meter state
+---------------
+
+Each meter has one 64-bit state word ``{tc[23:0], tp[23:0], ts[15:0]}``.
+The committed bucket ``tc`` and the peak bucket ``tp`` are two's complement
+with 8 fraction bits, in bytes. ``ts`` is the tick of the meter's last
+update.
+
+2.2 Rates
+---------
+
+Each meter has one 64-bit rate word ``{cir, pir, cbs, pbs}`` of four 16-bit
+unsigned fields. Rates are in 1/256 byte per tick and bursts in bytes. A
+burst above 32,767 is taken as 32,767, since a bucket holds 15 integer bits.
+The burst in bucket units is ``burst = min(bs, 32767) * 256``.
+
+2.3 Tick
+--------
+
+The tick is a 16-bit count that advances once every ``tick_cycles`` cycles of
+``clk``. A divider counts the cycles of the current tick from 0. In each
+cycle in which the count plus one is at least ``tick_cycles``, the count
+returns to 0 and the tick advances, modulo 2^16. Every operation takes the
+tick of its slot (section 3.2), and the slot of the descriptor sampled at the
+west pins at edge ``E + 262 + j`` has tick ``floor(j / 16)`` after reset.
+
+3 Partition function
+====================
+
+3.1 Wire bytes
+--------------
+
+The wire byte count of a descriptor is
+
+``B = max(0, length + gap[port] + vlan_adjust + pppoe_adjust)``
+
+where ``gap[port]`` is the PORT register's gap and the two adjustments
+follow from the header and the port's egress actions. Header bytes are
+numbered from 0, the first byte on the wire, and a 16-bit field at offset
+``k`` is ``{header[k], header[k+1]}``.
+
+- An outer VLAN tag is present if the field at 12 is 0x8100 or 0x88A8 and
+  ``length >= 16``.
+- An inner VLAN tag is present if the outer one is, the field at 16 is 0x8100
+  or 0x88A8, and ``length >= 20``.
+- The EtherType offset ``o`` is 12, 16 or 20 for no, one or two tags.
+- A PPPoE session header is present if the field at ``o`` is 0x8864 and
+  ``length >= o + 10`` (EtherType, 6-byte PPPoE header and 2-byte PPP
+  protocol).
+
+The adjustments are given in the table below.
+
+======  ================================  =====================================
+Action  ``vlan_adjust``                   ``pppoe_adjust``
+======  ================================  =====================================
+keep    0                                 0
+push    +4                                +8
+pop     -4 if the outer tag is present    -8 if the PPPoE header is present
+======  ================================  =====================================
+
+The largest count is 16,383 + 63 + 4 + 8 = 16,458 bytes, so ``B`` fits the
+16 bits of ``res_bytes``.
+
+3.2 Operations and slots
+------------------------
+
+One operation enters the pipeline in each cycle. It is a packet, a
+configuration operation or a sweep refresh, chosen in this order of
+priority.
+
+1. A packet, whenever a descriptor was accepted.
+2. A configuration operation, if one is waiting and the previous cycle
+   without a packet did not go to configuration.
+3. A sweep refresh of the meter at the sweep pointer, which then advances
+   modulo 512. The refresh is skipped, and the pointer held, when that meter
+   is between the two operations of a RATE write.
+
+The cycle in which an operation enters is its slot. Configuration thus takes
+at most one free cycle in two.
+
+3.3 Credit
+----------
+
+Every operation on a meter first credits each bucket ``b`` (``tc`` with
+``cir`` and ``cbs``, ``tp`` with ``pir`` and ``pbs``) from ``ts`` to the tick
+``now`` of its slot:
+
+- ``elapsed = (now - ts) mod 2^16``
+- ``D = min(elapsed * rate, 2^24 - 1)``
+- ``c = b + D``, formed in 26 bits signed
+- credited bucket ``b' = burst`` if ``c >= burst``, else ``c``.
+
+3.4 Marking and debit
+---------------------
+
+A packet is marked color-blind as in RFC 2698, with ``B256 = 256 * B``:
+
+- red if ``tp' < B256``, with no debit;
+- else yellow if ``tc' < B256``, and ``tp = tp' - B256``;
+- else green, and both buckets are debited by ``B256``.
+
+The meter is written back with the new buckets and ``ts = now``. A sweep
+refresh and a STATE read write back ``tc'``, ``tp'`` and ``now``. A STATE
+write stores the written buckets and ``now``. Every stored bucket fits 24
+bits: a credited bucket is at most 0x7FFF00, and after a debit it is at
+least 0 in revision A0 and at least ``-B256`` in revision A1.
+
+The credit clamp is exact for every bucket that either revision can leave.
+Refilling the A1 floor of -16,458 bytes to the largest burst takes 49,225
+bytes, below the 65,535.996 bytes of the clamp.
+
+3.5 Sweep
+---------
+
+A meter that sees no operation for 65,536 ticks would have its elapsed time
+wrap. The sweep refreshes each meter in turn in cycles that packets and
+configuration leave free. With at least one free cycle in every 128 and
+configuration taking at most every second one, each meter is refreshed at
+least once every 512 x 128 x 2 = 131,072 cycles, which is 16,384 ticks at the
+shortest tick of 8 cycles and a quarter of the wrap.
+
+A refresh never changes a result. Crediting in two steps gives the same
+bucket as crediting once over the whole time, since
+``min(min(b + D1, burst) + D2, burst) = min(b + D1 + D2, burst)`` whenever
+both sums stay below the clamp, which the refresh bound ensures. The RATE
+write rule of the interface document keeps the same property across a rate
+change.
+
+3.6 Pipeline
+------------
+
+The partition's pipeline has eight stages, as the table below shows.
+
+======  ======================================================================
+Stage   Work
+======  ======================================================================
+P0      input register at the west edge, header and port clock-gated by
+        ``desc_valid``
+P1      slot select, state and rate read addresses to the macros, header
+        parse
+P2      macro outputs and bank select registered, wire bytes
+P3      ``elapsed = now - ts``, partial products of ``elapsed * cir`` and
+        ``elapsed * pir``
+P4      products summed and clamped, youngest in-flight match among the
+        operations four to six ahead and the macro
+P5      path S: the operation three ahead or the P4 choice, then full credit,
+        compare and debit; operands for paths F1 and F2
+P6      the loop: path F1 from the loop register if the operation one ahead
+        is on the same meter, else path F2 from its copy if the operation two
+        ahead is, else path S
+P7      state write-back, result register at the east edge
+======  ======================================================================
+
+An operation reads the state bank in P1 and the operation ahead of it writes
+back in P7, six cycles later, so up to six in-flight updates of the same
+meter are newer than the bank. Those three to six ahead are resolved from
+registers in P4 and P5, and those one and two ahead in the loop stage.
+
+3.7 The loop
+------------
+
+A packet must see the bucket that its predecessor debited one cycle earlier.
+The loop is cut by look-ahead, as in Section 2.2 of *Design of Digital
+Filters for High-Speed Signal Processing*: everything that does not depend
+on the bucket of the operation one ahead is formed in P5. Two operations at
+most six cycles apart differ by at most one tick, so ``D`` for paths F1 and
+F2 is 0 or ``rate`` and is known in P5. For each bucket the loop stage then
+needs:
+
+- the adders ``b + D`` and ``b + (D - B256)``;
+- the saturation compare ``b >= burst - D``;
+- the conformance compare ``b >= T`` against a threshold ``T`` formed in P5,
+  ``B256 - D`` in revision A0;
+- the flag ``burst >= B256`` formed in P5, which decides conformance when
+  the bucket saturates;
+- a select among ``b + D``, ``b + D - B256``, ``burst`` and ``burst - B256``.
+
+The conformance compare is a comparator of its own, so that revision A1 can
+change the rule by changing only the P5 operands ``T`` (to ``-D``) and the
+flag (to 1).
+
+3.8 Initialization
+------------------
+
+After the partition's ``rst_n`` rises, the partition writes zeros through
+every address of its six macros for 256 cycles and then accepts descriptors
+and configuration. The memories are not cleared while reset is asserted,
+because their address counter would have no known start. The edge numbers
+as seen at the top pins are given in the interface document.
+
+4 Top function
+==============
+
+4.1 Reset synchronizers
+-----------------------
+
+``rst_n`` is sampled by a two-flop synchronizer on ``clk`` and
+``reg_rst_n`` by one on ``reg_clk``. The ``clk`` reset then passes one
+register for each partition and one for the top's own ``clk`` logic, so
+every part of the ``clk`` domain leaves reset on the same edge. The
+synchronizers are scan flops, since both clocks run during reset.
+
+4.2 Register port
+-----------------
+
+Every ``reg_`` pin meets a ``reg_clk`` register in the north strip. The
+``reg_clk`` side captures the access on the request and raises its crossing
+request. The ``clk`` side sees that level through a two-flop synchronizer,
+takes address and data as a qualified crossing, performs the access, holds
+the read data in a register that reset does not clear, and raises its
+crossing acknowledge. The ``reg_clk`` side sees that level through a second
+synchronizer, loads the read data, lowers its crossing request, and drives
+``reg_ack`` from its own register until ``reg_req`` falls. A new crossing
+request starts only when the synchronized acknowledge is low.
+
+4.3 Configuration fan-out
+-------------------------
+
+The ``clk`` side drives one registered bus from the north strip down the east
+strip, one register stage per partition, with one access outstanding.
+
+4.4 Byte counters
+-----------------
+
+Each group has one counter unit, a 64-word register file with words
+``{color[1:0], port[3:0]}``. Every result adds its wire bytes to its word by
+a read, add and write, with the adder output forwarded to the next updates
+of the same word, so that a counter hit in every cycle stays exact. Register
+reads and clears use cycles without a result. Results are registered once
+more next to the east pins.
+
+5 Reset lengths
+===============
+
+The table below derives the minimum reset lengths of the interface
+document.
+
+=============  ===============  =====================================================
+Reset          Minimum          What it must clear
+=============  ===============  =====================================================
+``rst_n``      8 ``clk``        two synchronizer stages, the distribution register
+                                and the pipeline valid registers, with margin
+``reg_rst_n``  4 ``reg_clk``    the two synchronizer stages and the handshake
+                                registers
+=============  ===============  =====================================================
