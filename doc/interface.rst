@@ -91,7 +91,11 @@ At most one access is outstanding: ``cfg_valid`` is not pulsed again before
 the ``cfg_ack`` of the previous access. ``cfg_ack`` answers every access,
 writes and reserved addresses included. An access presented while the
 partition is in reset or in its initialization phase is not lost. It waits
-and is performed after the phase ends.
+and is performed after the phase ends. The top never presents one then,
+because its own ``clk`` logic leaves reset on the same edge.
+
+While ``res_valid`` is low the other result pins are zero, and so is
+``cfg_rdata`` while ``cfg_ack`` is low.
 
 3 Descriptors and results
 =========================
@@ -156,15 +160,17 @@ The fields behave as follows.
   at its next credit.
 - RATE read returns the word as written. RATE write is performed as two
   operations on the meter: a refresh at the old rates (as a STATE read,
-  with no data returned) and then the write of the table. The sweep does not
-  refresh that meter between the two. Credit after the write is at the new
+  with no data returned) and then the write of the table in a later free
+  cycle. Since configuration takes at most every second free cycle, a free
+  cycle always lies between the two, and the sweep does not refresh that
+  meter in it. Credit after the write is at the new
   rates, and counts from the refresh or from any packet that came between.
 - PORT: ``gap`` is the preamble and interframe gap in bytes (reset 20).
   ``vlan`` and ``pppoe`` are the egress actions: 0 keep, 1 push, 2 pop,
   3 keep. Other bits read as zero.
 - CONTROL: ``tick_cycles`` is the length of a tick in ``clk`` cycles
   (reset 16). A written value below 8 is stored as 8 and one above 256 as
-  256. It takes effect in the cycle in which the write is performed.
+  256. The new value already governs the divider in the slot of the write.
 - LENGTH (0x0411) reads as zero in revision A0, and writes change nothing.
   Revision A1 gives it bit 0, which removes the 4-byte FCS from the wire
   bytes.
@@ -202,19 +208,21 @@ at least 8 ``clk`` cycles.
   gap 20 with both actions keep, and ``tick_cycles`` is 16.
 - The tick counts from zero. A descriptor sampled at edge E + 262 + j sees
   tick ``floor(j / 16) mod 65536`` while ``tick_cycles`` keeps its reset value.
-- No register access is performed and no acknowledge is raised between F and
-  E + 262. A request that is high then is served after E + 262, whether or
-  not it had been served before the reset (section 6).
+- No register access starts from edge F + 3 until edge E + 262. An access
+  that started earlier may still complete and be acknowledged. A request
+  that is high at E + 262 and was not acknowledged is served then. A request
+  that was already acknowledged is not served again (section 6).
 - The ``reg_clk`` domain is not reset.
 
 5.2 Reset of the reg_clk domain
 -------------------------------
 
-``reg_rst_n`` must stay low for at least 4 ``reg_clk`` cycles. While it is
-low, and for 2 ``reg_clk`` cycles after it rises, ``reg_ack`` is low and
-``reg_rdata`` is zero, and no request is taken. An access that the ``clk``
-domain is still performing is completed there but not acknowledged, and no
-new request is taken until that access has finished. The ``clk`` domain,
+``reg_rst_n`` must stay low for at least 4 ``reg_clk`` cycles. From the
+third ``reg_clk`` edge that samples it low until 2 ``reg_clk`` cycles after
+it rises, ``reg_ack`` is low, ``reg_rdata`` is zero and no request is taken.
+An access that the ``clk`` domain has already taken is completed there but
+not acknowledged. One that it has not yet taken is dropped. No new request
+is taken until the ``clk`` domain is idle again. The ``clk`` domain,
 the meters and the counters are not reset.
 
 5.3 Both resets
@@ -242,10 +250,13 @@ The register port is a four-phase handshake.
 4. The next request is taken only after ``reg_ack`` has fallen and the
    crossing to ``clk`` is idle again.
 
-One request gives exactly one access and one acknowledge. A request that
-falls before its acknowledge has been given is an abandoned access: it is
-still performed, no acknowledge is given, and the next request is served
-only after it has completed.
+One request gives exactly one access and one acknowledge. ``reg_req`` must
+be sampled low on at least one ``reg_clk`` edge between two requests. A
+request that falls before its acknowledge has been given is an abandoned
+access. No acknowledge is given for it. It is performed if the ``clk``
+domain had already taken it and dropped otherwise, so the requester must
+take either outcome. The next request is served only after the ``clk``
+domain is idle again.
 
 6.2 Order against packets
 -------------------------

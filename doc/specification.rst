@@ -211,8 +211,11 @@ flag (to 1).
 After the partition's ``rst_n`` rises, the partition writes zeros through
 every address of its six macros for 256 cycles and then accepts descriptors
 and configuration. The memories are not cleared while reset is asserted,
-because their address counter would have no known start. The edge numbers
-as seen at the top pins are given in the interface document.
+because their address counter would have no known start. The partition first
+samples its ``rst_n`` high at edge E + 3 (two synchronizer stages and the
+distribution register), writes for 256 cycles, and accepts descriptors from
+edge E + 262, the last three cycles covering the pipeline of the clearing
+writes and of the ready flag.
 
 4 Top function
 ==============

@@ -63,7 +63,6 @@ package meter_pkg;
   parameter logic [13:0] CFG_PORT_BASE  = 14'h0400;
   parameter logic [13:0] CFG_CONTROL    = 14'h0410;
   parameter logic [13:0] CFG_LENGTH_CONTROL = 14'h0411;
-  parameter logic [13:0] CFG_STATUS     = 14'h0412;
   parameter logic [13:0] CFG_COUNTER_BASE = 14'h2000;
 
 endpackage
