@@ -1,0 +1,66 @@
+# =============================================================================
+# Makefile : build targets of the ingress byte meter
+# =============================================================================
+
+.DEFAULT_GOAL := all
+BUILD         := build
+ALL_TARGETS   := synth-partition synth-top equiv-partition equiv-top
+
+# -----------------------------------------------------------------------------
+# Sources
+# -----------------------------------------------------------------------------
+COMMON_RTL          := rtl/meter_pkg.sv $(sort $(wildcard rtl/common/*.sv))
+PARTITION_MODULES   := $(sort $(wildcard rtl/partition/*.sv))
+
+meter_partition_RTL      := $(COMMON_RTL) $(PARTITION_MODULES)
+meter_partition_RESETS   := rst_n
+meter_partition_BLACKBOX :=
+
+# The top is built with the partition as a black box of its port list.
+meter_top_RTL      := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/partition/meter_partition.sv
+meter_top_RESETS   := rst_n reg_rst_n
+meter_top_BLACKBOX := meter_partition
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+# A stage depends on the stamp of its inputs, which is rewritten only when
+# the hash of their content or of the stage's settings changes, so that a
+# new date alone reruns nothing. $(1) files, $(2) settings.
+content_stamp = @mkdir -p $(@D) && sha256sum $(1) > $@.list && echo '$(2)' >> $@.list && \
+  sha256sum < $@.list > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+# -----------------------------------------------------------------------------
+# Tools and layout
+# -----------------------------------------------------------------------------
+include tools/tools.mk
+-include flow/flow.mk
+
+# -----------------------------------------------------------------------------
+# Synthesis and equivalence
+# -----------------------------------------------------------------------------
+.PHONY: synth-partition synth-top equiv-partition equiv-top
+synth-partition: $(BUILD)/meter_partition/synth/synth.v
+synth-top:       $(BUILD)/meter_top/synth/synth.v
+equiv-partition: $(BUILD)/meter_partition/equiv/synth/equivalent
+equiv-top:       $(BUILD)/meter_top/equiv/synth/equivalent
+
+# The last netlist of the placement flow, once the layout stages name it
+ifdef PARTITION_PLACED_NETLIST
+$(eval $(call equivalence_rules,meter_partition,place,$(PARTITION_PLACED_NETLIST)))
+.PHONY: equiv-partition-place
+equiv-partition-place: $(BUILD)/meter_partition/equiv/place/equivalent
+ALL_TARGETS += equiv-partition-place
+endif
+
+# -----------------------------------------------------------------------------
+# Everything built so far
+# -----------------------------------------------------------------------------
+.PHONY: all clean
+all: $(ALL_TARGETS)
+
+clean:
+	rm -rf $(BUILD)/meter_partition $(BUILD)/meter_top

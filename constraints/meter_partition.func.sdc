@@ -1,0 +1,25 @@
+# =============================================================================
+# meter_partition.func.sdc : partition constraints in function
+# =============================================================================
+set constraints [file dirname [info script]]
+
+# -----------------------------------------------------------------------------
+# Clock
+# -----------------------------------------------------------------------------
+create_clock -name clk -period 833 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+# scan_en is tied low in function: the clock gates follow their enables and
+# every scan flop loads its functional data.
+set_case_analysis 0 [get_ports scan_en]
+
+# -----------------------------------------------------------------------------
+# Ports and variation
+# -----------------------------------------------------------------------------
+set scan_budget 250
+source [file join $constraints meter_partition.ports.sdc]
+source [file join $constraints derates.sdc]

@@ -1,0 +1,100 @@
+# =============================================================================
+# meter_top.toml : sign-off configuration of the meter top level
+# =============================================================================
+include = "signoff/meter_top.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/meter_top/synth/synth.v"
+def   = "build/meter_top/final/final.def"
+gds   = "build/meter_top/final/final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/meter_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/meter_top.shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macro/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macro/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/macro/fakeram_256x64.sv"]
+
+[[macro]]
+name = "meter_partition"
+lef  = "build/meter_partition/views/meter_partition.lef"
+gds  = "build/meter_partition/final/final.gds"
+lib  = { slow = "build/meter_partition/views/meter_partition_slow.lib", fast = "build/meter_partition/views/meter_partition_fast.lib", typical = "build/meter_partition/views/meter_partition_typical.lib" }
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# -----------------------------------------------------------------------------
+# Port budgets beyond the limits
+# -----------------------------------------------------------------------------
+[[timing.port]]
+name      = ["desc*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.300]
+
+[[timing.port]]
+name      = ["res*"]
+modes     = ["shift"]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name      = ["reg_req", "reg_write", "reg_addr", "reg_wdata"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["reg_ack", "reg_rdata"]
+modes     = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["scan_in"]
+modes     = ["func"]
+input_ns  = [0.0, 0.250]
+
+[[timing.port]]
+name      = ["scan_in"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["func"]
+output_ns = [0.0, 0.250]
+
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["shift"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = "*"
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4
