@@ -62,6 +62,10 @@ set_output_delay {*}$register_side -min 0            [get_ports {scan_out[38] sc
 # rst_n and reg_rst_n are sampled only by the two-flop reset synchronizers,
 # so their arrival is bounded to one period of the clock that samples them,
 # and hold, which a metastable first stage makes meaningless, is not checked.
+# The zero input delay only names the sampling clock, so that the first
+# stages are constrained endpoints, and the maximum delay below replaces it.
+set_input_delay 0 -clock clk     [get_ports rst_n]
+set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
 set_max_delay $clk_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay $reg_clk_bound -ignore_clock_latency -from [get_ports reg_rst_n]

@@ -1,0 +1,31 @@
+# =============================================================================
+# spare_check.tcl : every flop within reach of a spare group
+# =============================================================================
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set groups {}
+set flops  {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match spare_*_tie_low $name]} {
+    lappend groups [$inst getLocation]
+  } elseif {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* $name]} {
+    lappend flops [list $name {*}[$inst getLocation]]
+  }
+}
+set farthest 0.0
+foreach flop $flops {
+  lassign $flop name x y
+  set nearest 1e9
+  foreach group $groups {
+    set nearest [expr {min($nearest, hypot([lindex $group 0] - $x, [lindex $group 1] - $y) / $dbu)}]
+  }
+  if {$nearest > $farthest} {
+    set farthest $nearest
+    set farthest_flop $name
+  }
+}
+puts [format "Spare reach: farthest flop %.1f um from a group (%s)" $farthest $farthest_flop]
+if {$farthest > $::env(SPARE_LIMIT)} {
+  error "a flop is more than $::env(SPARE_LIMIT) um from a spare group"
+}

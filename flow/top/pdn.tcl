@@ -1,0 +1,56 @@
+# =============================================================================
+# pdn.tcl : top supply grid from M1 rails to M9 bump straps
+# =============================================================================
+read_db $::env(RESULTS_DIR)/../floorplan/floorplan.odb
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# -----------------------------------------------------------------------------
+# Core grid
+# -----------------------------------------------------------------------------
+# M9 straps carry the bump sites, so they are the top's supply pins. The
+# V6 and V8 cut pitches keep the kit's via spacing rules.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 2.040 -pitch 4.320  -offset 1.000
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.400  -offset 1.250
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.800 -offset 2.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 8.400 -pitch 20.000 -offset 4.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 18.400 -pitch 40.000 -offset 10.000
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# -----------------------------------------------------------------------------
+# Partitions
+# -----------------------------------------------------------------------------
+# Each partition offers its supply on M6 straps, reached from M7.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells meter_partition \
+  -orient R0 -halo {0.54 0.54 0.54 0.54}
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 4.856 -pitch 10.800 -offset 2.000
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M7 M8}
+
+# -----------------------------------------------------------------------------
+# Counter banks
+# -----------------------------------------------------------------------------
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_64x64 \
+  -orient R0 -halo {0.54 0.54 0.54 0.54}
+add_pdn_stripe -grid banks -layer M5 -width 0.120 -spacing 0.960 -pitch 2.160 -offset 0.600
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db  $::env(RESULTS_DIR)/pdn.odb
+write_def $::env(RESULTS_DIR)/pdn.def
