@@ -272,3 +272,123 @@ Reset          Minimum          What it must clear
 ``reg_rst_n``  4 ``reg_clk``    the two synchronizer stages and the handshake
                                 registers
 =============  ===============  =====================================================
+
+6 Size
+======
+
+The table below gives the cell counts of the first synthesis at full size
+(``make synth-partition synth-top``, slow corner, registers kept) against the
+plan's estimates.
+
+===============  ==========  ===========  ========  =========  ===========
+Level            Estimate    Synthesized  Flops     Cell area  Macro area
+===============  ==========  ===========  ========  =========  ===========
+Partition        22,000      8,744        2,050     1,273 um2  2,477 um2
+Top (own cells)  14,000      6,548        1,990     972 um2    917 um2
+Whole design     102,000     41,524       10,190
+===============  ==========  ===========  ========  =========  ===========
+
+``METERS`` stays at 512. It fills the four 128-word state banks and the two
+256-word rate tables exactly. 256 would leave half of every macro unused and
+1,024 would need twice the macros. Since the meter state lives in the
+macros, the logic count follows the pipeline width and hardly depends on
+``METERS`` (only the sweep pointer and the address widths do), so neither
+value would bring the count near the estimate. The counts are below the
+estimate, and no logic was added to reach it. Of the 256 header bits, only
+the 48 that hold the three type fields (bytes 12, 13, 16, 17, 20 and 21)
+are read, so the other header pins of each partition are unread inputs.
+
+7 Floorplan
+===========
+
+7.1 Partition
+-------------
+
+The outline follows from 53% starting utilization of cells and macros, with
+the area of the scan flops that replace the plain flops after the
+floorplan.
+
+===========================  ==============
+Item                         Value
+===========================  ==============
+Standard cells               1,273.4 um2
+Scan flop growth             149.4 um2
+Macros                       2,528.1 um2
+Core at 53%                  7,454.6 um2
+Core (height/width 1.2)      78.624 x 95.040 um
+Die (1.08 um margin)         80.784 x 97.200 um
+===========================  ==============
+
+Data flows from west to east. The descriptor pins stand on the west edge in
+the parser's order. The rate tables stand against the north and south edges
+in the west half, behind an 8 um strip for the input register, mirrored so
+that their pin edge faces the logic. The four state banks stand against the
+north and south edges in the east half, flush with the east edge, beside the
+loop and the write-back. The result, configuration, clock, reset and scan
+pins stand on the east edge in the 6.48 um channel between the banks, with
+``clk`` at mid-height. Every macro is in R0 or MY and flush with the core
+edge.
+
+7.2 Top
+-------
+
+The four partitions stand in a column 2 um from the west edge, ``u_partition0``
+in the north, with channels of 10 um that hold no logic.
+
+===========================  ======================================
+Item                         Value
+===========================  ======================================
+Column height                4 x 97.2 + 3 x 10 = 418.8 um
+Width                        2 + 80.784 + 10 + 30 = 122.784 um
+Height                       2 + 418.8 + 30 = 450.8 um
+Die                          122.796 x 450.900 um
+===========================  ======================================
+
+The east strip holds, level with each partition, its counter unit and result
+registers, and the result pins. The north strip holds the register port, the
+synchronizers and the root of the fan-out. Each group's descriptor pins are
+level with the partition pins they feed.
+
+8 Clocking and power
+====================
+
+``clk`` enters each partition at the middle of its east edge and ``reg_clk``
+exists only in the top's north strip. The insertion limits are 350 ps inside
+a partition and 595 ps from the top's ``clk`` pin to any flop or macro, with
+80 ps of skew inside a partition and 100 ps across the hierarchy. Port
+registers and the clock-gated P0 branch are balanced to within 30 ps of the
+level's mean arrival, inside the 41.7 ps (5% of the period) that sign-off
+allows.
+
+Partitions route M1 to M6 and offer their supply on M6 straps. The top
+routes signals to M7 and carries power on M7 to M9. The static drop of 2%
+is shared as 0.5% in the partition and 1.5% at the top. The partition's grid
+uses M5 straps of 0.216 um at 2.16 um and M6 straps of 0.576 um at 5.4 um,
+which the placed estimate puts at 0.32% on VDD and 0.30% on VSS.
+
+9 Port budgets
+==============
+
+The port delays of both levels count from the mean clock arrival at the
+port registers. Every input is driven by a ``BUFx4_ASAP7_75t_L``, and every
+output drives 4 fF at the top (a neighbour's input buffer about 20 um away)
+and 3 fF at the partition (one top register about 15 um away). The
+partition's own budgets follow from the top's, as the table below gives.
+
+=============================  ==========  ========================================================
+Port                           Max delay   Derivation
+=============================  ==========  ========================================================
+``desc_*`` in                  320 ps      the top's 300 ps plus 20 ps for the top's input buffer
+                                           and the 2 um wire
+``res_*`` out                  250 ps      100 ps skew across the hierarchy, 80 ps wire and buffer,
+                                           40 ps setup and 30 ps margin at the east-strip register
+``cfg_*``, ``rst_n`` in        250 ps      60 ps clock to output, 90 ps wire and buffer, 100 ps skew
+``cfg_ack``, ``cfg_rdata`` out 250 ps      as for the inputs
+``scan_in``, ``scan_out``      250 ps      in function; 3,000 ps in shift (30% of the shift period)
+=============================  ==========  ========================================================
+
+Minimum delays are 0 everywhere. ``rst_n`` and ``reg_rst_n`` at the top
+reach only the reset synchronizers and are bounded to one period of the
+clock that samples them, and the crossing paths between ``clk`` and
+``reg_clk`` are bounded to one ``clk`` period, with hold not checked
+between the asynchronous clocks.

@@ -1,0 +1,25 @@
+..
+   ==========================================================================
+   runs.rst : table of implementation runs
+   ==========================================================================
+
+=================
+Runs
+=================
+
+Each row is one run of the flow from committed files. Slacks are at the slow
+corner (SS, 0.63 V, 100 C) with 5% derates and 25 ps setup uncertainty, in
+function mode, with ideal clocks before the clock tree. Hold is not timed
+before the clock tree. Area is the placed cell and macro area.
+
+=====  ========  ==========  ===============  ========  ======  ======  ========  =====  ============  ==============================
+Run    Commit    Level       Stage reached    WNS (ps)  TNS     Hold    Overflow  DRC    Area (um2)    Record
+=====  ========  ==========  ===============  ========  ======  ======  ========  =====  ============  ==============================
+S1     eb59fc5   partition   synthesis        +23.0     0       --      --        --     3,750         --
+S1     eb59fc5   top         synthesis        +29.9     0       --      --        --     1,887         --
+G1     268448f   partition   grid trials      --        --      --      0         --     --            ``grid_partition.rst``
+P1     268448f   partition   detail place     +24.9     0       --      0 (GR)    --     4,040         ``place_partition.rst``
+P2     268448f   top         detail place     +49.4     0       --      0 (GR)    --     33,758 (*)    ``place_top.rst``
+=====  ========  ==========  ===============  ========  ======  ======  ========  =====  ============  ==============================
+
+(*) The top's design area counts the four partitions as macros.
