@@ -58,8 +58,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=distance",
+      "+test=idle",
+      "+test=header",
+      "+test=registers",
+      "+test=counters",
+      "+test=sweep",
+      "+test=reset_clk",
+      "+test=reset_reg",
+      "+test=reset_both"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/meter_model_pkg.sv",

@@ -47,14 +47,25 @@
     "seconds": 40,
     "instance": "dut.u_partition0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=distance",
+      "+test=idle",
+      "+test=header",
+      "+test=registers",
+      "+test=counters",
+      "+test=sweep",
+      "+test=reset_clk",
+      "+test=reset_reg",
+      "+test=reset_both"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/meter_model_pkg.sv",
   "macros": [
     "fakeregfile_128x64",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "fakeregfile_64x64"
   ],
   "platform": "asap7",
   "flow": {

@@ -45,7 +45,7 @@ Port                   Width  Dir       Meaning
 ``resg_color``         2      out       green 0, yellow 1, red 2
 ``resg_meter``         9      out       meter index of the descriptor
 ``resg_port``          4      out       port of the descriptor
-``resg_bytes``         16     out       wire bytes charged (section 4.1 of the specification)
+``resg_bytes``         16     out       wire bytes charged (specification, section 3.1)
 ``reg_req``            1      in        register request level
 ``reg_write``          1      in        1 for a write
 ``reg_addr``           16     in        64-bit word address
@@ -111,7 +111,7 @@ every other cycle. There is no back-pressure.
 
 The descriptor source must leave at least one cycle without a descriptor in
 every 128 consecutive cycles of each group. The refresh guarantee of the
-sweep (specification, section 5) rests on that.
+sweep (specification, section 3.5) rests on that.
 
 4 Register map
 ==============
@@ -167,7 +167,7 @@ The fields behave as follows.
   rates, and counts from the refresh or from any packet that came between.
 - PORT: ``gap`` is the preamble and interframe gap in bytes (reset 20).
   ``vlan`` and ``pppoe`` are the egress actions: 0 keep, 1 push, 2 pop,
-  3 keep. Other bits read as zero.
+  3 keep. Fields read back as written, and other bits read as zero.
 - CONTROL: ``tick_cycles`` is the length of a tick in ``clk`` cycles
   (reset 16). A written value below 8 is stored as 8 and one above 256 as
   256. The new value already governs the divider in the slot of the write.
@@ -285,7 +285,7 @@ packet and RATE write, one meter                      packets up to the table wr
                                                       the new rates from the last update
 RATE write and the sweep on that meter                the sweep does not refresh the meter between the two
                                                       operations, so the result does not depend on the sweep
-packet and the sweep, one meter                       the result never depends on the sweep (specification, 5)
+packet and the sweep, one meter                       the result never depends on the sweep (specification, section 3.5)
 packet and PORT or CONTROL write                      packets ordered after the write use the new value
 result and counter read, one counter                  the read includes every result ordered ahead of it
 result and counter clear, one counter                 results ordered ahead are cleared, later ones count from zero

@@ -85,7 +85,10 @@ pop     -4 if the outer tag is present    -8 if the PPPoE header is present
 ======  ================================  =====================================
 
 The largest count is 16,383 + 63 + 4 + 8 = 16,458 bytes, so ``B`` fits the
-16 bits of ``res_bytes``.
+16 bits of ``res_bytes``. In revision A0 the sum never falls below zero,
+since a pop counts only where the length covers the tag. The clamp at zero
+is built all the same, because the FCS removal of revision A1 takes 4 bytes
+from frames of any length and a metal-only revision cannot add it.
 
 3.2 Operations and slots
 ------------------------

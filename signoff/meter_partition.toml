@@ -83,3 +83,17 @@ output_ns = [0.0, 3.0]
 name      = "*"
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 3
+
+# -----------------------------------------------------------------------------
+# Coverage
+# -----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "wire_bytes"
+text   = ["total[15] ? 15'd0"]
+reason = "wire bytes fall below zero only under the FCS removal of revision A1; revision A0 keeps the clamp because a metal-only revision cannot add it"
+
+# The top's counter bank is simulated with the partition where the bench
+# tests it in place.
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macro/fakeregfile_64x64.sv"]

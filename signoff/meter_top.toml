@@ -98,3 +98,11 @@ output_ns = [0.0, 3.0]
 name      = "*"
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4
+
+# -----------------------------------------------------------------------------
+# Coverage
+# -----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "wire_bytes"
+text   = ["total[15] ? 15'd0"]
+reason = "wire bytes fall below zero only under the FCS removal of revision A1; revision A0 keeps the clamp because a metal-only revision cannot add it"

@@ -1,0 +1,3 @@
+model/meter_model_pkg.sv
+tb/meter_check_pkg.sv
+tb/meter_tb.sv
