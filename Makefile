@@ -48,13 +48,40 @@ synth-top:       $(BUILD)/meter_top/synth/synth.v
 equiv-partition: $(BUILD)/meter_partition/equiv/synth/equivalent
 equiv-top:       $(BUILD)/meter_top/equiv/synth/equivalent
 
-# The last netlist of the placement flow, once the layout stages name it
+# The last netlist of the placement flow that CI runs
+PARTITION_PLACED_NETLIST := $(BUILD)/meter_partition/global_place/global_place.v
 ifdef PARTITION_PLACED_NETLIST
 $(eval $(call equivalence_rules,meter_partition,place,$(PARTITION_PLACED_NETLIST)))
 .PHONY: equiv-partition-place
 equiv-partition-place: $(BUILD)/meter_partition/equiv/place/equivalent
 ALL_TARGETS += equiv-partition-place
 endif
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+# Function checks of both levels, the partition's flow through global
+# placement, equivalence of its last netlist, early sign-off of every level
+# and the floorplan and scan settings. Each sign-off run has its own folder.
+SIGNOFF      := signoff
+SIGNOFF_JOBS ?= 8
+CI_FUNCTION  := lock,design,bench,mutants
+
+.PHONY: ci ci-function ci-flow ci-early
+ci: ci-function ci-flow ci-early
+
+ci-function:
+	$(SIGNOFF) run signoff/meter_partition.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_partition
+	$(SIGNOFF) run signoff/meter_top.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top
+
+ci-flow:
+	$(MAKE) partition-check equiv-partition-place
+
+ci-early: ci-flow synth-top
+	$(SIGNOFF) run signoff/meter_partition.toml --early $(BUILD)/meter_partition/global_place/global_place.def \
+	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_partition_early
+	$(SIGNOFF) run signoff/meter_top.toml --early $(BUILD)/meter_top/synth/synth.v \
+	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_early
 
 # -----------------------------------------------------------------------------
 # Everything built so far
