@@ -38,6 +38,7 @@ FORCE:
 # -----------------------------------------------------------------------------
 include tools/tools.mk
 -include flow/flow.mk
+include checks/checks.mk
 
 # -----------------------------------------------------------------------------
 # Synthesis and equivalence

@@ -106,3 +106,28 @@ load_ff   = 4
 module = "wire_bytes"
 text   = ["total[15] ? 15'd0"]
 reason = "wire bytes fall below zero only under the FCS removal of revision A1; revision A0 keeps the clamp because a metal-only revision cannot add it"
+
+# -----------------------------------------------------------------------------
+# Planted faults of the project's own checks
+# -----------------------------------------------------------------------------
+[[fault]]
+name    = "moved_partition"
+build   = "make fault-moved-partition"
+command = "make check-channels TOP_CHECK_DB=build/checks/faults/moved_partition.odb"
+says    = "CHANNELS FAIL"
+needs   = ["build/meter_top/final/final.odb"]
+
+[[fault]]
+name    = "heavy_wires"
+build   = "tclsh tests/faults/heavy_wires.tcl build/meter_partition/final/final.spef build/checks/faults/heavy_wires/final.spef"
+command = "make check-flat-timing FLAT_MODES=func PARTITION_FLAT_SPEF=build/checks/faults/heavy_wires/final.spef"
+says    = "FAIL flat setup"
+needs   = ["build/meter_partition/final/final.v", "build/meter_partition/final/final.spef",
+           "build/meter_top/final/final.v", "build/meter_top/final/final.spef"]
+
+[[fault]]
+name    = "ir_over_share"
+build   = "tclsh tests/faults/ir_over_share.tcl build/signoff/meter_top/report.json build/checks/faults/ir/meter_top/report.json"
+command = "make check-ir TOP_SIGNOFF=build/checks/faults/ir/meter_top"
+says    = "FAIL IR drop sum"
+release = true

@@ -1,0 +1,220 @@
+# =============================================================================
+# checks.mk : project checks of targets beyond the sign-off command
+# =============================================================================
+# Each check prints its figure, its limit and PASS or FAIL, and fails make
+# on FAIL or on anything that it can't read. A check that runs past its
+# time-out fails too. Paths can be given on make's command line.
+
+CHECKS         := $(BUILD)/checks
+CHECK_TIMEOUT  ?= 900
+CHECK_PLATFORM := PLATFORM_DIR=$(PLATFORM_DIR)
+CHECK_CORNERS  := slow fast
+signoff_corner  = $(if $(filter slow,$(1)),SS,FF)
+
+# -----------------------------------------------------------------------------
+# Inputs: the latest layout of each level
+# -----------------------------------------------------------------------------
+latest = $(or $(firstword $(wildcard $(1))),$(lastword $(1)))
+
+PARTITION_CHECK_DB      ?= $(call latest,$(foreach stage,final route cts detail_place global_place,$(BUILD)/meter_partition/$(stage)/$(stage).odb))
+TOP_CHECK_DB            ?= $(call latest,$(foreach stage,final route cts detail_place global_place,$(BUILD)/meter_top/$(stage)/$(stage).odb))
+PARTITION_CHECK_NETLIST ?= $(call latest,$(BUILD)/signoff/meter_partition/layout/final.v \
+                             $(foreach stage,final route cts detail_place global_place,$(BUILD)/meter_partition/$(stage)/$(stage).v))
+TOP_CHECK_NETLIST       ?= $(call latest,$(BUILD)/signoff/meter_top/layout/final.v \
+                             $(foreach stage,final route cts detail_place global_place,$(BUILD)/meter_top/$(stage)/$(stage).v))
+PARTITION_CHECK_VIEWS   ?= $(if $(wildcard $(PARTITION)/views/*.lib),$(PARTITION)/views,$(PARTITION)/abstract)/meter_partition_CORNER.lib
+PARTITION_FLOORPLAN_LOG ?= $(PARTITION)/floorplan/floorplan.log
+PARTITION_SIGNOFF       ?= $(BUILD)/signoff/meter_partition
+TOP_SIGNOFF             ?= $(BUILD)/signoff/meter_top
+
+# Extracted parasitics of sign-off where it has written them, else the
+# flow's own of the final layout, else the placement estimate. Flat timing
+# takes only extracted ones.
+check_spef = $(firstword $(wildcard $(2)/parasitics/$(call signoff_corner,$(1)).spef $(3)/final/final.spef))
+PARTITION_CHECK_SPEF ?=
+TOP_CHECK_SPEF       ?=
+
+PARTITION_CHECK_ENV = $(CHECK_PLATFORM) CHECK_LEVEL=meter_partition SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6
+TOP_CHECK_ENV       = $(CHECK_PLATFORM) CHECK_LEVEL=meter_top SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 \
+                      EXTRA_LIBERTY=$(PARTITION_CHECK_VIEWS)
+
+# $(1) log, $(2) command; a shell command line that fails with the check
+run_check = mkdir -p $(dir $(1)) && { timeout $(CHECK_TIMEOUT) $(2) > $(1) 2>&1; status=$$?; \
+  grep -E '^(PASS|FAIL|NOTE|[A-Z ]+ (PASS|FAIL)|Vt mix|Starting|Spare reach|clock |scan flops|parasitics:)|^  [^ ]' $(1); \
+  if [ $$status -eq 124 ]; then echo "FAIL time-out after $(CHECK_TIMEOUT) s, see $(1)"; fi; \
+  if [ $$status -ne 0 ]; then grep -E '^(Error|\[ERROR)' $(1) | head -5; \
+    grep -qE '^(FAIL|[A-Z ]+ FAIL)' $(1) || echo "FAIL $(1) ended with status $$status"; false; fi; }
+
+# -----------------------------------------------------------------------------
+# Clock insertion, skew and port registers
+# -----------------------------------------------------------------------------
+# The top adds each partition's spread, measured on the partition's layout.
+.PHONY: check-insertion check-insertion-partition check-insertion-top
+check-insertion: check-insertion-partition check-insertion-top
+
+# $(1) level, $(2) corner, $(3) environment, $(4) database, $(5) sign-off
+# folder, $(6) parasitics given on the command line, $(7) figures written,
+# $(8) partition figures read
+insertion_check = $(call run_check,$(CHECKS)/insertion/$(7)_$(2).log, \
+  env $(3) CORNERS=$(2) CHECK_DB=$(4) CHECK_SDC=constraints/$(1).func.sdc \
+  CHECK_SPEF=$(or $(6),$(call check_spef,$(2),$(5),$(BUILD)/$(1))) CHECK_FIGURES=$(CHECKS)/insertion/$(7).figures \
+  CHECK_PARTITION_FIGURES=$(CHECKS)/insertion/$(8).figures \
+  $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit checks/clock_insertion.tcl)
+
+check-insertion-partition:
+	@rm -f $(CHECKS)/insertion/meter_partition.figures; failed=""; \
+	$(foreach corner,$(CHECK_CORNERS),$(call insertion_check,meter_partition,$(corner),$(PARTITION_CHECK_ENV),$(PARTITION_CHECK_DB),$(PARTITION_SIGNOFF),$(PARTITION_CHECK_SPEF),meter_partition) || failed=1;) \
+	test -z "$$failed"
+
+# The partition is measured again first, into figures of the top's own, so
+# that they follow its current layout; they are written even when it misses
+# a limit.
+check-insertion-top:
+	@rm -f $(CHECKS)/insertion/top_partition.figures $(CHECKS)/insertion/meter_top.figures; \
+	$(foreach corner,$(CHECK_CORNERS),$(call insertion_check,meter_partition,$(corner),$(PARTITION_CHECK_ENV),$(PARTITION_CHECK_DB),$(PARTITION_SIGNOFF),$(PARTITION_CHECK_SPEF),top_partition) > /dev/null || true;) \
+	failed=""; \
+	$(foreach corner,$(CHECK_CORNERS),$(call insertion_check,meter_top,$(corner),$(TOP_CHECK_ENV),$(TOP_CHECK_DB),$(TOP_SIGNOFF),$(TOP_CHECK_SPEF),meter_top,top_partition) || failed=1;) \
+	test -z "$$failed"
+
+# -----------------------------------------------------------------------------
+# Clock tree slew, where the constraints set a clock path limit
+# -----------------------------------------------------------------------------
+PARTITION_CLOCK_SDC ?= constraints/meter_partition.func.sdc constraints/meter_partition.shift.sdc
+TOP_CLOCK_SDC       ?= constraints/meter_top.func.sdc constraints/meter_top.shift.sdc
+
+.PHONY: check-clock-slew check-clock-slew-partition check-clock-slew-top
+check-clock-slew: check-clock-slew-partition check-clock-slew-top
+
+# $(1) level, $(2) SDC, $(3) corner, $(4) environment, $(5) database, $(6) sign-off folder,
+# $(7) parasitics given on the command line
+slew_check = $(call run_check,$(CHECKS)/clock_slew/$(notdir $(basename $(2)))_$(3).log, \
+  env $(4) CORNERS=$(3) CHECK_DB=$(5) CHECK_SDC=$(2) CHECK_MODE=$(subst $(1).,,$(notdir $(basename $(2)))) \
+  CHECK_SPEF=$(or $(7),$(call check_spef,$(3),$(6),$(BUILD)/$(1))) \
+  $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit checks/clock_slew.tcl)
+
+check-clock-slew-partition:
+	@failed=""; \
+	$(foreach sdc,$(PARTITION_CLOCK_SDC),$(foreach corner,$(CHECK_CORNERS),$(call slew_check,meter_partition,$(sdc),$(corner),$(PARTITION_CHECK_ENV),$(PARTITION_CHECK_DB),$(PARTITION_SIGNOFF),$(PARTITION_CHECK_SPEF)) || failed=1;)) \
+	test -z "$$failed"
+
+check-clock-slew-top:
+	@failed=""; \
+	$(foreach sdc,$(TOP_CLOCK_SDC),$(foreach corner,$(CHECK_CORNERS),$(call slew_check,meter_top,$(sdc),$(corner),$(TOP_CHECK_ENV),$(TOP_CHECK_DB),$(TOP_SIGNOFF),$(TOP_CHECK_SPEF)) || failed=1;)) \
+	test -z "$$failed"
+
+# -----------------------------------------------------------------------------
+# Threshold voltage mix
+# -----------------------------------------------------------------------------
+.PHONY: check-vt check-vt-partition check-vt-top
+check-vt: check-vt-partition check-vt-top
+
+check-vt-partition:
+	@$(call run_check,$(CHECKS)/vt/meter_partition.log,tclsh checks/vt_mix.tcl meter_partition $(PARTITION_CHECK_NETLIST))
+
+check-vt-top:
+	@$(call run_check,$(CHECKS)/vt/meter_top.log,tclsh checks/vt_mix.tcl meter_top $(TOP_CHECK_NETLIST))
+
+# -----------------------------------------------------------------------------
+# Floorplan figures
+# -----------------------------------------------------------------------------
+# Pin edges and order are held by the flow's floorplan check (partition-check
+# and top-check), so only the starting utilization and channels are here.
+.PHONY: check-utilization check-channels
+check-utilization:
+	@$(call run_check,$(CHECKS)/floorplan/utilization.log,tclsh checks/utilization.tcl $(PARTITION_FLOORPLAN_LOG))
+
+check-channels:
+	@$(call run_check,$(CHECKS)/floorplan/channels.log, \
+	  env CHECK_DB=$(TOP_CHECK_DB) $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit checks/channels.tcl)
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+.PHONY: check-spares check-spares-partition check-spares-top
+check-spares: check-spares-partition check-spares-top
+
+check-spares-partition:
+	@$(call run_check,$(CHECKS)/spares/meter_partition.log, \
+	  env CHECK_LEVEL=meter_partition CHECK_DB=$(PARTITION_CHECK_DB) \
+	  $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit checks/spare_share.tcl)
+
+check-spares-top:
+	@$(call run_check,$(CHECKS)/spares/meter_top.log, \
+	  env CHECK_LEVEL=meter_top CHECK_DB=$(TOP_CHECK_DB) \
+	  $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit checks/spare_share.tcl)
+
+# -----------------------------------------------------------------------------
+# Flat timing across the hierarchy
+# -----------------------------------------------------------------------------
+FLAT_MODES ?= func shift
+
+flat_spef = $(or $($(1)_FLAT_SPEF),$(call check_spef,$(2),$($(1)_SIGNOFF),$(3)),$($(1)_SIGNOFF)/parasitics/$(call signoff_corner,$(2)).spef)
+
+# $(1) mode, $(2) corner
+flat_check = $(call run_check,$(CHECKS)/flat_timing/$(1)_$(2).log, \
+  env $(CHECK_PLATFORM) CORNERS=$(2) CHECK_MODE=$(1) CHECK_SDC=constraints/meter_top.$(1).sdc \
+  CHECK_TOP_NETLIST=$(TOP_CHECK_NETLIST) CHECK_PARTITION_NETLIST=$(PARTITION_CHECK_NETLIST) \
+  CHECK_TOP_SPEF=$(call flat_spef,TOP,$(2),$(TOP)) CHECK_PARTITION_SPEF=$(call flat_spef,PARTITION,$(2),$(PARTITION)) \
+  $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit checks/flat_timing.tcl)
+
+.PHONY: check-flat-timing
+check-flat-timing:
+	@failed=""; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(CHECK_CORNERS),$(call flat_check,$(mode),$(corner)) || failed=1;)) \
+	test -z "$$failed"
+
+# -----------------------------------------------------------------------------
+# Scan shift simulation
+# -----------------------------------------------------------------------------
+SCAN_PARTITION_NETLIST ?= $(PARTITION_CHECK_NETLIST)
+SCAN_TOP_NETLIST       ?= $(TOP_CHECK_NETLIST)
+
+.PHONY: check-scan check-scan-partition check-scan-top
+check-scan: check-scan-partition check-scan-top
+
+check-scan-partition:
+	@$(call run_check,$(CHECKS)/scan/meter_partition.log, \
+	  env SCAN_CELL_LIBS="$(SLOW_CELL_LIBS)" sh tools/scan_shift.sh meter_partition \
+	  $(CHECKS)/scan/meter_partition $(SCAN_PARTITION_NETLIST))
+
+check-scan-top:
+	@$(call run_check,$(CHECKS)/scan/meter_top.log, \
+	  env SCAN_CELL_LIBS="$(SLOW_CELL_LIBS)" sh tools/scan_shift.sh meter_top \
+	  $(CHECKS)/scan/meter_top $(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST))
+
+# -----------------------------------------------------------------------------
+# Static drop of both levels
+# -----------------------------------------------------------------------------
+.PHONY: check-ir
+check-ir:
+	@$(call run_check,$(CHECKS)/ir/sum.log, \
+	  tclsh checks/ir_sum.tcl $(PARTITION_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json)
+
+# -----------------------------------------------------------------------------
+# All checks
+# -----------------------------------------------------------------------------
+# make -k checks runs every check and lists each failure. The cheap ones
+# need no layout beyond the partition's floorplan and placement.
+CHECKS_CHEAP := check-utilization check-vt-partition check-scan-partition
+CHECKS_ALL   := check-insertion check-clock-slew check-vt check-utilization check-channels \
+                check-spares check-flat-timing check-scan check-ir
+
+.PHONY: checks checks-cheap
+checks:       $(CHECKS_ALL)
+checks-cheap: $(CHECKS_CHEAP)
+
+# -----------------------------------------------------------------------------
+# Planted faults
+# -----------------------------------------------------------------------------
+# Damaged copies of layouts for the checks' own fault tests, written under
+# $(CHECKS)/faults and never over the flow's results.
+.PHONY: fault-moved-partition fault-lost-spares
+fault-moved-partition:
+	@mkdir -p $(CHECKS)/faults
+	env FAULT_SOURCE=$(TOP_CHECK_DB) FAULT_DESTINATION=$(CHECKS)/faults/moved_partition.odb \
+	  $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit tests/faults/moved_partition.tcl > $(CHECKS)/faults/moved_partition.log 2>&1
+
+fault-lost-spares:
+	@mkdir -p $(CHECKS)/faults
+	env FAULT_SOURCE=$(PARTITION_CHECK_DB) FAULT_DESTINATION=$(CHECKS)/faults/lost_spares.odb \
+	  $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit tests/faults/lost_spares.tcl > $(CHECKS)/faults/lost_spares.log 2>&1

@@ -1,0 +1,26 @@
+# =============================================================================
+# heavy_wires.tcl : partition parasitics with every wire twice as heavy
+# =============================================================================
+# deliberate test bug: a copy of the partition's parasitics in which every
+# resistance and capacitance is doubled, so that paths inside the partitions
+# miss setup in the flat timing of the top.
+# Usage: tclsh heavy_wires.tcl SOURCE.spef DESTINATION.spef
+lassign $argv source destination
+set stream [open $source]
+set text   [read $stream]
+close $stream
+set output {}
+set inside 0
+foreach line [split $text \n] {
+  if {[string match "*D_NET *" $line]} {
+    set inside 1
+  }
+  if {$inside && [regexp {^(\d+ \S+( \S+)?) ([0-9.eE+-]+)$} $line -> head -> value]} {
+    set line "$head [expr {2.0 * $value}]"
+  }
+  lappend output $line
+}
+file mkdir [file dirname $destination]
+set stream [open $destination w]
+puts -nonewline $stream [join $output \n]
+close $stream
