@@ -40,7 +40,7 @@ set targets [dict create \
     flush        {fakeregfile_64x64 east} \
     halo         {1.08 0.54} \
     column       {u_partition0 u_partition1 u_partition2 u_partition3} \
-    west_gap     2.0 \
+    west_gap     4.32 \
     channel      12.0 \
     chains       {32 33 34 35 36 37 38 39}]]
 set target [dict get $targets $level]

@@ -9,6 +9,9 @@ source $flow_dir/read_constraints.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 estimate_parasitics -placement
 
+# A buffer at every switching port, as sign-off asks
+buffer_ports -inputs -outputs
+
 # Slew, capacitance and fan-out, which also buffers scan_en and the reset
 repair_design
 

@@ -118,6 +118,13 @@ set bank_width   [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height  [expr {[$bank_master getHeight] / double($dbu)}]
 set bank_east    [expr {$core_ux - $bank_width}]
 set bank_west    [expr {$bank_east - $bank_channel - $bank_width}]
+
+# An M5 track right over a pin column draws the router onto the pins from
+# above, and neighbouring pins then short on that track. The western banks
+# take the eastern banks' offset from the M5 tracks, which keeps their pins
+# between two tracks.
+set m5_pitch     0.048
+set bank_west    [expr {round(1000 * ($bank_west + fmod($bank_east - $bank_west, $m5_pitch))) / 1000.0}]
 set bank_north   [inward [expr {$core_uy - $bank_height}] down]
 set bank_south   [inward $core_ly up]
 foreach {name x y} [list \

@@ -21,15 +21,19 @@ proc microns {value} {
 # -----------------------------------------------------------------------------
 # Outline
 # -----------------------------------------------------------------------------
-# The partitions stand in one column 2 um from the west edge, u_partition0
+# The partitions stand in one column 4.32 um from the west edge, u_partition0
 # in the north. The north strip holds the register port and synchronizers,
-# the east strip each group's counter unit and result registers.
+# the east strip each group's counter unit and result registers. The west
+# gap holds one column of rows for the descriptor input buffers, which
+# sign-off asks for at every switching port: 1.08 um of core margin, 2.16 um
+# of rows and the partitions' 1.08 um halo.
 set partitions {u_partition0 u_partition1 u_partition2 u_partition3}
 set partition_master [[$block findInst u_partition0] getMaster]
 set partition_width  [microns [$partition_master getWidth]]
 set partition_height [microns [$partition_master getHeight]]
 
-set west_gap     2.0
+set west_gap     4.32
+set buffer_rows  2.16
 set channel      10.0
 set east_channel 10.0
 set east_strip   30.0
@@ -105,8 +109,8 @@ foreach name $banks y $partition_y {
 # -----------------------------------------------------------------------------
 # Channels
 # -----------------------------------------------------------------------------
-# The channels between partitions, beside them and at the west edge carry
-# wires only, so rows are kept only in the north and east strips.
+# The channels between partitions and beside them carry wires only, so rows
+# are kept only in the north and east strips and the west buffer column.
 set column_east [expr {$west_gap + $partition_width + $east_channel}]
 set column_top  [expr {[lindex $partition_y 0] + $partition_height + $channel}]
 set site        [[lindex [$block getRows] 0] getSite]
@@ -130,6 +134,7 @@ proc make_rows {name x0 y0 x1 y1} {
   }
 }
 make_rows NORTH $core_space $column_top $core_ux $core_uy
+make_rows WEST  $core_space $core_space [expr {$core_space + $buffer_rows}] $column_top
 make_rows EAST  $column_east $core_space $core_ux $column_top
 
 # -----------------------------------------------------------------------------
@@ -199,6 +204,18 @@ spread_pins $north_pins M5 north $die_height 4.0 [expr {$die_width - 4.0}]
 # -----------------------------------------------------------------------------
 tapcell -distance 20 -tapcell_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 1.08 -halo_width_y 0.54
+
+# The tap placer leaves rows under 14 um beside a macro without taps, so each
+# row of the west buffer column gets one at its west end.
+set tap_master [$db findMaster TAPCELL_ASAP7_75t_R]
+foreach row [$block getRows] {
+  if {[string match WEST_* [$row getName]]} {
+    set tap [odb::dbInst_create $block $tap_master TAP_[$row getName]]
+    $tap setOrient [$row getOrient]
+    $tap setLocation [[$row getBBox] xMin] [[$row getBBox] yMin]
+    $tap setPlacementStatus LOCKED
+  }
+}
 
 write_db  $::env(RESULTS_DIR)/floorplan.odb
 write_def $::env(RESULTS_DIR)/floorplan.def
