@@ -335,16 +335,20 @@ edge.
 7.2 Top
 -------
 
-The four partitions stand in a column 2 um from the west edge, ``u_partition0``
-in the north, with channels of 10 um that hold no logic.
+The four partitions stand in a column 4.32 um from the west edge,
+``u_partition0`` in the north, with channels of 10 um that hold no logic.
+The 4.32 um hold the 1.08 um margin, one column of rows of 2.16 um for the
+input buffers of the descriptor pins, and a 1.08 um halo. The plan's 2 um
+left no rows there, and the buffers went to the east strip, which overflowed
+global routing by 92,000 tracks.
 
 ===========================  ======================================
 Item                         Value
 ===========================  ======================================
 Column height                4 x 97.2 + 3 x 10 = 418.8 um
-Width                        2 + 80.784 + 10 + 30 = 122.784 um
-Height                       2 + 418.8 + 30 = 450.8 um
-Die                          122.796 x 450.900 um
+Width                        4.32 + 80.784 + 10 + 30 = 125.104 um
+Height                       4.32 + 418.8 + 30 = 453.12 um
+Die                          125.118 x 453.330 um
 ===========================  ======================================
 
 The east strip holds, level with each partition, its counter unit and result
@@ -382,7 +386,7 @@ partition's own budgets follow from the top's, as the table below gives.
 Port                           Max delay   Derivation
 =============================  ==========  ========================================================
 ``desc_*`` in                  320 ps      the top's 300 ps plus 20 ps for the top's input buffer
-                                           and the 2 um wire
+                                           and the 4 um wire
 ``res_*`` out                  250 ps      100 ps skew across the hierarchy, 80 ps wire and buffer,
                                            40 ps setup and 30 ps margin at the east-strip register
 ``cfg_*``, ``rst_n`` in        250 ps      60 ps clock to output, 90 ps wire and buffer, 100 ps skew
