@@ -66,7 +66,7 @@ endif
 # and the floorplan and scan settings. Each sign-off run has its own folder.
 SIGNOFF      := signoff
 SIGNOFF_JOBS ?= 8
-CI_FUNCTION  := lock,design,bench,mutants
+CI_FUNCTION  := lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-function ci-flow ci-early
 ci: ci-function ci-flow ci-early

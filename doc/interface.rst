@@ -94,8 +94,8 @@ partition is in reset or in its initialization phase is not lost. It waits
 and is performed after the phase ends. The top never presents one then,
 because its own ``clk`` logic leaves reset on the same edge.
 
-While ``res_valid`` is low the other result pins are zero, and so is
-``cfg_rdata`` while ``cfg_ack`` is low.
+While ``res_valid`` is low the other result pins are zero, outside reset and
+initialization, and so is ``cfg_rdata`` while ``cfg_ack`` is low.
 
 3 Descriptors and results
 =========================
@@ -107,7 +107,8 @@ order of their descriptors, and the result of a descriptor sampled at edge n
 is on the ``resg_`` pins from edge n + 8 to edge n + 9, so that a block that
 samples them on ``clk`` takes it at edge n + 9. The latency is therefore 9
 cycles, against the specification's limit of 12. ``resg_valid`` is low in
-every other cycle. There is no back-pressure.
+every other cycle, and the other result pins are then zero, outside reset
+and initialization. There is no back-pressure.
 
 The descriptor source must leave at least one cycle without a descriptor in
 every 128 consecutive cycles of each group. The refresh guarantee of the

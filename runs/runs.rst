@@ -20,6 +20,12 @@ S1     eb59fc5   top         synthesis        +29.9     0       --      --      
 G1     268448f   partition   grid trials      --        --      --      0         --     --            ``grid_partition.rst``
 P1     268448f   partition   detail place     +24.9     0       --      0 (GR)    --     4,040         ``place_partition.rst``
 P2     268448f   top         detail place     +49.4     0       --      0 (GR)    --     33,758 (*)    ``place_top.rst``
+C1     56a6352   partition   clock tree       +26       0       +15     --        --     --            ``backend_partition.rst``
+R1     56a6352   partition   detail route     --        --      --      0         0      --            ``backend_partition.rst``
+F1     56a6352   partition   final            +27.1     0       +13.0   0         0      4,120         ``backend_partition.rst``
+C2     56a6352   top         clock tree       --        --      --      --        --     --            ``backend_top.rst``
+R2     56a6352   top         detail route     --        --      --      0         0      --            ``backend_top.rst``
+F2     56a6352   top         final            +19.7     0       +11.6   0         0      34,226 (*)    ``backend_top.rst``
 =====  ========  ==========  ===============  ========  ======  ======  ========  =====  ============  ==============================
 
 (*) The top's design area counts the four partitions as macros.

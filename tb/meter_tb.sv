@@ -14,6 +14,12 @@ module meter_tb;
   localparam int RING_SIZE      = 256;
   localparam int TRANSFER_LIMIT = 4000;
 
+  // Inputs change this long after the launching edge and outputs are read at
+  // the edge itself, so that clocks delayed by gates or buffers in a netlist
+  // never see a new input on the edge that launched it.
+  localparam real DRIVE_NS = 0.1;
+  localparam real NEVER    = 1.0e30;
+
   // ===========================================================================
   // Clocks
   // ===========================================================================
@@ -213,6 +219,7 @@ module meter_tb;
   } traffic_t;
 
   descriptor_t script        [GROUP_COUNT][$];
+  descriptor_t staged        [GROUP_COUNT];
   traffic_t    traffic_mode  [GROUP_COUNT];
   int          traffic_load  [GROUP_COUNT];
   int          free_phase    [GROUP_COUNT];
@@ -221,6 +228,7 @@ module meter_tb;
   int          focus_base    [GROUP_COUNT];
   int          focus_span    [GROUP_COUNT];
   int          focus_percent [GROUP_COUNT];
+  int          focus_banks   [GROUP_COUNT];
   int          follow_meter  [GROUP_COUNT];
   int          follow_distance [GROUP_COUNT];
   int          port_base     [GROUP_COUNT];
@@ -241,6 +249,7 @@ module meter_tb;
       focus_base[g]      = 0;
       focus_span[g]      = 1;
       focus_percent[g]   = 0;
+      focus_banks[g]     = 1;
       follow_meter[g]    = -1;
       follow_distance[g] = 0;
       port_base[g]       = 0;
@@ -250,6 +259,7 @@ module meter_tb;
       header_mode[g]     = 0;
       valid_run[g]       = 0;
       last_free_edge[g]  = 0;
+      staged[g]          = '{1'b0, 9'h0, 4'h0, 14'h0, 256'h0};
     end
   end
 
@@ -365,6 +375,9 @@ module meter_tb;
     descriptor.valid = 1'b1;
     if (focus_percent[g] > 0 && random_below(100) < focus_percent[g]) begin
       descriptor.meter = 9'(focus_base[g] + random_below(focus_span[g]));
+      if (focus_banks[g] > 1) begin
+        descriptor.meter = descriptor.meter + 9'(128 * random_below(focus_banks[g]));
+      end
     end
     else begin
       descriptor.meter = 9'(meter_base[g] + random_below(meter_span[g]));
@@ -418,13 +431,20 @@ module meter_tb;
         valid_run[g]      = 0;
         last_free_edge[g] = sample_edge;
       end
-      desc_valid[g]  <= descriptor.valid;
-      desc_meter[g]  <= descriptor.meter;
-      desc_port[g]   <= descriptor.port;
-      desc_length[g] <= descriptor.length;
-      desc_header[g] <= descriptor.header;
+      staged[g] = descriptor;
     end
   endtask
+
+  always @(posedge clk) begin
+    #(DRIVE_NS);
+    for (int g = 0; g < GROUP_COUNT; g++) begin
+      desc_valid[g]  = staged[g].valid;
+      desc_meter[g]  = staged[g].meter;
+      desc_port[g]   = staged[g].port;
+      desc_length[g] = staged[g].length;
+      desc_header[g] = staged[g].header;
+    end
+  end
 
   // ===========================================================================
   // clk domain monitor
@@ -436,6 +456,8 @@ module meter_tb;
   longint  reset_high_edge  = -1;
   longint  ready_edge       = -1;
   realtime reset_low_time   = 0;
+  realtime closed_time      = 0;
+  realtime ready_time       = 0;
   bit      results_checked  = 0;
   int      longest_latency  = 0;
   int      first_edge_descriptors = 0;
@@ -452,6 +474,11 @@ module meter_tb;
       measured[g]     = 0;
     end
   end
+
+  // Access start closed from F + 3, ready again at E + 262
+  function automatic bit clk_closed_at(realtime moment);
+    return moment >= reset_low_time && moment < ready_time;
+  endfunction
 
   function automatic bit clk_ready();
     return !clk_in_reset && ready_edge >= 0 && edge_count >= ready_edge;
@@ -471,6 +498,8 @@ module meter_tb;
       clk_in_reset   = 1;
       reset_low_edge = edge_count;
       reset_low_time = $realtime;
+      closed_time    = NEVER;
+      ready_time     = NEVER;
       for (int g = 0; g < GROUP_COUNT; g++) begin
         groups[g].clk_reset(reset_low_edge);
         while (outstanding[g].size() > 0 && outstanding[g][$].edge_index >= reset_low_edge - 5) begin
@@ -538,6 +567,10 @@ module meter_tb;
         fail($sformatf("group %0d descriptor of edge %0d (meter %0d) gave no result", g, head.edge_index, head.meter));
       end
       if (res_valid[g] !== 1'b1) begin
+        if (clk_ready() && {res_color[g], res_meter[g], res_port[g], res_bytes[g]} !== '0) begin
+          fail($sformatf("group %0d result pins color %0d meter %0d port %0d bytes %0d at edge %0d without res_valid",
+                         g, res_color[g], res_meter[g], res_port[g], res_bytes[g], edge_count));
+        end
         continue;
       end
       result_total[g]++;
@@ -601,6 +634,12 @@ module meter_tb;
     if (edge_count == measure_to) begin
       measure_to_time = $realtime;
     end
+    if (clk_in_reset && edge_count == reset_low_edge + 3) begin
+      closed_time = $realtime;
+    end
+    if (edge_count == ready_edge) begin
+      ready_time = $realtime;
+    end
     monitor_reset();
     monitor_descriptors();
     monitor_results();
@@ -623,6 +662,9 @@ module meter_tb;
   logic    ack_before       = 1'b0;
   logic    request_before   = 1'b0;
   logic [63:0] rdata_held   = 64'h0;
+  logic    ack_sample       = 1'b0;
+  realtime reg_edge_before  = 0;
+  logic [63:0] rdata_sample = 64'h0;
   bit      requester_reset  = 0;
 
   function automatic bit reg_quiet_window();
@@ -647,6 +689,8 @@ module meter_tb;
     ack     = reg_ack;
     rdata   = reg_rdata;
     request = reg_req;
+    ack_sample   = ack;
+    rdata_sample = rdata;
 
     if (reg_rst_n === 1'b0 && !reg_in_reset) begin
       reg_in_reset = 1;
@@ -683,8 +727,8 @@ module meter_tb;
             end
             current_request.acknowledge_count++;
           end
-          if (clk_in_reset || (ready_edge >= 0 && edge_count < ready_edge)) begin
-            fail($sformatf("reg_ack rose at reg_clk edge %0d while the clk domain was in reset or initialization", reg_edge_count));
+          if (current_request != null && clk_closed_at(reg_edge_before) && current_request.request_time >= closed_time) begin
+            fail($sformatf("reg_ack rose at reg_clk edge %0d in a clk reset for a request raised after F + 3", reg_edge_count));
           end
         end
         if (ack_before === 1'b1 && ack === 1'b1 && rdata !== rdata_held) begin
@@ -695,14 +739,22 @@ module meter_tb;
         end
       end
     end
-    ack_before     = ack;
-    request_before = request;
-    rdata_held     = rdata;
+    ack_before      = ack;
+    request_before  = request;
+    rdata_held      = rdata;
+    reg_edge_before = $realtime;
   end
 
   // ===========================================================================
   // Register requester
   // ===========================================================================
+  // The requester acts just after each edge and sees the pins as that edge
+  // sampled them.
+  task automatic reg_cycle();
+    @(posedge reg_clk);
+    #(DRIVE_NS);
+  endtask
+
   task automatic transfer(input int group, input bit write, input bit [13:0] offset, input bit [63:0] data,
                           input bit quiet, input int hold_cycles, output bit [63:0] rdata, output bit completed);
     register_access access;
@@ -721,14 +773,14 @@ module meter_tb;
     completed = 0;
     rdata     = 0;
 
-    @(posedge reg_clk);
+    reg_cycle();
     while (requester_reset) begin
-      @(posedge reg_clk);
+      reg_cycle();
     end
-    reg_write <= write;
-    reg_addr  <= access.address;
-    reg_wdata <= data;
-    reg_req   <= 1'b1;
+    reg_write = write;
+    reg_addr  = access.address;
+    reg_wdata = data;
+    reg_req   = 1'b1;
     access.request_time = $realtime;
     access.requested    = 1;
     current_request     = access;
@@ -743,35 +795,35 @@ module meter_tb;
     end
 
     // Acknowledge
-    this_edge = $realtime;
+    this_edge = $realtime - DRIVE_NS;
     waited    = 0;
     forever begin
-      @(posedge reg_clk);
+      reg_cycle();
       prior_edge = this_edge;
-      this_edge  = $realtime;
+      this_edge  = $realtime - DRIVE_NS;
       if (requester_reset) begin
         access.abandoned = 1;
         current_request  = null;
         return;
       end
-      if (reg_ack === 1'b1) begin
+      if (ack_sample === 1'b1) begin
         break;
       end
       waited++;
       if (waited > TRANSFER_LIMIT) begin
         fail($sformatf("%s got no acknowledge in %0d reg_clk cycles", access.describe(), TRANSFER_LIMIT));
-        reg_req <= 1'b0;
+        reg_req          = 1'b0;
         access.abandoned = 1;
         current_request  = null;
         return;
       end
     end
     access.acknowledge_time = prior_edge;
-    access.rdata            = reg_rdata;
+    access.rdata            = rdata_sample;
     access.acknowledged     = 1;
 
     repeat (hold_cycles) begin
-      @(posedge reg_clk);
+      reg_cycle();
       if (requester_reset) begin
         current_request = null;
         rdata     = access.rdata;
@@ -779,12 +831,12 @@ module meter_tb;
         return;
       end
     end
-    reg_req <= 1'b0;
+    reg_req = 1'b0;
 
     waited = 0;
     forever begin
-      @(posedge reg_clk);
-      if (requester_reset || reg_ack === 1'b0) begin
+      reg_cycle();
+      if (requester_reset || ack_sample === 1'b0) begin
         break;
       end
       waited++;
@@ -835,7 +887,7 @@ module meter_tb;
   // Raise the next request just after a free cycle so that the window holds one
   task automatic after_free_cycle(int group);
     forever begin
-      @(posedge reg_clk);
+      reg_cycle();
       if (edge_count - last_free_edge[group] >= 0 && edge_count - last_free_edge[group] < 5) begin
         return;
       end
@@ -987,14 +1039,18 @@ module meter_tb;
     real     rate;
     int      periods;
 
+    // Busy meters share their word address in every state bank
     for (int g = 0; g < GROUP_COUNT; g++) begin
-      rate_meters(g, 0, 16);
+      for (int b = 0; b < 4; b++) begin
+        rate_meters(g, 128 * b, 4);
+      end
     end
     for (int g = 0; g < GROUP_COUNT; g++) begin
       meter_base[g]    = 16;
       meter_span[g]    = 496;
       focus_base[g]    = 0;
-      focus_span[g]    = 16;
+      focus_span[g]    = 4;
+      focus_banks[g]   = 4;
       focus_percent[g] = 60;
       set_traffic(g, TRAFFIC_PERIODIC, 0);
     end
@@ -1078,6 +1134,47 @@ module meter_tb;
       read_state(g, 7);
       read_state(g, 9);
     end
+
+    // Refill to a fraction short of the burst
+    for (int side = 0; side < 2; side++) begin
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        for (int g = 0; g < GROUP_COUNT; g++) begin
+          for (int d = 1; d <= 4; d++) begin
+            refill_at_burst(g, 11 + g, d, 1 << bit_index, side == 1);
+          end
+        end
+      end
+    end
+  endtask
+
+  // A full bucket loses one 60-byte frame and then refills, across one tick
+  // boundary, to a fraction short of its burst just as the next frame on it
+  // arrives d cycles later. The fraction walks one bit of the saturation
+  // compare, and the read that follows shows the fraction bits.
+  task automatic refill_at_burst(int group, int meter, int distance, int fraction, bit peak_side);
+    int skip;
+    if (peak_side) begin
+      write_rate(group, meter, 0, 60 * 256 - fraction, 0, 20000);
+      write_state(group, meter, 0, 20000 * 256);
+    end
+    else begin
+      write_rate(group, meter, 60 * 256 - fraction, 65535, 20000, 32767);
+      write_state(group, meter, 20000 * 256, 32767 * 256);
+    end
+
+    // Place the first frame in slot 16 - d of a tick, which holds while tick_cycles keeps its reset value
+    @(negedge clk);
+    skip = int'((longint'(32 - distance) - (edge_count + 2 - ready_edge) % 16) % 16);
+    repeat (skip) begin
+      push_gap(group);
+    end
+    push_packet(group, meter, 0, 40, 0);
+    for (int f = 1; f < distance; f++) begin
+      push_packet(group, 100 + f, 0, 64, 0);
+    end
+    push_packet(group, meter, 0, 9000, 0);
+    wait_scripts();
+    read_state(group, meter);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1247,21 +1344,24 @@ module meter_tb;
     end
 
     // Accesses among packets on their meter in every cycle
-    focus_base[0]    = 1;
-    focus_span[0]    = 1;
-    focus_percent[0] = 100;
-    focus_base[1]    = 2;
-    focus_span[1]    = 1;
-    focus_percent[1] = 100;
-    for (int i = 0; i < 3; i++) begin
-      after_free_cycle(0);
-      read_state(0, 1);
-      after_free_cycle(0);
-      write_state(0, 1, random_below(3000 * 256), random_below(6000 * 256));
-      after_free_cycle(1);
-      write_register(1, 14'h0202, random_rate_word());
+    for (int g = 0; g < GROUP_COUNT; g++) begin
+      focus_base[g]    = 1 + g % 3;
+      focus_span[g]    = 1;
+      focus_percent[g] = 100;
     end
-    read_state(1, 2);
+    for (int i = 0; i < 3; i++) begin
+      for (int g = 0; g < GROUP_COUNT; g++) begin
+        after_free_cycle(g);
+        read_state(g, 1 + g % 3);
+        after_free_cycle(g);
+        write_state(g, 1 + g % 3, random_below(3000 * 256), random_below(6000 * 256));
+        after_free_cycle(g);
+        write_register(g, 14'(14'h0200 + 1 + g % 3), random_rate_word());
+      end
+    end
+    for (int g = 0; g < GROUP_COUNT; g++) begin
+      read_state(g, 1 + g % 3);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1309,13 +1409,16 @@ module meter_tb;
     longint finish_edge;
     int     ticks;
     int     pick;
+    int     slow_meters [5] = '{301, 302, 304, 312, 320};
     ticks = 65536 + 400;
     void'($value$plusargs("sweep_ticks=%d", ticks));
 
     rate_meters(0, 0, 4);
     write_rate(0, 300, 1, 1, 32767, 32767);
-    write_rate(0, 301, 2, 5, 200, 1000);
-    write_state(0, 301, 0, 0);
+    foreach (slow_meters[i]) begin
+      write_rate(0, slow_meters[i], 2, 5, 200, 1000);
+      write_state(0, slow_meters[i], 0, 0);
+    end
     meter_base[0]    = 0;
     meter_span[0]    = 256;
     focus_base[0]    = 0;
@@ -1338,11 +1441,15 @@ module meter_tb;
     set_traffic(0, TRAFFIC_IDLE, 0);
     wait_edges(20);
     push_packet(0, 300, 0, 200, 0);
-    push_packet(0, 301, 0, 64, 0);
+    foreach (slow_meters[i]) begin
+      push_packet(0, slow_meters[i], 0, 64, 0);
+    end
     push_packet(0, 300, 0, 10, 0);
     wait_scripts();
     read_state(0, 300);
-    read_state(0, 301);
+    foreach (slow_meters[i]) begin
+      read_state(0, slow_meters[i]);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1425,9 +1532,9 @@ module meter_tb;
       cover_reset_edges();
       wait_clk_ready();
 
-      // A write acknowledged before F was done and then cleared, a later one is done after E + 262
-      if (held.acknowledged && held.acknowledge_time < reset_low_time) begin
-        quiet_expect(group, 0, 0, $sformatf("clk reset %0d reg_clk edges into a write, acknowledged before it", k));
+      // A write acknowledged before E + 262 was done before F and then cleared, a later one is done after it
+      if (held.acknowledged && held.acknowledge_time < ready_time) begin
+        quiet_expect(group, 0, 0, $sformatf("clk reset %0d reg_clk edges into a write, acknowledged before the phase ended", k));
       end
       else begin
         quiet_expect(group, value, value, $sformatf("clk reset %0d reg_clk edges into a write", k));
@@ -1461,6 +1568,41 @@ module meter_tb;
     #(0.4 + real'(random_below(4000)) / 1000.0);
     reg_rst_n       = 1'b1;
     requester_reset = 0;
+  endtask
+
+  // The write is performed or dropped, and no acknowledge may follow it
+  task automatic abandon_write(int group, bit [63:0] data, int cycles);
+    register_access access;
+    access         = new();
+    access.number  = access_number;
+    access.group   = group;
+    access.write   = 1'b1;
+    access.address = {2'(group), 14'h03FF};
+    access.wdata   = data;
+    access.quiet   = 1'b1;
+    access_number++;
+
+    reg_cycle();
+    reg_write = 1'b1;
+    reg_addr  = access.address;
+    reg_wdata = data;
+    reg_req   = 1'b1;
+    access.request_time = $realtime;
+    access.requested    = 1;
+    current_request     = access;
+    repeat (cycles) begin
+      reg_cycle();
+      if (ack_sample === 1'b1) begin
+        access.acknowledged = 1;
+        break;
+      end
+    end
+    reg_req = 1'b0;
+    while (ack_sample === 1'b1) begin
+      reg_cycle();
+    end
+    access.abandoned = !access.acknowledged;
+    current_request  = null;
   endtask
 
   task automatic test_reset_reg();
@@ -1506,6 +1648,15 @@ module meter_tb;
         quiet_transfer(group, 1'b1, value, 0, ignored, completed);
         quiet_expect(group, value, value, $sformatf("write after reg_clk reset %0d edges into a read", k));
       end
+    end
+
+    // Requests lowered before their acknowledge, then a write at once
+    for (int k = 1; k <= length + 1; k++) begin
+      group = k % GROUP_COUNT;
+      abandon_write(group, {random_word(), random_word()}, k);
+      value = {random_word(), random_word()};
+      quiet_transfer(group, 1'b1, value, 0, ignored, completed);
+      quiet_expect(group, value, value, $sformatf("write after a request lowered %0d edges in", k));
     end
 
     // Reset with no transfer in flight, then normal checked accesses

@@ -72,7 +72,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on both levels, the
+It runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the
 partition's flow through global placement with the floorplan and scan
 check, the equivalence of that netlist with the RTL, and `signoff run
 --early` on both levels.
