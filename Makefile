@@ -85,6 +85,20 @@ ci-early: ci-flow synth-top
 	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_early
 
 # -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+# Both levels from the committed files to GDS and views, the whole sign-off
+# run of each level, then the project's own checks. Every step runs, and
+# the target fails at the end if any one failed.
+.PHONY: signoff
+signoff: views
+	@status=0; \
+	$(SIGNOFF) run signoff/meter_partition.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/meter_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
 # Everything built so far
 # -----------------------------------------------------------------------------
 .PHONY: all clean

@@ -206,15 +206,12 @@ checks-cheap: $(CHECKS_CHEAP)
 # -----------------------------------------------------------------------------
 # Planted faults
 # -----------------------------------------------------------------------------
-# Damaged copies of layouts for the checks' own fault tests, written under
-# $(CHECKS)/faults and never over the flow's results.
+# These overwrite the layout named by FAULT_DB, so they are meant for a
+# throwaway copy of the build. FAULT_DB has no default to avoid damaging the
+# flow's own results by accident.
 .PHONY: fault-moved-partition fault-lost-spares
-fault-moved-partition:
+fault-moved-partition fault-lost-spares:
+	@test -n "$(FAULT_DB)" || { echo "FAIL $@: FAULT_DB names no layout to damage"; false; }
 	@mkdir -p $(CHECKS)/faults
-	env FAULT_SOURCE=$(TOP_CHECK_DB) FAULT_DESTINATION=$(CHECKS)/faults/moved_partition.odb \
-	  $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit tests/faults/moved_partition.tcl > $(CHECKS)/faults/moved_partition.log 2>&1
-
-fault-lost-spares:
-	@mkdir -p $(CHECKS)/faults
-	env FAULT_SOURCE=$(PARTITION_CHECK_DB) FAULT_DESTINATION=$(CHECKS)/faults/lost_spares.odb \
-	  $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit tests/faults/lost_spares.tcl > $(CHECKS)/faults/lost_spares.log 2>&1
+	env FAULT_DB=$(FAULT_DB) $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit \
+	  tests/faults/$(subst -,_,$(patsubst fault-%,%,$@)).tcl > $(CHECKS)/faults/$@.log 2>&1

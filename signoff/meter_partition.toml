@@ -103,47 +103,44 @@ model = ["rtl/macro/fakeregfile_64x64.sv"]
 # -----------------------------------------------------------------------------
 [[fault]]
 name    = "slow_clock_leaf"
-build   = "tclsh tests/faults/slow_clock_leaf.tcl build/meter_partition/final/final.spef build/checks/faults/slow_clock_leaf/final.spef"
-command = "make check-insertion-partition PARTITION_CHECK_SPEF=build/checks/faults/slow_clock_leaf/final.spef"
+build   = "tclsh tests/faults/slow_clock_leaf.tcl build/meter_partition/final/final.spef"
+command = "make check-insertion-partition PARTITION_CHECK_SPEF=build/meter_partition/final/final.spef"
 says    = "FAIL port_offset"
 needs   = ["build/meter_partition/final/final.odb", "build/meter_partition/final/final.spef"]
 
 [[fault]]
 name    = "clock_slew_limit"
-build   = "tclsh tests/faults/clock_slew_limit.tcl build/checks/faults/clock_slew"
-command = "make check-clock-slew-partition PARTITION_CLOCK_SDC=build/checks/faults/clock_slew/meter_partition.func.sdc"
+build   = "tclsh tests/faults/clock_slew_limit.tcl constraints/meter_partition.func.sdc"
+command = "make check-clock-slew-partition PARTITION_CHECK_SPEF=build/meter_partition/final/final.spef"
 says    = "CLOCK SLEW FAIL"
 needs   = ["build/meter_partition/final/final.odb", "build/meter_partition/final/final.spef"]
 
 [[fault]]
 name    = "all_slvt"
-build   = "tclsh tests/faults/all_slvt.tcl build/meter_partition/final/final.v build/checks/faults/all_slvt/final.v"
-command = "make check-vt-partition PARTITION_CHECK_NETLIST=build/checks/faults/all_slvt/final.v"
+build   = "tclsh tests/faults/all_slvt.tcl build/meter_partition/final/final.v"
+command = "make check-vt-partition PARTITION_CHECK_NETLIST=build/meter_partition/final/final.v"
 says    = "FAIL SLVT share"
 needs   = ["build/meter_partition/final/final.v"]
 
 [[fault]]
 name    = "loose_outline"
-build   = "tclsh tests/faults/loose_outline.tcl build/meter_partition/floorplan/floorplan.log build/checks/faults/loose_outline/floorplan.log"
-command = "make check-utilization PARTITION_FLOORPLAN_LOG=build/checks/faults/loose_outline/floorplan.log"
+build   = "tclsh tests/faults/loose_outline.tcl build/meter_partition/floorplan/floorplan.log"
+command = "make check-utilization PARTITION_FLOORPLAN_LOG=build/meter_partition/floorplan/floorplan.log"
 says    = "FAIL starting utilization"
 
 [[fault]]
 name    = "lost_spares"
-build   = "make fault-lost-spares"
-command = "make check-spares-partition PARTITION_CHECK_DB=build/checks/faults/lost_spares.odb"
+build   = "make fault-lost-spares FAULT_DB=build/meter_partition/final/final.odb"
+command = "make check-spares-partition PARTITION_CHECK_DB=build/meter_partition/final/final.odb"
 says    = "FAIL spare reach"
 needs   = ["build/meter_partition/final/final.odb"]
 
 [[fault]]
 name    = "broken_chain"
-build   = "tclsh tests/faults/broken_chain.tcl build/meter_partition/final/final.v build/checks/faults/broken_chain/final.v"
-command = "make check-scan-partition SCAN_PARTITION_NETLIST=build/checks/faults/broken_chain/final.v"
+build   = "tclsh tests/faults/broken_chain.tcl build/meter_partition/final/final.v"
+command = "make check-scan-partition PARTITION_CHECK_NETLIST=build/meter_partition/final/final.v"
 says    = "SCAN SHIFT FAIL"
 needs   = ["build/meter_partition/final/final.v"]
-
-# The clean check needs both levels' sign-off reports, which only a whole
-# sign-off run writes.
 
 # -----------------------------------------------------------------------------
 # Structure

@@ -112,22 +112,26 @@ reason = "wire bytes fall below zero only under the FCS removal of revision A1; 
 # -----------------------------------------------------------------------------
 [[fault]]
 name    = "moved_partition"
-build   = "make fault-moved-partition"
-command = "make check-channels TOP_CHECK_DB=build/checks/faults/moved_partition.odb"
+build   = "make fault-moved-partition FAULT_DB=build/meter_top/final/final.odb"
+command = "make check-channels TOP_CHECK_DB=build/meter_top/final/final.odb"
 says    = "CHANNELS FAIL"
 needs   = ["build/meter_top/final/final.odb"]
 
 [[fault]]
 name    = "heavy_wires"
-build   = "tclsh tests/faults/heavy_wires.tcl build/meter_partition/final/final.spef build/checks/faults/heavy_wires/final.spef"
-command = "make check-flat-timing FLAT_MODES=func PARTITION_FLAT_SPEF=build/checks/faults/heavy_wires/final.spef"
+build   = "tclsh tests/faults/heavy_wires.tcl build/meter_partition/final/final.spef"
+command = """make check-flat-timing FLAT_MODES=func \
+  PARTITION_CHECK_NETLIST=build/meter_partition/final/final.v PARTITION_FLAT_SPEF=build/meter_partition/final/final.spef \
+  TOP_CHECK_NETLIST=build/meter_top/final/final.v TOP_FLAT_SPEF=build/meter_top/final/final.spef"""
 says    = "FAIL flat setup"
 needs   = ["build/meter_partition/final/final.v", "build/meter_partition/final/final.spef",
            "build/meter_top/final/final.v", "build/meter_top/final/final.spef"]
 
+# Reads both levels' sign-off reports, which exist only after a whole run of
+# each level, so it runs with release alone.
 [[fault]]
 name    = "ir_over_share"
-build   = "tclsh tests/faults/ir_over_share.tcl build/signoff/meter_top/report.json build/checks/faults/ir/meter_top/report.json"
-command = "make check-ir TOP_SIGNOFF=build/checks/faults/ir/meter_top"
+build   = "tclsh tests/faults/ir_over_share.tcl build/signoff/meter_top/report.json"
+command = "make check-ir"
 says    = "FAIL IR drop sum"
 release = true

@@ -1,11 +1,11 @@
 # =============================================================================
 # broken_chain.tcl : netlist with one scan input tied low
 # =============================================================================
-# deliberate test bug: a copy of the partition netlist in which the scan
-# input of the hundredth chain flop is tied low, which cuts its chain.
-# Usage: tclsh broken_chain.tcl SOURCE.v DESTINATION.v
-lassign $argv source destination
-set stream [open $source]
+# deliberate test bug: the scan input of the hundredth chain flop of the
+# partition netlist is tied low in place, which cuts its chain.
+# Usage: tclsh broken_chain.tcl NETLIST.v
+lassign $argv file
+set stream [open $file]
 set text   [read $stream]
 close $stream
 set output {}
@@ -22,9 +22,8 @@ foreach line [split $text \n] {
   lappend output $line
 }
 if {$count < 100} {
-  error "fewer than 100 chain flops in $source"
+  error "fewer than 100 chain flops in $file"
 }
-file mkdir [file dirname $destination]
-set stream [open $destination w]
+set stream [open $file w]
 puts -nonewline $stream [join $output \n]
 close $stream

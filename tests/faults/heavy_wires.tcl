@@ -1,12 +1,12 @@
 # =============================================================================
 # heavy_wires.tcl : partition parasitics with every wire twice as heavy
 # =============================================================================
-# deliberate test bug: a copy of the partition's parasitics in which every
-# resistance and capacitance is doubled, so that paths inside the partitions
-# miss setup in the flat timing of the top.
-# Usage: tclsh heavy_wires.tcl SOURCE.spef DESTINATION.spef
-lassign $argv source destination
-set stream [open $source]
+# deliberate test bug: every resistance and capacitance of the partition's
+# parasitics is doubled in place, so that paths inside the partitions miss
+# setup in the flat timing of the top.
+# Usage: tclsh heavy_wires.tcl PARASITICS.spef
+lassign $argv file
+set stream [open $file]
 set text   [read $stream]
 close $stream
 set output {}
@@ -20,7 +20,6 @@ foreach line [split $text \n] {
   }
   lappend output $line
 }
-file mkdir [file dirname $destination]
-set stream [open $destination w]
+set stream [open $file w]
 puts -nonewline $stream [join $output \n]
 close $stream

@@ -1,17 +1,17 @@
 # =============================================================================
-# ir_over_share.tcl : top sign-off report with 1.9% static drop
+# ir_over_share.tcl : top sign-off report with 2% static drop
 # =============================================================================
-# deliberate test bug: a copy of the top's sign-off report whose static drop
-# is raised to 1.9%, so that the two levels together pass 2%.
-# Usage: tclsh ir_over_share.tcl SOURCE.json DESTINATION.json
-lassign $argv source destination
-set stream [open $source]
+# deliberate test bug: the static drop in the top's sign-off report is
+# raised in place to the whole 2% of both levels, so that any drop in the
+# partition takes the sum over.
+# Usage: tclsh ir_over_share.tcl REPORT.json
+lassign $argv file
+set stream [open $file]
 set text   [read $stream]
 close $stream
-if {![regsub {("ir_drop_pct"\s*:\s*)[0-9.eE+-]+} $text {\11.9} text]} {
-  error "no ir_drop_pct in $source"
+if {![regsub -all {("ir_drop_pct"\s*:\s*)[0-9.eE+-]+} $text {\12.0} text]} {
+  error "no ir_drop_pct in $file"
 }
-file mkdir [file dirname $destination]
-set stream [open $destination w]
+set stream [open $file w]
 puts -nonewline $stream $text
 close $stream

@@ -1,10 +1,10 @@
 # =============================================================================
 # lost_spares.tcl : partition layout with most spare groups removed
 # =============================================================================
-# deliberate test bug: a copy of the partition layout that keeps only the
-# first three spare groups, far under the share and out of reach of most
-# flops.
-read_db $::env(FAULT_SOURCE)
+# deliberate test bug: every spare group but the first three is removed in
+# place from the partition layout, far under the share and out of reach of
+# most flops.
+read_db $::env(FAULT_DB)
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[regexp {^spare_(\d+)_} [$inst getName] -> group] && $group >= 3} {
@@ -12,4 +12,4 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
   }
 }
-write_db $::env(FAULT_DESTINATION)
+write_db $::env(FAULT_DB)

@@ -1,15 +1,15 @@
 # =============================================================================
 # slow_clock_leaf.tcl : one clock leaf with four times its wire
 # =============================================================================
-# deliberate test bug: a copy of the partition's parasitics in which one leaf
-# net of the clock tree has four times its resistance and capacitance.
-# Usage: tclsh slow_clock_leaf.tcl SOURCE.spef DESTINATION.spef
-lassign $argv source destination
-set stream [open $source]
+# deliberate test bug: one leaf net of the clock tree gets four times its
+# resistance and capacitance, in place in the partition's parasitics.
+# Usage: tclsh slow_clock_leaf.tcl PARASITICS.spef
+lassign $argv file
+set stream [open $file]
 set text   [read $stream]
 close $stream
 if {![regexp -line {^\*(\d+) clknet_leaf_0_clk$} $text -> index]} {
-  error "no clock leaf net in $source"
+  error "no clock leaf net in $file"
 }
 set output {}
 set inside 0
@@ -22,7 +22,6 @@ foreach line [split $text \n] {
   }
   lappend output $line
 }
-file mkdir [file dirname $destination]
-set stream [open $destination w]
+set stream [open $file w]
 puts -nonewline $stream [join $output \n]
 close $stream
