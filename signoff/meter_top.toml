@@ -135,3 +135,37 @@ build   = "tclsh tests/faults/ir_over_share.tcl build/signoff/meter_top/report.j
 command = "make check-ir"
 says    = "FAIL IR drop sum"
 release = true
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_access_control.acknowledge", "u_register_port.request"]
+reason = "request and acknowledge levels of the register port, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset.u_sync.first_stage"]
+modes  = ["func"]
+reason = "asynchronous reset pin of the clk domain, sampled by its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_register_port.u_reset_sync.first_stage"]
+modes  = ["func"]
+reason = "asynchronous reset pin of the reg_clk domain, sampled by its reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_access_control.hold_data"]
+to     = ["u_register_port.reg_rdata"]
+reason = "read data held on clk until the synchronized acknowledge loads it on reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_port.access_write", "u_register_port.access_wdata", "u_register_port.access_address"]
+to     = ["g_group[*].u_fanout.write", "g_group[*].u_fanout.wdata", "g_group[*].u_fanout.address"]
+reason = "access captured on reg_clk and held until the synchronized request starts it on clk"
