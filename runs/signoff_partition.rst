@@ -49,3 +49,17 @@ Utilization                       55.1%
 The power and drop are estimates, since the macros' power is only the
 specification's figure per macro and their timing views are typical only.
 The DRC deck ran on 36 of the die's 90 windows.
+
+Run S12: sign-off after the fault entries were mended
+=====================================================
+
+The same command, on the same layout, after the planted faults were made to
+read the standard check inputs and damage them in place (commit f1d331f and
+the two after it), ended in:
+
+::
+
+   PASS  faults       6 of 6 items passed, 14 s
+   SIGNOFF PASS meter_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, record
+
+Every figure of run S10 came out the same.
