@@ -54,8 +54,8 @@ Run S12: sign-off after the fault entries were mended
 =====================================================
 
 The same command, on the same layout, after the planted faults were made to
-read the standard check inputs and damage them in place (commit f1d331f and
-the two after it), ended in:
+read the standard check inputs and damage them in place (commit 40308f6),
+ended in:
 
 ::
 
