@@ -16,37 +16,65 @@ state banks on the east, descriptor pins on the west edge.
 
 ## Status
 
-The design is not signed off. Both levels are synthesized at full size and
-placed at the target clock. The testbench passes at both levels. Clock
-trees, routing, GDS and the full sign-off run are the next work, and the
-targets that only they measure are open in the table below.
+The partition signs off: its whole sign-off run ends in SIGNOFF PASS (run
+S12). The top level is routed and streamed to GDS but is not signed off. Its
+first whole run (S11) failed the static drop (3.49% against its 1.5% share),
+the listing of its crossings, the partition's own verdict (levels) and the
+planted fault entries. The last three are mended, and the drop is the open
+work. The open items stand in `signoff/pending`.
+
+RTL freeze is declared at commit a78fdef. The final outlines are 80.784 x
+97.2 um for the partition (52.9% starting utilization, 55.1% placed) and
+125.118 x 453.33 um for the top (61.7% placed, partitions counted as
+macros). Later RTL changes need a reason from a report, a review or a failing
+test.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
 measured figure, with the commit and run that made it. Runs are described
-in `runs/`.
+in `runs/`. Own checks are the project's scripts in `checks/`, run by
+`make signoff`.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Clock `clk` at the slow corner, placed | 0.833 ns, WNS within -42 ps before the tree | partition +24.9 ps, top +49.4 ps, TNS 0 | 268448f, P1 and P2 |
-| Throughput, lowest group | at least 1,190 Mpps | 1,191 Mpps | 34a3640, sign-off bench `test=workload` |
-| Latency, west pins to east pins | at most 12 cycles | 9 cycles | 34a3640, sign-off bench `test=workload` |
-| Bench runs | all pass | 10 of 10 at both levels | 34a3640, `signoff run --only lock,design,bench` |
-| Coverage, lines and branches | 90% | passes at the top | 34a3640, `signoff run --only coverage` |
-| SLVT share of cells | at most 35% | partition 18.6%, top 8.7% | 268448f, synthesis S1 |
-| Partition starting utilization | 53% | 53% derivation, 54.3% placed | 268448f, P1 |
-| Channels between partitions | at most 12 um | 10 um | 268448f, P2 |
-| Static IR drop | 0.5% partition, 1.5% top | partition 0.32% (estimate on the placed grid), top not run | 268448f, G1 |
-| Spare cells | about 2% of cell area, flop within 25 um | top 3.4%, 20.5 um; partition 234 cells, 15.5 um | 268448f, P1 and P2 |
-| Insertion delay | 350 ps partition, 595 ps top | not built yet | |
-| Clock skew | 80 ps partition, 100 ps hierarchy | not built yet | |
-| Hold, SS and FF | no violation | not timed yet (no clock tree) | |
+| Setup, func, SS, extracted | no violation at 0.833 ns | partition +34.2 ps, top +24.9 ps | 40308f6 S12; 6d45199 S11 |
+| Hold, every corner | no violation | partition +13.5 ps, top +10.5 ps | S12; S11 |
+| Flat timing across the hierarchy | no violation | func setup +19.7 ps, hold +11.6 ps (slow, fast) | 56a6352, own check `check-flat-timing` |
+| Throughput, lowest group | at least 1,190 Mpps | 1,191 Mpps | S12, bench `test=workload` |
+| Latency, west pins to east pins | at most 12 cycles | 9 cycles | S12, bench `test=workload` |
+| Insertion, partition | at most 350 ps | 172.1 ps (slow) | 56a6352, own check `check-insertion` |
+| Insertion, top pin to any sink | at most 595 ps | 313.2 ps (slow, partition spread added) | 56a6352, own check `check-insertion` |
+| Skew, partition and hierarchy | 80 ps and 100 ps | 35.0 ps and 45.8 ps | 56a6352, own check `check-insertion` |
+| Port registers from the mean | within 30 ps | partition 14.4 ps, top 9.8 ps | 56a6352, own check `check-insertion` |
+| Clock-pin slew at typical | at most 60 ps | partition 28.0 ps, top 23.9 ps | S12; S11 |
+| SLVT share of cells | at most 35% | partition 7.7%, top 4.7% | 56a6352, own check `check-vt` |
+| Partition starting utilization | 53% | 52.87% | 56a6352, own check `check-utilization` |
+| Channels between partitions | at most 12 um | 10.23 um | 56a6352, own check `check-channels` |
+| Static IR drop | 0.5% partition, 1.5% top, 2% in all | partition 0.378%, top 3.49% (missed) | S12; S11 |
+| Spare cells | about 2% of cell area, flop within 25 um | partition 2.21%, 16.5 um; top 2.65%, 20.1 um | 56a6352, own check `check-spares` |
+| Scan chains | every chain shifts | partition 8 chains, 2,050 flops; top 40 chains, 10,190 flops | 56a6352, own check `check-scan` |
+| DRC and LVS | no marker beyond a stock block's | 0 and pass at both levels | S12; S11 |
+| Coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100%, 30 of 30 and 20 of 20 at both levels | S12; S11 |
 | Cell count | about 102,000 planned | 41,524 synthesized (8,744 per partition, 6,548 top) | 268448f, S1 |
 
 The cell count is well below the plan's estimate, and no logic was added to
 reach it. The specification (section 6) gives the breakdown and the reason
-`METERS` stays at 512.
+`METERS` stays at 512. The power and drop figures rest on the
+specification's macro power and on typical-only macro timing views, so they
+are estimates.
+
+## Known weaknesses
+
+- The sweep's hold of a meter between the two operations of a RATE write is
+  reached by the bench only by chance. A mutant that breaks it survived a
+  second draw of mutants (`--seed 2`); the default draw catches all.
+- The insertion and skew of the top add the partition's spread, measured on
+  the partition alone, to the arrival at each partition pin, instead of
+  timing every sink flat.
+- No SDC sets a clock-path slew limit, so the clock-slew script has nothing
+  to measure and passes for that reason alone.
+- The DRC deck runs on a sample of windows (36 of 90 in the partition).
 
 ## Layout of the repository
 
@@ -56,7 +84,7 @@ reach it. The specification (section 6) gives the breakdown and the reason
 | `model/` | cycle-exact reference model used by the bench |
 | `tb/` | self-checking top-level testbench and the four-state check |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, scan, placement and later stages (OpenROAD Tcl) |
+| `flow/` | floorplan, power grid, scan, placement clock trees, routing, GDS and views (OpenROAD Tcl) |
 | `tools/` | the synthesis script, tool wiring and tool notes (see `tools/README.rst`) |
 | `signoff/` | sign-off configurations and the locked limits |
 | `doc/` | specification, interface, design review |
@@ -66,7 +94,10 @@ reach it. The specification (section 6) gives the breakdown and the reason
 
 The project needs the implementation tools named in `tools/README.rst` and
 the `signoff` command, which is the project's sign-off. `make` builds every
-result from the committed files into `build/`.
+result from the committed files into `build/`, and `make views` the hand-off
+views (GDS, LEF, Liberty, netlist, SPEF and SDC of each level). `make
+signoff` builds both levels, runs the whole sign-off of each and the
+project's own checks, and fails if any of them fails.
 
 The test command, which CI runs, is
 
