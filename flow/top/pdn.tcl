@@ -12,16 +12,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # -----------------------------------------------------------------------------
 # Core grid
 # -----------------------------------------------------------------------------
-# M9 straps carry the bump sites, so they are the top's supply pins. The
-# V6 and V8 cut pitches keep the kit's via spacing rules.
+# M9 straps carry the bump sites, so they are the top's supply pins. M8 and
+# M9 hold no signal wires, so both are filled with 1.6 um straps at the
+# wide-metal spacing of 1.0 um: a 40 um bump then spreads its current over
+# a mesh of about 1.3 ohm a square per net instead of over single straps.
+# The V6 and V8 cut pitches keep the kit's via spacing rules.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 2.040 -pitch 4.320  -offset 1.000
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.400  -offset 1.250
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 1.062 -pitch 2.700  -offset 1.250
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.800 -offset 2.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 8.400 -pitch 20.000 -offset 4.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 18.400 -pitch 40.000 -offset 10.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 5.200  -offset 2.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 5.200  -offset 2.000
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -42,11 +45,17 @@ add_pdn_connect -grid partitions -layers {M7 M8}
 # -----------------------------------------------------------------------------
 # Counter banks
 # -----------------------------------------------------------------------------
+# Each bank draws about 11 mA through its M4 rails, so its own grid doubles
+# the M5 straps and adds M7 straps at a quarter of the core's pitch; the core
+# M6 straps cross it at 2.7 um and tie the two.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_64x64 \
   -orient R0 -halo {0.54 0.54 0.54 0.54}
-add_pdn_stripe -grid banks -layer M5 -width 0.120 -spacing 0.960 -pitch 2.160 -offset 0.600
+add_pdn_stripe -grid banks -layer M5 -width 0.120 -spacing 0.420 -pitch 1.080 -offset 0.600
+add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 0.806 -pitch 2.700 -offset 0.800
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid banks -layers {M7 M8}
 
 pdngen
 check_power_grid -net VDD
