@@ -373,6 +373,14 @@ is shared as 0.5% in the partition and 1.5% at the top. The partition's grid
 uses M5 straps of 0.216 um at 2.16 um and M6 straps of 0.576 um at 5.4 um,
 which the placed estimate puts at 0.32% on VDD and 0.30% on VSS.
 
+The top is fed at bump sites on M9 on a 40 um pitch, in columns at x = 28,
+68 and 108 um and eleven rows from y = 26.665 um, with VDD and VSS
+alternating. Each bump is taken as a 16 um pad over the M9 straps of its net.
+M8 and M9 carry no signals at the top and are filled with 1.6 um straps at
+1 um spacing. M6 straps stand at 2.7 um, and the counter banks sit on a
+grid of M5 straps at 1.08 um tied through M7 straps at 2.7 um, because each
+bank draws its current through its own small grid at the edge of the die.
+
 9 Port budgets
 ==============
 

@@ -26,6 +26,7 @@ F1     56a6352   partition   final            +27.1     0       +13.0   0       
 C2     56a6352   top         clock tree       --        --      --      --        --     --            ``backend_top.rst``
 R2     56a6352   top         detail route     --        --      --      0         0      --            ``backend_top.rst``
 F2     56a6352   top         final            +19.7     0       +11.6   0         0      34,226 (*)    ``backend_top.rst``
+G2     ec3dbbe   top         grid trials      +29.0     0       +10.8   0         0      --            ``grid_top.rst``
 =====  ========  ==========  ===============  ========  ======  ======  ========  =====  ============  ==============================
 
 (*) The top's design area counts the four partitions as macros.
