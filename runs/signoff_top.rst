@@ -59,3 +59,29 @@ Lines, branches, mutants          100%, 100%, 30 of 30
 The top is timed on the partition's Liberty views, so its slack leaves out
 paths inside the partitions. Flat timing across the hierarchy is the
 project's own check (``make check-flat-timing``).
+
+Run S13: sign-off with the bump-fed grid
+========================================
+
+The same command (``-j 10``), after the crossings were listed (commit
+4aecd73), the partition had signed off (run S12) and the grid was fed at
+bump sites (commit ec3dbbe, run G2), ended in 8 minutes 46 seconds:
+
+::
+
+   PASS  ir           2 of 2 items passed, 358 s
+           note: static, with ideal supplies: VDD at the 135 points of power.sources; VSS at the 144 points of power.sources
+   SIGNOFF PASS meter_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+================================  ======================  ===================
+Figure                            S11                     S13
+================================  ======================  ===================
+Setup slack, SS                   +24.9 ps                +29.0 ps
+Hold slack                        +10.5 ps                +10.8 ps
+Clock latency, SS (mean)          260.7 ps                267.6 ps
+Clock skew                        28.8 ps                 27.9 ps
+Port register skew                16.4 ps                 15.7 ps
+Static drop                       3.49%                   1.30%
+Power (partitions included)       34.7 mW (blocks at 0)   237.0 mW
+Cells over all levels             --                      41,474
+================================  ======================  ===================

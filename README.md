@@ -16,12 +16,12 @@ state banks on the east, descriptor pins on the west edge.
 
 ## Status
 
-The partition signs off: its whole sign-off run ends in SIGNOFF PASS (run
-S12). The top level is routed and streamed to GDS but is not signed off. Its
-first whole run (S11) failed the static drop (3.49% against its 1.5% share),
-the listing of its crossings, the partition's own verdict (levels) and the
-planted fault entries. The last three are mended, and the drop is the open
-work. The open items stand in `signoff/pending`.
+The whole sign-off runs of the partition (S12) and of the top (S13) each
+end in SIGNOFF PASS. The design is not signed off yet: those runs were made
+level by level on the working build, not by one `make signoff` from a clean
+checkout, and one of the project's own checks fails (the spare share of the
+top, 2.64%, lies outside the script's reading of "about 2%"; it stands in
+`signoff/pending`). Revision A1 is not started.
 
 RTL freeze is declared at commit a78fdef. The final outlines are 80.784 x
 97.2 um for the partition (52.9% starting utilization, 55.1% placed) and
@@ -38,24 +38,24 @@ in `runs/`. Own checks are the project's scripts in `checks/`, run by
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Setup, func, SS, extracted | no violation at 0.833 ns | partition +34.2 ps, top +24.9 ps | 40308f6 S12; 6d45199 S11 |
-| Hold, every corner | no violation | partition +13.5 ps, top +10.5 ps | S12; S11 |
-| Flat timing across the hierarchy | no violation | func setup +19.7 ps, hold +11.6 ps (slow, fast) | 56a6352, own check `check-flat-timing` |
+| Setup, func, SS, extracted | no violation at 0.833 ns | partition +34.2 ps, top +29.0 ps | 40308f6 S12; ec3dbbe S13 |
+| Hold, every corner | no violation | partition +13.5 ps, top +10.8 ps | S12; S13 |
+| Flat timing across the hierarchy | no violation | func setup +25.6 ps (slow), hold +10.9 ps (fast) | ec3dbbe, own check `check-flat-timing` |
 | Throughput, lowest group | at least 1,190 Mpps | 1,191 Mpps | S12, bench `test=workload` |
 | Latency, west pins to east pins | at most 12 cycles | 9 cycles | S12, bench `test=workload` |
-| Insertion, partition | at most 350 ps | 172.1 ps (slow) | 56a6352, own check `check-insertion` |
-| Insertion, top pin to any sink | at most 595 ps | 313.2 ps (slow, partition spread added) | 56a6352, own check `check-insertion` |
-| Skew, partition and hierarchy | 80 ps and 100 ps | 35.0 ps and 45.8 ps | 56a6352, own check `check-insertion` |
-| Port registers from the mean | within 30 ps | partition 14.4 ps, top 9.8 ps | 56a6352, own check `check-insertion` |
-| Clock-pin slew at typical | at most 60 ps | partition 28.0 ps, top 23.9 ps | S12; S11 |
-| SLVT share of cells | at most 35% | partition 7.7%, top 4.7% | 56a6352, own check `check-vt` |
-| Partition starting utilization | 53% | 52.87% | 56a6352, own check `check-utilization` |
-| Channels between partitions | at most 12 um | 10.23 um | 56a6352, own check `check-channels` |
-| Static IR drop | 0.5% partition, 1.5% top, 2% in all | partition 0.378%, top 3.49% (missed) | S12; S11 |
-| Spare cells | about 2% of cell area, flop within 25 um | partition 2.21%, 16.5 um; top 2.65%, 20.1 um | 56a6352, own check `check-spares` |
-| Scan chains | every chain shifts | partition 8 chains, 2,050 flops; top 40 chains, 10,190 flops | 56a6352, own check `check-scan` |
-| DRC and LVS | no marker beyond a stock block's | 0 and pass at both levels | S12; S11 |
-| Coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100%, 30 of 30 and 20 of 20 at both levels | S12; S11 |
+| Insertion, partition | at most 350 ps | 172.1 ps (slow) | ec3dbbe, own check `check-insertion` |
+| Insertion, top pin to any sink | at most 595 ps | 323.9 ps (slow, partition spread added) | ec3dbbe, own check `check-insertion` |
+| Skew, partition and hierarchy | 80 ps and 100 ps | 35.0 ps and 44.2 ps | ec3dbbe, own check `check-insertion` |
+| Port registers from the mean | within 30 ps | partition 14.4 ps, top 10.8 ps | ec3dbbe, own check `check-insertion` |
+| Clock-pin slew at typical | at most 60 ps | partition 28.0 ps, top 24.3 ps | S12; S13 |
+| SLVT share of cells | at most 35% | partition 7.7%, top 4.7% | ec3dbbe, own check `check-vt` |
+| Partition starting utilization | 53% | 52.87% | ec3dbbe, own check `check-utilization` |
+| Channels between partitions | at most 12 um | 10.23 um | ec3dbbe, own check `check-channels` |
+| Static IR drop | 0.5% partition, 1.5% top, 2% in all | partition 0.378%, top 1.30%, 1.68% in all | S12; S13; own check `check-ir` |
+| Spare cells | about 2% of cell area, flop within 25 um | partition 2.21%; top 2.64% (fails the check's 1.5 to 2.5%); reach within 25 um at both | ec3dbbe, own check `check-spares` |
+| Scan chains | every chain shifts | partition 8 chains, 2,050 flops; top 40 chains, 10,190 flops | ec3dbbe, own check `check-scan` |
+| DRC and LVS | no marker beyond a stock block's | 0 and pass at both levels | S12; S13 |
+| Coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100%, 30 of 30 and 20 of 20 at both levels | S12; S13 |
 | Cell count | about 102,000 planned | 41,524 synthesized (8,744 per partition, 6,548 top) | 268448f, S1 |
 
 The cell count is well below the plan's estimate, and no logic was added to
