@@ -29,9 +29,9 @@ the value on the pin just before rising edge n is taken.
 
 The top level has the ports in the table below. ``g`` is the group, 0 to 3.
 
-=====================  =====  ========  ====================================================
+=====================  =====  ========  =========================================================
 Port                   Width  Dir       Meaning
-=====================  =====  ========  ====================================================
+=====================  =====  ========  =========================================================
 ``clk``                1      in        packet clock, 1.2 GHz
 ``rst_n``              1      in        reset of the ``clk`` domain, active low, asynchronous
 ``reg_clk``            1      in        register clock, 200 MHz, asynchronous to ``clk``
@@ -55,7 +55,7 @@ Port                   Width  Dir       Meaning
 ``scan_en``            1      in        scan shift enable, 0 in function
 ``scan_in``            40     in        scan chain inputs
 ``scan_out``           40     out       scan chain outputs
-=====================  =====  ========  ====================================================
+=====================  =====  ========  =========================================================
 
 Descriptor, result and ``scan_*`` pins are timed on ``clk``. All ``reg_*``
 pins other than ``reg_clk`` and ``reg_rst_n`` are timed on ``reg_clk``.
@@ -125,7 +125,7 @@ The 16-bit word address selects a group and a unit, as the table below gives.
 ===============  ===========  ===============================================
 ``reg_addr``     Unit         Partition address
 ===============  ===========  ===============================================
-``[15:14]``      group g      
+``[15:14]``      group g
 ``[13] = 0``     partition g  ``cfg_addr = {1'b0, reg_addr[12:0]}``
 ``[13] = 1``     counters g   word ``reg_addr[5:0]``, with ``[12:6]`` zero
 ===============  ===========  ===============================================
@@ -139,15 +139,15 @@ zero and a write changes nothing. Both are acknowledged.
 The partition's registers are listed in the table below. ``m`` is the meter
 index (0 to 511) and ``p`` the port (0 to 15).
 
-=================  ======  ====  ==============================================================
-Address            Name    Kind  Fields
-=================  ======  ====  ==============================================================
-``0x0000 + m``     STATE   RW    ``[63:40] tc``, ``[39:16] tp``, ``[15:0] ts``
-``0x0200 + m``     RATE    RW    ``[63:48] cir``, ``[47:32] pir``, ``[31:16] cbs``, ``[15:0] pbs``
-``0x0400 + p``     PORT    RW    ``[5:0] gap``, ``[9:8] vlan``, ``[13:12] pppoe``
-``0x0410``         CONTROL RW    ``[8:0] tick_cycles``
-``0x0411``         LENGTH  RES   reserved in revision A0
-=================  ======  ====  ==============================================================
+=================  ==========  ====  =================================================================
+Address            Name        Kind  Fields
+=================  ==========  ====  =================================================================
+``0x0000 + m``     STATE       RW    ``[63:40] tc``, ``[39:16] tp``, ``[15:0] ts``
+``0x0200 + m``     RATE        RW    ``[63:48] cir``, ``[47:32] pir``, ``[31:16] cbs``, ``[15:0] pbs``
+``0x0400 + p``     PORT        RW    ``[5:0] gap``, ``[9:8] vlan``, ``[13:12] pppoe``
+``0x0410``         CONTROL RW        ``[8:0] tick_cycles``
+``0x0411``         LENGTH      RES   reserved in revision A0
+=================  ==========  ====  =================================================================
 
 The fields behave as follows.
 

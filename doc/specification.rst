@@ -311,16 +311,16 @@ The outline follows from 53% starting utilization of cells and macros, with
 the area of the scan flops that replace the plain flops after the
 floorplan.
 
-===========================  ==============
+===========================  ==================
 Item                         Value
-===========================  ==============
+===========================  ==================
 Standard cells               1,273.4 um2
 Scan flop growth             149.4 um2
 Macros                       2,528.1 um2
 Core at 53%                  7,454.6 um2
 Core (height/width 1.2)      78.624 x 95.040 um
 Die (1.08 um margin)         80.784 x 97.200 um
-===========================  ==============
+===========================  ==================
 
 Data flows from west to east. The descriptor pins stand on the west edge in
 the parser's order. The rate tables stand against the north and south edges
@@ -390,17 +390,17 @@ output drives 4 fF at the top (a neighbour's input buffer about 20 um away)
 and 3 fF at the partition (one top register about 15 um away). The
 partition's own budgets follow from the top's, as the table below gives.
 
-=============================  ==========  ========================================================
-Port                           Max delay   Derivation
-=============================  ==========  ========================================================
-``desc_*`` in                  320 ps      the top's 300 ps plus 20 ps for the top's input buffer
-                                           and the 4 um wire
-``res_*`` out                  250 ps      100 ps skew across the hierarchy, 80 ps wire and buffer,
-                                           40 ps setup and 30 ps margin at the east-strip register
-``cfg_*``, ``rst_n`` in        250 ps      60 ps clock to output, 90 ps wire and buffer, 100 ps skew
-``cfg_ack``, ``cfg_rdata`` out 250 ps      as for the inputs
-``scan_in``, ``scan_out``      250 ps      in function; 3,000 ps in shift (30% of the shift period)
-=============================  ==========  ========================================================
+=====================================  ==========  =========================================================
+Port                                   Max delay   Derivation
+=====================================  ==========  =========================================================
+``desc_*`` in                          320 ps      the top's 300 ps plus 20 ps for the top's input buffer
+                                                   and the 4 um wire
+``res_*`` out                          250 ps      100 ps skew across the hierarchy, 80 ps wire and buffer,
+                                                   40 ps setup and 30 ps margin at the east-strip register
+``cfg_*``, ``rst_n`` in                250 ps      60 ps clock to output, 90 ps wire and buffer, 100 ps skew
+``cfg_ack``, ``cfg_rdata`` out 250 ps              as for the inputs
+``scan_in``, ``scan_out``              250 ps      in function; 3,000 ps in shift (30% of the shift period)
+=====================================  ==========  =========================================================
 
 Minimum delays are 0 everywhere. ``rst_n`` and ``reg_rst_n`` at the top
 reach only the reset synchronizers and are bounded to one period of the

@@ -18,14 +18,14 @@ pin) is spliced in above its root. The stage reads the partition's mean
 insertion from its timing view and inserted two delay buffers to bring the
 top's own registers to it.
 
-============================================  ===========  ===========
-Figure                                        Slow         Fast
-============================================  ===========  ===========
-Top registers, mean arrival                   273.5 ps     165.2 ps
-Partition registers, mean arrival             276.9 ps     169.1 ps
+============================================  ============  ===========
+Figure                                        Slow          Fast
+============================================  ============  ===========
+Top registers, mean arrival                   273.5 ps      165.2 ps
+Partition registers, mean arrival             276.9 ps      169.1 ps
 Trunk to partition pins                       about 138 ps
 Top register skew                             15 ps
-============================================  ===========  ===========
+============================================  ============  ===========
 
 Run R2: routing
 ===============
@@ -42,15 +42,15 @@ violation.
 Run F2: final database
 ======================
 
-=====================================  ============
+=====================================  ================
 Figure                                 Value
-=====================================  ============
+=====================================  ================
 Setup WNS, slow corner (extracted)     +19.7 ps
 Hold WNS                               +11.6 ps
 Global-route overflow                  0
 Router violations                      0
 Area (partitions as macros)            34,226 um2 (62%)
-=====================================  ============
+=====================================  ================
 
 The GDS merge first lost about 90% of the partition's instances while it
 merged the kit cells that both levels hold, and LVS failed with "meter_partition
