@@ -75,6 +75,9 @@ are estimates.
 - No SDC sets a clock-path slew limit, so the clock-slew script has nothing
   to measure and passes for that reason alone.
 - The DRC deck runs on a sample of windows (36 of 90 in the partition).
+- The layout stages up to detailed placement follow their inputs' dates;
+  only synthesis and the later stages follow content stamps, so touching an
+  input without changing it reruns those stages.
 
 ## Layout of the repository
 
