@@ -27,6 +27,9 @@ C2     56a6352   top         clock tree       --        --      --      --      
 R2     56a6352   top         detail route     --        --      --      0         0      --            ``backend_top.rst``
 F2     56a6352   top         final            +19.7     0       +11.6   0         0      34,226 (*)    ``backend_top.rst``
 G2     ec3dbbe   top         grid trials      +29.0     0       +10.8   0         0      --            ``grid_top.rst``
+S12    40308f6   partition   sign-off         +34.2     0       +13.5   0         0      4,096         ``signoff_partition.rst``
+S13    ec3dbbe   top         sign-off         +29.0     0       +10.8   0         0      --            ``signoff_top.rst``
+S14    aad7551   both        make signoff     +29.0     0       +10.8   0         0      --            ``signoff_clean.rst``
 =====  ========  ==========  ===============  ========  ======  ======  ========  =====  ============  ==============================
 
 (*) The top's design area counts the four partitions as macros.

@@ -16,12 +16,12 @@ state banks on the east, descriptor pins on the west edge.
 
 ## Status
 
-The whole sign-off runs of the partition (S12) and of the top (S13) each
-end in SIGNOFF PASS. The design is not signed off yet: those runs were made
-level by level on the working build, not by one `make signoff` from a clean
-checkout, and one of the project's own checks fails (the spare share of the
-top, 2.64%, lies outside the script's reading of "about 2%"; it stands in
-`signoff/pending`). Revision A1 is not started.
+`make signoff` from a clean checkout (run S14, commit aad7551) rebuilt both
+levels to GDS and ended in SIGNOFF PASS at the partition and at the top. The
+design is not signed off, because one of the project's own checks fails: the
+top's spare cells take 2.64% of its cell area, outside the check's reading
+of "about 2%" (1.5 to 2.5%). The item stands in `signoff/pending`. Revision
+A1 is not started.
 
 RTL freeze is declared at commit a78fdef. The final outlines are 80.784 x
 97.2 um for the partition (52.9% starting utilization, 55.1% placed) and
