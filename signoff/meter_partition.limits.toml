@@ -25,3 +25,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at the specification's 53% starting utilization (80.784 x 97.2 um)
+[[goal]]
+figure = "die_area_um2"
+max = 7853.0

@@ -58,3 +58,8 @@ min = 1190.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# Outline of the partition column with its channels and strips (125.118 x 453.33 um)
+[[goal]]
+figure = "die_area_um2"
+max = 56720.0
