@@ -48,37 +48,40 @@ run_check = mkdir -p $(dir $(1)) && { timeout $(CHECK_TIMEOUT) $(2) > $(1) 2>&1;
 # -----------------------------------------------------------------------------
 # Clock insertion, skew and port registers
 # -----------------------------------------------------------------------------
-# The top adds each partition's spread, measured on the partition's layout.
+# The partition is timed alone from its layout. The top is linked flat from
+# both netlists with every partition copy, from the same netlists and
+# parasitics as the flat timing below, so another layout is measured by
+# naming its files (TOP_CHECK_NETLIST, PARTITION_FLAT_SPEF and so on).
 .PHONY: check-insertion check-insertion-partition check-insertion-top
 check-insertion: check-insertion-partition check-insertion-top
 
-# $(1) level, $(2) corner, $(3) environment, $(4) database, $(5) sign-off
-# folder, $(6) parasitics given on the command line, $(7) figures written,
-# $(8) partition figures read
-insertion_check = $(call run_check,$(CHECKS)/insertion/$(7)_$(2).log, \
-  env $(3) CORNERS=$(2) CHECK_DB=$(4) CHECK_SDC=constraints/$(1).func.sdc \
-  CHECK_SPEF=$(or $(6),$(call check_spef,$(2),$(5),$(BUILD)/$(1))) CHECK_FIGURES=$(CHECKS)/insertion/$(7).figures \
-  CHECK_PARTITION_FIGURES=$(CHECKS)/insertion/$(8).figures \
+# $(1) corner
+insertion_partition = $(call run_check,$(CHECKS)/insertion/meter_partition_$(1).log, \
+  env $(PARTITION_CHECK_ENV) CORNERS=$(1) CHECK_DB=$(PARTITION_CHECK_DB) CHECK_SDC=constraints/meter_partition.func.sdc \
+  CHECK_SPEF=$(or $(PARTITION_CHECK_SPEF),$(call check_spef,$(1),$(PARTITION_SIGNOFF),$(PARTITION))) \
+  $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit checks/clock_insertion.tcl)
+
+insertion_top = $(call run_check,$(CHECKS)/insertion/meter_top_$(1).log, \
+  env $(CHECK_PLATFORM) CHECK_LEVEL=meter_top CORNERS=$(1) CHECK_SDC=constraints/meter_top.func.sdc \
+  CHECK_TOP_NETLIST=$(TOP_CHECK_NETLIST) CHECK_PARTITION_NETLIST=$(PARTITION_CHECK_NETLIST) \
+  CHECK_TOP_SPEF=$(call flat_spef,TOP,$(1),$(TOP)) CHECK_PARTITION_SPEF=$(call flat_spef,PARTITION,$(1),$(PARTITION)) \
   $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit checks/clock_insertion.tcl)
 
 check-insertion-partition:
-	@rm -f $(CHECKS)/insertion/meter_partition.figures; failed=""; \
-	$(foreach corner,$(CHECK_CORNERS),$(call insertion_check,meter_partition,$(corner),$(PARTITION_CHECK_ENV),$(PARTITION_CHECK_DB),$(PARTITION_SIGNOFF),$(PARTITION_CHECK_SPEF),meter_partition) || failed=1;) \
+	@failed=""; \
+	$(foreach corner,$(CHECK_CORNERS),$(call insertion_partition,$(corner)) || failed=1;) \
 	test -z "$$failed"
 
-# The partition is measured again first, into figures of the top's own, so
-# that they follow its current layout; they are written even when it misses
-# a limit.
 check-insertion-top:
-	@rm -f $(CHECKS)/insertion/top_partition.figures $(CHECKS)/insertion/meter_top.figures; \
-	$(foreach corner,$(CHECK_CORNERS),$(call insertion_check,meter_partition,$(corner),$(PARTITION_CHECK_ENV),$(PARTITION_CHECK_DB),$(PARTITION_SIGNOFF),$(PARTITION_CHECK_SPEF),top_partition) > /dev/null || true;) \
-	failed=""; \
-	$(foreach corner,$(CHECK_CORNERS),$(call insertion_check,meter_top,$(corner),$(TOP_CHECK_ENV),$(TOP_CHECK_DB),$(TOP_SIGNOFF),$(TOP_CHECK_SPEF),meter_top,top_partition) || failed=1;) \
+	@failed=""; \
+	$(foreach corner,$(CHECK_CORNERS),$(call insertion_top,$(corner)) || failed=1;) \
 	test -z "$$failed"
 
 # -----------------------------------------------------------------------------
-# Clock tree slew, where the constraints set a clock path limit
+# Clock tree slew against the constraints' clock path limit
 # -----------------------------------------------------------------------------
+# Every mode's constraints must set the limit. The top's tree is measured up
+# to the partitions' clk pins, and the partition's check covers the rest.
 PARTITION_CLOCK_SDC ?= constraints/meter_partition.func.sdc constraints/meter_partition.shift.sdc
 TOP_CLOCK_SDC       ?= constraints/meter_top.func.sdc constraints/meter_top.shift.sdc
 

@@ -1,173 +1,295 @@
 # =============================================================================
 # clock_insertion.tcl : clock insertion, skew and port register balance
 # =============================================================================
-set level   $::env(CHECK_LEVEL)
-set corner  $::env(CORNERS)
-set figures $::env(CHECK_FIGURES)
+set level  $::env(CHECK_LEVEL)
+set corner $::env(CORNERS)
 set flow_dir [file join [file dirname [file dirname [file normalize [info script]]]] flow]
 
 # -----------------------------------------------------------------------------
 # Limits in ps
 # -----------------------------------------------------------------------------
-set limits [dict create \
-  meter_partition {insertion 350 skew  80 port_offset 30 inputs {desc_* cfg_*} outputs {res_* cfg_*}} \
-  meter_top       {insertion 595 skew 100 port_offset 30 inputs {desc*}        outputs {res*}}]
-set limit [dict get $limits $level]
+set partition_limits {insertion 350 skew 80 port_offset 30 inputs {desc_* cfg_*} outputs {res_* cfg_*}}
+set top_limits       {insertion 595 skew 100 port_offset 30 inputs {desc*} outputs {res*}}
 
 # -----------------------------------------------------------------------------
 # Design and timing
 # -----------------------------------------------------------------------------
-read_db $::env(CHECK_DB)
-source $flow_dir/liberty.tcl
-read_sdc $::env(CHECK_SDC)
-set_propagated_clock [all_clocks]
-if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-  read_spef $::env(CHECK_SPEF)
-  set parasitics "extracted ($::env(CHECK_SPEF))"
+# The partition is timed alone from its database. The top is linked flat
+# from both netlists, each partition copy with its own parasitics, so that
+# every sink is timed from the top's clk port.
+proc readable {args} {
+  global level corner
+  foreach file $args {
+    if {$file eq "" || ![file readable $file]} {
+      puts "FAIL clock insertion of $level at $corner: input '$file' can't be read"
+      exit 1
+    }
+  }
+}
+
+if {$level eq "meter_partition"} {
+  readable $::env(CHECK_DB) $::env(CHECK_SDC)
+  read_db $::env(CHECK_DB)
+  source $flow_dir/liberty.tcl
+  read_sdc $::env(CHECK_SDC)
+  set_propagated_clock [all_clocks]
+  set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+  if {$spef eq ""} {
+    set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+    estimate_parasitics -placement
+    set parasitics "placement estimate"
+  } else {
+    readable $spef
+    read_spef $spef
+    set parasitics "extracted ($spef)"
+  }
+  set instances {}
 } else {
-  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-  estimate_parasitics -placement
-  set parasitics "placement estimate"
+  set top_netlist       $::env(CHECK_TOP_NETLIST)
+  set partition_netlist $::env(CHECK_PARTITION_NETLIST)
+  set top_spef          $::env(CHECK_TOP_SPEF)
+  set partition_spef    $::env(CHECK_PARTITION_SPEF)
+  readable $top_netlist $partition_netlist $top_spef $partition_spef $::env(CHECK_SDC)
+  source $flow_dir/lef.tcl
+  source $flow_dir/liberty.tcl
+  read_verilog $partition_netlist
+  read_verilog $top_netlist
+  link_design -hier meter_top
+
+  # Port delays sit at the registers' mean arrival, which the constraints
+  # compute only with the tree marked as built.
+  set ::clock_tree_built 1
+  read_sdc $::env(CHECK_SDC)
+  set_propagated_clock [all_clocks]
+
+  # Partition copies as the top netlist instantiates them
+  set stream [open $top_netlist]
+  set matches [regexp -all -inline -line {^\s*meter_partition\s+(\S+)\s*\(} [read $stream]]
+  close $stream
+  set instances [lsort [lmap {match name} $matches {set name}]]
+
+  read_spef $top_spef
+  if {[llength $instances] == 0} {
+    puts "FAIL clock insertion of $level at $corner: no meter_partition instance in $top_netlist"
+    exit 1
+  }
+  foreach instance $instances {
+    read_spef -path $instance $partition_spef
+  }
+  set parasitics "extracted ($top_spef, $partition_spef for [llength $instances] partitions)"
 }
 puts "clock insertion of $level at $corner, parasitics by $parasitics"
 
 # -----------------------------------------------------------------------------
-# Sink arrivals
+# Clock network
 # -----------------------------------------------------------------------------
-# Arrivals are the late rising-edge arrivals of one corner, taken from the
-# clk port so that the driving cell at the port is left out.
-set origin [get_property [get_ports clk] arrival_max_rise]
-set sinks     [dict create]
-set registers [dict create]
-set blocks    [dict create]
-foreach pin [all_registers -clock clk -clock_pins] {
-  set inst [get_property $pin instance]
-  set cell [get_property [get_property $inst liberty_cell] name]
-  if {[string match ICG* $cell]} {
-    continue
+# The walk from a pin stops at hierarchical boundaries, so every partition
+# copy is walked again from its own clk pin.
+set sources [list [get_ports clk]]
+foreach instance $instances {
+  lappend sources [get_pins $instance/clk]
+}
+set network [dict create]
+set sinks   [dict create]
+foreach source $sources {
+  foreach pin [get_fanout -from $source] {
+    dict set network [get_full_name $pin] $pin
   }
-  set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival]} {
-    puts "FAIL no arrival at [get_full_name $pin]"
-    exit 1
-  }
-  set arrival [expr {$arrival - $origin}]
-  if {$cell eq "meter_partition"} {
-    dict set blocks [get_full_name $inst] $arrival
-  } else {
-    dict set sinks [get_full_name $pin] $arrival
-    dict set registers [get_full_name $inst] $arrival
+  foreach pin [get_fanout -from $source -endpoints_only] {
+    if {![get_property $pin is_port] && ![get_property $pin is_hierarchical]} {
+      dict set sinks [get_full_name $pin] $pin
+    }
   }
 }
 if {[dict size $sinks] == 0} {
   puts "FAIL no flop or memory on clk"
   exit 1
 }
-
-set arrivals [dict values $sinks]
-set earliest [tcl::mathfunc::min {*}$arrivals]
-set latest   [tcl::mathfunc::max {*}$arrivals]
-set mean     [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-puts [format "  own sinks        %6d, arrivals %.1f to %.1f ps, mean %.1f ps" \
-  [dict size $sinks] $earliest $latest $mean]
-
-# Partitions add the spread that their own run measured from their clk pin
-set hierarchy_earliest $earliest
-set hierarchy_latest   $latest
-if {[dict size $blocks]} {
-  set inner_file $::env(CHECK_PARTITION_FIGURES)
-  if {![file readable $inner_file]} {
-    puts "FAIL no partition figures in $inner_file"
-    exit 1
+set missed {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {![dict exists $sinks [get_full_name $pin]]} {
+    lappend missed [get_full_name $pin]
   }
-  set inner [dict create]
-  set stream [open $inner_file]
-  foreach line [split [read $stream] \n] {
-    if {[regexp {^(\w+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)$} $line -> name low high average]} {
-      dict set inner $name [list $low $high $average]
+}
+if {[llength $missed]} {
+  puts "FAIL [llength $missed] register clock pins not reached from clk: [lrange $missed 0 4]"
+  exit 1
+}
+
+# An unannotated clock net would time as an ideal wire and pass.
+if {[string match extracted* $parasitics]} {
+  utl::redirectStringBegin
+  report_parasitic_annotation -report_unannotated
+  set report [utl::redirectStringEnd]
+  set headers 0
+  set bare    {}
+  foreach line [split $report \n] {
+    if {[regexp {^Found \d+ .*drivers\.$} $line]} {
+      incr headers
+    } elseif {[regexp {^ (\S+)$} $line -> name]} {
+      set name [string map {\\ {}} $name]
+      if {[dict exists $network $name]} {
+        lappend bare $name
+      }
     } elseif {[string trim $line] ne ""} {
-      puts "FAIL unread line in $inner_file: $line"
+      puts "FAIL unread line in the annotation report: $line"
       exit 1
     }
   }
-  close $stream
-  if {![dict exists $inner $corner]} {
-    puts "FAIL $inner_file has no $corner corner"
+  if {$headers == 0} {
+    puts "FAIL the annotation report can't be read"
     exit 1
   }
-  lassign [dict get $inner $corner] inner_low inner_high
-  dict for {name arrival} $blocks {
-    set low  [expr {$arrival + $inner_low}]
-    set high [expr {$arrival + $inner_high}]
-    puts [format "  %-16s clk pin %.1f ps, sinks %.1f to %.1f ps" $name $arrival $low $high]
-    set hierarchy_earliest [expr {min($hierarchy_earliest, $low)}]
-    set hierarchy_latest   [expr {max($hierarchy_latest, $high)}]
+  if {[llength $bare]} {
+    puts "FAIL [llength $bare] clock network drivers without parasitics: [lrange $bare 0 4]"
+    exit 1
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Sink arrivals
+# -----------------------------------------------------------------------------
+# Arrivals are the late rising-edge arrivals of one corner, taken from the
+# clk port so that the driving cell at the port is left out.
+proc arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {![string is double -strict $value]} {
+    puts "FAIL no arrival at [get_full_name $pin]"
+    exit 1
+  }
+  return $value
+}
+set origin [arrival [get_ports clk]]
+
+# Scopes: the level's own logic (""), then each partition copy
+set scopes [concat [list ""] $instances]
+foreach scope $scopes {
+  dict set arrivals  $scope {}
+  dict set registers $scope [dict create]
+}
+dict for {name pin} $sinks {
+  set scope ""
+  foreach instance $instances {
+    if {[string match $instance/* $name]} {
+      set scope $instance
+    }
+  }
+  set time [expr {[arrival $pin] - $origin}]
+  dict lappend arrivals $scope $time
+  set inst [get_full_name [get_property $pin instance]]
+  if {![dict exists $registers $scope $inst] || $time > [dict get $registers $scope $inst]} {
+    dict set registers $scope $inst $time
   }
 }
 
 # -----------------------------------------------------------------------------
 # Port registers
 # -----------------------------------------------------------------------------
-set port_registers [dict create]
-set paths [find_timing_paths -from [get_ports [dict get $limit inputs]] -path_delay max \
-  -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-foreach path $paths {
-  set name [get_full_name [get_property [get_property $path endpoint] instance]]
-  if {[dict exists $registers $name]} {
-    dict set port_registers $name [dict get $registers $name]
+# Registers that a port path starts or ends at, with their arrival. The
+# level's ports are path ends (-from, -to), a partition copy's pins are
+# passed through.
+proc port_registers {known into inputs from outputs} {
+  set found [dict create]
+  set paths [find_timing_paths $into $inputs -path_delay max \
+    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  foreach path $paths {
+    set name [get_full_name [get_property [get_property $path endpoint] instance]]
+    if {[dict exists $known $name]} {
+      dict set found $name [dict get $known $name]
+    }
   }
-}
-set paths [find_timing_paths -to [get_ports [dict get $limit outputs]] -path_delay max \
-  -group_path_count 100000 -endpoint_path_count 1000]
-foreach path $paths {
-  set name [get_full_name [get_property [get_property $path startpoint] instance]]
-  if {[dict exists $registers $name]} {
-    dict set port_registers $name [dict get $registers $name]
+  set paths [find_timing_paths $from $outputs -path_delay max \
+    -group_path_count 100000 -endpoint_path_count 1000]
+  foreach path $paths {
+    set name [get_full_name [get_property [get_property $path startpoint] instance]]
+    if {[dict exists $known $name]} {
+      dict set found $name [dict get $known $name]
+    }
   }
-}
-if {[dict size $port_registers] == 0} {
-  puts "FAIL no register found on a port path"
-  exit 1
-}
-set port_offset 0.0
-dict for {name arrival} $port_registers {
-  if {abs($arrival - $mean) >= $port_offset} {
-    set port_offset [expr {abs($arrival - $mean)}]
-    set port_worst  $name
-  }
+  return $found
 }
 
 # -----------------------------------------------------------------------------
 # Verdict
 # -----------------------------------------------------------------------------
 set failures 0
+set judged   0
 proc judge {name figure bound detail} {
-  global failures
+  global failures judged
+  incr judged
   set verdict [expr {$figure <= $bound ? "PASS" : "FAIL"}]
   if {$verdict eq "FAIL"} {
     incr failures
   }
-  puts [format "%-4s %-18s %7.1f ps  limit %5.1f ps  %s" $verdict $name $figure $bound $detail]
+  puts [format "%-4s %-26s %7.1f ps  limit %5.1f ps  %s" $verdict $name $figure $bound $detail]
 }
 
-set own_skew [expr {$latest - $earliest}]
-judge insertion     $hierarchy_latest [dict get $limit insertion] "from the clk pin, $corner"
-if {$level eq "meter_partition"} {
-  judge skew        $own_skew [dict get $limit skew] "[dict size $sinks] sinks, $corner"
-} else {
-  judge skew        [expr {$hierarchy_latest - $hierarchy_earliest}] [dict get $limit skew] \
-    "own sinks and the partitions' sinks, $corner"
-}
-judge port_offset   $port_offset [dict get $limit port_offset] \
-  "[dict size $port_registers] port registers from the mean, worst $port_worst"
+set every [concat {*}[dict values $arrivals]]
+foreach scope $scopes {
+  set times [dict get $arrivals $scope]
+  if {[llength $times] == 0} {
+    puts "FAIL no clk sink in [expr {$scope eq "" ? $level : $scope}]"
+    exit 1
+  }
+  set earliest [tcl::mathfunc::min {*}$times]
+  set latest   [tcl::mathfunc::max {*}$times]
+  set mean     [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+  if {$scope eq ""} {
+    set limit [expr {$level eq "meter_partition" ? $partition_limits : $top_limits}]
+    set label $level
+    set into  -from
+    set from  -to
+    set inputs  [get_ports [dict get $limit inputs]]
+    set outputs [get_ports [dict get $limit outputs]]
+  } else {
+    set limit $partition_limits
+    set label $scope
+    set into  -through
+    set from  -through
+    set inputs  [get_pins -filter "direction==input"  [lmap pattern [dict get $limit inputs]  {string cat $scope/ $pattern}]]
+    set outputs [get_pins -filter "direction==output" [lmap pattern [dict get $limit outputs] {string cat $scope/ $pattern}]]
+  }
+  puts [format "  %-16s %6d sinks, arrivals %.1f to %.1f ps, mean %.1f ps" \
+    $label [llength $times] $earliest $latest $mean]
 
-# Figures for the level above
-set stream [open $figures a]
-puts $stream [format "%s %.1f %.1f %.1f" $corner $earliest $latest $mean]
-close $stream
+  if {$scope ne ""} {
+    set pin_arrival [expr {[arrival [get_pins $scope/clk]] - $origin}]
+    judge "insertion $scope" [expr {$latest - $pin_arrival}] [dict get $limit insertion] \
+      [format "from its clk pin at %.1f ps, %s" $pin_arrival $corner]
+    judge "skew $scope" [expr {$latest - $earliest}] [dict get $limit skew] "[llength $times] sinks, $corner"
+  } elseif {$level eq "meter_partition"} {
+    judge insertion $latest [dict get $limit insertion] "from the clk pin, $corner"
+    judge skew [expr {$latest - $earliest}] [dict get $limit skew] "[llength $times] sinks, $corner"
+  }
+
+  set port_registers [port_registers [dict get $registers $scope] $into $inputs $from $outputs]
+  if {[dict size $port_registers] == 0} {
+    puts "FAIL no register of $label found on a port path"
+    exit 1
+  }
+  set port_offset 0.0
+  dict for {name time} $port_registers {
+    if {abs($time - $mean) >= $port_offset} {
+      set port_offset [expr {abs($time - $mean)}]
+      set port_worst  $name
+    }
+  }
+  set name [expr {$scope eq "" ? "port_offset" : "port_offset $scope"}]
+  judge $name $port_offset [dict get $limit port_offset] \
+    "[dict size $port_registers] port registers from the mean of $label, worst $port_worst"
+}
+
+if {$level ne "meter_partition"} {
+  set earliest [tcl::mathfunc::min {*}$every]
+  set latest   [tcl::mathfunc::max {*}$every]
+  judge insertion $latest [dict get $top_limits insertion] \
+    "from the top's clk pin, [llength $every] sinks, $corner"
+  judge skew [expr {$latest - $earliest}] [dict get $top_limits skew] \
+    "across the hierarchy, [format {%.1f to %.1f ps} $earliest $latest], $corner"
+}
 
 if {$failures} {
-  puts "INSERTION FAIL: $failures of 3 at $corner"
+  puts "INSERTION FAIL: $failures of $judged at $corner"
   exit 1
 }
 puts "INSERTION PASS at $corner"

@@ -49,9 +49,8 @@ for {set index 0} {$index < [llength $files]} {incr index} {
   }
 }
 if {[dict size $limits] == 0} {
-  puts "NOTE no set_max_transition -clock_path in [join $files {, }]"
-  puts "PASS clock slew: no clock path limit is set in mode $mode, so there is nothing to measure"
-  exit 0
+  puts "FAIL clock slew in mode $mode at $corner: no set_max_transition -clock_path in [join $files {, }]"
+  exit 1
 }
 
 # -----------------------------------------------------------------------------
@@ -74,8 +73,24 @@ puts "clock slew of $level in mode $mode at $corner, parasitics by $parasitics"
 # -----------------------------------------------------------------------------
 # Clock network pins
 # -----------------------------------------------------------------------------
+# Every pin from the clock's source up to and including the register and
+# memory clock pins, through buffers, inverters and clock gates. A hardened
+# partition is a cell here, so the walk ends at its clk pin and its own
+# tree is measured by the partition's run.
+proc kind {pin} {
+  set cell [get_property [get_property [get_property $pin instance] liberty_cell] name]
+  switch -glob -- $cell {
+    meter_partition { return partition }
+    fake*           { return memory }
+    ICG*            { return gate }
+  }
+  if {[get_property $pin is_register_clock]} {
+    return register
+  }
+  return tree
+}
+
 set failures 0
-set measured 0
 foreach clock [all_clocks] {
   set name [get_name $clock]
   if {[dict exists $limits $name]} {
@@ -83,69 +98,61 @@ foreach clock [all_clocks] {
   } elseif {[dict exists $limits *]} {
     set bound [dict get $limits *]
   } else {
+    puts "FAIL slew $name: no clock path limit names it in mode $mode"
+    incr failures
     continue
   }
-  set pins    {}
+
+  set counts  [dict create tree 0 gate 0 register 0 memory 0 partition 0]
+  set worsts  [dict create tree 0 gate 0 register 0 memory 0 partition 0]
+  set over    {}
   set worst   0.0
-  set over    0
   set slowest ""
-  set nets    [get_nets -of_objects [get_property $clock sources]]
-  set seen    [dict create]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      if {[dict exists $seen [get_full_name $net]]} {
-        continue
-      }
-      dict set seen [get_full_name $net] 1
-      foreach pin [get_pins -of_objects $net] {
-        lappend pins $pin
-        if {[get_property $pin direction] ne "input"} {
-          continue
-        }
-        set inst [get_property $pin instance]
-        set cell [get_property [get_property $inst liberty_cell] name]
-        if {![regexp {^(BUF|INV|HB|ICG|CKINV|CKBUF)|MUX} $cell]} {
-          continue
-        }
-        foreach output [get_pins -of_objects $inst -filter "direction==output"] {
-          lappend pins $output
-          lappend next {*}[get_nets -of_objects $output]
-        }
-      }
+  foreach pin [get_fanout -from [get_property $clock sources]] {
+    if {[get_property $pin is_port]} {
+      continue
     }
-    set nets $next
-  }
-  set pins [lsort -unique $pins]
-  foreach pin $pins {
     set slew [get_property $pin slew_max]
     if {![string is double -strict $slew]} {
       puts "FAIL no slew at [get_full_name $pin]"
       exit 1
     }
+    set group [kind $pin]
+    dict incr counts $group
+    dict set worsts $group [expr {max($slew, [dict get $worsts $group])}]
     if {$slew > $bound} {
-      incr over
+      lappend over [list [get_full_name $pin] $slew]
     }
     if {$slew > $worst} {
       set worst   $slew
       set slowest [get_full_name $pin]
     }
   }
-  if {[llength $pins] == 0} {
+  set total [tcl::mathop::+ {*}[dict values $counts]]
+  if {$total == 0} {
     puts "FAIL no clock network pin found for $name"
     exit 1
   }
-  incr measured
-  set verdict [expr {$over ? "FAIL" : "PASS"}]
+
+  set groups {}
+  dict for {group count} $counts {
+    if {$count} {
+      lappend groups [format "%d %s to %.1f ps" $count $group [dict get $worsts $group]]
+    }
+  }
+  puts "  $name pins: [join $groups {, }]"
+  if {[dict get $counts partition]} {
+    puts "NOTE $name is measured up to the partitions' clk pins, whose trees the partition's own run measures"
+  }
+  foreach entry [lrange [lsort -real -decreasing -index 1 $over] 0 9] {
+    puts [format "  over %-60s %6.1f ps" {*}$entry]
+  }
+  set verdict [expr {[llength $over] ? "FAIL" : "PASS"}]
   puts [format "%-4s slew %-8s %7.1f ps  limit %5.1f ps  %d pins, %d over, worst %s" \
-    $verdict $name $worst $bound [llength $pins] $over $slowest]
-  if {$over} {
+    $verdict $name $worst $bound $total [llength $over] $slowest]
+  if {[llength $over]} {
     incr failures
   }
-}
-if {$measured == 0} {
-  puts "FAIL the limits name no clock of mode $mode: [dict keys $limits]"
-  exit 1
 }
 if {$failures} {
   puts "CLOCK SLEW FAIL in mode $mode at $corner"

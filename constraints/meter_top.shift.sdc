@@ -12,6 +12,7 @@ create_clock -name clk     -period 10000 [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 25 [get_clocks {clk reg_clk}]
 set_clock_uncertainty -hold  8  [get_clocks {clk reg_clk}]
+set_max_transition 60 -clock_path [get_clocks {clk reg_clk}]
 
 # -----------------------------------------------------------------------------
 # Mode

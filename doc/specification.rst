@@ -367,6 +367,16 @@ registers and the clock-gated P0 branch are balanced to within 30 ps of the
 level's mean arrival, inside the 41.7 ps (5% of the period) that sign-off
 allows.
 
+The slew at every pin of a clock tree, from the clock port through buffers,
+inverters and clock gates to the register and memory clock pins, is at most
+60 ps at every corner. Sign-off bounds only the clock pins, to 60 ps at the
+typical corner. The constraints of both levels and both modes apply the same
+figure to the whole tree as a clock path limit at every corner. The slow
+corner, whose transitions are the longest, is then the binding one, and the
+typical bound is met with margin. At the slow corner 60 ps is 7.2% of the
+833 ps period. The top's limit covers its own tree up to the partitions'
+``clk`` pins, and each partition's limit covers the tree inside it.
+
 Partitions route M1 to M6 and offer their supply on M6 straps. The top
 routes signals to M7 and carries power on M7 to M9. The static drop of 2%
 is shared as 0.5% in the partition and 1.5% at the top. The partition's grid

@@ -109,10 +109,17 @@ says    = "FAIL port_offset"
 needs   = ["build/meter_partition/final/final.odb", "build/meter_partition/final/final.spef"]
 
 [[fault]]
-name    = "clock_slew_limit"
-build   = "tclsh tests/faults/clock_slew_limit.tcl constraints/meter_partition.func.sdc"
+name    = "slow_clock_leaf_slew"
+build   = "tclsh tests/faults/slow_clock_leaf.tcl build/meter_partition/final/final.spef"
 command = "make check-clock-slew-partition PARTITION_CHECK_SPEF=build/meter_partition/final/final.spef"
-says    = "CLOCK SLEW FAIL"
+says    = "FAIL slew clk"
+needs   = ["build/meter_partition/final/final.odb", "build/meter_partition/final/final.spef"]
+
+[[fault]]
+name    = "lost_clock_slew_limit"
+build   = "tclsh tests/faults/lost_clock_slew_limit.tcl constraints/meter_partition.func.sdc"
+command = "make check-clock-slew-partition PARTITION_CHECK_SPEF=build/meter_partition/final/final.spef"
+says    = "no set_max_transition -clock_path"
 needs   = ["build/meter_partition/final/final.odb", "build/meter_partition/final/final.spef"]
 
 [[fault]]

@@ -173,6 +173,16 @@ says    = "FAIL flat setup"
 needs   = ["build/meter_partition/final/final.v", "build/meter_partition/final/final.spef",
            "build/meter_top/final/final.v", "build/meter_top/final/final.spef"]
 
+[[fault]]
+name    = "slow_clock_leaf_flat"
+build   = "tclsh tests/faults/slow_clock_leaf.tcl build/meter_partition/final/final.spef"
+command = """make check-insertion-top \
+  PARTITION_CHECK_NETLIST=build/meter_partition/final/final.v PARTITION_FLAT_SPEF=build/meter_partition/final/final.spef \
+  TOP_CHECK_NETLIST=build/meter_top/final/final.v TOP_FLAT_SPEF=build/meter_top/final/final.spef"""
+says    = "FAIL port_offset u_partition0"
+needs   = ["build/meter_partition/final/final.v", "build/meter_partition/final/final.spef",
+           "build/meter_top/final/final.v", "build/meter_top/final/final.spef"]
+
 # Reads both levels' sign-off reports, which exist only after a whole run of
 # each level, so it runs with release alone.
 [[fault]]
