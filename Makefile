@@ -26,9 +26,13 @@ meter_top_BLACKBOX := meter_partition
 # -----------------------------------------------------------------------------
 # A stage depends on the stamp of its inputs, which is rewritten only when
 # the hash of their content or of the stage's settings changes, so that a
-# new date alone reruns nothing. $(1) files, $(2) settings.
-content_stamp = @mkdir -p $(@D) && sha256sum $(1) > $@.list && echo '$(2)' >> $@.list && \
-  sha256sum < $@.list > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# new date alone reruns nothing. The stamp is written even under make -q and
+# make -n (the leading +), because without it both would report every stage
+# as due. A file that a dry run has not built is listed as missing there,
+# and fails the stamp in a real run. $(1) files, $(2) settings.
+dry_run       = $(findstring n,$(firstword -$(MAKEFLAGS)))$(findstring q,$(firstword -$(MAKEFLAGS)))
+content_stamp = +@mkdir -p $(@D) && { sha256sum $(1) $(if $(dry_run),2>&1 || true); } > $@.list && \
+  echo '$(2)' >> $@.list && sha256sum < $@.list > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: FORCE
 FORCE:

@@ -1,210 +1,86 @@
 # =============================================================================
 # flow.mk : layout stages of the partition and the top
 # =============================================================================
-# The router is $(PNR) from tools/tools.mk. Pictures are drawn by OpenROAD,
-# which reads the stages' DEF, since it can't read the router's databases.
+# The router is $(PNR) from tools/tools.mk. Placed layouts are drawn by
+# OpenROAD from their DEF, since it can't read the router's databases, and
+# the routed top is drawn by KLayout from its stream.
 
 LAYOUT_THREADS ?= 4
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD       ?= openroad
+PYTHON_EXE     ?= python3
 PICTURE_WIDTH  ?= 600
 
 LAYOUT_COMMON := flow/lef.tcl flow/liberty.tcl flow/read_constraints.tcl flow/design_checks.tcl
 
 # -----------------------------------------------------------------------------
-# Partition settings by stage
+# Stamps and stage recipe
 # -----------------------------------------------------------------------------
-PARTITION         := $(BUILD)/meter_partition
-PARTITION_NETLIST ?= $(PARTITION)/synth/synth.v
-PARTITION_SDC     := constraints/meter_partition.func.sdc
-PARTITION_SDCS    := $(PARTITION_SDC) constraints/meter_partition.ports.sdc constraints/derates.sdc
-PARTITION_VIEWS   := $(PARTITION)/views/meter_partition.lef \
-                     $(foreach corner,slow fast typical,$(PARTITION)/views/meter_partition_$(corner).lib)
+# A step's product is dated against its own stamp alone. The stamp hashes
+# the step's scripts and settings, the files that it takes from synthesis or
+# from the partition, and the stamp of the step whose database it reads, so
+# that a step reruns when anything upstream changed in content and never for
+# a date. The database is not hashed itself, because make -n and -q rewrite
+# stamps but build no database.
 
-meter_partition_floorplan_ENV    := CORE_UTILIZATION=53 CORE_ASPECT_RATIO=1.2 CORE_MARGIN=1.08
-meter_partition_global_place_ENV := PLACE_DENSITY=0.60 SCAN_CHAINS=clk:0-7
-meter_partition_detail_place_ENV := SPARE_SHARE=0.02 SPARE_REACH=20 SPARE_LIMIT=25 SPARE_CLOCK=clk
+# Stamp and database of a step given as level/stage
+stage_sha = $(addprefix $(BUILD)/,$(addsuffix /settings.sha,$(1)))
+stage_odb = $(foreach step,$(1),$(BUILD)/$(step)/$(notdir $(step)).odb)
 
-PARTITION_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=meter_partition \
-  SYNTH_NETLIST_FILES=$(PARTITION_NETLIST) SDC_FILE=$(PARTITION_SDC) \
-  SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6
+# $(1) stamp, $(2) files hashed, $(3) step read, $(4) settings
+define stage_stamp
+$(1): FORCE | $(2) $(call stage_odb,$(3))
+	$$(call content_stamp,$(2) $(call stage_sha,$(3)),$(4))
+endef
 
-# -----------------------------------------------------------------------------
-# Stage recipe
-# -----------------------------------------------------------------------------
-# $(1) level, $(2) stage, $(3) script folder, $(4) environment, $(5) log name
+# $(1) level, $(2) stage, $(3) script, $(4) more settings, $(5) log name
 define run_layout_stage
-	@mkdir -p $(BUILD)/$(1)/$(2)
-	env $(4) $($(1)_$(2)_ENV) RESULTS_DIR=$(BUILD)/$(1)/$(2) \
-	  $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit flow/$(3)/$(2).tcl \
+	env $($(1)_ENV) $($(1)_$(2)_ENV) $(4) RESULTS_DIR=$(BUILD)/$(1)/$(2) \
+	  $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit $(3) \
 	  > $(BUILD)/$(1)/$(2)/$(or $(5),$(2)).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(2)/$(or $(5),$(2)).log; exit 1; }
 endef
 
+# $(1) level, $(2) stage, $(3) script, $(4) more files hashed, $(5) step read
+define layout_stage
+$(call stage_stamp,$(BUILD)/$(1)/$(2)/settings.sha,$(3) $(4) $(LAYOUT_COMMON),$(5),$$($(1)_ENV) $$($(1)_$(2)_ENV))
+
+$(BUILD)/$(1)/$(2)/$(2).odb: $(BUILD)/$(1)/$(2)/settings.sha
+	$$(call run_layout_stage,$(1),$(2),$(3))
+endef
+
 # -----------------------------------------------------------------------------
-# Partition stages
+# Steps that both levels share
 # -----------------------------------------------------------------------------
-.PHONY: partition-floorplan partition-pdn partition-scan partition-global-place \
-        partition-place partition-picture partition-abstract partition-check
-partition-floorplan:    $(PARTITION)/floorplan/floorplan.odb
-partition-pdn:          $(PARTITION)/pdn/pdn.odb
-partition-scan:         $(PARTITION)/scan/scan.odb
-partition-global-place: $(PARTITION)/global_place/global_place.odb
-partition-place:        $(PARTITION)/detail_place/detail_place.odb
-partition-picture:      $(PARTITION)/place/meter_partition.png
-partition-abstract:     $(PARTITION)/abstract/meter_partition.lef \
-                        $(PARTITION)/abstract/meter_partition_slow.lib \
-                        $(PARTITION)/abstract/meter_partition_fast.lib
-partition-check:        $(PARTITION)/check/floorplan.pass
+# The placed picture takes the partition's view at the top, and the
+# floorplan check reads the global placement.
+check_settings = $($(1)_ENV) $($(1)_floorplan_ENV) $($(1)_global_place_ENV)
 
-$(PARTITION)/floorplan/floorplan.odb: $(PARTITION_NETLIST) $(PARTITION_SDCS) flow/partition/floorplan.tcl $(LAYOUT_COMMON)
-	$(call run_layout_stage,meter_partition,floorplan,partition,$(PARTITION_ENV))
+# $(1) level
+define shared_stages
+$(call layout_stage,$(1),scan,flow/scan.tcl,flow/scan_swap.tcl,$(1)/pdn)
+$(call layout_stage,$(1),global_place,flow/global_place.tcl,flow/scan_stitch.tcl,$(1)/scan)
+$(call layout_stage,$(1),detail_place,flow/detail_place.tcl,flow/spare_cells.tcl flow/spare_check.tcl,$(1)/global_place)
+$(call layout_stage,$(1),route,flow/route.tcl,,$(1)/cts)
+$(call layout_stage,$(1),final,flow/final.tcl,flow/clock_report.tcl,$(1)/route)
 
-$(PARTITION)/pdn/pdn.odb: $(PARTITION)/floorplan/floorplan.odb flow/partition/pdn.tcl $(LAYOUT_COMMON)
-	$(call run_layout_stage,meter_partition,pdn,partition,$(PARTITION_ENV))
+$(call stage_stamp,$(BUILD)/$(1)/place/settings.sha,flow/picture.tcl flow/lef.tcl,$(1)/detail_place,PICTURE_WIDTH=$(PICTURE_WIDTH) $$($(1)_PICTURE_LEF))
 
-$(PARTITION)/scan/scan.odb: $(PARTITION)/pdn/pdn.odb flow/scan.tcl flow/scan_swap.tcl $(LAYOUT_COMMON)
-	$(call run_layout_stage,meter_partition,scan,.,$(PARTITION_ENV))
+$(BUILD)/$(1)/place/$(1).png: $(BUILD)/$(1)/place/settings.sha
+	env PLATFORM_DIR=$(PLATFORM_DIR) EXTRA_LEF="$$($(1)_PICTURE_LEF)" PICTURE_DEF=$(BUILD)/$(1)/detail_place/detail_place.def \
+	  PICTURE_FILE=$$@ PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $$(@D)/picture.log 2>&1 \
+	  || { tail -20 $$(@D)/picture.log; exit 1; }
+	@test -s $$@
 
-$(PARTITION)/global_place/global_place.odb: $(PARTITION)/scan/scan.odb flow/global_place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON)
-	$(call run_layout_stage,meter_partition,global_place,.,$(PARTITION_ENV))
+$(call stage_stamp,$(BUILD)/$(1)/check/settings.sha,flow/check_floorplan.tcl $(LAYOUT_COMMON),$(1)/global_place,$$(call check_settings,$(1)))
 
-$(PARTITION)/detail_place/detail_place.odb: $(PARTITION)/global_place/global_place.odb flow/detail_place.tcl flow/spare_cells.tcl flow/spare_check.tcl $(LAYOUT_COMMON)
-	$(call run_layout_stage,meter_partition,detail_place,.,$(PARTITION_ENV))
-
-$(PARTITION)/place/meter_partition.png: $(PARTITION)/detail_place/detail_place.odb flow/picture.tcl
-	@mkdir -p $(@D)
-	env PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PARTITION)/detail_place/detail_place.def \
-	  PICTURE_FILE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1 \
-	  || { tail -20 $(@D)/picture.log; exit 1; }
-	@test -s $@
-
-# Each corner's view is written in a session of its own, from the SDC
-# without its driving cells.
-$(PARTITION)/abstract/meter_partition.lef $(PARTITION)/abstract/meter_partition_slow.lib: \
-    $(PARTITION)/detail_place/detail_place.odb flow/partition/abstract.tcl $(LAYOUT_COMMON)
-	$(call run_layout_stage,meter_partition,abstract,partition,$(PARTITION_ENV) CORNERS=slow,abstract_slow)
-
-$(PARTITION)/abstract/meter_partition_fast.lib: $(PARTITION)/abstract/meter_partition_slow.lib
-	$(call run_layout_stage,meter_partition,abstract,partition,$(PARTITION_ENV) CORNERS=fast,abstract_fast)
-
-$(PARTITION)/check/floorplan.pass: $(PARTITION)/global_place/global_place.odb flow/check_floorplan.tcl flow/flow.mk
-	@mkdir -p $(@D)
-	env $(PARTITION_ENV) $(meter_partition_floorplan_ENV) $(meter_partition_global_place_ENV) \
-	  CHECK_DB=$< CHECK_LEVEL=meter_partition \
+$(BUILD)/$(1)/check/floorplan.pass: $(BUILD)/$(1)/check/settings.sha
+	env $$(call check_settings,$(1)) CHECK_DB=$(call stage_odb,$(1)/global_place) CHECK_LEVEL=$(1) \
 	  $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit flow/check_floorplan.tcl \
-	  > $(@D)/floorplan.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|FLOORPLAN|Error)' $(@D)/floorplan.log; \
-	  test $$status -eq 0 && grep -q '^FLOORPLAN PASS' $(@D)/floorplan.log
-	touch $@
-
-# -----------------------------------------------------------------------------
-# Top settings by stage
-# -----------------------------------------------------------------------------
-# The top places the partitions from the routed partition's views.
-TOP         := $(BUILD)/meter_top
-TOP_NETLIST ?= $(TOP)/synth/synth.v
-TOP_SDC     := constraints/meter_top.func.sdc
-TOP_SDCS    := $(TOP_SDC) constraints/meter_top.ports.sdc constraints/derates.sdc
-TOP_VIEWS   := $(PARTITION_VIEWS)
-
-meter_top_global_place_ENV := PLACE_DENSITY=0.60 SCAN_CHAINS="clk:32-37 reg_clk:38-39"
-meter_top_detail_place_ENV := SPARE_SHARE=0.02 SPARE_REACH=20 SPARE_LIMIT=25 SPARE_CLOCK=clk
-
-TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=meter_top \
-  SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
-  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 \
-  PARTITION_LEF=$(PARTITION)/views/meter_partition.lef \
-  EXTRA_LIBERTY=$(PARTITION)/views/meter_partition_CORNER.lib
-
-# -----------------------------------------------------------------------------
-# Top stages
-# -----------------------------------------------------------------------------
-.PHONY: top-floorplan top-pdn top-scan top-global-place top-place top-picture top-check
-top-floorplan:    $(TOP)/floorplan/floorplan.odb
-top-pdn:          $(TOP)/pdn/pdn.odb
-top-scan:         $(TOP)/scan/scan.odb
-top-global-place: $(TOP)/global_place/global_place.odb
-top-place:        $(TOP)/detail_place/detail_place.odb
-top-picture:      $(TOP)/place/meter_top.png
-top-check:        $(TOP)/check/floorplan.pass
-
-$(TOP)/floorplan/floorplan.odb: $(TOP_NETLIST) $(TOP_SDCS) $(TOP_VIEWS) flow/top/floorplan.tcl $(LAYOUT_COMMON)
-	$(call run_layout_stage,meter_top,floorplan,top,$(TOP_ENV))
-
-$(TOP)/pdn/pdn.odb: $(TOP)/floorplan/floorplan.odb flow/top/pdn.tcl
-	$(call run_layout_stage,meter_top,pdn,top,$(TOP_ENV))
-
-$(TOP)/scan/scan.odb: $(TOP)/pdn/pdn.odb flow/scan.tcl flow/scan_swap.tcl $(LAYOUT_COMMON)
-	$(call run_layout_stage,meter_top,scan,.,$(TOP_ENV))
-
-$(TOP)/global_place/global_place.odb: $(TOP)/scan/scan.odb flow/global_place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON)
-	$(call run_layout_stage,meter_top,global_place,.,$(TOP_ENV))
-
-$(TOP)/detail_place/detail_place.odb: $(TOP)/global_place/global_place.odb flow/detail_place.tcl flow/spare_cells.tcl flow/spare_check.tcl $(LAYOUT_COMMON)
-	$(call run_layout_stage,meter_top,detail_place,.,$(TOP_ENV))
-
-$(TOP)/place/meter_top.png: $(TOP)/detail_place/detail_place.odb flow/picture.tcl
-	@mkdir -p $(@D)
-	env PLATFORM_DIR=$(PLATFORM_DIR) EXTRA_LEF=$(PARTITION)/views/meter_partition.lef \
-	  PICTURE_DEF=$(TOP)/detail_place/detail_place.def PICTURE_FILE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl \
-	  > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
-	@test -s $@
-
-$(TOP)/check/floorplan.pass: $(TOP)/global_place/global_place.odb flow/check_floorplan.tcl flow/flow.mk
-	@mkdir -p $(@D)
-	env $(TOP_ENV) $(meter_top_global_place_ENV) CHECK_DB=$< CHECK_LEVEL=meter_top \
-	  $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit flow/check_floorplan.tcl \
-	  > $(@D)/floorplan.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|FLOORPLAN|Error)' $(@D)/floorplan.log; \
-	  test $$status -eq 0 && grep -q '^FLOORPLAN PASS' $(@D)/floorplan.log
-	touch $@
-
-ALL_TARGETS += partition-place partition-picture partition-abstract partition-check \
-               top-place top-picture top-check
-
-# -----------------------------------------------------------------------------
-# Partition settings from the clock tree on
-# -----------------------------------------------------------------------------
-# Fill of every threshold, since the filler placer matches each gap's implant
-FILL_CELLS  := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
-FINAL_CELLS := FILL_CELLS="$(FILL_CELLS)" NETLIST_SKIP_CELLS="TAPCELL_ASAP7_75t_R $(FILL_CELLS)"
-
-# Both corners are loaded from here on, so that hold is repaired at the fast
-# one while setup is repaired at the slow one.
-meter_partition_cts_ENV   := CORNERS="slow fast" \
-  CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_L CTS_BUFFERS="BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L" \
-  CTS_MEMORY_BUFFER=BUFx12f_ASAP7_75t_L CTS_MAX_SKEW=40 CTS_MAX_SLEW=60 \
-  CTS_CLUSTER_SIZE=24 CTS_CLUSTER_DIAMETER=25 SETUP_MARGIN=10 HOLD_MARGIN=15
-meter_partition_route_ENV := CORNERS="slow fast" ROUTE_ADJUSTMENT=0.25 SETUP_MARGIN=5 HOLD_MARGIN=12
-meter_partition_final_ENV := CORNERS="slow fast typical" $(FINAL_CELLS)
-
-# -----------------------------------------------------------------------------
-# Partition stages from the clock tree on
-# -----------------------------------------------------------------------------
-# Each stage also depends on a stamp of its settings, so that a changed
-# setting in this file reruns it.
-.PHONY: partition-cts partition-route partition-final
-partition-cts:   $(PARTITION)/cts/cts.odb
-partition-route: $(PARTITION)/route/route.odb
-partition-final: $(PARTITION)/final/final.odb
-
-$(PARTITION)/cts/settings.sha: FORCE
-	$(call content_stamp,flow/cts.tcl flow/memory_clocks.tcl flow/clock_report.tcl,$(PARTITION_ENV) $(meter_partition_cts_ENV))
-
-$(PARTITION)/cts/cts.odb: $(PARTITION)/detail_place/detail_place.odb $(PARTITION)/cts/settings.sha $(LAYOUT_COMMON)
-	$(call run_layout_stage,meter_partition,cts,.,$(PARTITION_ENV))
-
-$(PARTITION)/route/settings.sha: FORCE
-	$(call content_stamp,flow/route.tcl,$(PARTITION_ENV) $(meter_partition_route_ENV))
-
-$(PARTITION)/route/route.odb: $(PARTITION)/cts/cts.odb $(PARTITION)/route/settings.sha $(LAYOUT_COMMON)
-	$(call run_layout_stage,meter_partition,route,.,$(PARTITION_ENV))
-
-$(PARTITION)/final/settings.sha: FORCE
-	$(call content_stamp,flow/final.tcl flow/clock_report.tcl,$(PARTITION_ENV) $(meter_partition_final_ENV))
-
-$(PARTITION)/final/final.odb: $(PARTITION)/route/route.odb $(PARTITION)/final/settings.sha $(LAYOUT_COMMON)
-	$(call run_layout_stage,meter_partition,final,.,$(PARTITION_ENV))
+	  > $$(@D)/floorplan.log 2>&1; status=$$$$?; grep -E '^(PASS|FAIL|FLOORPLAN|Error)' $$(@D)/floorplan.log; \
+	  test $$$$status -eq 0 && grep -q '^FLOORPLAN PASS' $$(@D)/floorplan.log
+	touch $$@
+endef
 
 # -----------------------------------------------------------------------------
 # Layout streams
@@ -212,7 +88,6 @@ $(PARTITION)/final/final.odb: $(PARTITION)/route/route.odb $(PARTITION)/final/se
 # The memories' models ship without a layout and are streamed as empty cells.
 # The DEF reader finds a relative LEF path from the DEF's folder, so every
 # path it gets is absolute.
-PYTHON_EXE      ?= python3
 GDS_LEF         := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                    $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -221,36 +96,111 @@ GDS_ALLOW_EMPTY := fakeram_* fakeregfile_*
 
 # $(1) level, $(2) extra LEF, $(3) extra GDS
 define stream_layout
-	env PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(1) GDS_DEF=$(BUILD)/$(1)/final/final.def GDS_FILE=$@ \
+$(call stage_stamp,$(BUILD)/$(1)/final/gds.sha,flow/gds.py $(2) $(3),$(1)/final,GDS_LEF="$(GDS_LEF)" GDS_CELLS="$(GDS_CELLS)" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)")
+
+$(BUILD)/$(1)/final/final.gds: $(BUILD)/$(1)/final/gds.sha
+	env PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(1) GDS_DEF=$(BUILD)/$(1)/final/final.def GDS_FILE=$$@ \
 	  GDS_LEF="$(GDS_LEF) $(abspath $(2))" GDS_CELLS="$(GDS_CELLS) $(abspath $(3))" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" \
 	  $(PYTHON_EXE) flow/gds.py > $(BUILD)/$(1)/final/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/final/gds.log; exit 1; }
 endef
 
 # -----------------------------------------------------------------------------
-# Partition stream and views for the top
+# Partition settings by stage
 # -----------------------------------------------------------------------------
-# Each corner's view is written in a session of its own, from the routed
-# layout's parasitics and the SDC without its driving cells.
-.PHONY: partition-gds partition-views
-partition-gds:   $(PARTITION)/final/final.gds
-partition-views: $(PARTITION_VIEWS)
+PARTITION         := $(BUILD)/meter_partition
+PARTITION_NETLIST ?= $(PARTITION)/synth/synth.v
+PARTITION_SDC     := constraints/meter_partition.func.sdc
+PARTITION_SDCS    := $(PARTITION_SDC) constraints/meter_partition.ports.sdc constraints/derates.sdc /opt/signoff/sdc.tcl
+PARTITION_VIEWS   := $(PARTITION)/views/meter_partition.lef \
+                     $(foreach corner,slow fast typical,$(PARTITION)/views/meter_partition_$(corner).lib)
+PARTITION_ABSTRACT := $(PARTITION)/abstract/meter_partition.lef \
+                      $(foreach corner,slow fast,$(PARTITION)/abstract/meter_partition_$(corner).lib)
 
-$(PARTITION)/final/final.gds: $(PARTITION)/final/final.odb flow/gds.py
-	$(call stream_layout,meter_partition)
+meter_partition_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=meter_partition \
+  SYNTH_NETLIST_FILES=$(PARTITION_NETLIST) SDC_FILE=$(PARTITION_SDC) \
+  SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6
 
-$(PARTITION)/views/meter_partition.lef $(PARTITION)/views/meter_partition_slow.lib: \
-    $(PARTITION)/final/final.odb flow/partition/views.tcl $(LAYOUT_COMMON)
-	$(call run_layout_stage,meter_partition,views,partition,$(PARTITION_ENV) CORNERS=slow,views_slow)
+meter_partition_floorplan_ENV    := CORE_UTILIZATION=53 CORE_ASPECT_RATIO=1.2 CORE_MARGIN=1.08
+meter_partition_global_place_ENV := PLACE_DENSITY=0.60 SCAN_CHAINS=clk:0-7
+meter_partition_detail_place_ENV := SPARE_SHARE=0.02 SPARE_REACH=20 SPARE_LIMIT=25 SPARE_CLOCK=clk
 
-$(PARTITION)/views/meter_partition_fast.lib: $(PARTITION)/views/meter_partition_slow.lib
-	$(call run_layout_stage,meter_partition,views,partition,$(PARTITION_ENV) CORNERS=fast,views_fast)
+# Fill of every threshold, since the filler placer matches each gap's implant
+FILL_CELLS  := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+FINAL_CELLS := FILL_CELLS="$(FILL_CELLS)" NETLIST_SKIP_CELLS="TAPCELL_ASAP7_75t_R $(FILL_CELLS)"
 
-$(PARTITION)/views/meter_partition_typical.lib: $(PARTITION)/views/meter_partition_slow.lib
-	$(call run_layout_stage,meter_partition,views,partition,$(PARTITION_ENV) CORNERS=typical,views_typical)
+# Both corners are loaded from the clock tree on, so that hold is repaired
+# at the fast one while setup is repaired at the slow one.
+meter_partition_cts_ENV   := CORNERS="slow fast" \
+  CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_L CTS_BUFFERS="BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L" \
+  CTS_MEMORY_BUFFER=BUFx12f_ASAP7_75t_L CTS_MAX_SKEW=40 CTS_MAX_SLEW=60 \
+  CTS_CLUSTER_SIZE=24 CTS_CLUSTER_DIAMETER=25 SETUP_MARGIN=10 HOLD_MARGIN=15
+meter_partition_route_ENV := CORNERS="slow fast" ROUTE_ADJUSTMENT=0.25 SETUP_MARGIN=5 HOLD_MARGIN=12
+meter_partition_final_ENV := CORNERS="slow fast typical" $(FINAL_CELLS)
 
 # -----------------------------------------------------------------------------
-# Top settings from the clock tree on
+# Partition stages
 # -----------------------------------------------------------------------------
+.PHONY: partition-floorplan partition-pdn partition-scan partition-global-place \
+        partition-place partition-picture partition-abstract partition-check \
+        partition-cts partition-route partition-final partition-gds partition-views
+partition-floorplan:    $(PARTITION)/floorplan/floorplan.odb
+partition-pdn:          $(PARTITION)/pdn/pdn.odb
+partition-scan:         $(PARTITION)/scan/scan.odb
+partition-global-place: $(PARTITION)/global_place/global_place.odb
+partition-place:        $(PARTITION)/detail_place/detail_place.odb
+partition-picture:      $(PARTITION)/place/meter_partition.png
+partition-abstract:     $(PARTITION_ABSTRACT)
+partition-check:        $(PARTITION)/check/floorplan.pass
+partition-cts:          $(PARTITION)/cts/cts.odb
+partition-route:        $(PARTITION)/route/route.odb
+partition-final:        $(PARTITION)/final/final.odb
+partition-gds:          $(PARTITION)/final/final.gds
+partition-views:        $(PARTITION_VIEWS)
+
+$(eval $(call layout_stage,meter_partition,floorplan,flow/partition/floorplan.tcl,$(PARTITION_NETLIST) $(PARTITION_SDCS)))
+$(eval $(call layout_stage,meter_partition,pdn,flow/partition/pdn.tcl,,meter_partition/floorplan))
+$(eval $(call layout_stage,meter_partition,cts,flow/cts.tcl,flow/memory_clocks.tcl flow/clock_report.tcl,meter_partition/detail_place))
+$(eval $(call shared_stages,meter_partition))
+$(eval $(call stream_layout,meter_partition))
+
+# Each corner's view is written in a session of its own, from the SDC
+# without its driving cells. The placed views are the early ones, and the
+# top is built from the routed ones.
+$(eval $(call stage_stamp,$(PARTITION)/abstract/settings.sha,flow/partition/abstract.tcl $(LAYOUT_COMMON), \
+  meter_partition/detail_place,$$(meter_partition_ENV)))
+
+$(PARTITION_ABSTRACT) &: $(PARTITION)/abstract/settings.sha
+	$(call run_layout_stage,meter_partition,abstract,flow/partition/abstract.tcl,CORNERS=slow,abstract_slow)
+	$(call run_layout_stage,meter_partition,abstract,flow/partition/abstract.tcl,CORNERS=fast,abstract_fast)
+
+$(eval $(call stage_stamp,$(PARTITION)/views/settings.sha,flow/partition/views.tcl $(LAYOUT_COMMON), \
+  meter_partition/final,$$(meter_partition_ENV)))
+
+$(PARTITION_VIEWS) &: $(PARTITION)/views/settings.sha
+	$(call run_layout_stage,meter_partition,views,flow/partition/views.tcl,CORNERS=slow,views_slow)
+	$(call run_layout_stage,meter_partition,views,flow/partition/views.tcl,CORNERS=fast,views_fast)
+	$(call run_layout_stage,meter_partition,views,flow/partition/views.tcl,CORNERS=typical,views_typical)
+
+# -----------------------------------------------------------------------------
+# Top settings by stage
+# -----------------------------------------------------------------------------
+# The top places the partitions from the routed partition's views.
+TOP         := $(BUILD)/meter_top
+TOP_NETLIST ?= $(TOP)/synth/synth.v
+TOP_SDC     := constraints/meter_top.func.sdc
+TOP_SDCS    := $(TOP_SDC) constraints/meter_top.ports.sdc constraints/derates.sdc /opt/signoff/sdc.tcl
+TOP_VIEWS   := $(PARTITION_VIEWS)
+
+meter_top_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=meter_top \
+  SYNTH_NETLIST_FILES=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
+  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 \
+  PARTITION_LEF=$(PARTITION)/views/meter_partition.lef \
+  EXTRA_LIBERTY=$(PARTITION)/views/meter_partition_CORNER.lib
+meter_top_PICTURE_LEF := $(PARTITION)/views/meter_partition.lef
+
+meter_top_global_place_ENV := PLACE_DENSITY=0.60 SCAN_CHAINS="clk:32-37 reg_clk:38-39"
+meter_top_detail_place_ENV := SPARE_SHARE=0.02 SPARE_REACH=20 SPARE_LIMIT=25 SPARE_CLOCK=clk
+
 # The trunk reads the partition's own mean insertion from its routed layout.
 meter_top_cts_ENV   := CORNERS="slow fast" \
   TRUNK_BUFFER=BUFx16f_ASAP7_75t_L TRUNK_TAP_BUFFER=BUFx12f_ASAP7_75t_L TRUNK_DELAY_BUFFER=BUFx4f_ASAP7_75t_L \
@@ -261,49 +211,66 @@ meter_top_cts_ENV   := CORNERS="slow fast" \
 meter_top_route_ENV := CORNERS="slow fast" ROUTE_ADJUSTMENT=0.25 SETUP_MARGIN=5 HOLD_MARGIN=12
 meter_top_final_ENV := CORNERS="slow fast typical" $(FINAL_CELLS)
 
+# The routed top is turned a quarter to the left, north to the left of the
+# picture, so that the tall die lies across the page.
+TOP_PICTURE_ENV := PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_ROTATION=90 PICTURE_BLOCKS=meter_partition
+
 # -----------------------------------------------------------------------------
-# Top stages from the clock tree on
+# Top stages
 # -----------------------------------------------------------------------------
-.PHONY: top-cts top-route top-final top-gds
-top-cts:   $(TOP)/cts/cts.odb
-top-route: $(TOP)/route/route.odb
-top-final: $(TOP)/final/final.odb
-top-gds:   $(TOP)/final/final.gds
+.PHONY: top-floorplan top-pdn top-scan top-global-place top-place top-picture top-check \
+        top-cts top-route top-final top-gds top-final-picture
+top-floorplan:     $(TOP)/floorplan/floorplan.odb
+top-pdn:           $(TOP)/pdn/pdn.odb
+top-scan:          $(TOP)/scan/scan.odb
+top-global-place:  $(TOP)/global_place/global_place.odb
+top-place:         $(TOP)/detail_place/detail_place.odb
+top-picture:       $(TOP)/place/meter_top.png
+top-check:         $(TOP)/check/floorplan.pass
+top-cts:           $(TOP)/cts/cts.odb
+top-route:         $(TOP)/route/route.odb
+top-final:         $(TOP)/final/final.odb
+top-gds:           $(TOP)/final/final.gds
+top-final-picture: $(TOP)/final/meter_top.png
 
-$(TOP)/cts/settings.sha: FORCE
-	$(call content_stamp,flow/top/cts.tcl flow/memory_clocks.tcl flow/clock_report.tcl,$(TOP_ENV) $(meter_top_cts_ENV))
-
-$(TOP)/cts/cts.odb: $(TOP)/detail_place/detail_place.odb $(TOP)/cts/settings.sha $(PARTITION)/final/clock.rpt $(TOP_VIEWS) $(LAYOUT_COMMON)
-	$(call run_layout_stage,meter_top,cts,top,$(TOP_ENV))
-
-$(TOP)/route/settings.sha: FORCE
-	$(call content_stamp,flow/route.tcl,$(TOP_ENV) $(meter_top_route_ENV))
-
-$(TOP)/route/route.odb: $(TOP)/cts/cts.odb $(TOP)/route/settings.sha $(LAYOUT_COMMON)
-	$(call run_layout_stage,meter_top,route,.,$(TOP_ENV))
-
-$(TOP)/final/settings.sha: FORCE
-	$(call content_stamp,flow/final.tcl flow/clock_report.tcl,$(TOP_ENV) $(meter_top_final_ENV))
-
-$(TOP)/final/final.odb: $(TOP)/route/route.odb $(TOP)/final/settings.sha $(LAYOUT_COMMON)
-	$(call run_layout_stage,meter_top,final,.,$(TOP_ENV))
+$(eval $(call layout_stage,meter_top,floorplan,flow/top/floorplan.tcl,$(TOP_NETLIST) $(TOP_SDCS) $(TOP_VIEWS)))
+$(eval $(call layout_stage,meter_top,pdn,flow/top/pdn.tcl,,meter_top/floorplan))
+$(eval $(call layout_stage,meter_top,cts,flow/top/cts.tcl,flow/memory_clocks.tcl flow/clock_report.tcl \
+  $(PARTITION)/final/clock.rpt,meter_top/detail_place))
+$(eval $(call shared_stages,meter_top))
 
 # The partitions' own stream is merged in as their layout
-$(TOP)/final/final.gds: $(TOP)/final/final.odb $(PARTITION)/final/final.gds $(PARTITION)/views/meter_partition.lef flow/gds.py
-	$(call stream_layout,meter_top,$(PARTITION)/views/meter_partition.lef,$(PARTITION)/final/final.gds)
+$(eval $(call stream_layout,meter_top,$(PARTITION)/views/meter_partition.lef,$(PARTITION)/final/final.gds))
+
+$(eval $(call stage_stamp,$(TOP)/final/picture.sha,flow/layout_picture.py $(TOP)/final/gds.sha,,$(TOP_PICTURE_ENV)))
+
+$(TOP)/final/meter_top.png: $(TOP)/final/picture.sha | $(TOP)/final/final.gds
+	env PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=meter_top PICTURE_GDS=$(TOP)/final/final.gds PICTURE_FILE=$@ \
+	  $(TOP_PICTURE_ENV) $(PYTHON_EXE) flow/layout_picture.py > $(@D)/picture.log 2>&1 \
+	  || { tail -20 $(@D)/picture.log; exit 1; }
+	@test -s $@
 
 # -----------------------------------------------------------------------------
-# Hand-off views
+# Hand-off views and pictures
 # -----------------------------------------------------------------------------
-# Netlist, parasitics and the constraints as timed come with each final
-# database.
+# Netlist, parasitics, constraints as timed and the clock report come with
+# each final database, and the netlist with the global placement.
 LEVEL_VIEWS := $(foreach level,$(PARTITION) $(TOP),$(addprefix $(level)/final/final.,v spef sdc gds))
 
-$(PARTITION)/final/final.v $(PARTITION)/final/final.spef $(PARTITION)/final/final.sdc: $(PARTITION)/final/final.odb
-$(TOP)/final/final.v $(TOP)/final/final.spef $(TOP)/final/final.sdc: $(TOP)/final/final.odb
+$(addprefix $(PARTITION)/final/,final.v final.spef final.sdc final.def clock.rpt): $(PARTITION)/final/final.odb
+$(addprefix $(TOP)/final/,final.v final.spef final.sdc final.def clock.rpt): $(TOP)/final/final.odb
+$(PARTITION)/global_place/global_place.v: $(PARTITION)/global_place/global_place.odb
 
 .PHONY: views
 views: $(PARTITION_VIEWS) $(LEVEL_VIEWS)
 	@ls -l $^
 
-ALL_TARGETS += views
+# The pictures in doc/ are copies of those that partition-picture and
+# top-final-picture draw.
+.PHONY: doc-pictures
+doc-pictures: $(PARTITION)/place/meter_partition.png $(TOP)/final/meter_top.png
+	cp $(PARTITION)/place/meter_partition.png doc/meter_partition_placed.png
+	cp $(TOP)/final/meter_top.png doc/meter_top_routed.png
+
+ALL_TARGETS += partition-place partition-picture partition-abstract partition-check \
+               top-place top-picture top-check top-final-picture views
