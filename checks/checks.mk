@@ -194,6 +194,32 @@ check-ir:
 	  tclsh checks/ir_sum.tcl $(PARTITION_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json)
 
 # -----------------------------------------------------------------------------
+# Base layers of the metal-only revision
+# -----------------------------------------------------------------------------
+# A1 must keep every layer below M1 of A0. Its streams are missing until it
+# is laid out, and the check fails without them.
+PARTITION_BASE_A0_GDS ?= $(BUILD)/meter_partition/final/final.gds
+PARTITION_BASE_A1_GDS ?= $(BUILD)/meter_partition_a1/final/final.gds
+PARTITION_BASE_TOP    ?= meter_partition
+TOP_BASE_A0_GDS       ?= $(BUILD)/meter_top/final/final.gds
+TOP_BASE_A1_GDS       ?= $(BUILD)/meter_top_a1/final/final.gds
+TOP_BASE_TOP          ?= meter_top
+
+.PHONY: check-base-layers check-base-layers-partition check-base-layers-top
+check-base-layers: check-base-layers-partition check-base-layers-top
+
+# $(1) level, $(2) variable prefix
+base_layers_check = $(call run_check,$(CHECKS)/base_layers/$(1).log, \
+  env $(CHECK_PLATFORM) BASE_THREADS=$(LAYOUT_THREADS) $(PYTHON_EXE) checks/base_layers.py \
+  $($(2)_BASE_A0_GDS) $($(2)_BASE_A1_GDS) $($(2)_BASE_TOP))
+
+check-base-layers-partition:
+	@$(call base_layers_check,meter_partition,PARTITION)
+
+check-base-layers-top:
+	@$(call base_layers_check,meter_top,TOP)
+
+# -----------------------------------------------------------------------------
 # All checks
 # -----------------------------------------------------------------------------
 # make -k checks runs every check and lists each failure. The cheap ones
