@@ -54,6 +54,7 @@
       "+test=registers",
       "+test=counters",
       "+test=sweep",
+      "+test=sweep_hold",
       "+test=reset_clk",
       "+test=reset_reg",
       "+test=reset_both"

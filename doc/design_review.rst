@@ -58,8 +58,8 @@ DR-14   no ASAP7 scan flop has an asynchronous        minor     both clocks run 
 SR-1    b 50, D 0, B 84: the A1 overdraw rule needs   serious   a separate conformance compare ``b >= T`` in each     ``test=distance`` on A0; the A1
         the sign of ``b + D`` in the loop select,               loop path with ``T`` and the saturation flag formed   patch later
         which A0 never timed                                    in P5, so A1 changes only P5 operands
-SR-2    a rate write credited past time at the new    serious   a rate write is a refresh at the old rates and then   ``test=registers``
-        rate by an amount set by the hidden sweep               the table write, with no sweep of that meter
+SR-2    a rate write credited past time at the new    serious   a rate write is a refresh at the old rates and then   ``test=registers``,
+        rate by an amount set by the hidden sweep               the table write, with no sweep of that meter          ``test=sweep_hold``
         position                                                between; later credit is at the new rates
 SR-3    ``reg_req`` held high after ``reg_ack`` and   serious   the ``reg_clk`` side lowers its crossing request on   ``test=reset_clk``
         ``rst_n`` alone pulsed repeated the access              the synchronized acknowledge and holds ``reg_ack``

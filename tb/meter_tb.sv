@@ -215,7 +215,8 @@ module meter_tb;
   typedef enum int {
     TRAFFIC_IDLE,
     TRAFFIC_PERIODIC,
-    TRAFFIC_RANDOM
+    TRAFFIC_RANDOM,
+    TRAFFIC_BUSY
   } traffic_t;
 
   descriptor_t script        [GROUP_COUNT][$];
@@ -403,6 +404,7 @@ module meter_tb;
     case (traffic_mode[g])
       TRAFFIC_IDLE:     descriptor.valid = 1'b0;
       TRAFFIC_PERIODIC: descriptor.valid = (sample_edge % FREE_PERIOD) != free_phase[g];
+      TRAFFIC_BUSY:     descriptor.valid = 1'b1;
       default:          descriptor.valid = random_below(100) < traffic_load[g];
     endcase
     if (follow_meter[g] >= 0 && sample_edge - last_free_edge[g] == follow_distance[g]) begin
@@ -467,11 +469,13 @@ module meter_tb;
   realtime measure_from_time;
   realtime measure_to_time;
   int      measured [GROUP_COUNT];
+  longint  free_count [GROUP_COUNT];
 
   initial begin
     for (int g = 0; g < GROUP_COUNT; g++) begin
       result_total[g] = 0;
       measured[g]     = 0;
+      free_count[g]   = 0;
     end
   end
 
@@ -542,6 +546,12 @@ module meter_tb;
       record.length     = desc_length[g];
       record.header     = desc_header[g];
       groups[g].records.push_back(record);
+      if (record.restart) begin
+        free_count[g] = 0;
+      end
+      if (accepted && !record.descriptor) begin
+        free_count[g]++;
+      end
       if (record.restart && record.descriptor) begin
         first_edge_descriptors++;
       end
@@ -1453,6 +1463,150 @@ module meter_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Sweep pointer at the meter of a RATE write
+  // ---------------------------------------------------------------------------
+  localparam int RATE_LEAD    = 48;
+  localparam int RATE_SPACING = 40;
+  localparam int ACK_LIMIT    = 100;
+
+  int config_slots [GROUP_COUNT];
+  int held_slots   [GROUP_COUNT];
+  bit rated_meter  [GROUP_COUNT][MODEL_METERS];
+
+  initial begin
+    for (int g = 0; g < GROUP_COUNT; g++) begin
+      config_slots[g] = 0;
+      held_slots[g]   = 0;
+    end
+  end
+
+  // Pointer at the group's next sweep refresh
+  function automatic int sweep_position(int group);
+    return int'((free_count[group] - config_slots[group] - held_slots[group]) % MODEL_METERS);
+  endfunction
+
+  function automatic longint slot_tick(longint sample_edge);
+    return (sample_edge - ready_edge) / TICK_DEFAULT;
+  endfunction
+
+  task automatic place_free_cycle(int group, output longint sample_edge);
+    @(negedge clk);
+    sample_edge = edge_count + 2;
+    push_gap(group);
+  endtask
+
+  // Offset 0, 1 or 2 brings the pointer to the meter in the free cycle
+  // before the write, between its two operations or after it. Every free
+  // cycle is placed among packets on another meter, so that each slot is
+  // known. The meter has no rate yet, and a sweep refresh between the two
+  // operations would drop the credit of the ticks since the first one.
+  task automatic aimed_rate_write(int group, int offset);
+    longint         free_edge [4];
+    longint         after_edge;
+    longint         packet_edge;
+    longint         credit;
+    int             position;
+    int             meter;
+    int             cir;
+    int             pir;
+    int             cbs;
+    int             pbs;
+    int             bytes;
+    register_access held;
+
+    set_traffic(group, TRAFFIC_BUSY, 0);
+    wait_edges(4);
+
+    // Meter that the pointer meets at the chosen free cycle, never rated before
+    forever begin
+      @(negedge clk);
+      position = sweep_position(group);
+      meter    = (position + offset) % MODEL_METERS;
+      if (!rated_meter[group][meter]) begin
+        break;
+      end
+      place_free_cycle(group, after_edge);
+      wait_edges(4);
+    end
+    rated_meter[group][meter] = 1;
+    meter_base[group] = meter ^ 256;
+    meter_span[group] = 1;
+    cir = 2048 + random_below(2048);
+    pir = cir + random_below(65536 - cir);
+    cbs = 1000 + random_below(1000);
+    pbs = cbs + random_below(30000);
+
+    // Sweep refresh, then the write among packets
+    place_free_cycle(group, free_edge[0]);
+    wait_edges(3);
+    fork
+      write_rate(group, meter, cir, pir, cbs, pbs);
+      begin
+        wait (current_request != null);
+        held = current_request;
+        wait_edges(RATE_LEAD);
+        place_free_cycle(group, free_edge[1]);
+        wait_edges(RATE_SPACING);
+        place_free_cycle(group, free_edge[2]);
+        wait_edges(RATE_SPACING);
+        place_free_cycle(group, free_edge[3]);
+        wait_edges(2);
+        repeat (ACK_LIMIT) begin
+          if (held.acknowledged) begin
+            break;
+          end
+          @(posedge clk);
+        end
+        if (!held.acknowledged) begin
+          fail($sformatf("group %0d RATE write of meter %0d: no acknowledge within %0d cycles of the free cycle at edge %0d",
+                         group, meter, ACK_LIMIT, free_edge[3]));
+        end
+        place_free_cycle(group, after_edge);
+        wait_edges(2);
+        set_traffic(group, TRAFFIC_IDLE, 0);
+      end
+    join
+    config_slots[group] += 2;
+    if ((position + 1) % MODEL_METERS == meter) begin
+      held_slots[group]++;
+    end
+
+    // The access window must hold exactly the three placed free cycles
+    if (held.first_edge <= free_edge[0] || held.last_edge < free_edge[3] || held.last_edge >= after_edge) begin
+      fail($sformatf("group %0d RATE write of meter %0d: window of edges %0d to %0d does not hold exactly the free cycles %0d, %0d and %0d",
+                     group, meter, held.first_edge, held.last_edge, free_edge[1], free_edge[2], free_edge[3]));
+    end
+
+    // First packet on the meter, green only if credit counts from the refresh
+    @(negedge clk);
+    packet_edge = edge_count + 2;
+    credit = longint'(cir) * (slot_tick(packet_edge) - slot_tick(free_edge[1]));
+    if (credit > longint'(cbs) * 256) begin
+      credit = longint'(cbs) * 256;
+    end
+    bytes = int'(credit / 256);
+    push_packet(group, meter, random_below(16), bytes - GAP_DEFAULT, 0);
+    $display("sweep hold offset %0d: group %0d meter %0d, free cycles at edges %0d %0d %0d %0d %0d, ticks %0d %0d %0d, packet of %0d bytes at tick %0d",
+             offset, group, meter, free_edge[0], free_edge[1], free_edge[2], free_edge[3], after_edge,
+             slot_tick(free_edge[1]), slot_tick(free_edge[2]), slot_tick(free_edge[3]), bytes, slot_tick(packet_edge));
+    wait_scripts();
+    wait_edges(20);
+    read_state(group, meter);
+    config_slots[group]++;
+  endtask
+
+  // The held case comes last in each group, so that a design that fails to
+  // hold misses that case alone and leaves the aim of the other two intact.
+  task automatic test_sweep_hold();
+    int offsets [3] = '{0, 2, 1};
+    for (int g = 0; g < GROUP_COUNT; g++) begin
+      foreach (offsets[i]) begin
+        aimed_rate_write(g, offsets[i]);
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Resets
   // ---------------------------------------------------------------------------
   task automatic random_start(int meters);
@@ -1739,6 +1893,7 @@ module meter_tb;
       "registers":  test_registers();
       "counters":   test_counters();
       "sweep":      test_sweep();
+      "sweep_hold": test_sweep_hold();
       "reset_clk":  test_reset_clk();
       "reset_reg":  test_reset_reg();
       "reset_both": test_reset_both();
