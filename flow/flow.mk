@@ -94,12 +94,12 @@ GDS_LEF         := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 GDS_CELLS       := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_ALLOW_EMPTY := fakeram_* fakeregfile_*
 
-# $(1) level, $(2) extra LEF, $(3) extra GDS
+# $(1) build name, $(2) extra LEF, $(3) extra GDS, $(4) design if not $(1)
 define stream_layout
 $(call stage_stamp,$(BUILD)/$(1)/final/gds.sha,flow/gds.py $(2) $(3),$(1)/final,GDS_LEF="$(GDS_LEF)" GDS_CELLS="$(GDS_CELLS)" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)")
 
 $(BUILD)/$(1)/final/final.gds: $(BUILD)/$(1)/final/gds.sha
-	env PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(1) GDS_DEF=$(BUILD)/$(1)/final/final.def GDS_FILE=$$@ \
+	env PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(or $(4),$(1)) GDS_DEF=$(BUILD)/$(1)/final/final.def GDS_FILE=$$@ \
 	  GDS_LEF="$(GDS_LEF) $(abspath $(2))" GDS_CELLS="$(GDS_CELLS) $(abspath $(3))" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" \
 	  $(PYTHON_EXE) flow/gds.py > $(BUILD)/$(1)/final/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/final/gds.log; exit 1; }
 endef
@@ -122,7 +122,10 @@ meter_partition_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=meter_partition \
 
 meter_partition_floorplan_ENV    := CORE_UTILIZATION=53 CORE_ASPECT_RATIO=1.2 CORE_MARGIN=1.08
 meter_partition_global_place_ENV := PLACE_DENSITY=0.60 SCAN_CHAINS=clk:0-7
-meter_partition_detail_place_ENV := SPARE_SHARE=0.02 SPARE_REACH=20 SPARE_LIMIT=25 SPARE_CLOCK=clk
+# Revision A1's patch takes its gates from these groups (specification
+# section 10).
+meter_partition_detail_place_ENV := SPARE_SHARE=0.02 SPARE_REACH=20 SPARE_LIMIT=25 SPARE_CLOCK=clk \
+  SPARE_GROUP="NAND2x1 NAND2x1 NOR2x1 NOR2x1 AND2x2 OR2x2 XOR2x1 AO22x1 AO22x1 AOI22x1 OAI22x1 INVx2 INVx2 BUFx2 SDFHx1 SDFHx1 TIEHIx1"
 
 # Fill of every threshold, since the filler placer matches each gap's implant
 FILL_CELLS  := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
@@ -130,9 +133,12 @@ FINAL_CELLS := FILL_CELLS="$(FILL_CELLS)" NETLIST_SKIP_CELLS="TAPCELL_ASAP7_75t_
 
 # Both corners are loaded from the clock tree on, so that hold is repaired
 # at the fast one while setup is repaired at the slow one.
+# With BUFx12f in the tree, leaf buffer inputs reached 90 ps at the slow
+# corner against the 60 ps clock-path limit; BUFx24 and BUFx16f keep them
+# under it.
 meter_partition_cts_ENV   := CORNERS="slow fast" \
-  CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_L CTS_BUFFERS="BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L" \
-  CTS_MEMORY_BUFFER=BUFx12f_ASAP7_75t_L CTS_MAX_SKEW=40 CTS_MAX_SLEW=60 \
+  CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_L CTS_BUFFERS="BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L" \
+  CTS_MEMORY_BUFFER=BUFx16f_ASAP7_75t_L CTS_MAX_SKEW=40 CTS_MAX_SLEW=60 \
   CTS_CLUSTER_SIZE=24 CTS_CLUSTER_DIAMETER=25 SETUP_MARGIN=10 HOLD_MARGIN=15
 meter_partition_route_ENV := CORNERS="slow fast" ROUTE_ADJUSTMENT=0.25 SETUP_MARGIN=5 HOLD_MARGIN=12
 meter_partition_final_ENV := CORNERS="slow fast typical" $(FINAL_CELLS)
@@ -173,13 +179,18 @@ $(PARTITION_ABSTRACT) &: $(PARTITION)/abstract/settings.sha
 	$(call run_layout_stage,meter_partition,abstract,flow/partition/abstract.tcl,CORNERS=slow,abstract_slow)
 	$(call run_layout_stage,meter_partition,abstract,flow/partition/abstract.tcl,CORNERS=fast,abstract_fast)
 
-$(eval $(call stage_stamp,$(PARTITION)/views/settings.sha,flow/partition/views.tcl $(LAYOUT_COMMON), \
-  meter_partition/final,$$(meter_partition_ENV)))
+# $(1) build name of a routed partition
+define partition_views
+$(call stage_stamp,$(BUILD)/$(1)/views/settings.sha,flow/partition/views.tcl $(LAYOUT_COMMON),$(1)/final,$$($(1)_ENV))
 
-$(PARTITION_VIEWS) &: $(PARTITION)/views/settings.sha
-	$(call run_layout_stage,meter_partition,views,flow/partition/views.tcl,CORNERS=slow,views_slow)
-	$(call run_layout_stage,meter_partition,views,flow/partition/views.tcl,CORNERS=fast,views_fast)
-	$(call run_layout_stage,meter_partition,views,flow/partition/views.tcl,CORNERS=typical,views_typical)
+$(BUILD)/$(1)/views/meter_partition.lef $(foreach corner,slow fast typical,$(BUILD)/$(1)/views/meter_partition_$(corner).lib) &: \
+    $(BUILD)/$(1)/views/settings.sha
+	$$(call run_layout_stage,$(1),views,flow/partition/views.tcl,CORNERS=slow,views_slow)
+	$$(call run_layout_stage,$(1),views,flow/partition/views.tcl,CORNERS=fast,views_fast)
+	$$(call run_layout_stage,$(1),views,flow/partition/views.tcl,CORNERS=typical,views_typical)
+endef
+
+$(eval $(call partition_views,meter_partition))
 
 # -----------------------------------------------------------------------------
 # Top settings by stage
@@ -199,13 +210,17 @@ meter_top_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=meter_top \
 meter_top_PICTURE_LEF := $(PARTITION)/views/meter_partition.lef
 
 meter_top_global_place_ENV := PLACE_DENSITY=0.60 SCAN_CHAINS="clk:32-37 reg_clk:38-39"
-meter_top_detail_place_ENV := SPARE_SHARE=0.02 SPARE_REACH=20 SPARE_LIMIT=25 SPARE_CLOCK=clk
+# The reach sets the count of the top's groups in its thin strips, so its
+# groups are smaller: one gate of each kind for read-back, counter and
+# fan-out fixes, two flops and a tie.
+meter_top_detail_place_ENV := SPARE_SHARE=0.02 SPARE_REACH=20 SPARE_LIMIT=25 SPARE_CLOCK=clk \
+  SPARE_GROUP="NAND2x1 NOR2x1 AND2x2 OR2x2 XOR2x1 AO22x1 AOI22x1 INVx2 INVx2 BUFx2 SDFHx1 SDFHx1 TIEHIx1"
 
 # The trunk reads the partition's own mean insertion from its routed layout.
 meter_top_cts_ENV   := CORNERS="slow fast" \
   TRUNK_BUFFER=BUFx16f_ASAP7_75t_L TRUNK_TAP_BUFFER=BUFx12f_ASAP7_75t_L TRUNK_DELAY_BUFFER=BUFx4f_ASAP7_75t_L \
-  CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_L CTS_BUFFERS="BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L" \
-  CTS_MEMORY_BUFFER=BUFx12f_ASAP7_75t_L CTS_MAX_SKEW=40 CTS_MAX_SLEW=60 \
+  CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_L CTS_BUFFERS="BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L" \
+  CTS_MEMORY_BUFFER=BUFx16f_ASAP7_75t_L CTS_MAX_SKEW=40 CTS_MAX_SLEW=60 \
   CTS_CLUSTER_SIZE=24 CTS_CLUSTER_DIAMETER=25 SETUP_MARGIN=10 HOLD_MARGIN=15 \
   PARTITION_CLOCK_REPORT=$(PARTITION)/final/clock.rpt
 meter_top_route_ENV := CORNERS="slow fast" ROUTE_ADJUSTMENT=0.25 SETUP_MARGIN=5 HOLD_MARGIN=12

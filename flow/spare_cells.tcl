@@ -10,10 +10,7 @@ set dbu        [$block getDbUnitsPerMicron]
 set share      $::env(SPARE_SHARE)
 set reach      $::env(SPARE_REACH)
 set spare_clock [[$block findBTerm $::env(SPARE_CLOCK)] getNet]
-set group_cells {
-  NAND2x1 NAND2x1 NOR2x1 NOR2x1 AND2x2 OR2x2 XOR2x1 AO22x1 AO22x1
-  AOI22x1 OAI22x1 INVx2 INVx2 BUFx2 SDFHx1 SDFHx1 TIEHIx1
-}
+set group_cells $::env(SPARE_GROUP)
 
 proc master_area {name} {
   set master [[ord::get_db] findMaster ${name}_ASAP7_75t_R]
