@@ -43,6 +43,7 @@ FORCE:
 include tools/tools.mk
 -include flow/flow.mk
 include checks/checks.mk
+include eco/eco.mk
 
 # -----------------------------------------------------------------------------
 # Synthesis and equivalence
