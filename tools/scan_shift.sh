@@ -24,10 +24,14 @@ for gate in $(cat "$@" | grep -oE '^ *ICG[A-Za-z0-9_]+' | tr -d ' ' | sort -u); 
   sed "s/ICG_CELL/$gate/" checks/scan_clock_gate.sv >> "$out/clock_gates.sv"
 done
 
-# Scan flops on chains: every SDFH but the spares, partitions counted per copy
+# Scan flops on chains: every SDFH but the spares whose scan input is still
+# tied, partitions counted per copy
 flops=0
 for netlist in "$@"; do
-  count=$(grep -E '^ *SDFH' "$netlist" | grep -cvE '^ *SDFH[A-Za-z0-9_]+ +\\?spare_' || true)
+  count=$(awk '/^ *SDFH/ { inst = $2; block = "" }
+    inst != "" { block = block $0 }
+    inst != "" && /;/ { if (inst !~ /^\\?spare_/ || block !~ /\.SI\(spare_[0-9]+_low\)/) n++; inst = "" }
+    END { print n + 0 }' "$netlist")
   copies=1
   if [ "$level" = meter_top ] && grep -q '^module meter_partition' "$netlist"; then
     copies=4
