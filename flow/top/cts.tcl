@@ -99,10 +99,14 @@ set partition_y {}
 foreach iterm $partition_pins {
   lappend partition_y [lindex [pin_centre $iterm] 1]
 }
-set north [clock_buffer trunk_north $trunk_buffer $trunk_x \
-  [expr {([lindex $partition_y 0] + [lindex $partition_y 1]) / 2}] $spine]
-set south [clock_buffer trunk_south $trunk_buffer $trunk_x \
-  [expr {([lindex $partition_y 2] + [lindex $partition_y 3]) / 2}] $spine]
+# Each branch has a repeater halfway, since a single spine drive left 63 ps
+# at the slow corner at the far branch's input against the 60 ps limit.
+set north_y [expr {([lindex $partition_y 0] + [lindex $partition_y 1]) / 2}]
+set south_y [expr {([lindex $partition_y 2] + [lindex $partition_y 3]) / 2}]
+set north [clock_buffer trunk_north_repeater $trunk_buffer $trunk_x [expr {($clock_y + $north_y) / 2}] $spine]
+set north [clock_buffer trunk_north $trunk_buffer $trunk_x $north_y $north]
+set south [clock_buffer trunk_south_repeater $trunk_buffer $trunk_x [expr {($clock_y + $south_y) / 2}] $spine]
+set south [clock_buffer trunk_south $trunk_buffer $trunk_x $south_y $south]
 foreach iterm $partition_pins y $partition_y side [list $north $north $south $south] {
   set name [[$iterm getInst] getName]
   set tap  [clock_buffer trunk_tap_$name $tap_buffer $trunk_x $y $side]
