@@ -44,6 +44,7 @@ include tools/tools.mk
 -include flow/flow.mk
 include checks/checks.mk
 include eco/eco.mk
+include flow/handoff.mk
 
 # -----------------------------------------------------------------------------
 # Synthesis and equivalence
@@ -72,13 +73,16 @@ endif
 SIGNOFF      := signoff
 SIGNOFF_JOBS ?= 8
 CI_FUNCTION  := lock,design,bench,mutants,coverage
+CI_A1        := lock,design,bench
 
 .PHONY: ci ci-function ci-flow ci-early
 ci: ci-function ci-flow ci-early
 
-ci-function:
+ci-function: a1-sources
 	$(SIGNOFF) run signoff/meter_partition.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_partition
 	$(SIGNOFF) run signoff/meter_top.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top
+	$(SIGNOFF) run signoff/meter_partition_a1.toml --only $(CI_A1) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_partition_a1
+	$(SIGNOFF) run signoff/meter_top_a1.toml --only $(CI_A1) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_a1
 
 ci-flow:
 	$(MAKE) partition-check equiv-partition-place
@@ -92,15 +96,18 @@ ci-early: ci-flow synth-top
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
-# Both levels from the committed files to GDS and views, the whole sign-off
-# run of each level, then the project's own checks. Every step runs, and
-# the target fails at the end if any one failed.
+# Both levels and both revisions from the committed files to GDS and views,
+# the whole sign-off run of each, then the project's own checks of each
+# revision. Every step runs, and the target fails at the end if any one
+# failed.
 .PHONY: signoff
-signoff: views
+signoff: views a1
 	@status=0; \
-	$(SIGNOFF) run signoff/meter_partition.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/meter_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	for config in meter_partition meter_top meter_partition_a1 meter_top_a1; do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k checks-a1 || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------

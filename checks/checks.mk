@@ -228,9 +228,25 @@ CHECKS_CHEAP := check-utilization check-vt-partition check-scan-partition
 CHECKS_ALL   := check-insertion check-clock-slew check-vt check-utilization check-channels \
                 check-spares check-flat-timing check-scan check-ir
 
-.PHONY: checks checks-cheap
+.PHONY: checks checks-cheap checks-a1
 checks:       $(CHECKS_ALL)
 checks-cheap: $(CHECKS_CHEAP)
+
+# Revision A1: the same checks on A1's layouts, with its own sign-off
+# reports and the flow's extraction of each level, and the base layers
+# against A0.
+CHECKS_A1     := check-insertion check-clock-slew check-spares check-flat-timing check-scan check-ir \
+                 check-base-layers
+A1_CHECK_VARS := CHECKS=$(BUILD)/checks_a1 \
+  PARTITION_CHECK_DB=$(BUILD)/meter_partition_a1/final/final.odb TOP_CHECK_DB=$(BUILD)/meter_top_a1/final/final.odb \
+  PARTITION_CHECK_NETLIST=$(BUILD)/meter_partition_a1/final/final.v TOP_CHECK_NETLIST=$(BUILD)/meter_top_a1/final/final.v \
+  PARTITION_CHECK_VIEWS=$(BUILD)/meter_partition_a1/views/meter_partition_CORNER.lib \
+  PARTITION_CHECK_SPEF=$(BUILD)/meter_partition_a1/final/final.spef TOP_CHECK_SPEF=$(BUILD)/meter_top_a1/final/final.spef \
+  PARTITION_FLAT_SPEF=$(BUILD)/meter_partition_a1/final/final.spef TOP_FLAT_SPEF=$(BUILD)/meter_top_a1/final/final.spef \
+  PARTITION_SIGNOFF=$(BUILD)/signoff/meter_partition_a1 TOP_SIGNOFF=$(BUILD)/signoff/meter_top_a1
+
+checks-a1:
+	$(MAKE) -k $(CHECKS_A1) $(A1_CHECK_VARS)
 
 # -----------------------------------------------------------------------------
 # Planted faults

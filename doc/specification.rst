@@ -417,3 +417,111 @@ reach only the reset synchronizers and are bounded to one period of the
 clock that samples them, and the crossing paths between ``clk`` and
 ``reg_clk`` are bounded to one ``clk`` period, with hold not checked
 between the asynchronous clocks.
+
+10 Spare cells
+==============
+
+Spare gates stand in groups centred on flops, so that every flop of a level
+lies within 25 um of a group. The groups are placed after global placement
+with their inputs tied low and their flops on the clock, so that a spare
+flop is a sink of the clock tree from the start. The table below gives the
+content of a group at each level and the share of the level's cell area
+that the groups take.
+
+==========  =====================================================  ========  ======
+Level       Group                                                  Groups    Share
+==========  =====================================================  ========  ======
+Partition   2 NAND2, 2 NOR2, AND2, OR2, XOR2, 2 AO22, AOI22,       15        2.3%
+            OAI22, 2 INV, BUF, 2 SDFH, TIEHI, TIELO
+Top         NAND2, NOR2, AND2, OR2, XOR2, AO22, AOI22, 2 INV,      18        2.1%
+            BUF, 2 SDFH, TIEHI, TIELO
+==========  =====================================================  ========  ======
+
+The top's strips are 30 um wide, so the reach sets the count of its groups,
+and its groups hold one gate of each kind: enough for a register read-back
+term, a counter bit or a fan-out repair. The partition's groups hold what
+the two changes of revision A1 need from the groups around the wire-byte P1
+register, the configuration decode and the P5 threshold registers, as the
+table below gives for the final layout of revision A0.
+
+==================  ===================================================  ======
+Change              Spare cells                                          Count
+==================  ===================================================  ======
+Overdraw rule       5 INV, 2 AO22, AND2                                  8
+FCS removal         SDFH, 2 XOR2, 6 NOR2, 3 NAND2, 3 OR2, 2 AND2,        20
+                    2 INV, AO22
+==================  ===================================================  ======
+
+11 Revision A1
+==============
+
+11.1 Changes
+------------
+
+Revision A1 makes two changes by a metal-only patch on the final layout of
+revision A0. No cell is added, moved, resized or removed, and only spare
+cells are connected. The top needs no change of its own, since it passes
+partition addresses through, so its A1 is A0's top layout with A1's
+partition in place.
+
+- Overdraw rule. A packet conforms while its credited bucket is at least
+  zero, and the debit may take the bucket down to ``-B256``. A packet is
+  red if ``tp' < 0``, else yellow if ``tc' < 0``, else green, with the
+  debits of section 3.4. Review case SR-1 (``b`` of 50 bytes, ``D = 0``,
+  ``B = 84``, burst 1,000) then passes and stores -34 bytes.
+- FCS removal. Bit 0 of LENGTH (0x0411), reset 0, removes 4 bytes from the
+  wire bytes of every frame of the partition:
+  ``B = max(0, length + gap[port] + vlan_adjust + pppoe_adjust - 4 * fcs)``.
+  The bit reads back as written and the other bits read zero. A LENGTH
+  write governs the frames of later slots, as a CONTROL write does.
+
+11.2 Patch of the loop
+----------------------
+
+In paths F1 and F2 the threshold ``T`` becomes ``-D`` and the cover flag
+becomes 1, as section 3.7 provides. The four threshold registers keep
+their subtractors, whose bytes inputs read zero. 158 input pins of those
+subtractors move to tie cells or to existing nets that carry the same
+value with the bytes at zero, and three spare inverters give values that
+exist only inverted. The two cover flags are tied to 1 wherever the logic
+reads them.
+
+In path S the compare ``c >= B256`` becomes ``c >= 0``. A0 already forms
+the complement of ``sat | c >= 0`` for the peak bucket, and for the
+committed bucket the compare with the bytes at zero, so one spare inverter
+and a move of the compare's loads serve. A debit can now leave a bucket
+negative, so bit 23 of each debited bucket returns, which A0's logic had
+dropped as never set. One AO22 for each bucket adds it to the register's
+input, from the debit select and the A0 compare.
+
+11.3 Patch of the LENGTH bit
+----------------------------
+
+The CONTROL decode ignores address bit 0, through one input of its OR5
+tied low, and bit 0 of the captured meter field then tells CONTROL (0)
+from LENGTH (1). An OR2 gives the CONTROL select to the loads of the old
+decode, and NOR2 gates form the LENGTH select and its write. The spare
+flop holds the bit, with its next value ``reset ? 0 : write ? wdata[0] :
+fcs`` from NAND2 and OR2 gates and an AND2 with the partition's reset. It
+joins the scan chain just ahead of ``adjust_p1[0]`` and hangs on the clock
+leaf that it has been on since placement, so the clock tree is unchanged.
+The read-back adds one term, ``register read & LENGTH & fcs``, to bit 0 of
+the read data register.
+
+The adjustment of the P1 register becomes ``vlan_adjust + pppoe_adjust -
+fcs`` in units of 4 bytes. Bits 0 and 1 of the sum arrive last, so each
+passes two gates at most: ``d0 = s0 ^ f``, ``d1 = s1 ^ (f & ~s0)``. The
+sum lies between -3 and 3, so ``d2 = s2 | (f & ~s0 & ~s1)``, one AO22 after
+a NOR2. The clamp at zero, built in A0, is now reached.
+
+11.4 Timing and verification
+----------------------------
+
+The patch lengthens the paths into the three adjustment registers by two
+gates, which leaves them the least slack of the partition (+1.2 ps at the
+slow corner in the flow's report of the patched layout), and the paths into
+bit 23 of the path-S buckets by one AO22. The clock tree, its insertion and
+skew are those of A0. The patch is simulated against the synthesized
+patched RTL before it is written, and sign-off and the equivalence checker
+prove the patched layout's netlist equal to that RTL register by register.
+The stream of A1 equals A0's on every layer below M1.
