@@ -21,6 +21,11 @@ needs, and the reference model follows it.
 All times below count rising edges of ``clk``. "Sampled at edge n" means that
 the value on the pin just before rising edge n is taken.
 
+The document covers revisions A0 and A1. The two differ only in the
+overdraw rule (section 3) and the LENGTH register (section 4.2), and the
+text names the revision wherever they differ. Everything else holds for
+both.
+
 2 Ports
 =======
 
@@ -114,6 +119,25 @@ The descriptor source must leave at least one cycle without a descriptor in
 every 128 consecutive cycles of each group. The refresh guarantee of the
 sweep (specification, section 3.5) rests on that.
 
+The color follows the marking of the specification (section 3.4, and
+section 11.1 for revision A1) with the overdraw rule of the revision, as
+the table below gives. ``B256`` is 256 times the wire bytes ``B`` of the
+frame, and ``b'`` is a bucket credited to the packet's tick (``tc'`` or
+``tp'``).
+
+========  ===================================================  =============================================
+Revision  A credited bucket conforms                           Lowest stored bucket
+========  ===================================================  =============================================
+A0        if it holds at least the frame (``b' >= B256``)      0
+A1        while it is at least zero (``b' >= 0``)              ``-B256``, since the debit may take it below
+                                                               zero
+========  ===================================================  =============================================
+
+A packet is red if the peak bucket does not conform, else yellow if the
+committed bucket does not conform, else green, and the debits are the same
+in both revisions. In revision A1 ``B`` also depends on the LENGTH
+register.
+
 4 Register map
 ==============
 
@@ -145,8 +169,9 @@ Address            Name        Kind  Fields
 ``0x0000 + m``     STATE       RW    ``[63:40] tc``, ``[39:16] tp``, ``[15:0] ts``
 ``0x0200 + m``     RATE        RW    ``[63:48] cir``, ``[47:32] pir``, ``[31:16] cbs``, ``[15:0] pbs``
 ``0x0400 + p``     PORT        RW    ``[5:0] gap``, ``[9:8] vlan``, ``[13:12] pppoe``
-``0x0410``         CONTROL RW        ``[8:0] tick_cycles``
-``0x0411``         LENGTH      RES   reserved in revision A0
+``0x0410``         CONTROL     RW    ``[8:0] tick_cycles``
+``0x0411``         LENGTH      RES   revision A0: reserved
+``0x0411``         LENGTH      RW    revision A1: ``[0] fcs``
 =================  ==========  ====  =================================================================
 
 The fields behave as follows.
@@ -154,7 +179,9 @@ The fields behave as follows.
 - STATE read: the meter is credited to the current tick exactly as a packet
   would be, with no debit, the credited buckets and the current tick are
   written back, and that word is returned. Repeated reads within one tick
-  therefore return the same word.
+  therefore return the same word. ``tc`` and ``tp`` are never negative in
+  revision A0. In revision A1 a read can return a negative bucket, down to
+  ``-B256`` of the frame that was last debited from it.
 - STATE write: ``tc`` and ``tp`` are replaced by ``wdata[63:40]`` and
   ``wdata[39:16]``, ``ts`` is set to the current tick, and ``wdata[15:0]``
   is ignored. A bucket written above its burst is brought down to the burst
@@ -172,9 +199,13 @@ The fields behave as follows.
 - CONTROL: ``tick_cycles`` is the length of a tick in ``clk`` cycles
   (reset 16). A written value below 8 is stored as 8 and one above 256 as
   256. The new value already governs the divider in the slot of the write.
-- LENGTH (0x0411) reads as zero in revision A0, and writes change nothing.
-  Revision A1 gives it bit 0, which removes the 4-byte FCS from the wire
-  bytes.
+- LENGTH in revision A0 reads as zero, and writes change nothing.
+- LENGTH in revision A1: ``fcs`` (reset 0) reads back as written, and the
+  other bits read as zero. While it is 1, 4 bytes are taken from the wire
+  bytes of every frame of the partition before the clamp at zero, so that
+  ``B = max(0, length + gap[port] + vlan_adjust + pppoe_adjust - 4 * fcs)``.
+  A LENGTH write governs the frames of later slots, as a CONTROL write
+  does.
 
 4.3 Counter registers
 ---------------------
@@ -206,7 +237,8 @@ at least 8 ``clk`` cycles.
 - Descriptors sampled at edge E + 262 or later are accepted. Between E and
   E + 262 the partitions clear every memory (the initialization phase).
 - All meters, rates and counters are zero after the phase, every port holds
-  gap 20 with both actions keep, and ``tick_cycles`` is 16.
+  gap 20 with both actions keep, and ``tick_cycles`` is 16. In revision A1
+  ``fcs`` is 0.
 - The tick counts from zero. A descriptor sampled at edge E + 262 + j sees
   tick ``floor(j / 16) mod 65536`` while ``tick_cycles`` keeps its reset value.
 - No register access starts from edge F + 3 until edge E + 262. An access
@@ -287,7 +319,8 @@ packet and RATE write, one meter                      packets up to the table wr
 RATE write and the sweep on that meter                the sweep does not refresh the meter between the two
                                                       operations, so the result does not depend on the sweep
 packet and the sweep, one meter                       the result never depends on the sweep (specification, section 3.5)
-packet and PORT or CONTROL write                      packets ordered after the write use the new value
+packet and PORT, CONTROL or LENGTH write              packets ordered after the write use the new value
+                                                      (LENGTH in revision A1)
 result and counter read, one counter                  the read includes every result ordered ahead of it
 result and counter clear, one counter                 results ordered ahead are cleared, later ones count from zero
 two results on one counter, any distance              both are counted

@@ -1,0 +1,337 @@
+..
+   ==========================================================================
+   integration.rst : pins, clocks, supply and views for chip integration
+   ==========================================================================
+
+=====================================
+Ingress Byte Meter: Integration
+=====================================
+
+1 Design
+========
+
+The byte meter is handed to chip integration as one hard block,
+``meter_top``, of 125.118 x 453.33 um. It holds four placed instances of a
+second hard block, ``meter_partition``, of 80.784 x 97.2 um, in a column
+along its west edge. Both blocks are delivered at revisions A0 and A1.
+Revision A1 changes only metal (section 7), so both revisions have the same
+outline, pins, placement and base layers, and a chip laid out with one can
+take the other by exchanging the views. Ports and registers are defined in
+the interface document, the function and floorplan in the specification.
+
+Coordinates below are in um from the lower left corner of the block, and
+every pin is a 0.084 x 0.024 um shape (0.024 x 0.084 um on the north edge)
+at the die edge.
+
+2 Pins
+======
+
+2.1 Top level
+-------------
+
+Signal pins of the top are on M4 on the west and east edges and on M5 on the
+north edge. The south edge has no pins. The groups are listed in the table
+below. Within a group, the fields follow in the order given and the bits of
+each field from bit 0.
+
+=================================  =====  ===================================================  ======================
+Pins                               Edge   Order                                                Span
+=================================  =====  ===================================================  ======================
+``desc0_*``                        west   north to south: valid, meter, port, length, header   y 421.116 to 327.900
+``desc1_*``                        west   as ``desc0_*``                                       y 313.932 to 220.716
+``desc2_*``                        west   as ``desc0_*``                                       y 206.700 to 113.484
+``desc3_*``                        west   as ``desc0_*``                                       y 99.516 to 6.300
+``res0_*``                         east   north to south: valid, color, meter, port, bytes     y 391.116 to 327.900
+``res1_*``                         east   as ``res0_*``, passing over 225.2 to 228.2           y 283.932 to 220.716
+``res2_*``                         east   as ``res0_*``                                        y 176.700 to 113.484
+``res3_*``                         east   as ``res0_*``                                        y 69.516 to 6.300
+``clk``                            east                                                        y 227.148
+``rst_n``                          east                                                        y 226.188
+``reg_clk``                        north                                                       x 3.996
+``reg_rst_n``                      north                                                       x 4.524
+``reg_req``, ``reg_write``         north  west to east                                         x 5.004 and 5.532
+``reg_addr``                       north  west to east                                         x 6.060 to 13.740
+``reg_wdata``                      north  west to east                                         x 14.220 to 46.428
+``reg_ack``                        north                                                       x 46.956
+``reg_rdata``                      north  west to east                                         x 47.484 to 79.692
+``scan_en``                        north                                                       x 80.220
+``scan_in``                        north  west to east                                         x 80.700 to 100.668
+``scan_out``                       north  west to east                                         x 101.196 to 121.116
+=================================  =====  ===================================================  ======================
+
+The descriptor pins of each group stand level with the partition pins that they
+feed, behind one input buffer in the west column of rows, so they keep the
+partition's pitch. The result pins of each group stand level with its partition
+and below its counter bank.
+
+2.2 Partition
+-------------
+
+All partition pins are on M4, as the table below gives. Integration
+needs them only for a flat view of the top, since the top alone connects
+to them.
+
+=====  ====================  ======================================================================
+Edge   Span                  Pins, north to south
+=====  ====================  ======================================================================
+west   y 95.196 to 1.980     ``desc_valid``, ``desc_meter``, ``desc_port``, ``desc_length``,
+                             ``desc_header``
+east   y 60.492 to 50.844    ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+east   y 50.748 to 49.740    ``scan_en``, ``scan_in``
+east   y 49.644              ``clk``
+east   y 49.500              ``rst_n``
+east   y 49.404 to 40.620    ``scan_out``, ``cfg_ack``, ``cfg_rdata``
+east   y 40.476 to 36.684    ``res_valid``, ``res_color``, ``res_meter``, ``res_port``, ``res_bytes``
+=====  ====================  ======================================================================
+
+3 Clocks
+========
+
+3.1 Pins and trees
+------------------
+
+The block has two clocks, which are asynchronous to each other and can come
+from unrelated sources. Their pins and trees are given in the table below.
+
+===========  =============  ==========================  ====================================================
+Clock        Period         Pin                         Tree
+===========  =============  ==========================  ====================================================
+``clk``      833 ps         east edge, M4, y 227.148    trunk from the pin with one tap buffer at the
+                                                        ``clk`` pin of each partition (middle of its east
+                                                        edge), and a tree over the top's own registers
+``reg_clk``  5,000 ps       north edge, M5, x 3.996     north strip only
+===========  =============  ==========================  ====================================================
+
+Both clocks run at 10,000 ps in scan shift. The port budgets of section 4
+count from the mean clock arrival at the port registers. The timing models
+carry the tree from each clock pin as clock tree path arcs, so that a chip
+timer can balance the block against its neighbours.
+
+3.2 Insertion and skew
+----------------------
+
+The table below gives the clock figures at the slow corner. The insertion,
+skew and port register figures are those of the project's check
+``check-insertion`` at commit ec3dbbe, which run S14 (``make signoff`` at
+commit aad7551) repeated. The mean latency and the clock-pin slew are those
+of sign-off runs S12 (partition) and S13 (top).
+
+================================  ==============  ==========  ====================
+Figure                            Limit           Partition   Top
+================================  ==============  ==========  ====================
+Insertion, clock pin to any sink  350 and 595 ps  172.1 ps    323.9 ps
+Mean latency of the registers                     138.8 ps    267.6 ps
+Skew                              80 and 100 ps   35.0 ps     44.2 ps
+Port registers from the mean      30 ps           14.4 ps     10.8 ps
+Clock-pin slew, typical corner    60 ps           28.0 ps     24.3 ps
+================================  ==============  ==========  ====================
+
+The top's insertion and skew count from its ``clk`` pin to every sink in the
+partitions. They add the partition's spread, measured on the partition
+alone, to the arrival at each partition pin.
+
+4 Port budgets
+==============
+
+Port delays of the top count from the mean clock arrival at its port
+registers, and every minimum delay is 0. Every input is taken as driven by
+a ``BUFx4_ASAP7_75t_L`` and every output as loaded by 4 fF. The table below
+gives the maximum delays of both modes. The budgets of the partition, and how
+they follow from these, are given in the specification, section 9.
+
+==============================================================  ===========  ============  ============
+Ports                                                           Clock        Function      Scan shift
+==============================================================  ===========  ============  ============
+``desc*`` in                                                    ``clk``      300 ps        300 ps
+``res*`` out                                                    ``clk``      420 ps        420 ps
+``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` in      ``reg_clk``  2,000 ps      2,000 ps
+``reg_ack``, ``reg_rdata`` out                                  ``reg_clk``  2,000 ps      2,000 ps
+``scan_in[0:37]`` in, ``scan_out[0:37]`` out                    ``clk``      250 ps        3,000 ps
+``scan_in[38:39]`` in, ``scan_out[38:39]`` out                  ``reg_clk``  250 ps        3,000 ps
+``rst_n`` in                                                    ``clk``      833 ps        10,000 ps
+``reg_rst_n`` in                                                ``reg_clk``  5,000 ps      10,000 ps
+==============================================================  ===========  ============  ============
+
+The two resets reach only their synchronizers. Their bound counts from the
+pin without clock latency, and hold is not checked on them. ``scan_en`` is a
+constant of each mode (0 in function, 1 in shift) and is not timed.
+
+5 Supply
+========
+
+5.1 Bump sites
+--------------
+
+The top is fed at 33 bump sites on M9, on a 40 um pitch in three columns
+and eleven rows, as the table below gives. Each bump is a 16 um pad over
+the M9 straps of its net. The drop figures of section 5.3 hold only for a
+chip that places its bumps at these sites, which sign-off takes as three
+points on each strap under a pad (``[power]`` in
+``signoff/meter_top.toml``).
+
+========================  ===================================  ======  ======  =======
+Rows                      y                                    x 28    x 68    x 108
+========================  ===================================  ======  ======  =======
+0, 2, 4, 6, 8, 10         26.665 + 80 k, k = 0 to 5            VDD     VSS     VDD
+1, 3, 5, 7, 9             66.665 + 80 k, k = 0 to 4            VSS     VDD     VSS
+========================  ===================================  ======  ======  =======
+
+This gives 17 VDD and 16 VSS bumps.
+
+5.2 Supply pins
+---------------
+
+The supply pins of both blocks are straps over the whole block, as the
+table below gives. M8 of the top carries straps of the same size under its
+M9 straps and no signal. The top reaches each partition's M6 straps from
+its own M7 straps (0.544 um wide at 10.8 um).
+
+=========  =====  ========  =============  ===========  ================================================
+Block      Layer  Width     Pitch per net  Direction    Straps, from the west or south edge
+=========  =====  ========  =============  ===========  ================================================
+Top        M9     1.6 um    5.2 um         vertical     24 VSS from x 2.28, 23 VDD from x 4.88
+Partition  M6     0.576 um  5.4 um         horizontal   18 VSS from y 2.042, 17 VDD from y 4.742
+=========  =====  ========  =============  ===========  ================================================
+
+5.3 Static drop
+---------------
+
+The static drop of 2% of the supply is shared as 0.5% in the partition and
+1.5% at the top. Sign-off measured 0.378% in the partition (run S12) and
+1.30% at the top (run S13), and the project's check ``check-ir`` summed them
+to 1.68% (run S14). The figures rest on the specification's power for each
+memory macro, so they are estimates.
+
+6 Views
+=======
+
+6.1 Folder layout
+-----------------
+
+``make views`` writes one folder for each level and revision,
+``build/handoff/LEVEL/REVISION/``, where LEVEL is ``meter_partition`` or
+``meter_top`` and REVISION is ``a0`` or ``a1``. The files of a folder are
+listed in the table below, with L for the level.
+
+======================================================  ============================================================
+File                                                    Content
+======================================================  ============================================================
+``L.gds``                                               final layout; the top's holds the partitions' own stream
+``L.lef``                                               abstract: outline, pins, supply straps, used layers blocked
+``L_slow.lib``, ``L_typical.lib``, ``L_fast.lib``       timing model of one corner, function mode
+``L.v``                                                 final netlist, without fill and tap cells
+``L_slow.spef``, ``L_typical.spef``, ``L_fast.spef``    parasitics under each corner's name, from one extraction
+``L.func.sdc``, ``L.shift.sdc``                         constraints of each mode as committed
+``L.ports.sdc``, ``derates.sdc``                        port budgets and derates, which both modes read
+``L.func.timed.sdc``                                    function constraints as timed on the final layout
+``SHA256SUMS``                                          checksums of the files above
+======================================================  ============================================================
+
+The stamp of each folder lies beside it (``build/handoff/LEVEL/REVISION.sha``).
+
+6.2 Corners and extraction
+--------------------------
+
+The three corners are those of the ASAP7 libraries, as the table below
+gives.
+
+========  =======  =======  ===========
+Corner    Process  Supply   Temperature
+========  =======  =======  ===========
+slow      SS       0.63 V   100 C
+typical   TT       0.70 V   25 C
+fast      FF       0.77 V   0 C
+========  =======  =======  ===========
+
+The flow extracts each level once, with the platform's single rules file,
+after giving M8 and M9 the resistance of the extraction rules, which the
+platform leaves at zero. The three SPEF files of a folder are therefore
+copies of one extraction, not extractions at each corner.
+
+Each timing model is written in a session of its own, from the function
+constraints without their driving cells, on the propagated clock tree and
+the final extraction. The view writer would otherwise count the clock
+pin's driver into every arc. The top's models are timed on the partition
+models of the same revision. The memory macros have a typical view only,
+which is read at every corner with a derate of 0.90 and 1.10 on their own
+delays, so the slow and fast models of both blocks are estimates where a
+path meets a memory.
+
+The committed constraints read one another from their own folder, and
+``L.ports.sdc`` reads ``at_mean_arrival`` from the sign-off's own SDC
+procedures (``/opt/signoff/sdc.tcl``). The timed SDC needs
+neither, since it names every port and reference pin outright.
+
+6.3 Rebuilding
+--------------
+
+The targets in the table below rebuild the views. Each runs first every
+stage whose inputs changed.
+
+========================  ============================================================================
+Target                    Result
+========================  ============================================================================
+``make views``            all four folders, and the build folders' own views that ``make signoff``
+                          reads
+``make views-a0``         the two folders of revision A0
+``make top-views``        the top's abstract and timing models of both revisions, in
+                          ``build/meter_top/views`` and ``build/meter_top_a1/views``
+``make partition-views``  the abstract and timing models of the A0 partition
+``make a1``               the A1 layouts of both levels
+========================  ============================================================================
+
+Every folder and the top's views follow content stamps. A folder is
+copied again only when the content of one of its sources changes, and
+then whole.
+
+7 Revisions
+===========
+
+Revision A1 is a metal-only patch on the final layout of revision A0
+(specification, section 11). The table below gives what changes.
+
+==================  =============================================  ====================================================
+Item                A0                                             A1
+==================  =============================================  ====================================================
+Overdraw rule       a packet conforms to a bucket that holds at    a packet conforms while its credited bucket is at
+                    least its bytes, and buckets stay at zero or   least zero, and the debit may take the bucket down
+                    above                                          to ``-B256``
+LENGTH (0x0411)     reserved, reads zero                           bit 0 removes 4 bytes from the wire bytes of every
+                                                                   frame of the partition, reset 0
+Partition layout                                                   spare cells connected and the touched nets
+                                                                   rerouted, no cell added, moved, resized or removed
+Top layout                                                         A0's top database with A1's partitions merged in
+==================  =============================================  ====================================================
+
+The register fields and the order of a LENGTH write against the packets
+are given in the interface document. The table below gives which files of
+a hand-off folder differ between the revisions. Every file not listed is
+the same in both.
+
+=========  ==============================================================================
+Level      Files that differ between A0 and A1
+=========  ==============================================================================
+Partition  GDS, netlist, the three timing models, the three SPEF files and the timed SDC
+Top        GDS and the three timing models
+=========  ==============================================================================
+
+The top's netlist is the same in both revisions, so a flat netlist of A1
+takes the partition's A1 netlist with it.
+
+8 Open items
+============
+
+- The clock figures of section 3.2 come from runs made before the clock
+  trees of both levels were rebuilt with ``BUFx24`` and ``BUFx16f``
+  buffers. They are to be taken again from the sign-off runs of both
+  revisions.
+- No sign-off run of revision A1 is recorded yet.
+- The memory macros are empty cells in both streams, because their models
+  ship without a layout. The memory layouts must be merged before the
+  chip's own DRC and LVS.
+- Timing models are written for function mode only. Scan shift is timed
+  from the netlist, the SPEF and ``L.shift.sdc``.
+- The abstracts carry no antenna data.
+- The view writer leaves out the exceptions between ``clk`` and
+  ``reg_clk``, which bound only paths between registers of the top. No
+  comparison of the top's models with flat timing has been run.
