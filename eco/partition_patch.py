@@ -60,7 +60,7 @@ def read_netlist(path):
 
 def read_places(path):
     places = {}
-    for name, x, y in re.findall(r"^\s*-\s+(\S+)\s+\S+\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+    for name, x, y in re.findall(r"^\s*-\s+(\S+)\s+\S+\s+(?:\+\s+SOURCE\s+\w+\s+)?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
                                  open(path).read(), re.M):
         places[name.replace("\\", "")] = (int(x) / 1000.0, int(y) / 1000.0)
     return places
@@ -326,8 +326,9 @@ class Patch:
 
     def gate(self, label, kind, inputs, near=()):
         points = [p for p in (self.place_of(net) for net in list(inputs.values()) + list(near)
-                              if not net.startswith(("eco_", "tie_"))) if p]
-        points += 2 * [self.places[i] for i in near if i in self.places]
+                              if isinstance(net, str) and not net.startswith(("eco_", "tie_"))) if p]
+        points += 2 * [self.places[i] if isinstance(i, str) else i for i in near
+                       if not isinstance(i, str) or i in self.places]
         points += [self.places[spare] for lbl, spare, k, ins, out, d in self.gates if out in inputs.values()]
         if not points:
             sys.exit("FAIL no placed logic around %s" % label)
@@ -340,6 +341,32 @@ class Patch:
         net = "eco_" + label
         self.gates.append((label, spare, kind, inputs, net, math.dist(self.places[spare], centre)))
         return net
+
+    def tie_highs(self):
+        """Tie-high inputs from spare inverters on the groups' tie-low nets.
+
+        A spare TIEHI has no net in A0, so a netlist of A0 leaves it out and
+        would count it as added once connected; the inverters are in every
+        netlist. One inverter serves the tied pins within 10 um of it.
+        """
+        sources = []
+
+        def high_near(point):
+            for place, net in sources:
+                if math.dist(place, point) <= 10.0:
+                    return net
+            net = self.gate("tie_high_%d" % len(sources), "INVx2", {"A": "tie_low"}, near=[point])
+            spare = [gate[1] for gate in self.gates if gate[4] == net][0]
+            sources.append((self.places[spare], net))
+            return net
+
+        for index, (instance, pin, net) in enumerate(self.moves):
+            if net == "tie_high":
+                self.moves[index] = (instance, pin, high_near(self.places[instance]))
+        for gate in list(self.gates):
+            for pin, source in gate[3].items():
+                if source == "tie_high":
+                    gate[3][pin] = high_near(self.places[gate[1]])
 
     def apply(self):
         """The patched netlist, with ties resolved to the nearest group."""
@@ -495,8 +522,11 @@ def frame_check_sequence(patch):
     patch.move(adjust[0], "SI", chain_in, flop)
 
     # Read-back
+    # A PORT select comes first, as in the read multiplexer of the RTL
     read = patch.gate("register_read", "NOR2x1", {"A": issue_n, "B": patch.inverse(write_n)}, near=[rdata])
-    read_n = patch.gate("length_read_n", "NAND2x1", {"A": read, "B": length}, near=[rdata])
+    length_only = patch.gate("length_not_port", "AND2x2",
+                             {"A": length, "B": patch.output_of("u_control.request_port")}, near=[rdata])
+    read_n = patch.gate("length_read_n", "NAND2x1", {"A": read, "B": length_only}, near=[rdata])
     read_bit = patch.gate("length_read", "NOR2x1", {"A": read_n, "B": flop}, near=[rdata])
     rdata_bit = patch.gate("read_data_0", "OR2x2", {"A": patch.input_of(rdata), "B": read_bit}, near=[rdata])
     patch.move(rdata, "D", patch.input_of(rdata), rdata_bit)
@@ -546,6 +576,7 @@ def main():
     overdraw(patch)
     thresholds(patch, a0, functions, report)
     frame_check_sequence(patch)
+    patch.tie_highs()
 
     # Proof by simulation against the synthesized patched RTL
     patched = Netlist(patch.apply(), functions)
