@@ -13,7 +13,8 @@ Ingress Byte Meter: Design Review
 The plan of the meter was reviewed before design work by working concrete
 cases through it: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans and the design's own
-hazards. A second review of the plan followed with four more cases. Each row
+hazards. A second review of the plan followed with four more cases, and a
+third worked concrete cases through the plan of revision A1 (rows AR). Each row
 below gives the failing case, its severity, the fix that the specification
 now holds, and the bench run or flow run that covers it. Bench runs are named
 by their plusargs (``test=NAME``).
@@ -66,4 +67,24 @@ SR-3    ``reg_req`` held high after ``reg_ack`` and   serious   the ``reg_clk`` 
                                                                 until ``reg_req`` falls
 SR-4    the timestamp stored by a state write was     minor     a state write replaces ``tc`` and ``tp``, stores the  ``test=registers``
         undefined, and one reading broke forwarding             current tick and ignores ``wdata[15:0]``
+AR-1    A1 floor: a 16,458-byte frame on empty        none      the A1 rule of specification section 11.1;            A1 ``test=overdraw``
+        buckets is green and stores -4,213,248;                 stored buckets stay within 24 bits signed
+        SR-1 stores -34 bytes
+AR-2    the first frame on a meter without rates is   minor     stated in specification section 11.1 as a             A1 ``test=overdraw``
+        green in A1, since meters are zero after                property of the rule; listed in the README
+        reset
+AR-3    clamp at zero with the FCS bit: frames of     none      the A0 clamp, reached in A1; the adjustment           A1 ``test=fcs``, coverage
+        length + gap at most 3 without a push                   of -4 to 3 fits its 3 signed bits                     without the exclusion
+AR-4    a LENGTH write in mid-traffic and around      minor     the write governs later slots, as a PORT              A1 ``test=fcs``,
+        each reset; the specification compared it               write does (section 11.1); reset value 0              A1 ``test=reset_*``
+        with a CONTROL write
+AR-5    CONTROL and LENGTH after the decode change,   none      one captured decode for both, told apart by           A1 ``test=registers``,
+        and aliases such as 0x2411 at the partition             address bit 0; no other address decodes               sign-off ``equiv`` of A1
+AR-6    forwarding distances 1 to 7 under overdraw    none      T = -D and the flag 1 in P5 give path S's             A1 ``test=distance``,
+        with negative buckets                                   result at every distance                              A1 ``test=overdraw``
+AR-7    bit 23 of a debited bucket, which A0's logic  serious   one AO22 a bucket adds it back in the patch           patch simulation, sign-off
+        had dropped as never set, is set in A1                  (specification section 11.2)                          ``equiv`` of A1
+AR-8    a request at the partition's pins during      minor     left as A0 builds it, since the top serves            listed weakness in the
+        reset (but its last cycle) is dropped, which            it again after initialization; listed                 README
+        interface section 2.2 rules out
 ======  ============================================  ========  ====================================================  ===================================

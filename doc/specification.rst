@@ -447,10 +447,14 @@ table below gives for the final layout of revision A0.
 ==================  ===================================================  ======
 Change              Spare cells                                          Count
 ==================  ===================================================  ======
-Overdraw rule       5 INV, 2 AO22, AND2                                  8
-FCS removal         SDFH, 2 XOR2, 6 NOR2, 3 NAND2, 3 OR2, 2 AND2,        20
-                    2 INV, AO22
+Overdraw rule       6 INV, 2 AO22, AND2                                  9
+FCS removal         SDFH, 2 XOR2, 6 NOR2, 3 NAND2, 3 OR2, 3 AND2,        20
+                    INV, AO22
+Tie-high inputs     8 INV on the groups' tie-low nets                    8
 ==================  ===================================================  ======
+
+A spare TIEHI has no net in A0, so a netlist of A0 leaves it out, and
+inverters on the tie-low nets give the patch's constant ones instead.
 
 11 Revision A1
 ==============
@@ -473,7 +477,12 @@ partition in place.
   wire bytes of every frame of the partition:
   ``B = max(0, length + gap[port] + vlan_adjust + pppoe_adjust - 4 * fcs)``.
   The bit reads back as written and the other bits read zero. A LENGTH
-  write governs the frames of later slots, as a CONTROL write does.
+  write governs the frames of later slots, as a PORT write does.
+
+Since every meter is zero after the initialization phase, the first frame
+on a meter that has no rates is green in revision A1 and leaves the bucket
+negative, where A0 marks it red. A meter held at rate 0 therefore passes
+one frame of up to 16,458 bytes before it turns red.
 
 11.2 Patch of the loop
 ----------------------
@@ -492,7 +501,8 @@ committed bucket the compare with the bytes at zero, so one spare inverter
 and a move of the compare's loads serve. A debit can now leave a bucket
 negative, so bit 23 of each debited bucket returns, which A0's logic had
 dropped as never set. One AO22 for each bucket adds it to the register's
-input, from the debit select and the A0 compare.
+input, from the debit select and A0's conformance decision below
+saturation.
 
 11.3 Patch of the LENGTH bit
 ----------------------------
@@ -500,13 +510,14 @@ input, from the debit select and the A0 compare.
 The CONTROL decode ignores address bit 0, through one input of its OR5
 tied low, and bit 0 of the captured meter field then tells CONTROL (0)
 from LENGTH (1). An OR2 gives the CONTROL select to the loads of the old
-decode, and NOR2 gates form the LENGTH select and its write. The spare
+decode, a NOR2 forms the LENGTH select and an AND2 its write. The spare
 flop holds the bit, with its next value ``reset ? 0 : write ? wdata[0] :
 fcs`` from NAND2 and OR2 gates and an AND2 with the partition's reset. It
 joins the scan chain just ahead of ``adjust_p1[0]`` and hangs on the clock
 leaf that it has been on since placement, so the clock tree is unchanged.
-The read-back adds one term, ``register read & LENGTH & fcs``, to bit 0 of
-the read data register.
+The read-back adds one term, ``register read & LENGTH & ~PORT & fcs``, to
+bit 0 of the read data register, with the PORT select first as in the
+read multiplexer.
 
 The adjustment of the P1 register becomes ``vlan_adjust + pppoe_adjust -
 fcs`` in units of 4 bytes. Bits 0 and 1 of the sum arrive last, so each
@@ -518,7 +529,7 @@ a NOR2. The clamp at zero, built in A0, is now reached.
 ----------------------------
 
 The patch lengthens the paths into the three adjustment registers by two
-gates, which leaves them the least slack of the partition (+1.2 ps at the
+gates, which leaves them the least slack of the partition (+3.3 ps at the
 slow corner in the flow's report of the patched layout), and the paths into
 bit 23 of the path-S buckets by one AO22. The clock tree, its insertion and
 skew are those of A0. The patch is simulated against the synthesized
