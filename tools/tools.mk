@@ -50,12 +50,14 @@ $(eval $(call synthesis_rules,meter_top))
 # inputs in its working folder. The scan outputs leave reference and netlist
 # because the RTL ties them off and the stitched netlist drives them.
 # $(1) build name, $(2) job name, $(3) netlist; the job file is the level's
+# unless $(1)_JOB names another
 define equivalence_rules
 $(1)_TOP   ?= $(1)
 $(1)_LEVEL ?= $(1)
+$(1)_JOB   ?= $$($(1)_LEVEL)
 
 $(BUILD)/$(1)/equiv/$(2)/inputs.sha: FORCE | $(3)
-	$$(call content_stamp,$(3) $$($(1)_RTL) tools/eqcheck/$$($(1)_LEVEL).yaml tools/eqcheck/remove_ports.tcl \
+	$$(call content_stamp,$(3) $$($(1)_RTL) tools/eqcheck/$$($(1)_JOB).yaml tools/eqcheck/remove_ports.tcl \
 	  $(SLOW_LIBS) $(BUILD)/$(1)/synth/synth.v,$$(TOOL_VERSIONS) $$($(1)_BLACKBOX))
 
 $(BUILD)/$(1)/equiv/$(2)/equivalent: $(BUILD)/$(1)/equiv/$(2)/inputs.sha
@@ -68,7 +70,7 @@ $(BUILD)/$(1)/equiv/$(2)/equivalent: $(BUILD)/$(1)/equiv/$(2)/inputs.sha
 	  || { tail -20 $(BUILD)/$(1)/equiv/$(2)/ref.log; exit 1; }
 	@tclsh tools/eqcheck/remove_ports.tcl $(3) $(BUILD)/$(1)/equiv/$(2)/in/netlist.v $$($(1)_TOP) scan_out
 	@cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/equiv/$(2)/in/stages
-	@sed 's|@LIBERTY@|$(subst $(space),$(comma),$(patsubst %,"%",$(SLOW_LIBS)))|' tools/eqcheck/$$($(1)_LEVEL).yaml \
+	@sed 's|@LIBERTY@|$(subst $(space),$(comma),$(patsubst %,"%",$(SLOW_LIBS)))|' tools/eqcheck/$$($(1)_JOB).yaml \
 	  > $(BUILD)/$(1)/equiv/$(2)/job.yaml
 	@cd "$$$$(realpath $(BUILD)/$(1)/equiv/$(2))" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$$$?; tail -1 eqcheck.out; test $$$$status -eq 0
