@@ -33,6 +33,7 @@ $(A1)/applied: $(A1)/sources.sha
 # -----------------------------------------------------------------------------
 meter_partition_a1_TOP    := meter_partition
 meter_partition_a1_LEVEL  := meter_partition
+meter_partition_a1_JOB    := meter_partition_a1
 meter_partition_a1_RTL    := $(patsubst rtl/%,$(A1)/rtl/%,$(meter_partition_RTL))
 meter_partition_a1_RESETS := $(meter_partition_RESETS)
 meter_partition_a1_ENV     = $(meter_partition_ENV)
@@ -61,7 +62,7 @@ meter_partition_a1_route_ENV = $(meter_partition_route_ENV) \
   ECO_START_DB=$(PARTITION)/final/final.odb ECO_PATCH=$(PARTITION_A1)/patch/patch.tcl
 meter_partition_a1_final_ENV = $(meter_partition_final_ENV)
 
-$(eval $(call stage_stamp,$(PARTITION_A1)/route/settings.sha,flow/eco.tcl $(LAYOUT_COMMON) \
+$(eval $(call stage_stamp,$(PARTITION_A1)/route/settings.sha,flow/eco.tcl flow/detail_route.tcl $(LAYOUT_COMMON) \
   $(PARTITION_A1)/patch/patch.tcl,meter_partition/final,$$(meter_partition_a1_ENV) $$(meter_partition_a1_route_ENV)))
 
 $(PARTITION_A1)/route/route.odb: $(PARTITION_A1)/route/settings.sha

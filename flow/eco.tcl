@@ -5,6 +5,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 read_db $::env(ECO_START_DB)
 source $flow_dir/liberty.tcl
 source $flow_dir/read_constraints.tcl
+source $flow_dir/detail_route.tcl
 
 set reports $::env(RESULTS_DIR)
 set block   [ord::get_db_block]
@@ -133,23 +134,7 @@ foreach name [dict keys $touched] {
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 puts [format "ECO: %d nets touched" [dict size $touched]]
 
-lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
-detailed_route \
-  -output_drc           $reports/eco_drc.rpt \
-  -bottom_routing_layer $bottom_layer \
-  -top_routing_layer    $top_layer \
-  -droute_end_iter      64 \
-  -verbose              1
-
-set markers 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set file    [open $reports/eco_drc.rpt]
-  set markers [regexp -all -line {^violation type:} [read $file]]
-  close $file
-}
-if {$markers > 0} {
-  error "$markers router violations left, listed in $reports/eco_drc.rpt"
-}
+detail_route $reports/eco_drc.rpt
 
 # -----------------------------------------------------------------------------
 # Cells unchanged

@@ -60,7 +60,7 @@ define shared_stages
 $(call layout_stage,$(1),scan,flow/scan.tcl,flow/scan_swap.tcl,$(1)/pdn)
 $(call layout_stage,$(1),global_place,flow/global_place.tcl,flow/scan_stitch.tcl,$(1)/scan)
 $(call layout_stage,$(1),detail_place,flow/detail_place.tcl,flow/spare_cells.tcl flow/spare_check.tcl,$(1)/global_place)
-$(call layout_stage,$(1),route,flow/route.tcl,,$(1)/cts)
+$(call layout_stage,$(1),route,flow/route.tcl,flow/detail_route.tcl,$(1)/cts)
 $(call layout_stage,$(1),final,flow/final.tcl,flow/clock_report.tcl,$(1)/route)
 
 $(call stage_stamp,$(BUILD)/$(1)/place/settings.sha,flow/picture.tcl flow/lef.tcl,$(1)/detail_place,PICTURE_WIDTH=$(PICTURE_WIDTH) $$($(1)_PICTURE_LEF))

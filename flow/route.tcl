@@ -5,6 +5,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 read_db $::env(RESULTS_DIR)/../cts/cts.odb
 source $flow_dir/liberty.tcl
 source $flow_dir/read_constraints.tcl
+source $flow_dir/detail_route.tcl
 
 # Port budgets follow the tree: the constraints are read again, with the
 # tree built, once the names are checked.
@@ -45,23 +46,7 @@ write_db $reports/global_route.odb
 # -----------------------------------------------------------------------------
 # Detailed route
 # -----------------------------------------------------------------------------
-lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
-detailed_route \
-  -output_drc           $reports/route_drc.rpt \
-  -bottom_routing_layer $bottom_layer \
-  -top_routing_layer    $top_layer \
-  -droute_end_iter      64 \
-  -verbose              1
-
-set markers 0
-if {[file exists $reports/route_drc.rpt]} {
-  set file    [open $reports/route_drc.rpt]
-  set markers [regexp -all -line {^violation type:} [read $file]]
-  close $file
-}
-if {$markers > 0} {
-  error "$markers router violations left, listed in $reports/route_drc.rpt"
-}
+detail_route $reports/route_drc.rpt
 
 # The kit has no antenna rules, so this finds nothing unless a rule is added
 if {[check_antennas -report_file $reports/antenna.rpt] > 0} {
