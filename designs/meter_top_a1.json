@@ -68,7 +68,8 @@
       "+test=sweep_hold",
       "+test=reset_clk",
       "+test=reset_reg",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=revision_a1"
     ],
     "timescale": "1ns/1ps"
   },

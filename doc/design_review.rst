@@ -56,8 +56,8 @@ DR-12   a ``cbs`` of 40,000 became negative in 24     minor     bursts above 32,
 DR-13   the tick range was not enforced               minor     9-bit field clamped to 8 to 256, reset value 16       ``test=registers``
 DR-14   no ASAP7 scan flop has an asynchronous        minor     both clocks run during reset, synchronizers are       scan-shift simulation
         reset                                                   scan flops, no chain ends on a first stage            ``check-scan``
-SR-1    b 50, D 0, B 84: the A1 overdraw rule needs   serious   a separate conformance compare ``b >= T`` in each     ``test=distance`` on A0; the A1
-        the sign of ``b + D`` in the loop select,               loop path with ``T`` and the saturation flag formed   patch later
+SR-1    b 50, D 0, B 84: the A1 overdraw rule needs   serious   a separate conformance compare ``b >= T`` in each     ``test=distance`` on A0;
+        the sign of ``b + D`` in the loop select,               loop path with ``T`` and the saturation flag formed   A1 ``test=revision_a1``
         which A0 never timed                                    in P5, so A1 changes only P5 operands
 SR-2    a rate write credited past time at the new    serious   a rate write is a refresh at the old rates and then   ``test=registers``,
         rate by an amount set by the hidden sweep               the table write, with no sweep of that meter          ``test=sweep_hold``
@@ -67,24 +67,24 @@ SR-3    ``reg_req`` held high after ``reg_ack`` and   serious   the ``reg_clk`` 
                                                                 until ``reg_req`` falls
 SR-4    the timestamp stored by a state write was     minor     a state write replaces ``tc`` and ``tp``, stores the  ``test=registers``
         undefined, and one reading broke forwarding             current tick and ignores ``wdata[15:0]``
-AR-1    A1 floor: a 16,458-byte frame on empty        none      the A1 rule of specification section 11.1;            A1 ``test=overdraw``
+AR-1    A1 floor: a 16,458-byte frame on empty        none      the A1 rule of specification section 11.1;            A1 ``test=revision_a1``
         buckets is green and stores -4,213,248;                 stored buckets stay within 24 bits signed
         SR-1 stores -34 bytes
-AR-2    the first frame on a meter without rates is   minor     stated in specification section 11.1 as a             A1 ``test=overdraw``
+AR-2    the first frame on a meter without rates is   minor     stated in specification section 11.1 as a             A1 ``test=revision_a1``
         green in A1, since meters are zero after                property of the rule; listed in the README
         reset
-AR-3    clamp at zero with the FCS bit: frames of     none      the A0 clamp, reached in A1; the adjustment           A1 ``test=fcs``, coverage
-        length + gap at most 3 without a push                   of -4 to 3 fits its 3 signed bits                     without the exclusion
-AR-4    a LENGTH write in mid-traffic and around      minor     the write governs later slots, as a PORT              A1 ``test=fcs``,
+AR-3    clamp at zero with the FCS bit: frames of     none      the A0 clamp, reached in A1; the adjustment           A1 ``test=revision_a1``,
+        length + gap at most 3 without a push                   of -4 to 3 fits its 3 signed bits                     A1 coverage with no exclusion
+AR-4    a LENGTH write in mid-traffic and around      minor     the write governs later slots, as a PORT              A1 ``test=revision_a1``,
         each reset; the specification compared it               write does (section 11.1); reset value 0              A1 ``test=reset_*``
         with a CONTROL write
 AR-5    CONTROL and LENGTH after the decode change,   none      one captured decode for both, told apart by           A1 ``test=registers``,
         and aliases such as 0x2411 at the partition             address bit 0; no other address decodes               sign-off ``equiv`` of A1
 AR-6    forwarding distances 1 to 7 under overdraw    none      T = -D and the flag 1 in P5 give path S's             A1 ``test=distance``,
-        with negative buckets                                   result at every distance                              A1 ``test=overdraw``
+        with negative buckets                                   result at every distance                              A1 ``test=revision_a1``
 AR-7    bit 23 of a debited bucket, which A0's logic  serious   one AO22 a bucket adds it back in the patch           patch simulation, sign-off
         had dropped as never set, is set in A1                  (specification section 11.2)                          ``equiv`` of A1
-AR-8    a request at the partition's pins during      minor     left as A0 builds it, since the top serves            listed weakness in the
-        reset (but its last cycle) is dropped, which            it again after initialization; listed                 README
-        interface section 2.2 rules out
+AR-8    a request at the partition's pins during      minor     interface section 2.2 now says so; the top            ``test=reset_clk``,
+        reset (but its last cycle) is dropped, which            presents it again once its logic leaves reset         ``test=reset_both``
+        interface section 2.2 ruled out
 ======  ============================================  ========  ====================================================  ===================================

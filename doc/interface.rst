@@ -94,10 +94,12 @@ Port              Width  Dir  Meaning
 
 At most one access is outstanding: ``cfg_valid`` is not pulsed again before
 the ``cfg_ack`` of the previous access. ``cfg_ack`` answers every access,
-writes and reserved addresses included. An access presented while the
-partition is in reset or in its initialization phase is not lost. It waits
-and is performed after the phase ends. The top never presents one then,
-because its own ``clk`` logic leaves reset on the same edge.
+writes and reserved addresses included. An access presented in the last
+cycle of the partition's reset or in its initialization phase is not lost.
+It waits and is performed after the phase ends. One presented earlier in
+reset is dropped and not acknowledged, and the top, whose own ``clk`` logic
+is in reset on the same edges, presents it again once that logic leaves
+reset.
 
 While ``res_valid`` is low the other result pins are zero, outside reset and
 initialization, and so is ``cfg_rdata`` while ``cfg_ack`` is low.
