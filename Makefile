@@ -72,6 +72,7 @@ endif
 # and the floorplan and scan settings. Each sign-off run has its own folder.
 SIGNOFF      := signoff
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 CI_FUNCTION  := lock,design,bench,mutants,coverage
 CI_A1        := lock,design,bench
 
@@ -104,7 +105,7 @@ ci-early: ci-flow synth-top
 signoff: views a1
 	@status=0; \
 	for config in meter_partition meter_top meter_partition_a1 meter_top_a1; do \
-	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k checks-a1 || status=1; \
