@@ -529,10 +529,14 @@ a NOR2. The clamp at zero, built in A0, is now reached.
 ----------------------------
 
 The patch lengthens the paths into the three adjustment registers by two
-gates, which leaves them the least slack of the partition (+3.3 ps at the
-slow corner in the flow's report of the patched layout), and the paths into
-bit 23 of the path-S buckets by one AO22. The clock tree, its insertion and
-skew are those of A0. The patch is simulated against the synthesized
-patched RTL before it is written, and sign-off and the equivalence checker
-prove the patched layout's netlist equal to that RTL register by register.
+gates and the paths into bit 23 of the path-S buckets by one AO22. The
+flow's report of the patched layout gives the adjustment paths +3.3 ps at
+the slow corner, and sign-off's extracted timing gives the partition
++16.5 ps in all, 10.6 ps below A0 (run record "Worst paths of the final
+sign-off runs"). The clock tree, its insertion and skew are those of A0.
+The patch is simulated against the synthesized patched RTL before it is
+written, and sign-off and the equivalence checker prove the patched
+layout's netlist equal to that RTL register by register. The equivalence
+checker starts from the reset, since A1's netlist keeps the two cover-flag
+registers that the patched RTL no longer reads.
 The stream of A1 equals A0's on every layer below M1.
