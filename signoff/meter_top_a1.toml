@@ -193,11 +193,13 @@ reason = "access captured on reg_clk and held until the synchronized request sta
 # Metal-only revision
 # -----------------------------------------------------------------------------
 # The top of revision A1 is A0's final top database, unchanged, with the
-# partition of revision A1 in its place.
+# partition of revision A1 in its place. Its DEF is A0's own, so the start
+# is A0's netlist, against which the netlist, ports, clock tree and logic
+# are compared.
 [frozen]
-start  = "build/meter_top/final/final.def"
-keep   = ["placement", "base_layers", "outline", "pins", "ports", "clock_tree"]
-reason = "revision A1 is a metal-only change on revision A0's final top layout, with A1's partition in place of A0's"
+start  = "build/meter_top/final/final.v"
+keep   = ["ports", "netlist", "clock_tree", "logic"]
+reason = "the top of revision A1 is A0's final top layout, copied unchanged; its placement and base layers are A0's DEF itself, and check-base-layers compares the merged stream with A0's"
 
 [[goal]]
 figure = "cells_added"
