@@ -41,6 +41,7 @@ name = "meter_partition"
 lef  = "build/meter_partition_a1/views/meter_partition.lef"
 gds  = "build/meter_partition_a1/final/final.gds"
 lib  = { slow = "build/meter_partition_a1/views/meter_partition_slow.lib", fast = "build/meter_partition_a1/views/meter_partition_fast.lib", typical = "build/meter_partition_a1/views/meter_partition_typical.lib" }
+report = "build/signoff/meter_partition_a1/report.json"
 
 # -----------------------------------------------------------------------------
 # Power
