@@ -346,7 +346,7 @@ diff -ruN a/tb/meter_tb.sv b/tb/meter_tb.sv
      for (int f = 1; f < distance; f++) begin
        push_packet(group, 100 + f, 0, 64, 0);
      end
-@@ -1731,7 +1749,7 @@
+@@ -1754,7 +1772,7 @@
      access.number  = access_number;
      access.group   = group;
      access.write   = 1'b1;
@@ -355,7 +355,7 @@ diff -ruN a/tb/meter_tb.sv b/tb/meter_tb.sv
      access.wdata   = data;
      access.quiet   = 1'b1;
      access_number++;
-@@ -1868,6 +1886,375 @@
+@@ -1891,6 +1909,375 @@
      end
    endtask
  
@@ -731,7 +731,7 @@ diff -ruN a/tb/meter_tb.sv b/tb/meter_tb.sv
    // ===========================================================================
    // Run control
    // ===========================================================================
-@@ -1897,6 +2284,12 @@
+@@ -1920,6 +2307,12 @@
        "reset_clk":  test_reset_clk();
        "reset_reg":  test_reset_reg();
        "reset_both": test_reset_both();

@@ -1413,7 +1413,7 @@ module meter_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Worst descriptor pattern, heavy register traffic, timestamp wrap
+  // Worst descriptor pattern, heavy register traffic, quiet groups, timestamp wrap
   // ---------------------------------------------------------------------------
   task automatic test_sweep();
     longint finish_edge;
@@ -1429,14 +1429,33 @@ module meter_tb;
       write_rate(0, slow_meters[i], 2, 5, 200, 1000);
       write_state(0, slow_meters[i], 0, 0);
     end
+
+    // Groups 1 to 3 see no configuration after their tick write, so their
+    // free cycles keep a period of exactly 128, and a pointer that also moved
+    // in packet cycles would meet one residue modulo 128 alone. The slow
+    // meters differ in residue and start 100 bytes short, and their buckets
+    // never fill, so a refresh missed for 65,536 ticks turns the last frame red.
+    for (int g = 1; g < GROUP_COUNT; g++) begin
+      rate_meters(g, 0, 4);
+      foreach (slow_meters[i]) begin
+        write_rate(g, slow_meters[i], 2, 3, 1000, 2000);
+        write_state(g, slow_meters[i], -100 * 256, -100 * 256);
+      end
+      meter_span[g]    = 256;
+      focus_span[g]    = 4;
+      focus_percent[g] = 40;
+    end
+
     meter_base[0]    = 0;
     meter_span[0]    = 256;
     focus_base[0]    = 0;
     focus_span[0]    = 4;
     focus_percent[0] = 40;
-    set_traffic(0, TRAFFIC_PERIODIC, 0);
-    after_free_cycle(0);
-    write_register(0, 14'h0410, 64'd8);
+    for (int g = 0; g < GROUP_COUNT; g++) begin
+      set_traffic(g, TRAFFIC_PERIODIC, 0);
+      after_free_cycle(g);
+      write_register(g, 14'h0410, 64'd8);
+    end
     write_state(0, 300, 0, 0);
 
     finish_edge = edge_count + longint'(ticks) * 8;
@@ -1448,17 +1467,21 @@ module meter_tb;
         default: read_state(0, random_below(256));
       endcase
     end
-    set_traffic(0, TRAFFIC_IDLE, 0);
+    all_traffic(TRAFFIC_IDLE, 0);
     wait_edges(20);
     push_packet(0, 300, 0, 200, 0);
-    foreach (slow_meters[i]) begin
-      push_packet(0, slow_meters[i], 0, 64, 0);
+    for (int g = 0; g < GROUP_COUNT; g++) begin
+      foreach (slow_meters[i]) begin
+        push_packet(g, slow_meters[i], 0, 64, 0);
+      end
     end
     push_packet(0, 300, 0, 10, 0);
     wait_scripts();
     read_state(0, 300);
-    foreach (slow_meters[i]) begin
-      read_state(0, slow_meters[i]);
+    for (int g = 0; g < GROUP_COUNT; g++) begin
+      foreach (slow_meters[i]) begin
+        read_state(g, slow_meters[i]);
+      end
     end
   endtask
 
