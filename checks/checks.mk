@@ -233,8 +233,8 @@ checks:       $(CHECKS_ALL)
 checks-cheap: $(CHECKS_CHEAP)
 
 # Revision A1: the same checks on A1's layouts, with its own sign-off
-# reports and the flow's extraction of each level, and the base layers
-# against A0.
+# reports, the flow's extraction for the clock trees and sign-off's for
+# flat timing, and the base layers against A0.
 CHECKS_A1     := check-insertion check-clock-slew check-spares check-flat-timing check-scan check-ir \
                  check-base-layers
 A1_CHECK_VARS := CHECKS=$(BUILD)/checks_a1 \
@@ -242,7 +242,7 @@ A1_CHECK_VARS := CHECKS=$(BUILD)/checks_a1 \
   PARTITION_CHECK_NETLIST=$(BUILD)/meter_partition_a1/final/final.v TOP_CHECK_NETLIST=$(BUILD)/meter_top_a1/final/final.v \
   PARTITION_CHECK_VIEWS=$(BUILD)/meter_partition_a1/views/meter_partition_CORNER.lib \
   PARTITION_CHECK_SPEF=$(BUILD)/meter_partition_a1/final/final.spef TOP_CHECK_SPEF=$(BUILD)/meter_top_a1/final/final.spef \
-  PARTITION_FLAT_SPEF=$(BUILD)/meter_partition_a1/final/final.spef TOP_FLAT_SPEF=$(BUILD)/meter_top_a1/final/final.spef \
+  PARTITION=$(BUILD)/meter_partition_a1 TOP=$(BUILD)/meter_top_a1 \
   PARTITION_SIGNOFF=$(BUILD)/signoff/meter_partition_a1 TOP_SIGNOFF=$(BUILD)/signoff/meter_top_a1
 
 checks-a1:
