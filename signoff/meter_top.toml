@@ -183,14 +183,8 @@ says    = "FAIL port_offset u_partition0"
 needs   = ["build/meter_partition/final/final.v", "build/meter_partition/final/final.spef",
            "build/meter_top/final/final.v", "build/meter_top/final/final.spef"]
 
-# Reads both levels' sign-off reports, which exist only after a whole run of
-# each level, so it runs with release alone.
-[[fault]]
-name    = "ir_over_share"
-build   = "tclsh tests/faults/ir_over_share.tcl build/signoff/meter_top/report.json"
-command = "make check-ir"
-says    = "FAIL IR drop sum"
-release = true
+# The drop sum's fault is planted by revision A1's top configuration, since
+# it reads this level's report, which its own run removes as it starts.
 
 # -----------------------------------------------------------------------------
 # Crossings

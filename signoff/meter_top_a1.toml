@@ -154,7 +154,16 @@ load_ff   = 4
 # -----------------------------------------------------------------------------
 # The own checks are the same scripts as for revision A0, whose
 # configuration plants their faults, and the partition's A1 configuration
-# plants that of the base-layer comparison.
+# plants that of the base-layer comparison. The drop sum of A0 reads both
+# levels' reports of A0, which exist once A0's runs have ended, so its fault
+# is planted here, for a release.
+[[fault]]
+name    = "ir_over_share"
+build   = "tclsh tests/faults/ir_over_share.tcl build/signoff/meter_top/report.json"
+command = "make check-ir"
+says    = "FAIL IR drop sum"
+needs   = ["build/signoff/meter_partition/report.json", "build/signoff/meter_top/report.json"]
+release = true
 
 # -----------------------------------------------------------------------------
 # Crossings
