@@ -30,6 +30,13 @@ G2     ec3dbbe   top         grid trials      +29.0     0       +10.8   0       
 S12    40308f6   partition   sign-off         +34.2     0       +13.5   0         0      4,096         ``signoff_partition.rst``
 S13    ec3dbbe   top         sign-off         +29.0     0       +10.8   0         0      --            ``signoff_top.rst``
 S14    aad7551   both        make signoff     +29.0     0       +10.8   0         0      --            ``signoff_clean.rst``
+S15    871e607   partition   sign-off         +27.1     0       +13.9   0         0      --            ``signoff_revisions.rst``
+S16    3bdb90e   part. A1    sign-off         --        --      --      0         0      --            ``signoff_revisions.rst``
+S17    577b34e   top         sign-off         +59.0     0       +6.6    0         0      --            ``signoff_revisions.rst``
+S18    369e81f   part. A1    sign-off         +16.5     0       +12.5   0         0      --            ``signoff_revisions.rst``
+S19    d9b1047   top A1      sign-off         +59.0     0       +6.6    0         0      --            ``signoff_revisions.rst``
+S20    f9b4bc9   all four    make signoff     +16.5     0       +6.6    0         0      --            ``signoff_revisions.rst``
+S21    9a4224c   all four    release          +16.5     0       +6.6    0         0      --            ``signoff_revisions.rst``
 =====  ========  ==========  ===============  ========  ======  ======  ========  =====  ============  ==============================
 
 (*) The top's design area counts the four partitions as macros.

@@ -9,75 +9,89 @@ top level holds the register port on a 200 MHz register clock, the
 configuration fan-out, the reset synchronizers and four byte counter units.
 The design is in ASAP7.
 
-![Placed meter partition](doc/meter_partition_placed.png)
+![Routed top level](doc/meter_top_routed.png)
 
-The picture shows the placed partition (run P1, drawn by `make partition-picture`): rate tables on the west,
-state banks on the east, descriptor pins on the west edge.
+The picture shows the routed top of revision A0 with the four partitions in
+place (drawn by `make top-final-picture` from the merged stream, commit
+577b34e), turned a quarter counterclockwise: north to the left, the
+partitions along the west edge at the bottom. The placed partition is in
+`doc/meter_partition_placed.png`.
 
 ## Status
 
-`make signoff` from a clean checkout (run S14, commit aad7551) rebuilt both
-levels to GDS and ended in SIGNOFF PASS at the partition and at the top. The
-design is not signed off, because one of the project's own checks fails: the
-top's spare cells take 2.64% of its cell area, outside the check's reading
-of "about 2%" (1.5 to 2.5%). The item stands in `signoff/pending`. Revision
-A1 is not started.
+Revision A0 is signed off at commit f9b4bc9: `make signoff` in a clean
+checkout (run S20) rebuilt both levels and both revisions and ended in
+SIGNOFF PASS for the partition and the top of A0, with every own check
+passing. Revision A1 (the overdraw rule and the FCS removal) is a
+metal-only patch on A0's final partition: 37 spare cells and 176
+reconnected pins, no cell added, moved, resized or removed, A1's netlist
+proved equal to the patched RTL by sign-off and by the equivalence
+checker, and every layer below M1 equal to A0's at both levels. A1's
+partition ended in SIGNOFF PASS. A1's top ended in SIGNOFF OPEN on one
+item that `signoff/pending` holds with the reason "tool:": the top of A1 is
+A0's top DEF unchanged, which the frozen check refuses as its own start, so
+cell movement at the top is not measured there, and the base-layer
+comparison stands in.
 
-RTL freeze is declared at commit a78fdef. The final outlines are 80.784 x
-97.2 um for the partition (52.9% starting utilization, 55.1% placed) and
-125.118 x 453.33 um for the top (61.7% placed, partitions counted as
-macros). Later RTL changes need a reason from a report, a review or a failing
-test.
+Release 1.0 is made from commit 9a4224c with the figures of runs S20 and
+S21. The release runs (`signoff run --release`, run S21) pass for the
+partition and the top of A0 and for the partition of A1. The top of A1
+does not pass its release run, on the same open item alone, since a
+release admits no open item; the requirements let a "tool:" row stand and
+the release go on, and it is the one item not signed off.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest
-measured figure, with the commit and run that made it. Runs are described
-in `runs/`. Own checks are the project's scripts in `checks/`, run by
-`make signoff`.
+The table gives each target of the specification against the figure of
+run S20 (`make signoff --record` in a clean checkout of commit f9b4bc9)
+unless another run is named. Runs are described in `runs/`. Own checks
+are the project's scripts in `checks/`, run by `make signoff` (`make
+checks` for A0, `make checks-a1` for A1).
 
-| Target | Limit | Measured | Commit, run |
-|---|---|---|---|
-| Setup, func, SS, extracted | no violation at 0.833 ns | partition +34.2 ps, top +29.0 ps | 40308f6 S12; ec3dbbe S13 |
-| Hold, every corner | no violation | partition +13.5 ps, top +10.8 ps | S12; S13 |
-| Flat timing across the hierarchy | no violation | func setup +25.6 ps (slow), hold +10.9 ps (fast) | ec3dbbe, own check `check-flat-timing` |
-| Throughput, lowest group | at least 1,190 Mpps | 1,191 Mpps | S12, bench `test=workload` |
-| Latency, west pins to east pins | at most 12 cycles | 9 cycles | S12, bench `test=workload` |
-| Insertion, partition | at most 350 ps | 172.1 ps (slow) | ec3dbbe, own check `check-insertion` |
-| Insertion, top pin to any sink | at most 595 ps | 323.9 ps (slow, partition spread added) | ec3dbbe, own check `check-insertion` |
-| Skew, partition and hierarchy | 80 ps and 100 ps | 35.0 ps and 44.2 ps | ec3dbbe, own check `check-insertion` |
-| Port registers from the mean | within 30 ps | partition 14.4 ps, top 10.8 ps | ec3dbbe, own check `check-insertion` |
-| Clock-pin slew at typical | at most 60 ps | partition 28.0 ps, top 24.3 ps | S12; S13 |
-| SLVT share of cells | at most 35% | partition 7.7%, top 4.7% | ec3dbbe, own check `check-vt` |
-| Partition starting utilization | 53% | 52.87% | ec3dbbe, own check `check-utilization` |
-| Channels between partitions | at most 12 um | 10.23 um | ec3dbbe, own check `check-channels` |
-| Static IR drop | 0.5% partition, 1.5% top, 2% in all | partition 0.378%, top 1.30%, 1.68% in all | S12; S13; own check `check-ir` |
-| Spare cells | about 2% of cell area, flop within 25 um | partition 2.21%; top 2.64% (fails the check's 1.5 to 2.5%); reach within 25 um at both | ec3dbbe, own check `check-spares` |
-| Scan chains | every chain shifts | partition 8 chains, 2,050 flops; top 40 chains, 10,190 flops | ec3dbbe, own check `check-scan` |
-| DRC and LVS | no marker beyond a stock block's | 0 and pass at both levels | S12; S13 |
-| Coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100%, 30 of 30 and 20 of 20 at both levels | S12; S13 |
-| Cell count | about 102,000 planned | 41,524 synthesized (8,744 per partition, 6,548 top) | 268448f, S1 |
+| Target | Limit | A0 | A1 | Run |
+|---|---|---|---|---|
+| Setup, func, SS, extracted | no violation at 0.833 ns | partition +27.1 ps, top +59.0 ps | partition +16.5 ps, top +59.0 ps | S20 |
+| Hold, every corner | no violation | partition +13.9 ps, top +6.6 ps | partition +12.5 ps, top +6.6 ps | S20 |
+| Flat timing across the hierarchy | no violation | setup +27.0 ps, hold +6.6 ps | setup +15.8 ps, hold +6.6 ps | S20; A1 after S21, own check `check-flat-timing` |
+| Insertion, top pin to any sink (flat) | at most 595 ps | 311.4 ps (slow) | 311.4 ps (slow) | S20; A1 after S21, own check `check-insertion` |
+| Skew across the hierarchy, inside a partition | 100 ps, 80 ps | 41.9 ps, 31.4 ps | 41.9 ps, 31.6 ps | S20; A1 after S21, own check `check-insertion` |
+| Port registers from the mean | within 30 ps | partition 8.1 ps, top 10.0 ps | same | S20, own check `check-insertion` |
+| Clock-path slew, every tree pin, slow | at most 60 ps | partition 58.2 ps, top 59.1 ps | partition 58.8 ps, top 58.9 ps | S20, own check `check-clock-slew` |
+| Clock-pin slew at typical | at most 60 ps | partition 21.7 ps, top 15.5 ps | partition 21.7 ps, top 15.5 ps | S20 |
+| Static IR drop | 0.5%, 1.5%, 2% in all | 0.378%, 1.318%, 1.696% | 0.378%, 1.320%, 1.698% | S20, own check `check-ir` |
+| Spare cells | about 2%, flop within 25 um | partition 2.18%, top 1.91% | reach kept | S20, own check `check-spares` |
+| Cells added, removed, resized, moved | 0 each | -- | partition 0, 0, 0, 0; top 0, 0, 0 and moved not measured | S20 |
+| Base layers of A1 against A0 | no difference | -- | 0 differences on 15 layers at both levels | S20, own check `check-base-layers` |
+| Scan chains | every chain shifts | 8 and 40 chains | 8 and 40 chains, 2,051 flops in the partition | S20, own check `check-scan` |
+| Throughput, latency | 1,190 Mpps, 12 cycles | 1,191 Mpps, 9 cycles | 1,191 Mpps, 9 cycles | S20, bench `test=workload` |
+| Coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100%, 30 of 30 and 20 of 20 | 100%, 30 of 30 and 20 of 20 | S20 |
+| DRC and LVS | no marker beyond a stock block's | pass at both levels | pass at both levels | S20 |
+| Outline | 7,853 and 56,720 um2 | 7,852.2 and 56,720 um2 | same | S20 |
+| Cell count | about 102,000 planned | 41,524 synthesized | -- | 268448f, S1 |
 
 The cell count is well below the plan's estimate, and no logic was added to
-reach it. The specification (section 6) gives the breakdown and the reason
-`METERS` stays at 512. The power and drop figures rest on the
+reach it (specification section 6). The power and drop figures rest on the
 specification's macro power and on typical-only macro timing views, so they
-are estimates.
+are estimates. The three SPEF files of each hand-off folder come from one
+extraction, since the kit has one set of extraction rules.
 
 ## Known weaknesses
 
-- The sweep's hold of a meter between the two operations of a RATE write is
-  reached by the bench only by chance. A mutant that breaks it survived a
-  second draw of mutants (`--seed 2`); the default draw catches all.
-- The insertion and skew of the top add the partition's spread, measured on
-  the partition alone, to the arrival at each partition pin, instead of
-  timing every sink flat.
-- No SDC sets a clock-path slew limit, so the clock-slew script has nothing
-  to measure and passes for that reason alone.
+- The bench brings the sweep pointer to a RATE write's meter by counting
+  free cycles from the specification, since the pointer cannot be seen at
+  the pins. The sweep test's window with one free cycle in 128 runs in
+  partitions 1 to 3 only, so a pointer fault of partition 0 alone would
+  pass it.
+- A1's paths into the three wire-byte adjustment registers keep the least
+  slack of the partition: +3.3 ps in the flow's own extraction, within the
+  +16.5 ps that sign-off gives the partition.
+- The top's hold margin (+6.6 ps, on scan links) is the thinnest of the
+  design.
+- In revision A1 the first frame on a meter without rates is green, since
+  meters are zero after reset (specification section 11.1).
 - The DRC deck runs on a sample of windows (36 of 90 in the partition).
-- The layout stages up to detailed placement follow their inputs' dates;
-  only synthesis and the later stages follow content stamps, so touching an
-  input without changing it reruns those stages.
+- Layout stamps hold the scripts, settings and inputs, not the router's
+  version.
 
 ## Layout of the repository
 
@@ -90,23 +104,27 @@ are estimates.
 | `flow/` | floorplan, power grid, scan, placement clock trees, routing, GDS and views (OpenROAD Tcl) |
 | `tools/` | the synthesis script, tool wiring and tool notes (see `tools/README.rst`) |
 | `signoff/` | sign-off configurations and the locked limits |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review, pictures |
+| `eco/` | revision A1: RTL, model and bench patches, the net patch, its make rules |
 | `runs/` | run table and run records |
 
 ## Building and testing
 
 The project needs the implementation tools named in `tools/README.rst` and
 the `signoff` command, which is the project's sign-off. `make` builds every
-result from the committed files into `build/`, and `make views` the hand-off
-views (GDS, LEF, Liberty, netlist, SPEF and SDC of each level). `make
-signoff` builds both levels, runs the whole sign-off of each and the
-project's own checks, and fails if any of them fails.
+result from the committed files into `build/`: both levels of revision A0,
+and revision A1 from A0's final databases (`make a1`). `make views` writes
+the hand-off views of each level and revision into `build/handoff/`
+(`doc/integration.rst`). `make signoff` builds both revisions, runs the
+whole sign-off of all four configurations and the own checks of each
+revision, and fails at the end if any of them failed.
 
 The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the
+It runs `signoff run --only lock,design,bench,mutants,coverage` on both
+levels of A0 and `--only lock,design,bench` on both levels of A1, the
 partition's flow through global placement with the floorplan and scan
 check, the equivalence of that netlist with the RTL, and `signoff run
 --early` on both levels.
