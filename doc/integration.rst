@@ -110,25 +110,26 @@ timer can balance the block against its neighbours.
 3.2 Insertion and skew
 ----------------------
 
-The table below gives the clock figures at the slow corner. The insertion,
-skew and port register figures are those of the project's check
-``check-insertion`` at commit ec3dbbe, which run S14 (``make signoff`` at
-commit aad7551) repeated. The mean latency and the clock-pin slew are those
-of sign-off runs S12 (partition) and S13 (top).
+The table below gives the clock figures at the slow corner for revision A0,
+from run S20 (``make signoff`` in a clean checkout of commit f9b4bc9). The
+insertion, skew and port register figures are those of the project's check
+``check-insertion``, the latency and the clock-pin slew those of sign-off.
+Revision A1 has the same trees, and its figures differ by 0.2 ps at most.
 
 ================================  ==============  ==========  ====================
 Figure                            Limit           Partition   Top
 ================================  ==============  ==========  ====================
-Insertion, clock pin to any sink  350 and 595 ps  172.1 ps    323.9 ps
-Mean latency of the registers                     138.8 ps    267.6 ps
-Skew                              80 and 100 ps   35.0 ps     44.2 ps
-Port registers from the mean      30 ps           14.4 ps     10.8 ps
-Clock-pin slew, typical corner    60 ps           28.0 ps     24.3 ps
+Insertion, clock pin to any sink  350 and 595 ps  158.4 ps    311.4 ps
+Mean latency of the registers                     122.6 ps    271.4 ps
+Skew                              80 and 100 ps   31.4 ps     41.9 ps
+Port registers from the mean      30 ps           8.1 ps      10.0 ps
+Clock-path slew, every tree pin   60 ps           58.2 ps     59.1 ps
+Clock-pin slew, typical corner    60 ps           21.7 ps     15.5 ps
 ================================  ==============  ==========  ====================
 
-The top's insertion and skew count from its ``clk`` pin to every sink in the
-partitions. They add the partition's spread, measured on the partition
-alone, to the arrival at each partition pin.
+The top's insertion and skew count from its ``clk`` pin to every sink of the
+whole design, partitions included, timed flat with each level's netlist and
+parasitics.
 
 4 Port budgets
 ==============
@@ -197,10 +198,10 @@ Partition  M6     0.576 um  5.4 um         horizontal   18 VSS from y 2.042, 17 
 ---------------
 
 The static drop of 2% of the supply is shared as 0.5% in the partition and
-1.5% at the top. Sign-off measured 0.378% in the partition (run S12) and
-1.30% at the top (run S13), and the project's check ``check-ir`` summed them
-to 1.68% (run S14). The figures rest on the specification's power for each
-memory macro, so they are estimates.
+1.5% at the top. Sign-off measured 0.378% in the partition and 1.318% at
+the top (run S20), and the project's check ``check-ir`` summed them to
+1.696% (1.698% for revision A1). The figures rest on the specification's
+power for each memory macro, so they are estimates.
 
 6 Views
 =======
@@ -321,11 +322,11 @@ takes the partition's A1 netlist with it.
 8 Open items
 ============
 
-- The clock figures of section 3.2 come from runs made before the clock
-  trees of both levels were rebuilt with ``BUFx24`` and ``BUFx16f``
-  buffers. They are to be taken again from the sign-off runs of both
-  revisions.
-- No sign-off run of revision A1 is recorded yet.
+- The top of revision A1 is not signed off on one item: sign-off's frozen
+  check refuses A0's unchanged top DEF as its start, so cell movement at
+  the top is not measured, and its release run fails on that item alone.
+  The base-layer comparison of the merged streams (0 differences) stands
+  in.
 - The memory macros are empty cells in both streams, because their models
   ship without a layout. The memory layouts must be merged before the
   chip's own DRC and LVS.
