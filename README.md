@@ -117,7 +117,8 @@ and revision A1 from A0's final databases (`make a1`). `make views` writes
 the hand-off views of each level and revision into `build/handoff/`
 (`doc/integration.rst`). `make signoff` builds both revisions, runs the
 whole sign-off of all four configurations and the own checks of each
-revision, and fails at the end if any of them failed.
+revision, and fails at the end if any of them failed; an item on
+`signoff/pending` leaves its run open (SIGNOFF OPEN) without failing it.
 
 The test command, which CI runs, is
 
