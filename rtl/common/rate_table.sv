@@ -3,6 +3,7 @@
 // =============================================================================
 module rate_table (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write_enable,
   input  logic [7:0]  address,
@@ -10,8 +11,18 @@ module rate_table (
   output logic [63:0] read_data
 );
 
+  // Clock only in cycles that access the table
+  logic table_clk;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (table_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (table_clk),
     .ce_in   (enable),
     .we_in   (write_enable),
     .addr_in (address),

@@ -6,6 +6,7 @@ module meter_datapath
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // Operation in P1
   input  logic                   op_packet,
@@ -15,6 +16,7 @@ module meter_datapath
   input  logic                   op_rate_read,
   input  logic [METER_BITS-1:0]  op_meter,
   input  logic [STAMP_BITS-1:0]  op_tick,
+  input  logic                   packet_valid,
   input  logic [PORT_BITS-1:0]   packet_port,
 
   // Words in P2
@@ -27,6 +29,9 @@ module meter_datapath
   output logic                   writeback_enable,
   output logic [METER_BITS-1:0]  writeback_meter,
   output logic [63:0]            writeback_data,
+
+  // Memory words wanted in P2
+  output logic                   word_enable,
 
   // Completions
   output logic                   state_ack,
@@ -64,11 +69,146 @@ module meter_datapath
   logic [2:1]                     history_state;
 
   // ---------------------------------------------------------------------------
+  // Stage clocks
+  // ---------------------------------------------------------------------------
+  // Each stage is clocked for the operation that it takes, from the valid bit
+  // of the stage ahead. Fields that only packets use follow the packet bit.
+  logic                           p2_packet;
+  logic                           p2_state;
+  logic                           p3_packet;
+  logic                           p3_state;
+  logic                           p4_packet;
+  logic                           p4_state;
+  logic                           p5_packet;
+  logic                           p5_state;
+
+  logic                           p1_port_clk;
+  logic                           p2_clk;
+  logic                           p2_port_clk;
+  logic                           p3_clk;
+  logic                           p3_port_clk;
+  logic                           p4_clk;
+  logic                           p4_port_clk;
+  logic                           p5_clk;
+  logic                           p5_port_clk;
+  logic                           loop_clk;
+  logic                           loop_port_clk;
+  logic [3:1]                     history_clk;
+  logic                           result_clk;
+
+  clock_gate u_p1_port_gate (
+    .clk         (clk),
+    .enable      (packet_valid),
+    .test_enable (scan_en),
+    .gated_clk   (p1_port_clk)
+  );
+
+  clock_gate u_p2_gate (
+    .clk         (clk),
+    .enable      (op_state),
+    .test_enable (scan_en),
+    .gated_clk   (p2_clk)
+  );
+
+  clock_gate u_p2_port_gate (
+    .clk         (clk),
+    .enable      (op_packet),
+    .test_enable (scan_en),
+    .gated_clk   (p2_port_clk)
+  );
+
+  clock_gate u_p3_gate (
+    .clk         (clk),
+    .enable      (p2_state),
+    .test_enable (scan_en),
+    .gated_clk   (p3_clk)
+  );
+
+  clock_gate u_p3_port_gate (
+    .clk         (clk),
+    .enable      (p2_packet),
+    .test_enable (scan_en),
+    .gated_clk   (p3_port_clk)
+  );
+
+  clock_gate u_p4_gate (
+    .clk         (clk),
+    .enable      (p3_state),
+    .test_enable (scan_en),
+    .gated_clk   (p4_clk)
+  );
+
+  clock_gate u_p4_port_gate (
+    .clk         (clk),
+    .enable      (p3_packet),
+    .test_enable (scan_en),
+    .gated_clk   (p4_port_clk)
+  );
+
+  clock_gate u_p5_gate (
+    .clk         (clk),
+    .enable      (p4_state),
+    .test_enable (scan_en),
+    .gated_clk   (p5_clk)
+  );
+
+  clock_gate u_p5_port_gate (
+    .clk         (clk),
+    .enable      (p4_packet),
+    .test_enable (scan_en),
+    .gated_clk   (p5_port_clk)
+  );
+
+  clock_gate u_loop_gate (
+    .clk         (clk),
+    .enable      (p5_state),
+    .test_enable (scan_en),
+    .gated_clk   (loop_clk)
+  );
+
+  clock_gate u_loop_port_gate (
+    .clk         (clk),
+    .enable      (p5_packet),
+    .test_enable (scan_en),
+    .gated_clk   (loop_port_clk)
+  );
+
+  // The window shifts an entry only behind a valid operation, and an entry
+  // left stale carries a low valid bit, so it matches no meter.
+  clock_gate u_history1_gate (
+    .clk         (clk),
+    .enable      (loop_state),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk[1])
+  );
+
+  clock_gate u_history2_gate (
+    .clk         (clk),
+    .enable      (history_state[1]),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk[2])
+  );
+
+  clock_gate u_history3_gate (
+    .clk         (clk),
+    .enable      (history_state[2]),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk[3])
+  );
+
+  // Results are clocked with a packet, once after it and through reset, so
+  // that they return to zero after every result.
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (loop_packet | res_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // P1 and P2 registers
   // ---------------------------------------------------------------------------
   logic [PORT_BITS-1:0]           port_p1;
-  logic                           p2_packet;
-  logic                           p2_state;
   logic                           p2_state_write;
   logic                           p2_state_ack;
   logic                           p2_rate_read;
@@ -76,7 +216,7 @@ module meter_datapath
   logic [STAMP_BITS-1:0]          p2_tick;
   logic [PORT_BITS-1:0]           p2_port;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge p1_port_clk) begin
     port_p1 <= packet_port;
   end
 
@@ -94,14 +234,18 @@ module meter_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge p2_clk) begin
     p2_state_write <= op_state_write;
     p2_meter       <= op_meter;
     p2_tick        <= op_tick;
-    p2_port        <= port_p1;
   end
 
-  assign rate_ack = p2_rate_read;
+  always_ff @(posedge p2_port_clk) begin
+    p2_port <= port_p1;
+  end
+
+  assign rate_ack    = p2_rate_read;
+  assign word_enable = op_state | op_rate_read;
 
   // ---------------------------------------------------------------------------
   // P3 elapsed time, partial products and burst limits
@@ -117,21 +261,19 @@ module meter_datapath
   assign peak_size      = rate_word[15:0];
 
   credit_product u_committed_product (
-    .clk     (clk),
+    .clk     (p3_clk),
     .elapsed (elapsed),
     .rate    (rate_word[63:48]),
     .credit  (committed_credit)
   );
 
   credit_product u_peak_product (
-    .clk     (clk),
+    .clk     (p3_clk),
     .elapsed (elapsed),
     .rate    (rate_word[47:32]),
     .credit  (peak_credit)
   );
 
-  logic                           p3_packet;
-  logic                           p3_state;
   logic                           p3_state_write;
   logic                           p3_state_ack;
   logic [METER_BITS-1:0]          p3_meter;
@@ -163,11 +305,14 @@ module meter_datapath
   // copies now, and one copy further on when P4 uses them. Operations other
   // than packets carry zero bytes, so the same datapath credits them without
   // a debit.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge p3_port_clk) begin
+    p3_port <= p2_port;
+  end
+
+  always_ff @(posedge p3_clk) begin
     p3_state_write     <= p2_state_write;
     p3_meter           <= p2_meter;
     p3_tick            <= p2_tick;
-    p3_port            <= p2_port;
     p3_tc              <= state_word[63:40];
     p3_tp              <= state_word[39:16];
     p3_cir             <= rate_word[63:48];
@@ -229,8 +374,6 @@ module meter_datapath
     end
   end
 
-  logic                           p4_packet;
-  logic                           p4_state;
   logic                           p4_state_write;
   logic                           p4_state_ack;
   logic [METER_BITS-1:0]          p4_meter;
@@ -264,11 +407,14 @@ module meter_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge p4_port_clk) begin
+    p4_port <= p3_port;
+  end
+
+  always_ff @(posedge p4_clk) begin
     p4_state_write          <= p3_state_write;
     p4_meter                <= p3_meter;
     p4_tick                 <= p3_tick;
-    p4_port                 <= p3_port;
     p4_tc                   <= source_tc;
     p4_tp                   <= source_tp;
     p4_committed_credit     <= source_committed_credit;
@@ -348,8 +494,6 @@ module meter_datapath
   // ---------------------------------------------------------------------------
   // P5 operands of paths F1 and F2
   // ---------------------------------------------------------------------------
-  logic                           p5_packet;
-  logic                           p5_state;
   logic                           p5_state_write;
   logic                           p5_state_ack;
   logic [METER_BITS-1:0]          p5_meter;
@@ -424,12 +568,15 @@ module meter_datapath
 
   // The conformance thresholds and the cover flags are registers of their own,
   // so the overdraw rule of revision A1 changes only these operands.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge p5_port_clk) begin
+    p5_port  <= p4_port;
+    p5_bytes <= p4_bytes;
+  end
+
+  always_ff @(posedge p5_clk) begin
     p5_state_write               <= p4_state_write;
     p5_meter                     <= p4_meter;
     p5_tick                      <= p4_tick;
-    p5_port                      <= p4_port;
-    p5_bytes                     <= p4_bytes;
     p5_full_tc                   <= p4_state_write ? write_buckets[47:24] : full_tc;
     p5_full_tp                   <= p4_state_write ? write_buckets[23:0] : full_tp;
     p5_full_color                <= !full_peak_conform ? COLOR_RED : !full_committed_conform ? COLOR_YELLOW : COLOR_GREEN;
@@ -565,15 +712,18 @@ module meter_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge loop_clk) begin
     loop_tc         <= next_tc;
     loop_tp         <= next_tp;
     loop_tick       <= p5_tick;
     loop_meter      <= p5_meter;
     loop_state_read <= !p5_state_write;
-    loop_color      <= next_color;
-    loop_port       <= p5_port;
-    loop_bytes      <= p5_bytes;
+  end
+
+  always_ff @(posedge loop_port_clk) begin
+    loop_color <= next_color;
+    loop_port  <= p5_port;
+    loop_bytes <= p5_bytes;
   end
 
   // ---------------------------------------------------------------------------
@@ -587,11 +737,23 @@ module meter_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
-    history_tc     <= {history_tc[2:1], loop_tc};
-    history_tp     <= {history_tp[2:1], loop_tp};
-    history_parity <= {history_parity[1], loop_tick[0]};
-    history_meter  <= {history_meter[1], loop_meter};
+  always_ff @(posedge history_clk[1]) begin
+    history_tc[1]     <= loop_tc;
+    history_tp[1]     <= loop_tp;
+    history_parity[1] <= loop_tick[0];
+    history_meter[1]  <= loop_meter;
+  end
+
+  always_ff @(posedge history_clk[2]) begin
+    history_tc[2]     <= history_tc[1];
+    history_tp[2]     <= history_tp[1];
+    history_parity[2] <= history_parity[1];
+    history_meter[2]  <= history_meter[1];
+  end
+
+  always_ff @(posedge history_clk[3]) begin
+    history_tc[3] <= history_tc[2];
+    history_tp[3] <= history_tp[2];
   end
 
   // ---------------------------------------------------------------------------
@@ -612,7 +774,7 @@ module meter_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     res_color <= loop_packet ? loop_color : '0;
     res_meter <= loop_packet ? loop_meter : '0;
     res_port  <= loop_packet ? loop_port : '0;

@@ -6,6 +6,7 @@ module meter_memories
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // Clearing
   input  logic                  init_write,
@@ -23,7 +24,8 @@ module meter_memories
   input  logic [METER_BITS-1:0] writeback_meter,
   input  logic [63:0]           writeback_data,
 
-  // Read words in P2
+  // Read words in P2, loaded for an operation that read them
+  input  logic                  word_enable,
   output logic [63:0]           state_word,
   output logic [63:0]           rate_word
 );
@@ -47,6 +49,7 @@ module meter_memories
 
     state_bank u_bank (
       .clk           (clk),
+      .test_enable   (scan_en),
       .read_enable   (bank_read),
       .read_address  (slot_meter[6:0]),
       .read_data     (bank_data[b]),
@@ -75,6 +78,7 @@ module meter_memories
 
     rate_table u_table (
       .clk          (clk),
+      .test_enable  (scan_en),
       .enable       (table_enable),
       .write_enable (table_write),
       .address      (table_address),
@@ -87,11 +91,22 @@ module meter_memories
   // Read select and P2 registers
   // ---------------------------------------------------------------------------
   logic [1:0] bank_select;
+  logic       word_clk;
 
   always_ff @(posedge clk) begin
     bank_select <= slot_meter[8:7];
-    state_word  <= bank_data[bank_select];
-    rate_word   <= table_data[bank_select[1]];
+  end
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_enable),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    state_word <= bank_data[bank_select];
+    rate_word  <= table_data[bank_select[1]];
   end
 
 endmodule

@@ -72,11 +72,8 @@ module meter_partition
     end
   end
 
-  always_ff @(posedge clk) begin
-    p0_meter <= desc_meter;
-  end
-
   always_ff @(posedge field_clk) begin
+    p0_meter  <= desc_meter;
     p0_port   <= desc_port;
     p0_length <= desc_length;
   end
@@ -118,6 +115,7 @@ module meter_partition
   partition_control u_control (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .packet           (p0_valid),
     .packet_meter     (p0_meter),
     .accepting        (accepting),
@@ -159,6 +157,9 @@ module meter_partition
 
   wire_bytes u_wire_bytes (
     .clk        (clk),
+    .scan_en    (scan_en),
+    .packet_p1  (p0_valid),
+    .packet_p2  (op_packet),
     .header     (p0_header),
     .length     (p0_length),
     .port       (p0_port),
@@ -174,10 +175,12 @@ module meter_partition
   logic                          writeback_enable;
   logic [METER_BITS-1:0]         writeback_meter;
   logic [63:0]                   writeback_data;
+  logic                          word_enable;
 
   meter_memories u_memories (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .init_write       (init_write),
     .init_address     (init_address),
     .read_state       (slot_read_state),
@@ -188,6 +191,7 @@ module meter_partition
     .writeback_enable (writeback_enable),
     .writeback_meter  (writeback_meter),
     .writeback_data   (writeback_data),
+    .word_enable      (word_enable),
     .state_word       (state_word),
     .rate_word        (rate_word)
   );
@@ -198,6 +202,7 @@ module meter_partition
   meter_datapath u_datapath (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .op_packet        (op_packet),
     .op_state         (op_state),
     .op_state_write   (op_state_write),
@@ -205,6 +210,7 @@ module meter_partition
     .op_rate_read     (op_rate_read),
     .op_meter         (op_meter),
     .op_tick          (op_tick),
+    .packet_valid     (p0_valid),
     .packet_port      (p0_port),
     .state_word       (state_word),
     .rate_word        (rate_word),
@@ -213,6 +219,7 @@ module meter_partition
     .writeback_enable (writeback_enable),
     .writeback_meter  (writeback_meter),
     .writeback_data   (writeback_data),
+    .word_enable      (word_enable),
     .state_ack        (state_ack),
     .state_read       (state_read),
     .state_result     (state_result),

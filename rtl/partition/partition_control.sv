@@ -6,6 +6,7 @@ module partition_control
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
 
   // Descriptor intake
   input  logic                           packet,
@@ -60,24 +61,39 @@ module partition_control
   logic                  released;
   logic                  running;
   logic [8:0]            init_count;
+  logic                  init_counting;
+  logic                  init_clk;
 
   // Descriptors are taken from the 259th edge after release and operations
   // start one edge later, so the first accepted descriptor meets tick 0.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      released   <= 1'b0;
-      accepting  <= 1'b0;
-      running    <= 1'b0;
-      init_count <= '0;
+      released  <= 1'b0;
+      accepting <= 1'b0;
+      running   <= 1'b0;
     end else begin
       released <= 1'b1;
       running  <= accepting;
       if (init_count == 9'(INIT_CYCLES + 1)) begin
         accepting <= 1'b1;
       end
-      if (released && !accepting) begin
-        init_count <= init_count + 9'd1;
-      end
+    end
+  end
+
+  assign init_counting = (released & ~accepting) | ~rst_n;
+
+  clock_gate u_init_gate (
+    .clk         (clk),
+    .enable      (init_counting),
+    .test_enable (scan_en),
+    .gated_clk   (init_clk)
+  );
+
+  always_ff @(posedge init_clk) begin
+    if (!rst_n) begin
+      init_count <= '0;
+    end else begin
+      init_count <= init_count + 9'd1;
     end
   end
 
@@ -96,17 +112,23 @@ module partition_control
   logic [METER_BITS-1:0] request_meter;
   logic [63:0]           request_data;
   logic                  rate_second;
+  logic                  request_clk;
 
-  always_ff @(posedge clk) begin
-    if (cfg_valid) begin
-      request_write   <= cfg_write;
-      request_state   <= (cfg_addr[13:9] == CFG_STATE_BASE[13:9]);
-      request_rate    <= (cfg_addr[13:9] == CFG_RATE_BASE[13:9]);
-      request_port    <= (cfg_addr[13:4] == CFG_PORT_BASE[13:4]);
-      request_control <= (cfg_addr == CFG_CONTROL);
-      request_meter   <= cfg_addr[8:0];
-      request_data    <= cfg_wdata;
-    end
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (cfg_valid),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_write   <= cfg_write;
+    request_state   <= (cfg_addr[13:9] == CFG_STATE_BASE[13:9]);
+    request_rate    <= (cfg_addr[13:9] == CFG_RATE_BASE[13:9]);
+    request_port    <= (cfg_addr[13:4] == CFG_PORT_BASE[13:4]);
+    request_control <= (cfg_addr == CFG_CONTROL);
+    request_meter   <= cfg_addr[8:0];
+    request_data    <= cfg_wdata;
   end
 
   // ---------------------------------------------------------------------------
@@ -114,6 +136,10 @@ module partition_control
   // ---------------------------------------------------------------------------
   logic                  last_free_config;
   logic [METER_BITS-1:0] sweep_pointer;
+  logic                  pointer_clk;
+  logic [6:0]            pace_count;
+  logic                  pace_end;
+  logic [2:0]            refresh_due;
   logic                  free_slot;
   logic                  config_slot;
   logic                  sweep_hold;
@@ -127,7 +153,7 @@ module partition_control
   assign free_slot         = running & ~packet;
   assign config_slot       = free_slot & request_pending & ~last_free_config;
   assign sweep_hold        = rate_second & (sweep_pointer == request_meter);
-  assign sweep_slot        = free_slot & ~config_slot & ~sweep_hold;
+  assign sweep_slot        = free_slot & ~config_slot & ~sweep_hold & (refresh_due != 3'd0);
 
   assign issue_state       = config_slot & request_state;
   assign issue_refresh     = config_slot & request_rate & request_write & ~rate_second;
@@ -151,7 +177,6 @@ module partition_control
     if (!rst_n) begin
       rate_second      <= 1'b0;
       last_free_config <= 1'b0;
-      sweep_pointer    <= '0;
     end else begin
       if (issue_refresh) begin
         rate_second <= 1'b1;
@@ -161,9 +186,47 @@ module partition_control
       if (free_slot) begin
         last_free_config <= config_slot;
       end
-      if (sweep_slot) begin
-        sweep_pointer <= sweep_pointer + 9'd1;
-      end
+    end
+  end
+
+  clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (sweep_slot | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
+    if (!rst_n) begin
+      sweep_pointer <= '0;
+    end else begin
+      sweep_pointer <= sweep_pointer + 9'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Refresh pacing
+  // ---------------------------------------------------------------------------
+  // A refresh falls due every 128 cycles on a fixed phase, and due refreshes
+  // are counted up to four. Counting from the last refresh instead would let
+  // one step stretch to 383 cycles and break the refresh bound.
+  assign pace_end = (pace_count == 7'd127);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !running) begin
+      pace_count <= '0;
+    end else begin
+      pace_count <= pace_count + 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refresh_due <= '0;
+    end else if (pace_end && !sweep_slot && refresh_due != 3'd4) begin
+      refresh_due <= refresh_due + 3'd1;
+    end else if (sweep_slot && !pace_end) begin
+      refresh_due <= refresh_due - 3'd1;
     end
   end
 
@@ -187,6 +250,10 @@ module partition_control
   // Operation register
   // ---------------------------------------------------------------------------
   logic [STAMP_BITS-1:0] tick;
+  logic                  slot_state;
+  logic                  operation_clk;
+
+  assign slot_state = packet | sweep_slot | issue_refresh | issue_state;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -196,13 +263,22 @@ module partition_control
       op_rate_read <= 1'b0;
     end else begin
       op_packet    <= packet;
-      op_state     <= packet | sweep_slot | issue_refresh | issue_state;
+      op_state     <= slot_state;
       op_state_ack <= issue_state;
       op_rate_read <= issue_rate_read;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The enable comes from slot select in this stage, since no register ahead
+  // knows whether a free slot will be taken.
+  clock_gate u_operation_gate (
+    .clk         (clk),
+    .enable      (slot_state),
+    .test_enable (scan_en),
+    .gated_clk   (operation_clk)
+  );
+
+  always_ff @(posedge operation_clk) begin
     op_state_write <= issue_state & request_write;
     op_meter       <= slot_meter;
     op_tick        <= tick;
@@ -232,23 +308,52 @@ module partition_control
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int p = 0; p < PORTS; p++) begin
-        port_gap[p]   <= 6'(GAP_RESET);
-        port_vlan[p]  <= ACTION_KEEP;
-        port_pppoe[p] <= ACTION_KEEP;
+  // Each setting is clocked on its write and through reset, so that every
+  // reset restores it without a write.
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    logic                port_clk;
+    logic [GAP_BITS-1:0] gap;
+    logic [1:0]          vlan;
+    logic [1:0]          pppoe;
+
+    clock_gate u_port_gate (
+      .clk         (clk),
+      .enable      ((write_port & (request_index == 4'(p))) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
+      if (!rst_n) begin
+        gap   <= 6'(GAP_RESET);
+        vlan  <= ACTION_KEEP;
+        pppoe <= ACTION_KEEP;
+      end else begin
+        gap   <= request_data[5:0];
+        vlan  <= request_data[9:8];
+        pppoe <= request_data[13:12];
       end
+    end
+
+    assign port_gap[p]   = gap;
+    assign port_vlan[p]  = vlan;
+    assign port_pppoe[p] = pppoe;
+  end
+
+  logic                  control_clk;
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (write_control | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    if (!rst_n) begin
       tick_cycles <= 9'(TICK_RESET);
     end else begin
-      if (write_port) begin
-        port_gap[request_index]   <= request_data[5:0];
-        port_vlan[request_index]  <= request_data[9:8];
-        port_pppoe[request_index] <= request_data[13:12];
-      end
-      if (write_control) begin
-        tick_cycles <= tick_written;
-      end
+      tick_cycles <= tick_written;
     end
   end
 
@@ -256,20 +361,34 @@ module partition_control
   // Tick divider
   // ---------------------------------------------------------------------------
   logic [7:0]            tick_count;
+  logic                  tick_end;
+  logic                  tick_clk;
 
   // A CONTROL write already sets the limit of the cycle in which it is
   // performed.
   assign tick_limit = write_control ? tick_written : tick_cycles;
+  assign tick_end   = ({1'b0, tick_count} + 9'd1 >= tick_limit);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !running) begin
+    if (!rst_n || !running || tick_end) begin
       tick_count <= '0;
-      tick       <= '0;
-    end else if ({1'b0, tick_count} + 9'd1 >= tick_limit) begin
-      tick_count <= '0;
-      tick       <= tick + 16'd1;
     end else begin
       tick_count <= tick_count + 8'd1;
+    end
+  end
+
+  clock_gate u_tick_gate (
+    .clk         (clk),
+    .enable      (tick_end | ~running | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (tick_clk)
+  );
+
+  always_ff @(posedge tick_clk) begin
+    if (!rst_n || !running) begin
+      tick <= '0;
+    end else begin
+      tick <= tick + 16'd1;
     end
   end
 
@@ -278,8 +397,11 @@ module partition_control
   // ---------------------------------------------------------------------------
   logic [63:0]           register_data;
   logic                  register_read;
+  logic                  acknowledge;
+  logic                  read_data_clk;
 
   assign register_read = issue_register & ~request_write;
+  assign acknowledge   = issue_register | issue_table_write | rate_ack | state_ack;
 
   always_comb begin
     register_data = '0;
@@ -296,11 +418,20 @@ module partition_control
     if (!rst_n) begin
       cfg_ack <= 1'b0;
     end else begin
-      cfg_ack <= issue_register | issue_table_write | rate_ack | state_ack;
+      cfg_ack <= acknowledge;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Read data is clocked with each acknowledge, once after it and through
+  // reset, so that it returns to zero after every transfer.
+  clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (acknowledge | cfg_ack | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
     if (register_read) begin
       cfg_rdata <= register_data;
     end else if (rate_ack) begin

@@ -5,6 +5,9 @@ module wire_bytes
   import meter_pkg::*;
 (
   input  logic                           clk,
+  input  logic                           scan_en,
+  input  logic                           packet_p1,
+  input  logic                           packet_p2,
   input  logic [47:0]                    header,
   input  logic [LENGTH_BITS-1:0]         length,
   input  logic [PORT_BITS-1:0]           port,
@@ -76,8 +79,16 @@ module wire_bytes
   logic [LENGTH_BITS-1:0] length_p1;
   logic [GAP_BITS-1:0]    gap_p1;
   logic signed [2:0]      adjust_p1;
+  logic                   p1_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_p1_gate (
+    .clk         (clk),
+    .enable      (packet_p1),
+    .test_enable (scan_en),
+    .gated_clk   (p1_clk)
+  );
+
+  always_ff @(posedge p1_clk) begin
     length_p1 <= length;
     gap_p1    <= port_gap[port];
     adjust_p1 <= vlan_adjust + pppoe_adjust;
@@ -88,11 +99,19 @@ module wire_bytes
   // ---------------------------------------------------------------------------
   logic [15:0] adjust_bytes;
   logic [15:0] total;
+  logic        p2_clk;
 
   assign adjust_bytes = {{11{adjust_p1[2]}}, adjust_p1, 2'b00};
   assign total        = {2'b00, length_p1} + {10'd0, gap_p1} + adjust_bytes;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_p2_gate (
+    .clk         (clk),
+    .enable      (packet_p2),
+    .test_enable (scan_en),
+    .gated_clk   (p2_clk)
+  );
+
+  always_ff @(posedge p2_clk) begin
     bytes <= total[15] ? 15'd0 : total[14:0];
   end
 
