@@ -29,7 +29,7 @@
    assign take_debited    = ~saturated & debit;
 --- a/rtl/partition/meter_datapath.sv
 +++ b/rtl/partition/meter_datapath.sv
-@@ -438,25 +438,25 @@
+@@ -585,25 +585,25 @@
      p5_near_committed_credit     <= near_committed_credit;
      p5_near_committed_less_bytes <= {8'd0, near_committed_credit} - bytes_scaled;
      p5_near_committed_saturation <= committed_scaled - {8'd0, near_committed_credit};
@@ -63,7 +63,7 @@
    // ---------------------------------------------------------------------------
 --- a/rtl/partition/meter_partition.sv
 +++ b/rtl/partition/meter_partition.sv
-@@ -108,6 +108,7 @@
+@@ -105,6 +105,7 @@
    logic [PORTS-1:0][GAP_BITS-1:0] port_gap;
    logic [PORTS-1:0][1:0]         port_vlan;
    logic [PORTS-1:0][1:0]         port_pppoe;
@@ -71,7 +71,7 @@
    logic                          state_ack;
    logic                          state_read;
    logic [63:0]                   state_result;
-@@ -145,6 +146,7 @@
+@@ -143,6 +144,7 @@
      .port_gap         (port_gap),
      .port_vlan        (port_vlan),
      .port_pppoe       (port_pppoe),
@@ -79,7 +79,7 @@
      .state_ack        (state_ack),
      .state_read       (state_read),
      .state_result     (state_result),
-@@ -165,6 +167,7 @@
+@@ -166,6 +168,7 @@
      .port_gap   (port_gap),
      .port_vlan  (port_vlan),
      .port_pppoe (port_pppoe),
@@ -89,7 +89,7 @@
  
 --- a/rtl/partition/partition_control.sv
 +++ b/rtl/partition/partition_control.sv
-@@ -45,6 +45,7 @@
+@@ -46,6 +46,7 @@
    output logic [PORTS-1:0][GAP_BITS-1:0] port_gap,
    output logic [PORTS-1:0][1:0]          port_vlan,
    output logic [PORTS-1:0][1:0]          port_pppoe,
@@ -97,16 +97,16 @@
  
    // Completions
    input  logic                           state_ack,
-@@ -103,7 +104,7 @@
-       request_state   <= (cfg_addr[13:9] == CFG_STATE_BASE[13:9]);
-       request_rate    <= (cfg_addr[13:9] == CFG_RATE_BASE[13:9]);
-       request_port    <= (cfg_addr[13:4] == CFG_PORT_BASE[13:4]);
--      request_control <= (cfg_addr == CFG_CONTROL);
-+      request_control <= (cfg_addr[13:1] == CFG_CONTROL[13:1]);
-       request_meter   <= cfg_addr[8:0];
-       request_data    <= cfg_wdata;
-     end
-@@ -216,11 +217,19 @@
+@@ -126,7 +127,7 @@
+     request_state   <= (cfg_addr[13:9] == CFG_STATE_BASE[13:9]);
+     request_rate    <= (cfg_addr[13:9] == CFG_RATE_BASE[13:9]);
+     request_port    <= (cfg_addr[13:4] == CFG_PORT_BASE[13:4]);
+-    request_control <= (cfg_addr == CFG_CONTROL);
++    request_control <= (cfg_addr[13:1] == CFG_CONTROL[13:1]);
+     request_meter   <= cfg_addr[8:0];
+     request_data    <= cfg_wdata;
+   end
+@@ -292,11 +293,19 @@
    logic [TICK_BITS-1:0]  tick_limit;
    logic                  write_port;
    logic                  write_control;
@@ -127,25 +127,23 @@
  
    always_comb begin
      if (request_data[8:0] < 9'(TICK_MIN)) begin
-@@ -240,6 +249,7 @@
-         port_pppoe[p] <= ACTION_KEEP;
-       end
-       tick_cycles <= 9'(TICK_RESET);
-+      fcs_remove  <= 1'b0;
-     end else begin
-       if (write_port) begin
-         port_gap[request_index]   <= request_data[5:0];
-@@ -249,6 +259,9 @@
-       if (write_control) begin
-         tick_cycles <= tick_written;
-       end
-+      if (write_length) begin
-+        fcs_remove <= request_data[0];
-+      end
+@@ -357,6 +366,15 @@
      end
    end
  
-@@ -287,8 +300,10 @@
++  // The LENGTH bit is a spare flop on the free clock, held by a spare mux
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      fcs_remove <= 1'b0;
++    end else if (write_length) begin
++      fcs_remove <= request_data[0];
++    end
++  end
++
+   // ---------------------------------------------------------------------------
+   // Tick divider
+   // ---------------------------------------------------------------------------
+@@ -409,8 +427,10 @@
        register_data[5:0]   = port_gap[request_index];
        register_data[9:8]   = port_vlan[request_index];
        register_data[13:12] = port_pppoe[request_index];
@@ -159,7 +157,7 @@
  
 --- a/rtl/partition/wire_bytes.sv
 +++ b/rtl/partition/wire_bytes.sv
-@@ -11,6 +11,7 @@
+@@ -14,6 +14,7 @@
    input  logic [PORTS-1:0][GAP_BITS-1:0] port_gap,
    input  logic [PORTS-1:0][1:0]          port_vlan,
    input  logic [PORTS-1:0][1:0]          port_pppoe,
@@ -167,8 +165,8 @@
    output logic [14:0]                    bytes
  );
  
-@@ -80,7 +81,7 @@
-   always_ff @(posedge clk) begin
+@@ -91,7 +92,7 @@
+   always_ff @(posedge p1_clk) begin
      length_p1 <= length;
      gap_p1    <= port_gap[port];
 -    adjust_p1 <= vlan_adjust + pppoe_adjust;
