@@ -28,6 +28,8 @@ module access_control
   localparam logic [8:0] READY_COUNT = 9'(INIT_CYCLES + 2);
 
   logic       request_sync;
+  logic       init_enable;
+  logic       init_clk;
   logic [8:0] init_count;
   logic       ready;
   logic       busy;
@@ -42,11 +44,20 @@ module access_control
   );
 
   // Initialization
-  always_ff @(posedge clk) begin
+  assign init_enable = ~ready | ~rst_n;
+
+  clock_gate u_init_gate (
+    .clk         (clk),
+    .enable      (init_enable),
+    .test_enable (scan_en),
+    .gated_clk   (init_clk)
+  );
+
+  always_ff @(posedge init_clk) begin
     if (!rst_n) begin
       init_count <= '0;
       ready      <= 1'b0;
-    end else if (!ready) begin
+    end else begin
       init_count <= init_count + 9'd1;
       ready      <= init_count == READY_COUNT;
     end

@@ -4,6 +4,7 @@
 module counter_unit (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Clearing after reset
   input  logic        initializing,
@@ -31,6 +32,11 @@ module counter_unit (
   logic [15:0] entry_bytes;
   logic        read_enable;
   logic [63:0] read_data;
+
+  logic        stage1_clk;
+  logic        stage2_clk;
+  logic        stage3_clk;
+  logic        stage4_clk;
 
   logic        valid1;
   logic        clear1;
@@ -78,6 +84,7 @@ module counter_unit (
   // Counter store
   counter_bank u_bank (
     .clk           (clk),
+    .test_enable   (scan_en),
     .read_enable   (read_enable),
     .read_address  (entry_word),
     .read_data     (read_data),
@@ -90,6 +97,16 @@ module counter_unit (
   always_ff @(posedge clk) begin
     valid1 <= rst_n & entry_valid;
     reply1 <= rst_n & access_slot;
+  end
+
+  clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (entry_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
     clear1 <= entry_clear;
     word1  <= entry_word;
     bytes1 <= entry_bytes;
@@ -107,11 +124,21 @@ module counter_unit (
 
   // Stage 2, add
   always_ff @(posedge clk) begin
-    valid2      <= rst_n & valid1;
-    reply2      <= rst_n & reply1;
+    valid2 <= rst_n & valid1;
+    reply2 <= rst_n & reply1;
+  end
+
+  clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (valid1),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
     word2       <= word1;
     bytes2      <= bytes1;
-    forward_one <= valid1 & ~clear1 & match_one;
+    forward_one <= ~clear1 & match_one;
     sum_far     <= (base_far & {64{~clear1}}) + {48'd0, bytes1};
   end
 
@@ -121,15 +148,35 @@ module counter_unit (
   always_ff @(posedge clk) begin
     valid3 <= rst_n & valid2;
     reply3 <= rst_n & reply2;
-    word3  <= word2;
-    sum3   <= sum;
+  end
+
+  clock_gate u_stage3_gate (
+    .clk         (clk),
+    .enable      (valid2),
+    .test_enable (scan_en),
+    .gated_clk   (stage3_clk)
+  );
+
+  always_ff @(posedge stage3_clk) begin
+    word3 <= word2;
+    sum3  <= sum;
   end
 
   // Stage 4, word just written
   always_ff @(posedge clk) begin
     valid4 <= rst_n & valid3;
-    word4  <= word3;
-    sum4   <= sum3;
+  end
+
+  clock_gate u_stage4_gate (
+    .clk         (clk),
+    .enable      (valid3),
+    .test_enable (scan_en),
+    .gated_clk   (stage4_clk)
+  );
+
+  always_ff @(posedge stage4_clk) begin
+    word4 <= word3;
+    sum4  <= sum3;
   end
 
   assign reply_valid = reply3;

@@ -110,6 +110,9 @@ module meter_top
   logic [3:0][3:0]   partition_port;
   logic [3:0][15:0]  partition_bytes;
 
+  logic [3:0]        result_load;
+  logic [3:0]        result_enable;
+  logic [3:0]        result_clk;
   logic [3:0]        result_valid;
   logic [3:0]        count_valid;
   logic [3:0][1:0]   result_color;
@@ -209,18 +212,35 @@ module meter_top
 
     // Result registers at the east pins. The counter unit takes a copy of
     // the valid bit, so that the pin register drives the pin alone.
+    assign result_load[g] = core_rst_n & partition_valid[g];
+
     always_ff @(posedge clk) begin
-      result_valid[g] <= core_rst_n & partition_valid[g];
-      count_valid[g]  <= core_rst_n & partition_valid[g];
-      result_color[g] <= partition_color[g];
-      result_meter[g] <= partition_meter[g];
-      result_port[g]  <= partition_port[g];
-      result_bytes[g] <= partition_bytes[g];
+      result_valid[g] <= result_load[g];
+      count_valid[g]  <= result_load[g];
+    end
+
+    // The fields also load in the cycle after a result and in reset, so that
+    // they are zero whenever res_valid is low.
+    assign result_enable[g] = partition_valid[g] | result_valid[g] | ~core_rst_n;
+
+    clock_gate u_result_gate (
+      .clk         (clk),
+      .enable      (result_enable[g]),
+      .test_enable (scan_en),
+      .gated_clk   (result_clk[g])
+    );
+
+    always_ff @(posedge result_clk[g]) begin
+      result_color[g] <= result_load[g] ? partition_color[g] : '0;
+      result_meter[g] <= result_load[g] ? partition_meter[g] : '0;
+      result_port[g]  <= result_load[g] ? partition_port[g] : '0;
+      result_bytes[g] <= result_load[g] ? partition_bytes[g] : '0;
     end
 
     counter_unit u_counter (
       .clk           (clk),
       .rst_n         (core_rst_n),
+      .scan_en       (scan_en),
       .initializing  (initializing),
       .clear_address (clear_address),
       .result_valid  (count_valid[g]),

@@ -61,7 +61,8 @@ module register_port (
     reg_ack   <= port_rst_n & reg_req & (give | reg_ack);
   end
 
-  // Access capture
+  // Access capture. Both gates of this port take reg_req straight from the
+  // pin, because their registers load on the same edge that samples it.
   clock_gate u_capture_gate (
     .clk         (reg_clk),
     .enable      (take),
