@@ -100,12 +100,15 @@ priority.
 1. A packet, whenever a descriptor was accepted.
 2. A configuration operation, if one is waiting and the previous cycle
    without a packet did not go to configuration.
-3. A sweep refresh of the meter at the sweep pointer, which then advances
-   modulo 512. The refresh is skipped, and the pointer held, when that meter
-   is between the two operations of a RATE write.
+3. A sweep refresh of the meter at the sweep pointer, if a refresh is due
+   (section 3.5). The pointer then advances modulo 512. The refresh is
+   skipped, and the pointer held, when that meter is between the two
+   operations of a RATE write. The refresh then stays due.
 
 The cycle in which an operation enters is its slot. Configuration thus takes
-at most one free cycle in two.
+at most one free cycle in two. A free cycle that neither configuration nor
+the sweep takes is an empty slot. It carries no operation, reads and writes
+no macro and loads no stage register.
 
 3.3 Credit
 ----------
@@ -143,10 +146,54 @@ bytes, below the 65,535.996 bytes of the clamp.
 
 A meter that sees no operation for 65,536 ticks would have its elapsed time
 wrap. The sweep refreshes each meter in turn in cycles that packets and
-configuration leave free. With at least one free cycle in every 128 and
-configuration taking at most every second one, each meter is refreshed at
-least once every 512 x 128 x 2 = 131,072 cycles, which is 16,384 ticks at the
-shortest tick of 8 cycles and a quarter of the wrap.
+configuration leave free, but only as often as the wrap needs, so that an
+idle partition reads its macros in one cycle in 128.
+
+Slots are numbered from 0 after reset, slot ``k`` being that of a
+descriptor sampled at edge ``E + 262 + k`` (section 2.3). A refresh falls due
+at the end of every slot whose number is 127 modulo 128, and due refreshes
+are counted up to 4. A refresh that falls due while the count stands at 4 is
+dropped. A refresh taken in a slot removes one from the count, and a slot
+that both takes one and ends with a new one due leaves the count unchanged.
+The first refresh after reset can thus be taken in slot 128, and an idle
+partition refreshes one meter in slots 128, 256, 384 and so on.
+
+The bound on the time between two refreshes of one meter follows from the
+slots that the sweep can take (free, not configuration, not held). Since at
+least one cycle in every 128 is free and configuration takes at most one
+free cycle in two, such a slot comes at least once in every 256 cycles, and
+while a refresh is due the sweep takes every one of them.
+
+- A step from one refresh to the next that starts with a refresh due takes
+  at most 256 cycles, as in release 1.0.
+- A step that starts with the count empty takes at most 383 cycles: the next
+  refresh falls due within 128 cycles, a free cycle can pass just before it,
+  the next free cycle can go to configuration and the one after that goes to
+  the sweep.
+- Between two moments at which the count is empty, the sweep has taken every
+  refresh that fell due. A refresh is dropped only while four are due, and
+  the count then returns to zero only after the sweep has taken four slots
+  more than fell due. A stretch of ``n`` refreshes between two such moments
+  therefore lasts less than 128 x (``n`` + 1) cycles, which is at most 256
+  x ``n``.
+
+In a round of 512 steps, the steps before the first empty moment and after
+the last one are all of the first kind except the step right after the last
+empty moment, so the round lasts at most 512 x 256 + 127 = 131,199 cycles.
+That is 16,400 ticks at the shortest tick of 8 cycles, a quarter of the wrap.
+The 127 cycles over release 1.0's 131,072 come from the one step that starts
+level with the pacing.
+
+The RATE write rule (interface document) holds the pointer at a meter
+between the two operations of its RATE write. The first operation takes a
+configuration slot, the next free cycle cannot go to configuration and is
+left empty by the hold, and the one after it performs the table write. The
+free cycle after that cannot go to configuration, so if a refresh is due the
+sweep takes it for the held meter and the pointer moves on. A hold therefore
+costs the sweep at most one slot, 256 cycles, and a hold that costs a slot
+can fall only once on each position of the pointer. With such a hold at
+every step of a round, the bound becomes 131,199 + 512 x 256 = 262,271
+cycles, 32,784 ticks at the shortest tick and half of the wrap.
 
 A refresh never changes a result. Crediting in two steps gives the same
 bucket as crediting once over the whole time, since
@@ -185,6 +232,16 @@ back in P7, six cycles later, so up to six in-flight updates of the same
 meter are newer than the bank. Those three to six ahead are resolved from
 registers in P4 and P5, and those one and two ahead in the loop stage.
 
+Every stage carries the valid bits of its operation: one for any operation
+on the state (packet, refresh, STATE read or write), one for a packet, one
+for a STATE access that must be acknowledged and one for a RATE read. An
+empty slot carries all of them low. A stage's registers are loaded only for
+a valid operation (section 8.2), so after an empty slot they keep the older
+operation's values, and the valid bit is what marks them as stale. Each
+match in the in-flight window is formed with the valid bit of the older
+operation, so an empty slot matches no meter. Forwarding, paths F1 and F2,
+the write-back and the result all ignore it.
+
 3.7 The loop
 ------------
 
@@ -207,6 +264,11 @@ needs:
 The conformance compare is a comparator of its own, so that revision A1 can
 change the rule by changing only the P5 operands ``T`` (to ``-D``) and the
 flag (to 1).
+
+The valid bits enter the meter compares in P3, P4 and P5, where the matches
+that select paths S, F1 and F2 are registered, and never the loop path
+itself. The loop register's clock gate is enabled by the P5 valid bit, a
+register, so no enable is formed on the loop path either.
 
 3.8 Initialization
 ------------------
@@ -359,6 +421,9 @@ level with the partition pins they feed.
 8 Clocking and power
 ====================
 
+8.1 Clock trees
+---------------
+
 ``clk`` enters each partition at the middle of its east edge and ``reg_clk``
 exists only in the top's north strip. The insertion limits are 350 ps inside
 a partition and 595 ps from the top's ``clk`` pin to any flop or macro, with
@@ -376,6 +441,129 @@ corner, whose transitions are the longest, is then the binding one, and the
 typical bound is met with margin. At the slow corner 60 ps is 7.2% of the
 833 ps period. The top's limit covers its own tree up to the partitions'
 ``clk`` pins, and each partition's limit covers the tree inside it.
+
+8.2 Clock gating
+----------------
+
+Every register group that holds its value in some cycle is clocked through
+the ``clock_gate`` wrapper, one kit ICG cell (``ICGx2``) whose test enable
+is ``scan_en``, so that every register shifts in mode ``shift``. So is each
+macro clock pin, enabled by that macro's read or write. The kit's macro
+views put the same energy on every edge of a macro clock pin, whatever the
+enables, so a macro that is not accessed saves power only when its clock
+stops.
+
+The smallest group worth a gate follows from the typical Liberty views
+(0.7 V, nominal slew). A scan flop's clock pin costs about 0.65 fJ of
+internal energy and 0.49 fF of pin load in every cycle, about 0.9 fJ in
+all. A gate costs about 1.35 fJ in a cycle in which it is disabled (2.27 fF
+of clock pin load and 0.24 fJ inside) and about 2.5 fJ in one in which it
+passes the edge. A gate over ``N`` flops that are loaded in a share ``a`` of
+the cycles saves energy when 0.9 x ``N`` x (1 - ``a``) > 1.35 + 1.15 x
+``a``, so from 2 flops at ``a`` = 0, 3 at ``a`` = 0.25 and 5 at ``a`` = 0.5.
+In area a gate (0.28 um2) replaces the hold multiplexer of each flop, so it
+pays from 2 flops. The design gates every group of 4 or more flops that is
+loaded for some operations only, and leaves on the free clock the groups of
+3 or fewer and the registers that load in every cycle.
+
+A gated group with a reset value takes the reset into its enable (``write
+| ~rst_n``), so that every reset restores it even when no write occurs. A
+register whose outputs must be zero while its valid bit is low (the results
+at both levels, ``cfg_rdata``) is enabled by the valid of its input or of
+its output and by the reset, so that it loads zero once after each
+transfer.
+
+Enables come from registers a stage ahead, with two exceptions. At P0 the
+enable is the ``desc_valid`` pin with the partition's ready flag, and the
+configuration request registers are enabled by the ``cfg_valid`` pin in the
+same way. At P1 the operation register is enabled by slot select, since no
+register ahead knows whether a free slot will be taken. Section 9 gives the
+timing of both. No enable is formed on the loop path (section 3.7).
+
+The table below lists the partition's gates after synthesis.
+
+==============================  ===============  ==============================================
+Group                           Flops            Enable
+==============================  ===============  ==============================================
+P0 header fields                48               ``desc_valid`` and ready (pin)
+P0 meter, port, length          27               ``desc_valid`` and ready (pin)
+Configuration request           78               ``cfg_valid`` (pin)
+P1 operation                    26               slot select: packet, refresh or STATE access
+P1 port, P1 wire bytes          4, 23            P0 valid
+P2 operation, P2 port           26, 4            P1 state valid, P1 packet valid
+P2 memory words                 128              P1 state valid or RATE read
+P2 wire bytes                   15               P1 packet valid
+P3, P4, P5 stages               317, 235, 494    state valid of the stage ahead
+P3, P4, P5 ports and bytes      4, 4, 19         packet valid of the stage ahead
+Loop register                   74               P5 state valid
+Loop color, port, bytes         21               P5 packet valid
+Window entries 1, 2, 3          58, 58, 48       valid of the entry ahead
+Results                         31               P7 packet valid, ``res_valid`` or reset
+``cfg_rdata``                   64               acknowledge, ``cfg_ack`` or reset
+Port settings (16 gates)        10 each          write of that port or reset
+``tick_cycles``                 9                CONTROL write or reset
+Tick                            16               tick end, not running or reset
+Sweep pointer                   9                refresh taken or reset
+Initialization count            9                counting or reset
+State bank clocks (8 gates)     macro            read, or write, of that bank
+Rate table clocks (2 gates)     macro            access of that table
+==============================  ===============  ==============================================
+
+Of the partition's 2,060 flops, 2,009 (97.5%) are behind a gate, in 43 gates
+of registers and 10 of macro clocks. The table below lists the 51 flops on
+the free clock with their reasons.
+
+==========================================  =====  ==========================================
+Flops                                       Count  Reason
+==========================================  =====  ==========================================
+Valid bits of P0 to P7 and the window,      25     load in every cycle, so that an empty slot
+``res_valid``, ``cfg_ack``                         clears them
+Tick divider count                          8      counts in every cycle
+Pacing count                                7      counts in every cycle
+Due refresh count                           3      below the smallest group worth a gate
+Bank select                                 2      below the smallest group worth a gate
+Ready, running and released flags           3      single flops
+Request pending, RATE second, last free     3      single flops
+slot to configuration
+==========================================  =====  ==========================================
+
+The top's gates are listed in the table below. A group of the table stands
+once in each of the four groups where it is marked so.
+
+==============================  ===============  ==============================================
+Group                           Flops            Enable
+==============================  ===============  ==============================================
+Result fields (x4)              31               partition's ``res_valid``, ``res_valid`` or
+                                                 reset
+Counter stage 1 (x4)            23               result, clearing, register read or clear
+Counter stages 2, 3, 4 (x4)     87, 70, 70       valid bit of the stage ahead
+Counter bank clocks (x4)        macro            read, or write, of that bank
+Fan-out request (x4)            81               valid of the stage ahead
+Fan-out read data (x4)          64               acknowledge of the partition or stage below
+Register port capture           81               ``reg_req`` rising while idle (pin)
+``reg_rdata``                   64               acknowledge taken, or reset
+Access read data hold           64               access finished
+Initialization count, ready     10               not ready, or reset
+==============================  ===============  ==============================================
+
+Of the top's 1,990 flops, 1,923 (96.6%) are behind a gate, in 32 gates of
+registers and 8 of macro clocks. The 67 flops on the free clock are the
+synchronizers (8), the reset distribution (5), the valid and handshake bits
+of the fan-out, the counters, the results and the register port (50), which
+load in every cycle or are single flops, and the pending flag of each counter
+unit (4). ``reg_rdata`` keeps its word between transfers, as in release 1.0,
+since the interface defines it only while ``reg_ack`` is high and in reset.
+
+A wide stage's gate drives flops all over the partition, so the layout
+clones each gate by placement region after global placement, so that every
+copy drives the flops of one clock cluster and stands where a leaf buffer of
+the tree would. Spare flops stay on ungated leaves of ``clk``, because a
+metal-only change can use one for a register that is written in a cycle
+without a packet (the LENGTH bit of revision A1), which a packet-gated leaf
+would never clock.
+
+8.3 Power grid
+--------------
 
 Partitions route M1 to M6 and offer their supply on M6 straps. The top
 routes signals to M7 and carries power on M7 to M9. The static drop of 2%
