@@ -226,7 +226,7 @@ check-base-layers-top:
 # need no layout beyond the partition's floorplan and placement.
 CHECKS_CHEAP := check-utilization check-vt-partition check-scan-partition
 CHECKS_ALL   := check-insertion check-clock-slew check-vt check-utilization check-channels \
-                check-spares check-flat-timing check-scan check-ir
+                check-spares check-flat-timing check-scan check-ir check-idle-power power-partial
 
 .PHONY: checks checks-cheap checks-a1
 checks:       $(CHECKS_ALL)
@@ -236,8 +236,8 @@ checks-cheap: $(CHECKS_CHEAP)
 # reports, the flow's extraction for the clock trees and sign-off's for
 # flat timing, and the base layers against A0.
 CHECKS_A1     := check-insertion check-clock-slew check-spares check-flat-timing check-scan check-ir \
-                 check-base-layers
-A1_CHECK_VARS := CHECKS=$(BUILD)/checks_a1 \
+                 check-base-layers check-idle-power power-partial
+A1_CHECK_VARS := CHECKS=$(BUILD)/checks_a1 POWER_WORK=$(BUILD)/power_activity_a1 \
   PARTITION_CHECK_DB=$(BUILD)/meter_partition_a1/final/final.odb TOP_CHECK_DB=$(BUILD)/meter_top_a1/final/final.odb \
   PARTITION_CHECK_NETLIST=$(BUILD)/meter_partition_a1/final/final.v TOP_CHECK_NETLIST=$(BUILD)/meter_top_a1/final/final.v \
   PARTITION_CHECK_VIEWS=$(BUILD)/meter_partition_a1/views/meter_partition_CORNER.lib \
@@ -260,3 +260,87 @@ fault-moved-partition fault-lost-spares:
 	@mkdir -p $(CHECKS)/faults
 	env FAULT_DB=$(FAULT_DB) $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit \
 	  tests/faults/$(subst -,_,$(patsubst fault-%,%,$@)).tcl > $(CHECKS)/faults/$@.log 2>&1
+
+# -----------------------------------------------------------------------------
+# Idle and partial-load power
+# -----------------------------------------------------------------------------
+# Power of the final netlists at the typical corner in mode func, from the
+# simulator's activity, without the fixed macro figures that sign-off adds.
+# Idle runs the idle benches through both resets and the memory
+# initialization, then 20,480 clk cycles with no descriptor and no access.
+# The window is 160 periods of 128 cycles, so that a refresh paced once in
+# 128 cycles falls the same number of times wherever the window starts.
+# Partial load is the testbench's run test=idle (descriptors in 30% of the
+# cycles) on the flat top. The partition's share of it is the activity of
+# u_partition0 put on the partition alone, with its own constraints and
+# parasitics, as the partition's sign-off runs it in place of that instance.
+POWER_PARTITION_NETLIST ?= $(PARTITION)/final/final.v
+POWER_TOP_NETLIST       ?= $(TOP)/final/final.v
+POWER_PARTITION_SPEF    ?= $(PARTITION)/final/final.spef
+POWER_TOP_SPEF          ?= $(TOP)/final/final.spef
+POWER_WORK              ?= $(BUILD)/power_activity
+POWER_BENCH             ?= model/meter_model_pkg.sv tb/meter_check_pkg.sv tb/meter_tb.sv
+POWER_PARTIAL_TEST      ?= +test=idle
+POWER_IDLE_CYCLES       ?= 20480
+
+# One fifth of release 1.0's idle power at each level: 38.2723 mW for the
+# partition and 183.1613 mW for the top, measured by check-idle-power-partition
+# and check-idle-power-top on a build of commit 48a4dad
+IDLE_POWER_PARTITION_LIMIT_MW ?= 7.6545
+IDLE_POWER_TOP_LIMIT_MW       ?= 36.6323
+
+# $(1) work folder, $(2) bench top, $(3) bench files, $(4) plusargs, $(5) netlists
+power_activity = $(call run_check,$(1).log, \
+  env POWER_CELL_LIBS="$(SLOW_CELL_LIBS)" sh tools/power_activity.sh $(1) $(2) "$(strip $(3))" "$(strip $(4))" $(5))
+
+# $(1) run, $(2) level, $(3) netlists, $(4) level SPEF, $(5) activity folder, $(6) scope, $(7) limit
+power_report = $(call run_check,$(CHECKS)/power/$(1)_$(2).log, \
+  env $(CHECK_PLATFORM) POWER_RUN=$(1) POWER_LEVEL=$(2) POWER_NETLISTS="$(strip $(3))" \
+  POWER_SDC=constraints/$(2).func.sdc POWER_SPEF=$(strip $(4)) POWER_PARTITION_SPEF=$(POWER_PARTITION_SPEF) \
+  POWER_ACTIVITY=$(strip $(5))/activity.saif POWER_SCOPE=$(strip $(6)) POWER_LIMIT_MW=$(strip $(7)) \
+  POWER_REPORT=$(CHECKS)/power/$(1)_$(2).rpt \
+  $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit checks/power.tcl)
+
+POWER_FLAT_NETLISTS := $(POWER_TOP_NETLIST) $(POWER_PARTITION_NETLIST)
+
+.PHONY: check-idle-power check-idle-power-partition check-idle-power-top \
+        power-partial power-partial-partition power-partial-top power-partial-activity
+check-idle-power: check-idle-power-partition check-idle-power-top
+power-partial:    power-partial-partition power-partial-top
+
+check-idle-power-partition:
+	@$(call power_activity,$(POWER_WORK)/idle_partition,power_idle_partition_tb, \
+	  checks/power_idle_partition_tb.sv,+window_cycles=$(POWER_IDLE_CYCLES),$(POWER_PARTITION_NETLIST))
+	@$(call power_report,idle,meter_partition,$(POWER_PARTITION_NETLIST),$(POWER_PARTITION_SPEF), \
+	  $(POWER_WORK)/idle_partition,power_idle_partition_tb/u_dut,$(IDLE_POWER_PARTITION_LIMIT_MW))
+
+check-idle-power-top:
+	@$(call power_activity,$(POWER_WORK)/idle_top,power_idle_top_tb, \
+	  checks/power_idle_top_tb.sv,+window_cycles=$(POWER_IDLE_CYCLES),$(POWER_FLAT_NETLISTS))
+	@$(call power_report,idle,meter_top,$(POWER_FLAT_NETLISTS),$(POWER_TOP_SPEF), \
+	  $(POWER_WORK)/idle_top,power_idle_top_tb/u_dut,$(IDLE_POWER_TOP_LIMIT_MW))
+
+# Both figures come from one run of the testbench.
+power-partial-activity:
+	@$(call power_activity,$(POWER_WORK)/partial,power_partial_tb, \
+	  $(POWER_BENCH) checks/power_partial_tb.sv,$(POWER_PARTIAL_TEST),$(POWER_FLAT_NETLISTS))
+
+power-partial-partition: power-partial-activity
+	@$(call power_report,partial,meter_partition,$(POWER_PARTITION_NETLIST),$(POWER_PARTITION_SPEF), \
+	  $(POWER_WORK)/partial,power_partial_tb/bench/dut/u_partition0,)
+
+power-partial-top: power-partial-activity
+	@$(call power_report,partial,meter_top,$(POWER_FLAT_NETLISTS),$(POWER_TOP_SPEF), \
+	  $(POWER_WORK)/partial,power_partial_tb/bench/dut,)
+
+# Planted fault: the partition's idle activity read one level too high, at
+# the bench's own scope, where none of the partition's pins are found. The
+# check must fail on the pin share.
+.PHONY: fault-power-scope
+fault-power-scope:
+	@$(call power_activity,$(POWER_WORK)/idle_partition,power_idle_partition_tb, \
+	  checks/power_idle_partition_tb.sv,+window_cycles=$(POWER_IDLE_CYCLES),$(POWER_PARTITION_NETLIST))
+	@if $(call power_report,fault_scope,meter_partition,$(POWER_PARTITION_NETLIST),$(POWER_PARTITION_SPEF), \
+	  $(POWER_WORK)/idle_partition,power_idle_partition_tb,$(IDLE_POWER_PARTITION_LIMIT_MW)); then \
+	  echo "FAIL $@: the check passed on activity of the wrong scope"; false; \
+	else echo "PASS $@: the check failed as planted"; fi
