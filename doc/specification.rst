@@ -107,8 +107,10 @@ priority.
 
 The cycle in which an operation enters is its slot. Configuration thus takes
 at most one free cycle in two. A free cycle that neither configuration nor
-the sweep takes is an empty slot. It carries no operation, reads and writes
-no macro and loads no stage register.
+the sweep takes is an empty slot. It carries no operation: its valid bits
+are low, it starts no macro access of its own and no gated stage register
+loads for it. The write-back of an older operation in the same cycle goes
+on, and the registers on the free clock (section 8.2) load as in any cycle.
 
 3.3 Credit
 ----------
@@ -170,19 +172,30 @@ while a refresh is due the sweep takes every one of them.
   refresh falls due within 128 cycles, a free cycle can pass just before it,
   the next free cycle can go to configuration and the one after that goes to
   the sweep.
-- Between two moments at which the count is empty, the sweep has taken every
-  refresh that fell due. A refresh is dropped only while four are due, and
-  the count then returns to zero only after the sweep has taken four slots
-  more than fell due. A stretch of ``n`` refreshes between two such moments
-  therefore lasts less than 128 x (``n`` + 1) cycles, which is at most 256
-  x ``n``.
+- Between two moments at which the count is empty, ``n`` refreshes are
+  taken. If no refresh was dropped in between, they are exactly the
+  refreshes that fell due there, so the stretch lasts at most 128 x (``n`` +
+  1) - 1 cycles, which is less than 256 x ``n``. If one was dropped, take the
+  last drop, where the count stands at 4. The ``n2`` refreshes after it are
+  the four then due and those that fall due later, so that part lasts at
+  most 128 x (``n2`` - 3) - 1 cycles, with ``n2`` at least 4. Before it,
+  every step but the first starts with a refresh due, so the ``n1``
+  refreshes there take at most 383 + 256 x (``n1`` - 1) cycles, and the step
+  across the drop at most 255 more. The stretch is then at most 256 x ``n``
+  - 515 cycles.
 
 In a round of 512 steps, the steps before the first empty moment and after
 the last one are all of the first kind except the step right after the last
 empty moment, so the round lasts at most 512 x 256 + 127 = 131,199 cycles.
 That is 16,400 ticks at the shortest tick of 8 cycles, a quarter of the wrap.
 The 127 cycles over release 1.0's 131,072 come from the one step that starts
-level with the pacing.
+level with the pacing. The limit of four due refreshes plays no part in the
+bound. An exhaustive search of the same slot rules at small sizes
+(``check-sweep-bound``: pacing periods and free-cycle spacings of 4 to 16
+cycles, limits 1 to 4, with and without RATE holds) finds exactly ``N`` x
+2G + P - 1 cycles for ``N`` steps, and ``N`` x 4G + P - 1 with holds, the
+formulas behind both bounds, and a longer worst case when the pacing counts
+from the last refresh.
 
 The RATE write rule (interface document) holds the pointer at a meter
 between the two operations of its RATE write. The first operation takes a
@@ -193,7 +206,7 @@ sweep takes it for the held meter and the pointer moves on. A hold therefore
 costs the sweep at most one slot, 256 cycles, and a hold that costs a slot
 can fall only once on each position of the pointer. With such a hold at
 every step of a round, the bound becomes 131,199 + 512 x 256 = 262,271
-cycles, 32,784 ticks at the shortest tick and half of the wrap.
+cycles, 32,784 ticks at the shortest tick, about half of the wrap.
 
 A refresh never changes a result. Crediting in two steps gives the same
 bucket as crediting once over the whole time, since
@@ -233,9 +246,9 @@ meter are newer than the bank. Those three to six ahead are resolved from
 registers in P4 and P5, and those one and two ahead in the loop stage.
 
 Every stage carries the valid bits of its operation: one for any operation
-on the state (packet, refresh, STATE read or write), one for a packet, one
-for a STATE access that must be acknowledged and one for a RATE read. An
-empty slot carries all of them low. A stage's registers are loaded only for
+on the state (packet, refresh, STATE read or write), one for a packet and
+one for a STATE access that must be acknowledged, and P1 and P2 one for a
+RATE read, which ends there. An empty slot carries all of them low. A stage's registers are loaded only for
 a valid operation (section 8.2), so after an empty slot they keep the older
 operation's values, and the valid bit is what marks them as stale. Each
 match in the in-flight window is formed with the valid bit of the older
@@ -428,9 +441,12 @@ level with the partition pins they feed.
 exists only in the top's north strip. The insertion limits are 350 ps inside
 a partition and 595 ps from the top's ``clk`` pin to any flop or macro, with
 80 ps of skew inside a partition and 100 ps across the hierarchy. Port
-registers and the clock-gated P0 branch are balanced to within 30 ps of the
-level's mean arrival, inside the 41.7 ps (5% of the period) that sign-off
-allows.
+registers are balanced to within 30 ps of the level's mean arrival, inside
+the 41.7 ps (5% of the period) that sign-off allows. Most of them are now
+behind clock gates: in the partition the P0 branch, the configuration
+request, the results and ``cfg_rdata``; at the top the results, the
+register port's capture and ``reg_rdata``. Their gates are placed and
+balanced as leaves of the tree, so that the 30 ps hold for every one.
 
 The slew at every pin of a clock tree, from the clock port through buffers,
 inverters and clock gates to the register and memory clock pins, is at most
@@ -445,10 +461,11 @@ typical bound is met with margin. At the slow corner 60 ps is 7.2% of the
 8.2 Clock gating
 ----------------
 
-Every register group that holds its value in some cycle is clocked through
-the ``clock_gate`` wrapper, one kit ICG cell (``ICGx2``) whose test enable
-is ``scan_en``, so that every register shifts in mode ``shift``. So is each
-macro clock pin, enabled by that macro's read or write. The kit's macro
+Every register group of four or more flops that holds its value in some
+cycle is clocked through the ``clock_gate`` wrapper, one kit ICG cell
+(``ICGx2``) whose test enable is ``scan_en``, so that every register shifts
+in mode ``shift``. So is each macro clock pin, enabled by that macro's read
+or write. The kit's macro
 views put the same energy on every edge of a macro clock pin, whatever the
 enables, so a macro that is not accessed saves power only when its clock
 stops.
@@ -461,10 +478,14 @@ of clock pin load and 0.24 fJ inside) and about 2.5 fJ in one in which it
 passes the edge. A gate over ``N`` flops that are loaded in a share ``a`` of
 the cycles saves energy when 0.9 x ``N`` x (1 - ``a``) > 1.35 + 1.15 x
 ``a``, so from 2 flops at ``a`` = 0, 3 at ``a`` = 0.25 and 5 at ``a`` = 0.5.
-In area a gate (0.28 um2) replaces the hold multiplexer of each flop, so it
-pays from 2 flops. The design gates every group of 4 or more flops that is
-loaded for some operations only, and leaves on the free clock the groups of
-3 or fewer and the registers that load in every cycle.
+In area a gate (0.28 um2) replaces the hold multiplexer of each flop (an
+``AO22x1`` of 0.13 um2), so it pays from 3 flops. The design gates every
+group of 4 or more flops that is loaded for some operations only. That size
+is a choice with margin over both break-even points, since a gate also adds
+a tree pin, an enable path with its own setup and a cell to place beside its
+flops. Groups of 3 or fewer and registers that load in every cycle stay on
+the free clock. The one other flop on the free clock by design is the
+LENGTH bit of revision A1, a spare flop (section 11).
 
 A gated group with a reset value takes the reset into its enable (``write
 | ~rst_n``), so that every reset restores it even when no write occurs. A
@@ -520,8 +541,8 @@ Valid bits of P0 to P7 and the window,      25     load in every cycle, so that 
 ``res_valid``, ``cfg_ack``                         clears them
 Tick divider count                          8      counts in every cycle
 Pacing count                                7      counts in every cycle
-Due refresh count                           3      below the smallest group worth a gate
-Bank select                                 2      below the smallest group worth a gate
+Due refresh count                           3      fewer than the four flops of a gated group
+Bank select                                 2      fewer than the four flops of a gated group
 Ready, running and released flags           3      single flops
 Request pending, RATE second, last free     3      single flops
 slot to configuration
@@ -539,7 +560,9 @@ Counter stage 1 (x4)            23               result, clearing, register read
 Counter stages 2, 3, 4 (x4)     87, 70, 70       valid bit of the stage ahead
 Counter bank clocks (x4)        macro            read, or write, of that bank
 Fan-out request (x4)            81               valid of the stage ahead
-Fan-out read data (x4)          64               acknowledge of the partition or stage below
+Fan-out read data (x4)          64               any answer: the partition's acknowledge, a
+                                                 counter reply, a reserved address or the stage
+                                                 below
 Register port capture           81               ``reg_req`` rising while idle (pin)
 ``reg_rdata``                   64               acknowledge taken, or reset
 Access read data hold           64               access finished
@@ -579,6 +602,57 @@ M8 and M9 carry no signals at the top and are filled with 1.6 um straps at
 grid of M5 straps at 1.08 um tied through M7 straps at 2.7 um, because each
 bank draws its current through its own small grid at the edge of the die.
 
+8.4 Power
+---------
+
+Sign-off measures power on the bench's workload (a descriptor in 127 of
+every 128 cycles) with the final netlist, extracted parasitics and the
+typical corner, and adds fixed macro figures of 11.0 mW a partition and
+4.0 mW at the top. At the top it counts each partition at its own workload
+figure. At full load an operation clocks one of the four state banks for
+its read, one for its write-back and one rate table, where release 1.0
+clocked all ten macro clock pins in every cycle.
+
+Idle power is the project's own measurement, made in the same way without
+the fixed figures. A stimulus of its own resets the design, lets the
+initialization end and then offers no descriptor and no register access for
+20,480 cycles of ``clk`` (160 pacing periods, so that every window holds the
+same number of refreshes). Both clocks run at their nominal periods,
+``scan_en`` is low, and every other input pin, descriptor data and
+``reg_`` pins included, is held at 0. The activity of that window, simulated
+on the final netlist, gives the power of each level: one partition alone,
+and the whole top with its four partitions. The measurement fails when the
+activity annotates less than 95% of the pins.
+
+The partial-load figure comes from the bench's run ``test=idle`` at its own
+seed, which despite its name offers descriptors in 30% of the cycles and
+writes rates and reads state between them. Its window runs from 500 ns to
+the end of the run, on the flat top, and the partition's figure is the
+activity of ``u_partition0`` on the partition alone. It has no target and
+is reported for comparison.
+
+Gating the ten macro clocks alone would bring a partition's idle power under
+its target, so the idle figure does not show the register gates. Their own
+target is the share of flops behind a gate on the final layout: at least 95%
+at each level, with no flop on the free clock beyond those listed in
+section 8.2 (``check-gated-share``).
+
+The targets of release 1.1, against release 1.0 measured in the same way,
+are given in the table below.
+
+===================  ===========================  ==========================
+Figure               Release 1.0                  Release 1.1 target
+===================  ===========================  ==========================
+Idle, partition      38.27 mW                     at most 7.65 mW
+Idle, top            183.16 mW                    at most 36.63 mW
+Full load,           51.20 mW                     at most 41.0 mW
+partition
+Full load, top       240.09 mW                    at most 192.1 mW
+===================  ===========================  ==========================
+
+In release 1.0 the macros are 33.07 mW of the partition's 38.27 mW at idle,
+since their clock pins are charged on every edge.
+
 9 Port budgets
 ==============
 
@@ -593,12 +667,28 @@ Port                                   Max delay   Derivation
 =====================================  ==========  =========================================================
 ``desc_*`` in                          320 ps      the top's 300 ps plus 20 ps for the top's input buffer
                                                    and the 4 um wire
-``res_*`` out                          250 ps      100 ps skew across the hierarchy, 80 ps wire and buffer,
+``res_*`` out, not ``res_valid``       250 ps      100 ps skew across the hierarchy, 80 ps wire and buffer,
                                                    40 ps setup and 30 ps margin at the east-strip register
+``res_valid`` out                      340 ps      100 ps skew, 80 ps wire and buffer, 15 ps for the OR of
+                                                   the enable, 60 ps enable setup of the top's result gate
+                                                   and 85 ps by which the gate's clock leads its registers
 ``cfg_*``, ``rst_n`` in                250 ps      60 ps clock to output, 90 ps wire and buffer, 100 ps skew
-``cfg_ack``, ``cfg_rdata`` out 250 ps              as for the inputs
+``cfg_rdata`` out                      250 ps      as for the inputs
+``cfg_ack`` out                        340 ps      as ``res_valid``, for the gate of the fan-out's read data
 ``scan_in``, ``scan_out``              250 ps      in function; 3,000 ps in shift (30% of the shift period)
 =====================================  ==========  =========================================================
+
+Several clock gates take their enable from a port. In the partition,
+``desc_valid`` enables the P0 gates, ``cfg_valid`` the request gate, and
+``rst_n`` every gate of a group with a reset value and every macro gate.
+These paths end at the gate's enable inside the partition and are timed
+there under the input budgets above, against the gate's own setup and its
+earlier clock. At the top, the partition's ``res_valid`` and ``cfg_ack``
+enable the gates of the result fields and of the fan-out's read data, which
+is why those two outputs get a larger share of the period, and ``reg_req``
+enables the register port's capture gate within its 2.0 ns budget on
+``reg_clk``. The P1 operation gate is enabled by slot select from
+registers of P0 and P1 within the partition.
 
 Minimum delays are 0 everywhere. ``rst_n`` and ``reg_rst_n`` at the top
 reach only the reset synchronizers and are bounded to one period of the
