@@ -219,8 +219,9 @@ module meter_top
       count_valid[g]  <= result_load[g];
     end
 
-    // The fields also load in the cycle after a result and in reset, so that
-    // they are zero whenever res_valid is low.
+    // The fields also load in the cycle after a result and in reset, when the
+    // partition's fields are zero, so that they are zero whenever res_valid
+    // is low.
     assign result_enable[g] = partition_valid[g] | result_valid[g] | ~core_rst_n;
 
     clock_gate u_result_gate (
@@ -231,10 +232,10 @@ module meter_top
     );
 
     always_ff @(posedge result_clk[g]) begin
-      result_color[g] <= result_load[g] ? partition_color[g] : '0;
-      result_meter[g] <= result_load[g] ? partition_meter[g] : '0;
-      result_port[g]  <= result_load[g] ? partition_port[g] : '0;
-      result_bytes[g] <= result_load[g] ? partition_bytes[g] : '0;
+      result_color[g] <= partition_color[g];
+      result_meter[g] <= partition_meter[g];
+      result_port[g]  <= partition_port[g];
+      result_bytes[g] <= partition_bytes[g];
     end
 
     counter_unit u_counter (
