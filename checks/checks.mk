@@ -147,6 +147,44 @@ check-spares-top:
 	  $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit checks/spare_share.tcl)
 
 # -----------------------------------------------------------------------------
+# Refresh bound of the paced sweep
+# -----------------------------------------------------------------------------
+# An exhaustive search of the slot rules at small sizes must find the
+# specification's formula as the worst case. Paced from the last refresh,
+# the rule that the specification rejects, it must find a longer one.
+.PHONY: check-sweep-bound fault-sweep-from-last
+check-sweep-bound:
+	@$(call run_check,$(CHECKS)/sweep/bound.log,$(PYTHON_EXE) checks/sweep_bound.py)
+
+fault-sweep-from-last:
+	@if $(call run_check,$(CHECKS)/sweep/from_last.log,$(PYTHON_EXE) checks/sweep_bound.py --from-last); then \
+	  echo "FAIL $@: the search passed a pacing from the last refresh"; false; \
+	else echo "PASS $@: the search failed as planted"; fi
+
+# -----------------------------------------------------------------------------
+# Clock gating
+# -----------------------------------------------------------------------------
+# Share of flops behind a clock gate on the final layout, spares aside. The
+# free-clock limits are the flops that the specification lists by name as
+# left ungated (section 8.2).
+GATED_SHARE_MIN        ?= 95.0
+GATED_UNGATED_PARTITION ?= 51
+GATED_UNGATED_TOP       ?= 67
+
+.PHONY: check-gated-share check-gated-share-partition check-gated-share-top
+check-gated-share: check-gated-share-partition check-gated-share-top
+
+check-gated-share-partition:
+	@$(call run_check,$(CHECKS)/gating/meter_partition.log, \
+	  env CHECK_LEVEL=meter_partition CHECK_DB=$(PARTITION_CHECK_DB) GATED_SHARE_MIN=$(GATED_SHARE_MIN) \
+	  GATED_UNGATED_MAX=$(GATED_UNGATED_PARTITION) $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit checks/gated_share.tcl)
+
+check-gated-share-top:
+	@$(call run_check,$(CHECKS)/gating/meter_top.log, \
+	  env CHECK_LEVEL=meter_top CHECK_DB=$(TOP_CHECK_DB) GATED_SHARE_MIN=$(GATED_SHARE_MIN) \
+	  GATED_UNGATED_MAX=$(GATED_UNGATED_TOP) $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit checks/gated_share.tcl)
+
+# -----------------------------------------------------------------------------
 # Flat timing across the hierarchy
 # -----------------------------------------------------------------------------
 FLAT_MODES ?= func shift
@@ -226,7 +264,8 @@ check-base-layers-top:
 # need no layout beyond the partition's floorplan and placement.
 CHECKS_CHEAP := check-utilization check-vt-partition check-scan-partition
 CHECKS_ALL   := check-insertion check-clock-slew check-vt check-utilization check-channels \
-                check-spares check-flat-timing check-scan check-ir check-idle-power power-partial
+                check-spares check-flat-timing check-scan check-ir check-idle-power power-partial \
+                check-gated-share check-sweep-bound
 
 .PHONY: checks checks-cheap checks-a1
 checks:       $(CHECKS_ALL)
@@ -236,7 +275,7 @@ checks-cheap: $(CHECKS_CHEAP)
 # reports, the flow's extraction for the clock trees and sign-off's for
 # flat timing, and the base layers against A0.
 CHECKS_A1     := check-insertion check-clock-slew check-spares check-flat-timing check-scan check-ir \
-                 check-base-layers check-idle-power power-partial
+                 check-base-layers check-idle-power power-partial check-gated-share
 A1_CHECK_VARS := CHECKS=$(BUILD)/checks_a1 POWER_WORK=$(BUILD)/power_activity_a1 \
   PARTITION_CHECK_DB=$(BUILD)/meter_partition_a1/final/final.odb TOP_CHECK_DB=$(BUILD)/meter_top_a1/final/final.odb \
   PARTITION_CHECK_NETLIST=$(BUILD)/meter_partition_a1/final/final.v TOP_CHECK_NETLIST=$(BUILD)/meter_top_a1/final/final.v \
@@ -254,8 +293,8 @@ checks-a1:
 # These overwrite the layout named by FAULT_DB, so they are meant for a
 # throwaway copy of the build. FAULT_DB has no default to avoid damaging the
 # flow's own results by accident.
-.PHONY: fault-moved-partition fault-lost-spares
-fault-moved-partition fault-lost-spares:
+.PHONY: fault-moved-partition fault-lost-spares fault-ungated-stage
+fault-moved-partition fault-lost-spares fault-ungated-stage:
 	@test -n "$(FAULT_DB)" || { echo "FAIL $@: FAULT_DB names no layout to damage"; false; }
 	@mkdir -p $(CHECKS)/faults
 	env FAULT_DB=$(FAULT_DB) $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit \

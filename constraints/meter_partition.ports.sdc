@@ -35,6 +35,12 @@ set_input_delay {*}$outside -min 0   [get_ports desc_*]
 set_output_delay {*}$outside -max 250 [get_ports res_*]
 set_output_delay {*}$outside -min 0   [get_ports res_*]
 
+# res_valid also enables the clock gate of the top's result fields, whose
+# enable must settle 60 ps ahead of the gate's clock, and that clock runs
+# 85 ps ahead of the registers' mean behind the gate: with 15 ps for the OR
+# of the enable, the top takes 340 ps.
+set_output_delay {*}$outside -max 340 [get_ports res_valid]
+
 # -----------------------------------------------------------------------------
 # Configuration and reset (east edge)
 # -----------------------------------------------------------------------------
@@ -46,6 +52,10 @@ set_input_delay  {*}$outside -max 250 [get_ports {cfg_valid cfg_write cfg_addr c
 set_input_delay  {*}$outside -min 0   [get_ports {cfg_valid cfg_write cfg_addr cfg_wdata rst_n}]
 set_output_delay {*}$outside -max 250 [get_ports {cfg_ack cfg_rdata}]
 set_output_delay {*}$outside -min 0   [get_ports {cfg_ack cfg_rdata}]
+
+# cfg_ack also enables the clock gate of the fan-out's read data, with the
+# same share as res_valid.
+set_output_delay {*}$outside -max 340 [get_ports cfg_ack]
 
 # -----------------------------------------------------------------------------
 # Scan chains (east edge)

@@ -48,15 +48,19 @@ name      = ["desc_*"]
 input_ns  = [0.0, 0.320]
 
 [[timing.port]]
-name      = ["res_*"]
+name      = ["res_color", "res_meter", "res_port", "res_bytes"]
 output_ns = [0.0, 0.250]
+
+[[timing.port]]
+name      = ["res_valid", "cfg_ack"]
+output_ns = [0.0, 0.340]
 
 [[timing.port]]
 name      = ["cfg_valid", "cfg_write", "cfg_addr", "cfg_wdata", "rst_n"]
 input_ns  = [0.0, 0.250]
 
 [[timing.port]]
-name      = ["cfg_ack", "cfg_rdata"]
+name      = ["cfg_rdata"]
 output_ns = [0.0, 0.250]
 
 [[timing.port]]
@@ -83,6 +87,22 @@ output_ns = [0.0, 3.0]
 name      = "*"
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 3
+
+# -----------------------------------------------------------------------------
+# Bench of the paced sweep
+# -----------------------------------------------------------------------------
+# The locked bench predicts the sweep pointer as release 1.0 moved it, so
+# its RATE writes no longer meet the paced pointer, and its long sweep window
+# leaves partition 0 out. This bench aims RATE writes at the paced pointer
+# with 0, 1 and 4 refreshes due, runs the window in all four partitions and
+# places frames around the first refreshes after reset.
+[[extra_bench]]
+top       = "meter_paced_tb"
+files     = ["rtl/top/access_control.sv", "rtl/top/counter_unit.sv", "rtl/top/fanout_stage.sv",
+             "rtl/top/meter_top.sv", "rtl/top/register_port.sv", "rtl/top/reset_distribution.sv",
+             "model/meter_model_pkg.sv", "tb/meter_check_pkg.sv", "tests/bench/meter_paced_tb.sv"]
+plusargs  = ["+test=paced_hold", "+test=sweep_window0", "+test=idle_start"]
+timescale = "1ns/1ps"
 
 # -----------------------------------------------------------------------------
 # Coverage
@@ -134,6 +154,20 @@ name    = "loose_outline"
 build   = "tclsh tests/faults/loose_outline.tcl build/meter_partition/floorplan/floorplan.log"
 command = "make check-utilization PARTITION_FLOORPLAN_LOG=build/meter_partition/floorplan/floorplan.log"
 says    = "FAIL starting utilization"
+
+[[fault]]
+name    = "ungated_stage"
+build   = "make fault-ungated-stage FAULT_DB=build/meter_partition/final/final.odb"
+command = "make check-gated-share-partition PARTITION_CHECK_DB=build/meter_partition/final/final.odb"
+says    = "FAIL gated share"
+needs   = ["build/meter_partition/final/final.odb"]
+
+[[fault]]
+name    = "power_wrong_scope"
+patch   = "tests/faults/power_wrong_scope.patch"
+command = "make check-idle-power-partition"
+says    = "FAIL activity annotates"
+needs   = ["build/meter_partition/final/final.v", "build/meter_partition/final/final.spef"]
 
 [[fault]]
 name    = "lost_spares"
