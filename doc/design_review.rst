@@ -14,7 +14,11 @@ The plan of the meter was reviewed before design work by working concrete
 cases through it: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans and the design's own
 hazards. A second review of the plan followed with four more cases, and a
-third worked concrete cases through the plan of revision A1 (rows AR). Each row
+third worked concrete cases through the plan of revision A1 (rows AR). The
+plan of release 1.1 (paced sweep and clock gating throughout) was reviewed
+in the same way, and the specification's sections on slots, sweep,
+pipeline, loop, clocking and power were then worked through once more by a
+reviewer with no part in them (rows RR, section 3). Each row
 below gives the failing case, its severity, the fix that the specification
 now holds, and the bench run or flow run that covers it. Bench runs are named
 by their plusargs (``test=NAME``).
@@ -88,3 +92,60 @@ AR-8    a request at the partition's pins during      minor     interface sectio
         reset (but its last cycle) is dropped, which            presents it again once its logic leaves reset         ``test=reset_both``
         interface section 2.2 ruled out
 ======  ============================================  ========  ====================================================  ===================================
+
+3 Release 1.1
+=============
+
+The findings on the plan of release 1.1 (RR-1 to RR-5) and on the
+specification written from it (RR-6 to RR-13) are listed in the table
+below.
+
+======  ============================================  ========  ====================================================  ===================================
+Case    Failing case                                  Severity  Fix                                                   Cover
+======  ============================================  ========  ====================================================  ===================================
+RR-1    ``test=idle`` offers descriptors in 30% of    serious   idle power comes from a stimulus of the project's     ``check-idle-power``
+        the cycles, so an idle target on it can be              own; ``test=idle`` gives the partial-load figure
+        neither met nor measured
+RR-2    the fixed macro figures (11.0 mW a            serious   macro clocks gated on their enables in the            before-and-after power table
+        partition) exceed one fifth of 51.2 mW, and             wrappers; idle measured without the fixed figures     (runs/), ``check-idle-power``
+        the macro views charge every clock edge
+RR-3    a setting gated on its write keeps 511 from   serious   every gated group with a reset value takes            sign-off gate runs from all ones,
+        an all-ones start, or 63 after a                        ``~rst_n`` into its enable                            four-state run, ``test=reset_clk``,
+        mid-traffic reset                                                                                             ``test=reset_both``
+RR-4    a result register gated on its valid keeps    serious   results at both levels and ``cfg_rdata`` enabled by   result-pin checks of every bench
+        0/5/3/84 after ``res_valid`` falls                      the valid of input or output, loading zero once       run, at RTL and gate level
+RR-5    pacing from the last refresh gives a          serious   refreshes fall due every 128 slots on a fixed phase   ``test=sweep``, paced bench
+        383-cycle step, 196,096 cycles a round                  and are counted                                       ``test=sweep_window0``,
+                                                                                                                      ``check-sweep-bound``
+RR-6    a dropped refresh (count at 4) made the       serious   proof corrected for the last drop; the bound stays    ``check-sweep-bound``
+        proof's step "less than 128 (n + 1)" false:             131,199 cycles, 262,271 with RATE holds
+        9 refreshes in 1,283 cycles
+RR-7    the top's result gate is enabled by the       serious   ``res_valid`` and ``cfg_ack`` get 340 ps, derived     partition sign-off timing with the
+        partition's ``res_valid``, which the 250 ps             with the gate's enable setup and early clock          new budgets, ``check-flat-timing``
+        budget of a flop input did not cover
+RR-8    gating the ten macro clocks alone meets the   minor     a target of its own for the register gates: 95% of    ``check-gated-share``
+        idle targets (6.1 mW against 7.65 mW), so               flops behind a gate, no unlisted flop on the free
+        they do not test the register gates                     clock
+RR-9    the idle stimulus left data pins, ``reg_``    minor     both clocks nominal, ``scan_en`` low, every other     idle benches in ``checks/``
+        pins and ``reg_clk`` open, and the                      input at 0; partial load defined as ``test=idle``
+        partial-load figure undefined                           from 500 ns at its own seed, reported only
+RR-10   the group-size rule contradicted its own      minor     four flops stated as a choice with both break-even    ``check-gated-share`` (free-clock
+        arithmetic (2 flops at idle) and the mux                points; the hold mux is an ``AO22x1``                 flops as listed)
+        area (3 flops pay, not 2)
+RR-11   an empty slot was said to load no register;   minor     text matches the RTL: no macro access of its own,     paced bench ``test=idle_start``
+        bank select, valid bits and zero loads do               no gated stage load, RATE-read valid in P1 and P2
+                                                                only
+RR-12   the 30 ps rule named only the P0 branch,      minor     every gated port register named; the fan-out          ``check-insertion`` port offsets
+        though most port registers are now gated                enable lists every answer
+RR-13   release 1.0 figures (flops, A1 patch, A1      minor     sections 6, 10 and 11 give release 1.1's figures      run records of release 1.1
+        slack) stood unmarked in the 1.1 text                   with their runs
+======  ============================================  ========  ====================================================  ===================================
+
+The plan's minor points are settled as follows. The enables at P0 (the
+``desc_valid`` pin) and P1 (slot select) cannot come from a register a
+stage ahead, and specification section 9 gives their timing. The A1 net
+patch is derived and timed anew on the new netlist, its proof now covering
+the clock gates' enables too. Spare flops stay on ungated leaves, which the
+patch generator checks for the flop it takes. The counter unit's enable
+includes register reads and clears (``test=counters``).
+

@@ -366,6 +366,13 @@ Top (own cells)  14,000      6,548        1,990     972 um2    917 um2
 Whole design     102,000     41,524       10,190
 ===============  ==========  ===========  ========  =========  ===========
 
+Release 1.1 gates its clocks throughout and paces the sweep. Its synthesis
+gives 8,340 cells and 2,060 flops (1,255 um2) for the partition, with 53
+clock gates, and 6,732 cells and 1,990 flops (994 um2) for the top, with 40
+gates, 40,092 cells in all. The ten flops added in the partition are the
+pacing and due counts, and the cells saved are the hold multiplexers that
+the gates replace.
+
 ``METERS`` stays at 512. It fills the four 128-word state banks and the two
 256-word rate tables exactly. 256 would leave half of every macro unused and
 1,024 would need twice the macros. Since the meter state lives in the
