@@ -84,19 +84,29 @@ puts "clock insertion of $level at $corner, parasitics by $parasitics"
 # Clock network
 # -----------------------------------------------------------------------------
 # The walk from a pin stops at hierarchical boundaries, so every partition
-# copy is walked again from its own clk pin.
+# copy is walked again from its own clk pin. A clock gate is a tree pin: the
+# walk passes through it, and the registers and memories on its output are
+# the sinks, never the gate's own clock pin.
+proc clock_gate {pin} {
+  return [string match ICG* [get_property [get_property $pin instance] ref_name]]
+}
+
 set sources [list [get_ports clk]]
 foreach instance $instances {
   lappend sources [get_pins $instance/clk]
 }
 set network [dict create]
 set sinks   [dict create]
+set gates   [dict create]
 foreach source $sources {
   foreach pin [get_fanout -from $source] {
     dict set network [get_full_name $pin] $pin
+    if {![get_property $pin is_port] && ![get_property $pin is_hierarchical] && [clock_gate $pin]} {
+      dict set gates [get_full_name [get_property $pin instance]] 1
+    }
   }
   foreach pin [get_fanout -from $source -endpoints_only] {
-    if {![get_property $pin is_port] && ![get_property $pin is_hierarchical]} {
+    if {![get_property $pin is_port] && ![get_property $pin is_hierarchical] && ![clock_gate $pin]} {
       dict set sinks [get_full_name $pin] $pin
     }
   }
@@ -105,9 +115,10 @@ if {[dict size $sinks] == 0} {
   puts "FAIL no flop or memory on clk"
   exit 1
 }
+puts "clock gates passed through: [dict size $gates]"
 set missed {}
 foreach pin [all_registers -clock clk -clock_pins] {
-  if {![dict exists $sinks [get_full_name $pin]]} {
+  if {![clock_gate $pin] && ![dict exists $sinks [get_full_name $pin]]} {
     lappend missed [get_full_name $pin]
   }
 }

@@ -14,10 +14,13 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# Memories off the clock
+# The gates that clock the memories stand as leaves, so that no buffer
+# comes between gate and memory.
 source $flow_dir/memory_clocks.tcl
-set clock_net   [[$block findBTerm clk] getNet]
-set memory_pins [hold_memory_clocks $clock_net fake*]
+set memory_gates [lmap entry [memory_gates fake*] {[lindex $entry 0] getName}]
+if {[llength $memory_gates]} {
+  set_cts_config -leaf_gates $memory_gates
+}
 
 # -----------------------------------------------------------------------------
 # Tree
@@ -32,8 +35,6 @@ clock_tree_synthesis \
   -sink_clustering_size         $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 
-# Memories on the register tree
-hang_memory_clocks $memory_pins $::env(CTS_MEMORY_BUFFER)
 detailed_placement
 
 # -----------------------------------------------------------------------------

@@ -6,7 +6,12 @@ read_db $::env(RESULTS_DIR)/../global_place/global_place.odb
 source $flow_dir/liberty.tcl
 source $flow_dir/read_constraints.tcl
 
+# The estimate leaves out nets under case analysis, so scan_en is freed
+# until the repair is done. Its nets reach every clock gate copy, and
+# sign-off found their slew up to 354 ps against the 320 ps limit when they
+# were left out.
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # A buffer at every switching port, as sign-off asks
@@ -14,6 +19,7 @@ buffer_ports -inputs -outputs
 
 # Slew, capacitance and fan-out, which also buffers scan_en and the reset
 repair_design
+read_sdc $::env(SDC_FILE)
 
 source $flow_dir/spare_cells.tcl
 

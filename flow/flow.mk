@@ -58,7 +58,7 @@ check_settings = $($(1)_ENV) $($(1)_floorplan_ENV) $($(1)_global_place_ENV)
 # $(1) level
 define shared_stages
 $(call layout_stage,$(1),scan,flow/scan.tcl,flow/scan_swap.tcl,$(1)/pdn)
-$(call layout_stage,$(1),global_place,flow/global_place.tcl,flow/scan_stitch.tcl,$(1)/scan)
+$(call layout_stage,$(1),global_place,flow/global_place.tcl,flow/scan_stitch.tcl flow/clock_gate_clones.tcl flow/memory_clocks.tcl,$(1)/scan)
 $(call layout_stage,$(1),detail_place,flow/detail_place.tcl,flow/spare_cells.tcl flow/spare_check.tcl,$(1)/global_place)
 $(call layout_stage,$(1),route,flow/route.tcl,flow/detail_route.tcl,$(1)/cts)
 $(call layout_stage,$(1),final,flow/final.tcl,flow/clock_report.tcl,$(1)/route)
@@ -120,8 +120,12 @@ meter_partition_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=meter_partition \
   SYNTH_NETLIST_FILES=$(PARTITION_NETLIST) SDC_FILE=$(PARTITION_SDC) \
   SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6
 
+# Clock gates are split after global placement into copies that each drive
+# one of the tree's leaf clusters.
+meter_partition_CLUSTERS := CTS_CLUSTER_SIZE=24 CTS_CLUSTER_DIAMETER=25
+
 meter_partition_floorplan_ENV    := CORE_UTILIZATION=53 CORE_ASPECT_RATIO=1.2 CORE_MARGIN=1.08
-meter_partition_global_place_ENV := PLACE_DENSITY=0.60 SCAN_CHAINS=clk:0-7
+meter_partition_global_place_ENV := PLACE_DENSITY=0.60 SCAN_CHAINS=clk:0-7 SPLIT_CLOCK_GATES=1 $(meter_partition_CLUSTERS)
 # Revision A1's patch takes its gates from these groups (specification
 # section 10).
 meter_partition_detail_place_ENV := SPARE_SHARE=0.02 SPARE_REACH=20 SPARE_LIMIT=25 SPARE_CLOCK=clk \
@@ -136,11 +140,19 @@ FINAL_CELLS := FILL_CELLS="$(FILL_CELLS)" NETLIST_SKIP_CELLS="TAPCELL_ASAP7_75t_
 # With BUFx12f in the tree, leaf buffer inputs reached 90 ps at the slow
 # corner against the 60 ps clock-path limit; BUFx24 and BUFx16f keep them
 # under it.
+#
+# The clock gates are the leaves of the tree. Under a skew bound of 40 ps
+# the builder left the ungated port registers a gate's delay early, 25 ps
+# from the mean, and 25 ps keeps them level with the gated leaves. A path
+# between two gates' leaves shares only the top of the tree and loses 18 to
+# 26 ps to skew and derates, so setup is repaired to 30 ps behind the tree.
+# Hold buffers at global route then took 25 ps of setup back on shared
+# drivers, so setup is repaired to 20 ps once more there.
 meter_partition_cts_ENV   := CORNERS="slow fast" \
   CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_L CTS_BUFFERS="BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L" \
-  CTS_MEMORY_BUFFER=BUFx16f_ASAP7_75t_L CTS_MAX_SKEW=40 CTS_MAX_SLEW=60 \
-  CTS_CLUSTER_SIZE=24 CTS_CLUSTER_DIAMETER=25 SETUP_MARGIN=10 HOLD_MARGIN=15
-meter_partition_route_ENV := CORNERS="slow fast" ROUTE_ADJUSTMENT=0.25 SETUP_MARGIN=5 HOLD_MARGIN=12
+  CTS_MAX_SKEW=25 CTS_MAX_SLEW=60 \
+  $(meter_partition_CLUSTERS) SETUP_MARGIN=30 HOLD_MARGIN=15
+meter_partition_route_ENV := CORNERS="slow fast" ROUTE_ADJUSTMENT=0.25 SETUP_MARGIN=20 HOLD_MARGIN=12
 meter_partition_final_ENV := CORNERS="slow fast typical" $(FINAL_CELLS)
 
 # -----------------------------------------------------------------------------
@@ -209,7 +221,10 @@ meter_top_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=meter_top \
   EXTRA_LIBERTY=$(PARTITION)/views/meter_partition_CORNER.lib
 meter_top_PICTURE_LEF := $(PARTITION)/views/meter_partition.lef
 
-meter_top_global_place_ENV := PLACE_DENSITY=0.60 SCAN_CHAINS="clk:32-37 reg_clk:38-39"
+meter_top_CLUSTERS := CTS_CLUSTER_SIZE=24 CTS_CLUSTER_DIAMETER=25
+
+meter_top_global_place_ENV := PLACE_DENSITY=0.60 SCAN_CHAINS="clk:32-37 reg_clk:38-39" SPLIT_CLOCK_GATES=1 \
+  $(meter_top_CLUSTERS)
 # The reach sets the count of the top's groups in its thin strips, so its
 # groups are smaller: one gate of each kind for read-back, counter and
 # fan-out fixes, two flops and a tie.
@@ -217,11 +232,14 @@ meter_top_detail_place_ENV := SPARE_SHARE=0.02 SPARE_REACH=20 SPARE_LIMIT=25 SPA
   SPARE_GROUP="NAND2x1 NOR2x1 AND2x2 OR2x2 XOR2x1 AO22x1 AOI22x1 INVx2 INVx2 BUFx2 SDFHx1 SDFHx1 TIEHIx1"
 
 # The trunk reads the partition's own mean insertion from its routed layout.
+# Under a skew bound of 40 ps the counter banks, on their gates at the
+# leaves, were clocked 27 to 34 ps ahead of the top's registers; 25 ps keeps
+# them within 6 ps.
 meter_top_cts_ENV   := CORNERS="slow fast" \
   TRUNK_BUFFER=BUFx16f_ASAP7_75t_L TRUNK_TAP_BUFFER=BUFx12f_ASAP7_75t_L TRUNK_DELAY_BUFFER=BUFx4f_ASAP7_75t_L \
   CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_L CTS_BUFFERS="BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L" \
-  CTS_MEMORY_BUFFER=BUFx16f_ASAP7_75t_L CTS_MAX_SKEW=40 CTS_MAX_SLEW=60 \
-  CTS_CLUSTER_SIZE=24 CTS_CLUSTER_DIAMETER=25 SETUP_MARGIN=10 HOLD_MARGIN=15 \
+  CTS_MAX_SKEW=25 CTS_MAX_SLEW=60 \
+  $(meter_top_CLUSTERS) SETUP_MARGIN=10 HOLD_MARGIN=15 \
   PARTITION_CLOCK_REPORT=$(PARTITION)/final/clock.rpt
 meter_top_route_ENV := CORNERS="slow fast" ROUTE_ADJUSTMENT=0.25 SETUP_MARGIN=5 HOLD_MARGIN=12
 meter_top_final_ENV := CORNERS="slow fast typical" $(FINAL_CELLS)

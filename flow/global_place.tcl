@@ -15,6 +15,15 @@ source $flow_dir/scan_stitch.tcl
 # Placement again with the chains in
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 
+# Clock gates by sink cluster, memory gates beside their pins
+if {[info exists ::env(SPLIT_CLOCK_GATES)] && $::env(SPLIT_CLOCK_GATES)} {
+  source $flow_dir/clock_gate_clones.tcl
+  source $flow_dir/memory_clocks.tcl
+  place_memory_gates fake*
+  detailed_placement
+  check_placement -verbose
+}
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -1,84 +1,53 @@
 # =============================================================================
-# memory_clocks.tcl : memory clock pins kept off and hung on trees
+# memory_clocks.tcl : memory clock drivers beside the memories' pins
 # =============================================================================
-# The builder would give the memories a tree of their own, clocked early
-# against the registers that feed them. Their clock pins leave the net ahead
-# of the tree, and each memory then gets a leaf buffer of its own beside its
-# pins, because a memory clock pin loads 25 fF, as much as a whole leaf of
-# registers. That buffer hangs on the net that feeds the nearest register
-# leaf, so the memory is clocked at the level of the leaves.
+# Every memory clock pin hangs on a clock gate of its own. The gate is the
+# pin's leaf driver and stands beside it, since the pin loads 25 fF, as much
+# as a whole leaf of registers, and the builder takes the gate's clock pin
+# as one sink among the gates of the register leaves, so that the memory is
+# clocked at their level.
 
-# Memory clock pins of one net, disconnected and returned
-proc hold_memory_clocks {net pattern} {
-  set held {}
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] && [string match $pattern [$master getName]]} {
-      lappend held $iterm
-    }
-  }
-  foreach iterm $held {
-    $iterm disconnect
-  }
-  puts "Memory clock pins held off the tree: [llength $held]"
-  return $held
-}
-
-# Each memory on a buffer of its own, fed from beside the nearest leaf
-proc hang_memory_clocks {held buffer_name} {
-  set block  [ord::get_db_block]
-  set leaves {}
-  foreach net [$block getNets] {
-    if {![string match clknet_* [$net getName]]} {
+# Clock gates that drive a memory clock pin, each with that pin
+proc memory_gates {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || ![string match $pattern [$master getName]]} {
       continue
     }
-    set driver ""
-    set sinks  0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-        incr sinks
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+          lappend found [list [$driver getInst] $iterm]
+        }
       }
     }
-    if {$driver ne "" && $sinks > 0 && [$driver findITerm A] ne "NULL"} {
-      lappend leaves [list [[$driver findITerm A] getNet] {*}[$driver getLocation]]
-    }
   }
+  return $found
+}
 
-  set memories {}
-  foreach iterm $held {
-    dict lappend memories [$iterm getInst] $iterm
-  }
-  set master [[ord::get_db] findMaster $buffer_name]
-  set index  0
-  dict for {memory pins} $memories {
-    set box [[lindex $pins 0] getBBox]
-    set x   [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y   [expr {([$box yMin] + [$box yMax]) / 2}]
-    set feed    ""
-    set nearest 1e12
-    foreach leaf $leaves {
-      lassign $leaf net leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$distance < $nearest} {
-        set nearest $distance
-        set feed    $net
-      }
+# Each of those gates placed beside its pin, outside the memory's halo
+proc place_memory_gates {pattern} {
+  set block [ord::get_db_block]
+  set halo  [expr {round(0.54 * [$block getDbUnitsPerMicron])}]
+  set gates [memory_gates $pattern]
+  foreach entry $gates {
+    lassign $entry gate iterm
+    set box    [[$iterm getInst] getBBox]
+    set master [$gate getMaster]
+    lassign [$iterm getAvgXY] found x y
+    if {$x - [$box xMin] < [$box xMax] - $x} {
+      set x [expr {[$box xMin] - $halo - [$master getWidth]}]
+    } else {
+      set x [expr {[$box xMax] + $halo}]
     }
-    set buffer [odb::dbInst_create $block $master clkbuf_memory_$index]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clknet_memory_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    foreach iterm $pins {
-      $iterm connect $net
-    }
-    puts [format "  %-44s %d pins behind clkbuf_memory_%d on %s" \
-      [$memory getName] [llength $pins] $index [$feed getName]]
-    incr index
+    $gate setLocation $x [expr {$y - [$master getHeight] / 2}]
+    $gate setPlacementStatus PLACED
+    puts [format "  %-48s beside %s/%s" [$gate getName] [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
   }
-  global_connect
+  puts "Memory clock gates beside their pins: [llength $gates]"
 }

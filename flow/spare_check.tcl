@@ -29,3 +29,41 @@ puts [format "Spare reach: farthest flop %.1f um from a group (%s)" $farthest $f
 if {$farthest > $::env(SPARE_LIMIT)} {
   error "a flop is more than $::env(SPARE_LIMIT) um from a spare group"
 }
+
+# Spare flops on ungated clock, since a patch may write one in a cycle
+# without a packet, when every stage gate is closed
+proc clock_gated {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      error "the spare flops' clock passes [$driver getName], which has no input A"
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+set gated {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    if {[clock_gated [[$inst findITerm CLK] getNet]]} {
+      lappend gated [$inst getName]
+    }
+  }
+}
+puts "Spare flops behind a clock gate: [llength $gated]"
+if {[llength $gated]} {
+  error "spare flops behind a clock gate, such as [lrange $gated 0 2]"
+}

@@ -13,9 +13,13 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# The gates that clock the memories stand as leaves, so that no buffer
+# comes between gate and memory.
 source $flow_dir/memory_clocks.tcl
-set clock_net   [[$block findBTerm clk] getNet]
-set memory_pins [hold_memory_clocks $clock_net fake*]
+set memory_gates [lmap entry [memory_gates fake*] {[lindex $entry 0] getName}]
+if {[llength $memory_gates]} {
+  set_cts_config -leaf_gates $memory_gates
+}
 
 # One clock buffer placed at x, y um, fed from a net; returns its output net
 proc clock_buffer {name master x y input} {
@@ -62,7 +66,6 @@ clock_tree_synthesis \
   -sink_clustering_size         $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 
-hang_memory_clocks $memory_pins $::env(CTS_MEMORY_BUFFER)
 
 # -----------------------------------------------------------------------------
 # Trunk
@@ -85,6 +88,7 @@ set clock_x   [expr {[$clock_pin xMin] / double($dbu) - 3.0}]
 set clock_y   [expr {([$clock_pin yMin] + [$clock_pin yMax]) / 2.0 / $dbu}]
 
 # The top's tree leaves the port net for the trunk
+set clock_net  [[$block findBTerm clk] getNet]
 set tree_roots [$clock_net getITerms]
 foreach iterm $tree_roots {
   $iterm disconnect
