@@ -277,6 +277,7 @@ checks-cheap: $(CHECKS_CHEAP)
 CHECKS_A1     := check-insertion check-clock-slew check-spares check-flat-timing check-scan check-ir \
                  check-base-layers check-idle-power power-partial check-gated-share
 A1_CHECK_VARS := CHECKS=$(BUILD)/checks_a1 POWER_WORK=$(BUILD)/power_activity_a1 \
+  POWER_BENCH='$(BUILD)/a1/model/meter_model_pkg.sv $(BUILD)/a1/tb/meter_check_pkg.sv $(BUILD)/a1/tb/meter_tb.sv' \
   PARTITION_CHECK_DB=$(BUILD)/meter_partition_a1/final/final.odb TOP_CHECK_DB=$(BUILD)/meter_top_a1/final/final.odb \
   PARTITION_CHECK_NETLIST=$(BUILD)/meter_partition_a1/final/final.v TOP_CHECK_NETLIST=$(BUILD)/meter_top_a1/final/final.v \
   PARTITION_CHECK_VIEWS=$(BUILD)/meter_partition_a1/views/meter_partition_CORNER.lib \

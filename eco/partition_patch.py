@@ -322,8 +322,17 @@ class Patch:
         return self.cells[instance][1]["D"]
 
     def functional_loads(self, net):
-        """Loads of a net other than scan inputs."""
-        return [(name, pin) for name, pin in self.loads[net] if pin != "SI"]
+        """Loads of a net other than scan inputs and the buffers that lead
+        only to scan inputs, which hold repair puts on scan links."""
+        return [(name, pin) for name, pin in self.loads[net] if not self.scan_only(name, pin)]
+
+    def scan_only(self, name, pin):
+        if pin == "SI":
+            return True
+        master, pins = self.cells[name]
+        if not master.startswith("BUF") or not self.loads[pins["Y"]]:
+            return False
+        return all(self.scan_only(load, load_pin) for load, load_pin in self.loads[pins["Y"]])
 
     def cone(self, net):
         """Nets of the logic ahead of a net, back to registers and ports."""
@@ -731,17 +740,19 @@ def frame_check_sequence(patch):
     access = patch.gate("register_write", "NOR2x1", {"A": issue_n, "B": write_n}, near=[control])
     write = patch.gate("length_write", "AND2x2", {"A": access, "B": length}, near=[control])
 
-    # The spare flop holds the bit with its output inverted. It joins the
-    # scan chain just ahead of adjust_p1[0].
+    # The spare flop holds the bit with its output inverted. It joins a scan
+    # chain between two flops that are on the free clock like itself, so
+    # that the chain gains no link between a gated and a free leaf.
     flop = "eco_fcs_remove"
     keep_n = patch.gate("length_hold_n", "OR2x2", {"A": write, "B": flop}, near=[control])
     load_n = patch.gate("length_load_n", "NAND2x1", {"A": write, "B": patch.inverse(data_0_n)}, near=[control])
     next_bit = patch.gate("length_next", "NAND2x1", {"A": load_n, "B": keep_n}, near=[control] + adjust)
     data = patch.gate("length_data", "AND2x2", {"A": next_bit, "B": reset_net(patch)}, near=adjust)
-    chain_in = patch.cells[adjust[0]][1]["SI"]
-    patch.gate("fcs_remove", "SDFHx1", {"D": data, "SE": patch.cells[adjust[0]][1]["SE"], "SI": chain_in},
+    follower = free_clock_link(patch, adjust)
+    chain_in = patch.cells[follower][1]["SI"]
+    patch.gate("fcs_remove", "SDFHx1", {"D": data, "SE": patch.cells[follower][1]["SE"], "SI": chain_in},
                near=adjust)
-    patch.move(adjust[0], "SI", chain_in, flop)
+    patch.move(follower, "SI", chain_in, flop)
     patch.renamed[patch.gates[-1][1]] = "u_control.fcs_remove"
 
     # Read-back
@@ -782,6 +793,32 @@ def frame_check_sequence(patch):
                        near=[adjust[2]])
     for register, old, new in zip(adjust, sums, (sum_0, sum_1, sum_2)):
         patch.move(register, "D", old, new)
+
+
+def free_clock_link(patch, near):
+    """The flop nearest the given cells whose scan input comes, through
+    buffers, from another flop, both on the free clock."""
+    centre = [patch.places[name] for name in near]
+    centre = (sum(p[0] for p in centre) / len(centre), sum(p[1] for p in centre) / len(centre))
+    best = None
+    for name, (master, pins) in patch.cells.items():
+        if not master.startswith("SDFH") or name.startswith("spare_") or name not in patch.places:
+            continue
+        if not patch.on_free_clock(name):
+            continue
+        source = pins.get("SI")
+        while source in patch.driver and patch.cells[patch.driver[source]][0].startswith("BUF"):
+            source = patch.cells[patch.driver[source]][1]["A"]
+        ahead = patch.driver.get(source)
+        if ahead is None or ahead.startswith("spare_") or not patch.cells[ahead][0].startswith("SDFH") \
+                or not patch.on_free_clock(ahead):
+            continue
+        distance = math.dist(patch.places[name], centre)
+        if best is None or distance < best[0]:
+            best = (distance, name)
+    if best is None:
+        sys.exit("FAIL no scan link joins two flops on the free clock")
+    return best[1]
 
 
 def drop_address_bit(patch, control):
