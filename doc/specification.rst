@@ -708,8 +708,11 @@ between the asynchronous clocks.
 
 Spare gates stand in groups centred on flops, so that every flop of a level
 lies within 25 um of a group. The groups are placed after global placement
-with their inputs tied low and their flops on the clock, so that a spare
-flop is a sink of the clock tree from the start. The table below gives the
+with their inputs tied low and their flops on ``clk`` itself, never behind a
+clock gate, so that a spare flop is a sink of the clock tree from the start
+and is clocked in every cycle. A register that a metal-only change builds
+from a spare flop (the LENGTH bit of revision A1) is written in a cycle
+without a packet, when the stage gates are closed. The table below gives the
 content of a group at each level and the share of the level's cell area
 that the groups take.
 
@@ -727,19 +730,23 @@ and its groups hold one gate of each kind: enough for a register read-back
 term, a counter bit or a fan-out repair. The partition's groups hold what
 the two changes of revision A1 need from the groups around the wire-byte P1
 register, the configuration decode and the P5 threshold registers, as the
-table below gives for the final layout of revision A0.
+table below gives for the final layout of revision A0 of release 1.1
+(``build/meter_partition_a1/patch/patch.rpt``).
 
 ==================  ===================================================  ======
 Change              Spare cells                                          Count
 ==================  ===================================================  ======
-Overdraw rule       6 INV, 2 AO22, AND2                                  9
-FCS removal         SDFH, 2 XOR2, 6 NOR2, 3 NAND2, 3 OR2, 3 AND2,        20
+Overdraw rule       INV, AND2, 2 AO22                                    4
+FCS removal         SDFH, 2 XOR2, 5 NOR2, 4 NAND2, 3 OR2, 3 AND2,        20
                     INV, AO22
-Tie-high inputs     8 INV on the groups' tie-low nets                    8
+Tie-high inputs     6 INV, 2 NAND2, 4 NOR2, 5 AOI22, 4 OAI22 with all    21
+                    inputs on the groups' tie-low nets
 ==================  ===================================================  ======
 
-A spare TIEHI has no net in A0, so a netlist of A0 leaves it out, and
-inverters on the tie-low nets give the patch's constant ones instead.
+A spare TIEHI has no net in A0, so a netlist of A0 leaves it out. Inverting
+spare gates whose inputs all sit on the tie-low nets give the patch's
+constant ones instead, one within 10 um of each pin that needs it. Release
+1.0's patch used 37 spares (9, 20 and 8).
 
 11 Revision A1
 ==============
@@ -772,37 +779,46 @@ one frame of up to 16,458 bytes before it turns red.
 11.2 Patch of the loop
 ----------------------
 
+The patch is written by ``eco/partition_patch.py`` from A0's final netlist
+and the synthesized patched RTL. It names no net of synthesis: every net it
+needs is found by its function, by simulating both netlists with the same
+register states, and of the nets that carry one value it takes the one with
+the fewest gates behind it and then the fewest loads.
+
 In paths F1 and F2 the threshold ``T`` becomes ``-D`` and the cover flag
 becomes 1, as section 3.7 provides. The four threshold registers keep
-their subtractors, whose bytes inputs read zero. 158 input pins of those
+their subtractors, whose bytes inputs read zero. 138 input pins of those
 subtractors move to tie cells or to existing nets that carry the same
-value with the bytes at zero, and three spare inverters give values that
-exist only inverted. The two cover flags are tied to 1 wherever the logic
+value with the bytes at zero, and a spare inverter gives a value that
+exists only inverted. The two cover flags are tied to 1 wherever the logic
 reads them.
 
 In path S the compare ``c >= B256`` becomes ``c >= 0``. A0 already forms
-the complement of ``sat | c >= 0`` for the peak bucket, and for the
-committed bucket the compare with the bytes at zero, so one spare inverter
-and a move of the compare's loads serve. A debit can now leave a bucket
+the compare with the bytes at zero as a net, so a move of the compare's
+loads serves. A debit can now leave a bucket
 negative, so bit 23 of each debited bucket returns, which A0's logic had
 dropped as never set. One AO22 for each bucket adds it to the register's
-input, from the debit select and A0's conformance decision below
-saturation.
+input, from existing nets whose AND is the debit that keeps the sign, with
+one AND2 where the committed bucket needs three of them.
 
 11.3 Patch of the LENGTH bit
 ----------------------------
 
-The CONTROL decode ignores address bit 0, through one input of its OR5
-tied low, and bit 0 of the captured meter field then tells CONTROL (0)
-from LENGTH (1). An OR2 gives the CONTROL select to the loads of the old
+The CONTROL decode ignores address bit 0, through the one input that
+address bit 0 reaches tied to the level that passes it, and bit 0 of the
+captured meter field then tells CONTROL (0) from LENGTH (1). The CONTROL
+select now also feeds the enable of the ``tick_cycles`` gate. An OR2 gives the CONTROL select to the loads of the old
 decode, a NOR2 forms the LENGTH select and an AND2 its write. The spare
 flop holds the bit, with its next value ``reset ? 0 : write ? wdata[0] :
 fcs`` from NAND2 and OR2 gates and an AND2 with the partition's reset. It
-joins the scan chain just ahead of ``adjust_p1[0]`` and hangs on the clock
-leaf that it has been on since placement, so the clock tree is unchanged.
-The read-back adds one term, ``register read & LENGTH & ~PORT & fcs``, to
-bit 0 of the read data register, with the PORT select first as in the
-read multiplexer.
+joins the scan chain just ahead of ``adjust_p1[0]`` and hangs on the
+ungated clock leaf that it has been on since placement, so the clock tree
+is unchanged. The read-back adds one term, ``register read & LENGTH & ~PORT
+& fcs``, to bit 0 of the read data register, with the PORT select first as
+in the read multiplexer. The multiplexer ends on an inverter at that
+register's input, its slowest path, so a NAND of the inverter's input and
+the term's complement takes the inverter's place beside it, and the
+inverter is tied off.
 
 The adjustment of the P1 register becomes ``vlan_adjust + pppoe_adjust -
 fcs`` in units of 4 bytes. Bits 0 and 1 of the sum arrive last, so each
