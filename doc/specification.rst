@@ -811,9 +811,11 @@ select now also feeds the enable of the ``tick_cycles`` gate. An OR2 gives the C
 decode, a NOR2 forms the LENGTH select and an AND2 its write. The spare
 flop holds the bit, with its next value ``reset ? 0 : write ? wdata[0] :
 fcs`` from NAND2 and OR2 gates and an AND2 with the partition's reset. It
-joins the scan chain just ahead of ``adjust_p1[0]`` and hangs on the
-ungated clock leaf that it has been on since placement, so the clock tree
-is unchanged. The read-back adds one term, ``register read & LENGTH & ~PORT
+joins a scan chain between the two nearest chained flops that are on the
+free clock like itself (ahead of ``p2_packet`` in this layout), and hangs on
+the ungated clock leaf that it has been on since placement, so the clock
+tree is unchanged. Buffers on scan links stay where they are when the
+patch moves a register's loads. The read-back adds one term, ``register read & LENGTH & ~PORT
 & fcs``, to bit 0 of the read data register, with the PORT select first as
 in the read multiplexer. The multiplexer ends on an inverter at that
 register's input, its slowest path, so a NAND of the inverter's input and
