@@ -110,22 +110,28 @@ timer can balance the block against its neighbours.
 3.2 Insertion and skew
 ----------------------
 
-The table below gives the clock figures at the slow corner for revision A0,
-from run S20 (``make signoff`` in a clean checkout of commit f9b4bc9). The
+The table below gives the clock figures at the slow corner for revision A0
+of release 1.1, from run S24 (``make signoff`` in a clean checkout). The
 insertion, skew and port register figures are those of the project's check
 ``check-insertion``, the latency and the clock-pin slew those of sign-off.
-Revision A1 has the same trees, and its figures differ by 0.2 ps at most.
+Revision A1 has the same trees.
 
 ================================  ==============  ==========  ====================
 Figure                            Limit           Partition   Top
 ================================  ==============  ==========  ====================
-Insertion, clock pin to any sink  350 and 595 ps  158.4 ps    311.4 ps
-Mean latency of the registers                     122.6 ps    271.4 ps
-Skew                              80 and 100 ps   31.4 ps     41.9 ps
-Port registers from the mean      30 ps           8.1 ps      10.0 ps
-Clock-path slew, every tree pin   60 ps           58.2 ps     59.1 ps
-Clock-pin slew, typical corner    60 ps           21.7 ps     15.5 ps
+Insertion, clock pin to any sink  350 and 595 ps  156.5 ps    323.0 ps
+Mean latency of the registers                     134.0 ps    283.3 ps
+Skew                              80 and 100 ps   17.6 ps     38.6 ps
+Port registers from the mean      30 ps           7.7 ps      8.0 ps
+Clock-path slew, every tree pin   60 ps           53.6 ps     53.1 ps
+Clock-pin slew, typical corner    60 ps           29.7 ps     23.3 ps
 ================================  ==============  ==========  ====================
+
+Almost every register of both levels is clocked through a clock gate, and
+the layout copies each gate once for every leaf cluster of its flops, so
+the gates are the leaves of both trees. Each macro clock pin has a gate of
+its own beside it. In mode ``shift`` every gate passes the clock, through
+its test enable on ``scan_en``.
 
 The top's insertion and skew count from its ``clk`` pin to every sink of the
 whole design, partitions included, timed flat with each level's netlist and
@@ -198,10 +204,31 @@ Partition  M6     0.576 um  5.4 um         horizontal   18 VSS from y 2.042, 17 
 ---------------
 
 The static drop of 2% of the supply is shared as 0.5% in the partition and
-1.5% at the top. Sign-off measured 0.378% in the partition and 1.318% at
-the top (run S20), and the project's check ``check-ir`` summed them to
-1.696% (1.698% for revision A1). The figures rest on the specification's
+1.5% at the top. Sign-off measured 0.160% in the partition and 0.807% at
+the top (run S24), and the project's check ``check-ir`` summed them to
+0.967%, the same for revision A1. The figures rest on the specification's
 power for each memory macro, so they are estimates.
+
+5.4 Power
+---------
+
+The table below gives the power of the whole top with its four partitions
+at the typical corner (run S24). Full load is sign-off's figure for the
+bench's workload, with the specification's fixed macro figures. Idle (no
+descriptor and no access) and partial load (the bench's ``test=idle``,
+descriptors in 30% of the cycles) are the project's own measurements,
+without the fixed figures.
+
+==================  ==========  ===========
+Load                Power       Release 1.0
+==================  ==========  ===========
+Full                117.1 mW    240.1 mW
+Partial             38.9 mW     188.1 mW
+Idle                10.6 mW     183.2 mW
+==================  ==========  ===========
+
+An idle partition reads its macros once in 128 cycles, so the chip's idle
+power is set by the clock trees up to the gates and by leakage.
 
 6 Views
 =======
@@ -322,11 +349,12 @@ takes the partition's A1 netlist with it.
 8 Open items
 ============
 
-- The top of revision A1 is not signed off on one item: sign-off's frozen
-  check refuses A0's unchanged top DEF as its start, so cell movement at
-  the top is not measured, and its release run fails on that item alone.
-  The base-layer comparison of the merged streams (0 differences) stands
-  in.
+- The top of revision A1 is not signed off on one item: no start that
+  sign-off's frozen check accepts measures cell movement on A0's unchanged
+  top (A0's DEF is refused as identical, A0's netlist carries no places,
+  and A0's database cannot be read), so its release run fails on that item
+  alone. The base-layer comparison of the merged streams (0 differences)
+  stands in.
 - The memory macros are empty cells in both streams, because their models
   ship without a layout. The memory layouts must be merged before the
   chip's own DRC and LVS.

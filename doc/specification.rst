@@ -644,18 +644,21 @@ target is the share of flops behind a gate on the final layout: at least 95%
 at each level, with no flop on the free clock beyond those listed in
 section 8.2 (``check-gated-share``).
 
-The targets of release 1.1, against release 1.0 measured in the same way,
-are given in the table below.
+The targets of release 1.1, against release 1.0 measured in the same way
+(run S22, and S21 for full load), are given in the table below with the
+figures of release 1.1's final layouts (run S24).
 
-===================  ===========================  ==========================
-Figure               Release 1.0                  Release 1.1 target
-===================  ===========================  ==========================
-Idle, partition      38.27 mW                     at most 7.65 mW
-Idle, top            183.16 mW                    at most 36.63 mW
-Full load,           51.20 mW                     at most 41.0 mW
+===================  ===========  ==================  ============
+Figure               Release 1.0  Release 1.1 target  Release 1.1
+===================  ===========  ==================  ============
+Idle, partition      38.27 mW     at most 7.65 mW     2.11 mW
+Idle, top            183.16 mW    at most 36.63 mW    10.60 mW
+Partial, partition   39.16 mW     none                6.78 mW
+Partial, top         188.11 mW    none                38.91 mW
+Full load,           51.20 mW     at most 41.0 mW     23.27 mW
 partition
-Full load, top       240.09 mW                    at most 192.1 mW
-===================  ===========================  ==========================
+Full load, top       240.09 mW    at most 192.1 mW    117.15 mW
+===================  ===========  ==================  ============
 
 In release 1.0 the macros are 33.07 mW of the partition's 38.27 mW at idle,
 since their clock pins are charged on every edge.
@@ -696,6 +699,20 @@ is why those two outputs get a larger share of the period, and ``reg_req``
 enables the register port's capture gate within its 2.0 ns budget on
 ``reg_clk``. The P1 operation gate is enabled by slot select from
 registers of P0 and P1 within the partition.
+
+The table below gives the slack at the enables of the partition's gates
+that no register a stage ahead drives, over all copies of each gate, in
+the final layout of run S24 (the flow's extraction, worst of the slow and
+fast corners).
+
+===============================  ======  ======================  ===========  ==========
+Gate                             Copies  Enable                  Setup        Hold
+===============================  ======  ======================  ===========  ==========
+P0 header (``u_header_gate``)    2       ``desc_valid``, ready   +258.6 ps    +52.7 ps
+P0 fields (``u_field_gate``)     2       ``desc_valid``, ready   +261.7 ps    +42.9 ps
+Configuration request            7       ``cfg_valid``           +361.1 ps    +28.3 ps
+P1 operation                     6       slot select             +187.6 ps    +98.8 ps
+===============================  ======  ======================  ===========  ==========
 
 Minimum delays are 0 everywhere. ``rst_n`` and ``reg_rst_n`` at the top
 reach only the reset synchronizers and are bounded to one period of the

@@ -37,6 +37,11 @@ S18    369e81f   part. A1    sign-off         +16.5     0       +12.5   0       
 S19    d9b1047   top A1      sign-off         +59.0     0       +6.6    0         0      --            ``signoff_revisions.rst``
 S20    f9b4bc9   all four    make signoff     +16.5     0       +6.6    0         0      --            ``signoff_revisions.rst``
 S21    9a4224c   all four    release          +16.5     0       +6.6    0         0      --            ``signoff_revisions.rst``
+S22    48a4dad   both        power baseline   --        --      --      --        --     --            ``release_1_1.rst``
+F3     9270531   partition   final            +37.8     0       +13.2   0         0      4,184         ``release_1_1.rst``
+F4     9270531   top         final            +23.7     0       +12.3   0         0      --            ``release_1_1.rst``
+S23    9270531   all four    make signoff     +20.4     0       +9.2    0         0      --            ``release_1_1.rst``
+S24    927c5a6   all four    make signoff     +20.9     0       +9.2    0         0      --            ``release_1_1.rst``
 =====  ========  ==========  ===============  ========  ======  ======  ========  =====  ============  ==============================
 
 (*) The top's design area counts the four partitions as macros.
