@@ -138,6 +138,27 @@ reason names the three starts tried for ``[frozen]``, each seen on this
 machine, and the base-layer comparison stands in. The record of this run
 is ``runs/signoff.csv``.
 
+Run S25: release runs
+=====================
+
+``signoff run signoff/NAME.toml --release -j 10`` ran for each of the four
+configurations in the same clone, brought to commit 2127bc2, whose changes
+over 927c5a6 are documents and the record alone; ``make views a1`` there
+rebuilt nothing. The four runs took 51 minutes.
+
+::
+
+   SIGNOFF PASS meter_partition: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS meter_top: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS meter_partition_a1: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF FAIL meter_top_a1 (not signed off): 31 passed; failed: goals; not applicable: antenna, rebuilt
+   ERROR goals        6 of 7 items passed
+         cells_moved: this run measured no figure cells_moved
+
+The release bars admit no open item, so the A1 top's release run fails on
+the one item that ``signoff/pending`` holds as a fault of the command
+itself, and on nothing else. Release 1.1 is made from commit 2127bc2.
+
 Before and after
 ================
 

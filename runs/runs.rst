@@ -42,6 +42,7 @@ F3     9270531   partition   final            +37.8     0       +13.2   0       
 F4     9270531   top         final            +23.7     0       +12.3   0         0      --            ``release_1_1.rst``
 S23    9270531   all four    make signoff     +20.4     0       +9.2    0         0      --            ``release_1_1.rst``
 S24    927c5a6   all four    make signoff     +20.9     0       +9.2    0         0      --            ``release_1_1.rst``
+S25    2127bc2   all four    release          +20.9     0       +9.2    0         0      --            ``release_1_1.rst``
 =====  ========  ==========  ===============  ========  ======  ======  ========  =====  ============  ==============================
 
 (*) The top's design area counts the four partitions as macros.

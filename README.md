@@ -43,8 +43,11 @@ in the partition and 5.8% at the top, and full-load power falls from 51.2 to
 metal-only patch on the new A0 partition: 45 spare cells and 159
 reconnected pins, no cell added, moved, resized or removed.
 
-The release runs of release 1.1 (`signoff run --release` on all four
-configurations of this build) are run S25 in `runs/release_1_1.rst`.
+Release 1.1 is made from commit 2127bc2. Its release runs (`signoff run
+--release`, run S25) pass for the partition and the top of A0 and for the
+partition of A1. The top of A1 fails its release run on the open item
+alone (`goals:cells_moved`, not measured), since a release admits no open
+item; it is the one item not signed off.
 
 Release 1.0 is made from commit 9a4224c and rebuilds from commit 48a4dad
 with `make signoff` (its figures below are those of runs S20, S21 and S22).
