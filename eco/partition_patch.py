@@ -579,10 +579,23 @@ def reconnect_compare(patch, candidates, sinks):
         for name, pin in patch.functional_loads(net):
             patch.move(name, pin, net, replacement)
 
+    # A candidate can also feed logic outside path S, such as the debit
+    # operands of paths F1 and F2, so a move is kept only if every register
+    # input that agreed with the patched RTL before still agrees, the sign
+    # bits of the path-S buckets aside, which the next step mends.
+    signs = {"u_datapath.p5_full_tp[23]", "u_datapath.p5_full_tc[23]"}
+    def differing():
+        return {line.split(" ")[0] for line in patch.disagree()}
+
+    before = differing()
+
+    def harmless():
+        return not (differing() - before - sinks - signs)
+
     for net in candidates:
         mark = patch.mark()
         try_move(net)
-        if not patch.disagree(sinks):
+        if not patch.disagree(sinks) and harmless():
             return True
         patch.undo(mark)
 
@@ -592,7 +605,7 @@ def reconnect_compare(patch, candidates, sinks):
         mark = patch.mark()
         try_move(net)
         now = len(patch.disagree(sinks))
-        if now >= left:
+        if now >= left or not harmless():
             patch.undo(mark)
             continue
         left = now
@@ -667,6 +680,12 @@ def thresholds(patch, netlist, functions, report):
                  if name.startswith("u_datapath.p5_%s_threshold[" % path)}
         targets = {register_name(name) + "/D" for name in sinks}
         own = {net for net in netlist.gates if endpoints(net) and endpoints(net) <= targets}
+        # A cell with two outputs, such as a full adder's sum and carry, is
+        # the subtractor's own only if every loaded output is.
+        shared = {net for net in own
+                  if any(pin in OUTPUT_PINS and patch.loads.get(other) and other not in own
+                         for pin, other in patch.cells[netlist.gates[net][0]][1].items())}
+        own -= shared
         pins = []
         for net in own:
             name = netlist.gates[net][0]
