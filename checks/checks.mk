@@ -320,7 +320,7 @@ POWER_PARTITION_SPEF    ?= $(PARTITION)/final/final.spef
 POWER_TOP_SPEF          ?= $(TOP)/final/final.spef
 POWER_WORK              ?= $(BUILD)/power_activity
 POWER_BENCH             ?= model/meter_model_pkg.sv tb/meter_check_pkg.sv tb/meter_tb.sv
-POWER_PARTIAL_TEST      ?= +test=idle
+POWER_PARTIAL_TEST      ?= +test=idle +period_ns=0.769
 POWER_IDLE_CYCLES       ?= 20480
 
 # One fifth of release 1.0's idle power at each level: 38.2723 mW for the

@@ -13,11 +13,11 @@ module power_idle_partition_tb;
   logic clk   = 1'b0;
   logic rst_n = 1'b0;
 
-  // clk at 833 ps
+  // clk at 769 ps
   initial begin
     forever begin
-      #0.417 clk = 1'b1;
-      #0.416 clk = 1'b0;
+      #0.385 clk = 1'b1;
+      #0.384 clk = 1'b0;
     end
   end
 

@@ -15,11 +15,11 @@ module power_idle_top_tb;
   logic rst_n     = 1'b0;
   logic reg_rst_n = 1'b0;
 
-  // clk at 833 ps, reg_clk at 5 ns
+  // clk at 769 ps, reg_clk at 5 ns
   initial begin
     forever begin
-      #0.417 clk = 1'b1;
-      #0.416 clk = 1'b0;
+      #0.385 clk = 1'b1;
+      #0.384 clk = 1'b0;
     end
   end
 

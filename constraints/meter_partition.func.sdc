@@ -6,7 +6,7 @@ set constraints [file dirname [info script]]
 # -----------------------------------------------------------------------------
 # Clock
 # -----------------------------------------------------------------------------
-create_clock -name clk -period 833 [get_ports clk]
+create_clock -name clk -period 769 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 set_max_transition 60 -clock_path [get_clocks clk]

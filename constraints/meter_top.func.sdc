@@ -6,7 +6,7 @@ set constraints [file dirname [info script]]
 # -----------------------------------------------------------------------------
 # Clocks
 # -----------------------------------------------------------------------------
-create_clock -name clk     -period 833  [get_ports clk]
+create_clock -name clk     -period 769  [get_ports clk]
 create_clock -name reg_clk -period 5000 [get_ports reg_clk]
 set_clock_uncertainty -setup 25 [get_clocks {clk reg_clk}]
 set_clock_uncertainty -hold  8  [get_clocks {clk reg_clk}]
@@ -23,7 +23,7 @@ set_case_analysis 0 [get_ports scan_en]
 # Ports, crossings and variation
 # -----------------------------------------------------------------------------
 set scan_budget   250
-set clk_bound     833
+set clk_bound     769
 set reg_clk_bound 5000
 source [file join $constraints meter_top.ports.sdc]
 source [file join $constraints derates.sdc]

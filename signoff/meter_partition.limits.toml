@@ -14,10 +14,11 @@ top_supply_layer = "M6"
 macro_mw.fakeregfile_128x64 = 2.0
 macro_mw.fakeram_256x64 = 1.5
 
+# Speed grade of 1.3 GHz
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 0.833
+period_ns = 0.769
 uncertainty_ns = [0.008, 0.025]
 
 [[timing.clock]]

@@ -13,10 +13,11 @@ top_supply_layer = "M9"
 [power]
 macro_mw.fakeregfile_64x64 = 1.0
 
+# Speed grade of 1.3 GHz
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 0.833
+period_ns = 0.769
 uncertainty_ns = [0.008, 0.025]
 
 [[timing.clock]]
@@ -53,7 +54,7 @@ output_ns = [0.0, 2.0]
 
 [[goal]]
 figure = "bench_mpps"
-min = 1190.0
+min = 1289.0
 
 [[goal]]
 figure = "bench_latency_cycles"

@@ -48,7 +48,7 @@ module meter_paced_tb;
   endfunction
 
   initial begin
-    period_ns = 0.833;
+    period_ns = 0.769;
     void'($value$plusargs("period_ns=%f", period_ns));
     seed = 11;
     void'($value$plusargs("seed=%d", seed));
