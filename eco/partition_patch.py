@@ -29,6 +29,7 @@ CLOCK_PINS = {"CLK", "clk", "wclk", "rclk"}
 WIDTH = 2048
 MASK = (1 << WIDTH) - 1
 SEEDS = (11, 12, 13, 14)
+SLVT_PREFERENCE_UM = 10.0
 
 
 # -----------------------------------------------------------------------------
@@ -408,7 +409,7 @@ class Patch:
         self.check(instance, pin, old)
         self.moves.append((instance, pin, "tie_" + level))
 
-    def gate(self, label, kind, inputs, near=()):
+    def gate(self, label, kind, inputs, near=(), fast=True):
         points = [p for p in (self.place_of(net) for net in list(inputs.values()) + list(near)
                               if isinstance(net, str) and not net.startswith(("eco_", "tie_"))) if p]
         points += 2 * [self.places[i] if isinstance(i, str) else i for i in near
@@ -422,7 +423,13 @@ class Patch:
             spares = [name for name in spares if self.on_free_clock(name)]
         if not spares:
             sys.exit("FAIL no spare %s left for %s" % (kind, label))
-        spares.sort(key=lambda name: math.dist(self.places[name], centre))
+        # A gate of the patch takes an SLVT spare unless an RVT one stands
+        # 10 um nearer, since it lands on a path end. A tie-high source
+        # takes the nearest RVT spare and leaves the SLVT ones.
+        def cost(name):
+            slvt = self.cells[name][0].endswith("_SL")
+            return math.dist(self.places[name], centre) + (0.0 if slvt == fast else SLVT_PREFERENCE_UM)
+        spares.sort(key=cost)
         spare = spares[0]
         self.free[kind].remove(spare)
         net = "eco_" + label
@@ -452,6 +459,24 @@ class Patch:
         if isinstance(patched, Loop):
             return ["combinational loop at %s" % patched]
         return differences(patched, self.a1, SEEDS[0], keys, self.a1_values)
+
+    def mismatch(self, keys):
+        """Vectors, summed over the given sinks, in which the patched netlist
+        differs from the patched RTL, in the first seed."""
+        patched = self.patched()
+        if isinstance(patched, Loop):
+            return WIDTH * len(keys) + 1
+        values = patched.simulate(stimulus(patched, SEEDS[0]))
+        sinks = patched.sinks()
+        count = 0
+        for sink, nets in self.a1.sinks().items():
+            if sink not in keys:
+                continue
+            wanted = level(self.a1_values, nets[0])
+            for net in sinks.get(sink, [None]):
+                value = level(values, net) if net else None
+                count += WIDTH if value is None or wanted is None else bin(value ^ wanted).count("1")
+        return count
 
     def values(self, fixed):
         """Values of A0's nets with some register states or inputs fixed."""
@@ -483,7 +508,7 @@ class Patch:
             kind = min(kinds, key=lambda kind: min(math.dist(self.places[name], point) for name in self.free[kind]))
             inputs = {pin: "tie_low" for pin in ("A1", "A2", "B1", "B2") if kind.endswith("22x1")} or \
                      {pin: "tie_low" for pin in ("A", "B") if not kind.startswith("INV") or pin == "A"}
-            net = self.gate("tie_high_%d" % len(sources), kind, inputs, near=[point])
+            net = self.gate("tie_high_%d" % len(sources), kind, inputs, near=[point], fast=False)
             spare = [gate[1] for gate in self.gates if gate[4] == net][0]
             sources.append((self.places[spare], net))
             return net
@@ -542,8 +567,12 @@ def overdraw(patch):
     # whose move to that value puts the color and the debited bucket right.
     for color, bucket in (("u_datapath.p5_full_color[1]", "tp"), ("u_datapath.p5_full_color[0]", "tc")):
         sinks = {color} | {"u_datapath.p5_full_%s[%d]" % (bucket, bit) for bit in range(23)}
-        decision = patch.input_of(patch.register(color))
-        candidates = [net for net in patch.cone(decision) if patch.plain[net] != patch.zeroed[net]
+        # Repair can copy the compare's gate, so the candidates are taken
+        # from the cones of the bucket bits as well as of the color.
+        cone = set()
+        for sink in sinks:
+            cone |= patch.cone(patch.input_of(patch.register(sink)))
+        candidates = [net for net in cone if patch.plain[net] != patch.zeroed[net]
                       and (patch.zeroed[net] in patch.by_value or patch.zeroed[net] ^ MASK in patch.by_value)]
         candidates.sort(key=lambda net: -patch.rank[net])
         if not reconnect_compare(patch, candidates, sinks):
@@ -599,18 +628,25 @@ def reconnect_compare(patch, candidates, sinks):
             return True
         patch.undo(mark)
 
-    # Synthesis can keep the compare in more than one net
-    left = len(patch.disagree(sinks))
-    for net in candidates:
-        mark = patch.mark()
-        try_move(net)
-        now = len(patch.disagree(sinks))
-        if now >= left or not harmless():
-            patch.undo(mark)
-            continue
-        left = now
-        if not left:
-            return True
+    # Synthesis can keep the compare in more than one net, as when repair
+    # has copied its gate, so moves are kept one by one while they lower
+    # the count of vectors in which the sinks differ.
+    left = patch.mismatch(sinks)
+    for sweep in range(3):
+        progress = False
+        for net in candidates:
+            mark = patch.mark()
+            try_move(net)
+            now = patch.mismatch(sinks)
+            if now >= left or not harmless():
+                patch.undo(mark)
+                continue
+            left = now
+            progress = True
+            if not left:
+                return True
+        if not progress:
+            break
     return False
 
 
@@ -755,18 +791,21 @@ def frame_check_sequence(patch):
                              near=[control])
     for name, pin in patch.functional_loads(control_n):
         patch.move(name, pin, control_n, not_control)
-    length = patch.gate("length_select", "NOR2x1", {"A": control_n, "B": meter_0_n}, near=[control])
-    access = patch.gate("register_write", "NOR2x1", {"A": issue_n, "B": write_n}, near=[control])
-    write = patch.gate("length_write", "AND2x2", {"A": access, "B": length}, near=[control])
+    length = patch.gate("length_select", "NOR2x1", {"A": control_n, "B": meter_0_n}, near=[control], fast=False)
+    access = patch.gate("register_write", "NOR2x1", {"A": issue_n, "B": write_n}, near=[control], fast=False)
+    write = patch.gate("length_write", "AND2x2", {"A": access, "B": length}, near=[control], fast=False)
 
-    # The spare flop holds the bit with its output inverted. It joins a scan
+    # The spare flop holds the bit with its output inverted. Its write and
+    # hold gates take RVT spares, since the hold loop through them is the
+    # flop's shortest path. It joins a scan
     # chain between two flops that are on the free clock like itself, so
     # that the chain gains no link between a gated and a free leaf.
     flop = "eco_fcs_remove"
-    keep_n = patch.gate("length_hold_n", "OR2x2", {"A": write, "B": flop}, near=[control])
-    load_n = patch.gate("length_load_n", "NAND2x1", {"A": write, "B": patch.inverse(data_0_n)}, near=[control])
-    next_bit = patch.gate("length_next", "NAND2x1", {"A": load_n, "B": keep_n}, near=[control] + adjust)
-    data = patch.gate("length_data", "AND2x2", {"A": next_bit, "B": reset_net(patch)}, near=adjust)
+    keep_n = patch.gate("length_hold_n", "OR2x2", {"A": write, "B": flop}, near=[control], fast=False)
+    load_n = patch.gate("length_load_n", "NAND2x1", {"A": write, "B": patch.inverse(data_0_n)}, near=[control],
+                        fast=False)
+    next_bit = patch.gate("length_next", "NAND2x1", {"A": load_n, "B": keep_n}, near=[control] + adjust, fast=False)
+    data = patch.gate("length_data", "AND2x2", {"A": next_bit, "B": reset_net(patch)}, near=adjust, fast=False)
     follower = free_clock_link(patch, adjust)
     chain_in = patch.cells[follower][1]["SI"]
     patch.gate("fcs_remove", "SDFHx1", {"D": data, "SE": patch.cells[follower][1]["SE"], "SI": chain_in},
