@@ -45,6 +45,9 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
+if {[info exists ::env(ENDPOINT_MARGINS)]} {
+  source $flow_dir/endpoint_margins.tcl
+}
 
 set reports $::env(RESULTS_DIR)
 set clock_report $reports/clock_tree.rpt
@@ -53,13 +56,19 @@ source $flow_dir/clock_report.tcl
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
+# A partition keeps its logic as synthesized, since revision A1's patch
+# finds the nets that it moves by their function.
+set setup_repair_args {}
+if {[info exists ::env(SKIP_PIN_SWAP)] && $::env(SKIP_PIN_SWAP)} {
+  lappend setup_repair_args -skip_pin_swap
+}
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$setup_repair_args
 repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
 
 # Hold buffers placed at a shared driver also delay its data loads, so
 # setup is repaired once more behind them.
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$setup_repair_args
 detailed_placement
 check_placement -verbose
 

@@ -60,7 +60,7 @@ define shared_stages
 $(call layout_stage,$(1),scan,flow/scan.tcl,flow/scan_swap.tcl,$(1)/pdn)
 $(call layout_stage,$(1),global_place,flow/global_place.tcl,flow/scan_stitch.tcl flow/clock_gate_clones.tcl flow/memory_clocks.tcl,$(1)/scan)
 $(call layout_stage,$(1),detail_place,flow/detail_place.tcl,flow/spare_cells.tcl flow/spare_check.tcl,$(1)/global_place)
-$(call layout_stage,$(1),route,flow/route.tcl,flow/detail_route.tcl,$(1)/cts)
+$(call layout_stage,$(1),route,flow/route.tcl,flow/detail_route.tcl $($(1)_MARGINS),$(1)/cts)
 $(call layout_stage,$(1),final,flow/final.tcl,flow/clock_report.tcl,$(1)/route)
 
 $(call stage_stamp,$(BUILD)/$(1)/place/settings.sha,flow/picture.tcl flow/lef.tcl,$(1)/detail_place,PICTURE_WIDTH=$(PICTURE_WIDTH) $$($(1)_PICTURE_LEF))
@@ -127,13 +127,20 @@ meter_partition_CLUSTERS := CTS_CLUSTER_SIZE=24 CTS_CLUSTER_DIAMETER=25
 meter_partition_floorplan_ENV    := CORE_UTILIZATION=53 CORE_ASPECT_RATIO=1.2 CORE_MARGIN=1.08
 meter_partition_global_place_ENV := PLACE_DENSITY=0.60 SCAN_CHAINS=clk:0-7 SPLIT_CLOCK_GATES=1 $(meter_partition_CLUSTERS)
 # Revision A1's patch takes its gates from these groups (specification
-# section 10).
+# section 10). One of each pair, and the OR, are SLVT, since the
+# patch lands on the ends of path S and of the length adjustment.
 meter_partition_detail_place_ENV := SPARE_SHARE=0.02 SPARE_REACH=20 SPARE_LIMIT=25 SPARE_CLOCK=clk \
-  SPARE_GROUP="NAND2x1 NAND2x1 NOR2x1 NOR2x1 AND2x2 OR2x2 XOR2x1 AO22x1 AO22x1 AOI22x1 OAI22x1 INVx2 INVx2 BUFx2 SDFHx1 SDFHx1 TIEHIx1"
+  SPARE_GROUP="NAND2x1 NAND2x1/SL NOR2x1 NOR2x1/SL AND2x2 OR2x2/SL XOR2x1 AO22x1 AO22x1/SL AOI22x1 OAI22x1 INVx2 INVx2/SL BUFx2 SDFHx1 SDFHx1 TIEHIx1"
 
 # Fill of every threshold, since the filler placer matches each gap's implant
 FILL_CELLS  := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 FINAL_CELLS := FILL_CELLS="$(FILL_CELLS)" NETLIST_SKIP_CELLS="TAPCELL_ASAP7_75t_R $(FILL_CELLS)"
+
+# Revision A1's patch lengthens the paths into the registers that it
+# touches. Repair keeps A0 that loss plus 15 ps at each of them, from the
+# losses of release 1.1 (eco/a1_margins.tsv, written by eco/a1_margins.py).
+A1_MARGINS             := eco/a1_margins.tsv
+meter_partition_MARGINS := flow/endpoint_margins.tcl $(A1_MARGINS)
 
 # Both corners are loaded from the clock tree on, so that hold is repaired
 # at the fast one while setup is repaired at the slow one.
@@ -148,11 +155,12 @@ FINAL_CELLS := FILL_CELLS="$(FILL_CELLS)" NETLIST_SKIP_CELLS="TAPCELL_ASAP7_75t_
 # 26 ps to skew and derates, so setup is repaired to 30 ps behind the tree.
 # Hold buffers at global route then took 25 ps of setup back on shared
 # drivers, so setup is repaired to 20 ps once more there.
-meter_partition_cts_ENV   := CORNERS="slow fast" \
+meter_partition_cts_ENV   := CORNERS="slow fast" ENDPOINT_MARGINS=$(A1_MARGINS) SKIP_PIN_SWAP=1 \
   CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_L CTS_BUFFERS="BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L" \
   CTS_MAX_SKEW=25 CTS_MAX_SLEW=60 \
   $(meter_partition_CLUSTERS) SETUP_MARGIN=30 HOLD_MARGIN=15
-meter_partition_route_ENV := CORNERS="slow fast" ROUTE_ADJUSTMENT=0.25 SETUP_MARGIN=20 HOLD_MARGIN=12
+meter_partition_route_ENV := CORNERS="slow fast" ENDPOINT_MARGINS=$(A1_MARGINS) SKIP_PIN_SWAP=1 ROUTE_ADJUSTMENT=0.25 \
+  SETUP_MARGIN=20 HOLD_MARGIN=12
 meter_partition_final_ENV := CORNERS="slow fast typical" $(FINAL_CELLS)
 
 # -----------------------------------------------------------------------------
@@ -177,7 +185,7 @@ partition-views:        $(PARTITION_VIEWS)
 
 $(eval $(call layout_stage,meter_partition,floorplan,flow/partition/floorplan.tcl,$(PARTITION_NETLIST) $(PARTITION_SDCS)))
 $(eval $(call layout_stage,meter_partition,pdn,flow/partition/pdn.tcl,,meter_partition/floorplan))
-$(eval $(call layout_stage,meter_partition,cts,flow/cts.tcl,flow/memory_clocks.tcl flow/clock_report.tcl,meter_partition/detail_place))
+$(eval $(call layout_stage,meter_partition,cts,flow/cts.tcl,flow/memory_clocks.tcl flow/clock_report.tcl $(meter_partition_MARGINS),meter_partition/detail_place))
 $(eval $(call shared_stages,meter_partition))
 $(eval $(call stream_layout,meter_partition))
 

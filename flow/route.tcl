@@ -13,6 +13,9 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
+if {[info exists ::env(ENDPOINT_MARGINS)]} {
+  source $flow_dir/endpoint_margins.tcl
+}
 
 set reports $::env(RESULTS_DIR)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
@@ -28,10 +31,16 @@ report_worst_slack -min -digits 1
 
 # Repair on global routes
 global_route -start_incremental
+# A partition keeps its logic as synthesized, since revision A1's patch
+# finds the nets that it moves by their function.
+set setup_repair_args {}
+if {[info exists ::env(SKIP_PIN_SWAP)] && $::env(SKIP_PIN_SWAP)} {
+  lappend setup_repair_args -skip_pin_swap
+}
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$setup_repair_args
 repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$setup_repair_args
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt

@@ -12,8 +12,15 @@ set reach      $::env(SPARE_REACH)
 set spare_clock [[$block findBTerm $::env(SPARE_CLOCK)] getNet]
 set group_cells $::env(SPARE_GROUP)
 
-proc master_area {name} {
-  set master [[ord::get_db] findMaster ${name}_ASAP7_75t_R]
+# An entry is a cell name, RVT unless it ends in /SL or /L for the
+# threshold of that name.
+proc spare_master {entry} {
+  lassign [split $entry /] name vt
+  return ${name}_ASAP7_75t_[expr {$vt eq "" ? "R" : $vt}]
+}
+
+proc master_area {entry} {
+  set master [[ord::get_db] findMaster [spare_master $entry]]
   set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
   return [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
@@ -69,8 +76,9 @@ foreach centre $centres {
   set low [odb::dbNet_create $block spare_${group}_low]
   [$tie findITerm L] connect $low
   set index 0
-  foreach name $group_cells {
-    set inst [odb::dbInst_create $block [$db findMaster ${name}_ASAP7_75t_R] spare_${group}_${name}_$index]
+  foreach entry $group_cells {
+    set name [lindex [split $entry /] 0]
+    set inst [odb::dbInst_create $block [$db findMaster [spare_master $entry]] spare_${group}_${name}_$index]
     $inst setLocation {*}$centre
     $inst setPlacementStatus PLACED
     foreach iterm [$inst getITerms] {
