@@ -21,6 +21,9 @@ set_case_analysis 0 [get_ports scan_en]
 # -----------------------------------------------------------------------------
 # Ports and variation
 # -----------------------------------------------------------------------------
-set scan_budget 250
+# The top's scan ports are on its north edge, up to 450 um from a
+# partition's east edge. The top keeps its own 250 ps budget there and
+# about 200 ps for the buffered wire, so a chain takes 450 ps outside.
+set scan_budget 450
 source [file join $constraints meter_partition.ports.sdc]
 source [file join $constraints derates.sdc]
