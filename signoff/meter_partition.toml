@@ -66,7 +66,7 @@ output_ns = [0.0, 0.250]
 [[timing.port]]
 name      = ["scan_in"]
 modes     = ["func"]
-input_ns  = [0.0, 0.250]
+input_ns  = [0.0, 0.450]
 
 [[timing.port]]
 name      = ["scan_in"]
@@ -76,7 +76,7 @@ input_ns  = [0.0, 3.0]
 [[timing.port]]
 name      = ["scan_out"]
 modes     = ["func"]
-output_ns = [0.0, 0.250]
+output_ns = [0.0, 0.450]
 
 [[timing.port]]
 name      = ["scan_out"]
