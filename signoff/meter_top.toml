@@ -151,12 +151,13 @@ load_ff   = 4
 # The locked bench predicts the sweep pointer as release 1.0 moved it, so
 # its RATE writes no longer meet the paced pointer, and its long sweep window
 # leaves partition 0 out. This bench aims RATE writes at the paced pointer
-# with 0, 1 and 4 refreshes due, runs the window in all four partitions and
-# places frames around the first refreshes after reset.
+# with 0, 1 and 4 refreshes due, runs the window in all four partitions, a
+# second time with every free cycle at a slot 3 modulo 8, and places frames
+# around the first refreshes after reset.
 [[extra_bench]]
 top       = "meter_paced_tb"
 files     = ["model/meter_model_pkg.sv", "tb/meter_check_pkg.sv", "tests/bench/meter_paced_tb.sv"]
-plusargs  = ["+test=paced_hold", "+test=sweep_window0", "+test=idle_start"]
+plusargs  = ["+test=paced_hold", "+test=sweep_window0", "+test=sweep_window3", "+test=idle_start"]
 timescale = "1ns/1ps"
 
 # -----------------------------------------------------------------------------

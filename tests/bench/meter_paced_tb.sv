@@ -1072,11 +1072,15 @@ module meter_paced_tb;
   endtask
 
   // ===========================================================================
-  // test=sweep_window0
+  // test=sweep_window0 and test=sweep_window3
   // ===========================================================================
-  task automatic test_sweep_window0();
+  // Window 3 frees slots 3 modulo 8, a multiple of 8 cycles plus 4 ahead of
+  // the slot in which a refresh falls due. A due count that steps down in
+  // every cycle without a refresh, and so wraps through 7, would then read
+  // zero in every free cycle, so the sweep stops and the elapsed time of the
+  // slow meters wraps.
+  task automatic test_sweep_window(int phases [GROUPS]);
     int     slow [6]    = '{300, 301, 302, 305, 319, 383};
-    int     phases [4]  = '{127, 0, 1, 64};
     longint window_start;
     longint window_end;
     int     ticks;
@@ -1363,7 +1367,8 @@ module meter_paced_tb;
     power_up();
     case (test_name)
       "paced_hold":    test_paced_hold();
-      "sweep_window0": test_sweep_window0();
+      "sweep_window0": test_sweep_window('{127, 0, 1, 64});
+      "sweep_window3": test_sweep_window('{123, 3, 67, 35});
       "idle_start":    test_idle_start();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
