@@ -18,7 +18,9 @@ third worked concrete cases through the plan of revision A1 (rows AR). The
 plan of release 1.1 (paced sweep and clock gating throughout) was reviewed
 in the same way, and the specification's sections on slots, sweep,
 pipeline, loop, clocking and power were then worked through once more by a
-reviewer with no part in them (rows RR, section 3). Each row
+reviewer with no part in them (rows RR, section 3). The plan of release 1.2
+(the 1.3 GHz speed grade) and the specification's sections written from it
+were reviewed in the same way (rows SG, section 4). Each row
 below gives the failing case, its severity, the fix that the specification
 now holds, and the bench run or flow run that covers it. Bench runs are named
 by their plusargs (``test=NAME``).
@@ -149,3 +151,40 @@ the clock gates' enables too. Spare flops stay on ungated leaves, which the
 patch generator checks for the flop it takes. The counter unit's enable
 includes register reads and clears (``test=counters``).
 
+
+4 Release 1.2
+=============
+
+The findings on the plan of release 1.2 (SG-1 to SG-5) and on the
+specification's sections written from it (SG-6 on) are listed in the table
+below.
+
+======  ============================================  ========  ====================================================  ===================================
+Case    Failing case                                  Severity  Fix                                                   Cover
+======  ============================================  ========  ====================================================  ===================================
+SG-1    one added stage gives "latency 10" on the     serious   no stage is added; the time comes from synthesis      the locked bench at 0.769 ns at
+        first result of every bench test and drops              and repair at the new period (specification           both levels and in both
+        the result of the descriptor sampled at                 section 12.2)                                         revisions
+        F - 6
+SG-2    A1 lost 24.5 ps at ``p5_full_tc[23]`` and     serious   losses measured per endpoint from release 1.1's       A1 patched and timed on every
+        21.1 ps at ``adjust_p1[1]`` in release 1.0,             sign-off (run S24); A0 keeps each loss plus 15 ps;    candidate layout (run records),
+        an absolute loss, so A0 at +25.0 ps could               SLVT spares; an A0 layout is final only when A1 on    ``a1_margins.py --check``
+        leave A1 at -8.5 ps                                     it keeps 10 ps in the flow's extraction
+SG-3    one stage at P4's width and a window entry    serious   no stage; synthesis keeps the area that the outline   ``check-utilization``, sign-off's
+        add about 115 um2, an 8,030 um2 partition               holds                                                 outline goals
+SG-4    a window of 9 cycles gives credit 0 instead   serious   no stage, so the window stays 6 cycles                the locked bench's forwarding runs
+        of 2 x ``rate`` (slots 7 and 16,                                                                              (``test=distance``) at 0.769 ns
+        ``tick_cycles`` 8)
+SG-5    the partition's gates on ``desc_valid``,      serious   the gates stay under budgets derived anew at          ``check-flat-timing``, the enable
+        ``cfg_valid`` and ``rst_n`` have no                     0.769 ns; the flat path, read first, is a scan        slack table (specification
+        register ahead, and the -52 ps flat path                chain in function, mended by a 450 ps scan budget     section 9)
+        was not shown to be an enable path                      outside the partition
+======  ============================================  ========  ====================================================  ===================================
+
+The plan's minor points are settled as follows. The byte counters'
+forwarded add was the top's worst path at 0.769 ns in release 1.1 (-6.7 ps),
+but synthesized for the new period it keeps +74.4 ps, so it is not split
+(specification section 12.2). The interface and the integration notes state
+that a rate counted per tick of ``clk`` cycles meters 8.3% more bytes a
+second at 1.3 GHz and give the settings for the faster part. The
+port-register window at 0.769 ns is 38.45 ps, and the 30 ps target stands.

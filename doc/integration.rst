@@ -96,11 +96,20 @@ from unrelated sources. Their pins and trees are given in the table below.
 ===========  =============  ==========================  ====================================================
 Clock        Period         Pin                         Tree
 ===========  =============  ==========================  ====================================================
-``clk``      833 ps         east edge, M4, y 227.148    trunk from the pin with one tap buffer at the
+``clk``      769 ps         east edge, M4, y 227.148    trunk from the pin with one tap buffer at the
                                                         ``clk`` pin of each partition (middle of its east
                                                         edge), and a tree over the top's own registers
 ``reg_clk``  5,000 ps       north edge, M5, x 3.996     north strip only
 ===========  =============  ==========================  ====================================================
+
+Release 1.2 closes the block at 769 ps (1.3 GHz), and release 1.1 at 833 ps
+(1.2 GHz). A part of the faster speed grade also runs at 833 ps, with more
+slack. Rates are counted per tick of ``clk`` cycles, so a rate word written
+for 1.2 GHz meters 8.3% more bytes a second at 1.3 GHz (10.83 Gb/s for a
+10 Gb/s setting). The configuration of the faster part scales ``cir`` and
+``pir`` by 12/13, or writes them from the rate in bytes a second as the
+interface document gives (section 4.2), for example 3,938 in place of 4,267
+for 10 Gb/s at a ``tick_cycles`` of 16. Bursts do not change.
 
 Both clocks run at 10,000 ps in scan shift. The port budgets of section 4
 count from the mean clock arrival at the port registers. The timing models
@@ -155,7 +164,7 @@ Ports                                                           Clock        Fun
 ``reg_ack``, ``reg_rdata`` out                                  ``reg_clk``  2,000 ps      2,000 ps
 ``scan_in[0:37]`` in, ``scan_out[0:37]`` out                    ``clk``      250 ps        3,000 ps
 ``scan_in[38:39]`` in, ``scan_out[38:39]`` out                  ``reg_clk``  250 ps        3,000 ps
-``rst_n`` in                                                    ``clk``      833 ps        10,000 ps
+``rst_n`` in                                                    ``clk``      769 ps        10,000 ps
 ``reg_rst_n`` in                                                ``reg_clk``  5,000 ps      10,000 ps
 ==============================================================  ===========  ============  ============
 

@@ -37,7 +37,7 @@ The top level has the ports in the table below. ``g`` is the group, 0 to 3.
 =====================  =====  ========  =========================================================
 Port                   Width  Dir       Meaning
 =====================  =====  ========  =========================================================
-``clk``                1      in        packet clock, 1.2 GHz
+``clk``                1      in        packet clock, 1.3 GHz (0.769 ns) at most
 ``rst_n``              1      in        reset of the ``clk`` domain, active low, asynchronous
 ``reg_clk``            1      in        register clock, 200 MHz, asynchronous to ``clk``
 ``reg_rst_n``          1      in        reset of the ``reg_clk`` domain, active low, asynchronous
@@ -201,6 +201,15 @@ The fields behave as follows.
 - CONTROL: ``tick_cycles`` is the length of a tick in ``clk`` cycles
   (reset 16). A written value below 8 is stored as 8 and one above 256 as
   256. The new value already governs the divider in the slot of the write.
+- Rates are counted in 1/256 byte per tick and the tick in ``clk``
+  cycles, so the byte rate that a setting meters follows the clock. At
+  1.3 GHz the same settings meter 8.3% more bytes a second than at
+  1.2 GHz. A rate of ``R`` bytes a second takes
+  ``cir = round(R * 256 * tick_cycles / f_clk)``, and likewise ``pir``.
+  With ``tick_cycles`` at 16, 10 Gb/s (1.25 x 10^9 bytes a second) is
+  ``cir = 4267`` at 1.2 GHz and ``cir = 3938`` at 1.3 GHz. Set for
+  1.2 GHz and run at 1.3 GHz, ``cir = 4267`` meters 10.83 Gb/s. Bursts are
+  in bytes and do not change with the clock.
 - LENGTH in revision A0 reads as zero, and writes change nothing.
 - LENGTH in revision A1: ``fcs`` (reset 0) reads back as written, and the
   other bits read as zero. While it is 1, 4 bytes are taken from the wire

@@ -14,8 +14,8 @@ The ingress byte meter colors every frame of a 3.2 Tb/s access aggregation
 switch against one of 512 two-rate meters of its port group and counts the
 colored bytes per port. Four identical meter partitions (``u_partition0`` in
 the north to ``u_partition3`` in the south) each serve one 800 Gb/s group at
-one descriptor per cycle of ``clk`` (1.2 GHz, so 1.19 Gpps of 64-byte
-frames). The top level (``meter_top``) holds the register port on
+one descriptor per cycle of ``clk`` (1.3 GHz in the speed grade of
+release 1.2, so 1.29 Gpps of 64-byte frames, and 1.2 GHz in release 1.1). The top level (``meter_top``) holds the register port on
 ``reg_clk`` (200 MHz), the configuration fan-out, the reset synchronizers and
 one byte counter unit per group. Ports, registers and the order of requests
 are given in the interface document, which this specification does not
@@ -449,7 +449,7 @@ exists only in the top's north strip. The insertion limits are 350 ps inside
 a partition and 595 ps from the top's ``clk`` pin to any flop or macro, with
 80 ps of skew inside a partition and 100 ps across the hierarchy. Port
 registers are balanced to within 30 ps of the level's mean arrival, inside
-the 41.7 ps (5% of the period) that sign-off allows. Most of them are now
+the 38.45 ps (5% of the period) that sign-off allows. Most of them are now
 behind clock gates: in the partition the P0 branch, the configuration
 request, the results and ``cfg_rdata``; at the top the results, the
 register port's capture and ``reg_rdata``. Their gates are placed and
@@ -461,8 +461,8 @@ inverters and clock gates to the register and memory clock pins, is at most
 typical corner. The constraints of both levels and both modes apply the same
 figure to the whole tree as a clock path limit at every corner. The slow
 corner, whose transitions are the longest, is then the binding one, and the
-typical bound is met with margin. At the slow corner 60 ps is 7.2% of the
-833 ps period. The top's limit covers its own tree up to the partitions'
+typical bound is met with margin. At the slow corner 60 ps is 7.8% of the
+769 ps period. The top's limit covers its own tree up to the partitions'
 ``clk`` pins, and each partition's limit covers the tree inside it.
 
 8.2 Clock gating
@@ -669,49 +669,62 @@ since their clock pins are charged on every edge.
 The port delays of both levels count from the mean clock arrival at the
 port registers. Every input is driven by a ``BUFx4_ASAP7_75t_L``, and every
 output drives 4 fF at the top (a neighbour's input buffer about 20 um away)
-and 3 fF at the partition (one top register about 15 um away). The
-partition's own budgets follow from the top's, as the table below gives.
+and 3 fF at the partition (one top register about 15 um away). The top's
+share of a path that crosses a partition's edge is absolute, so the
+partition's budgets are the top's shares and the partition keeps the rest of
+the period less the 25 ps setup uncertainty. The table below gives both at
+0.769 ns.
 
-=====================================  ==========  =========================================================
-Port                                   Max delay   Derivation
-=====================================  ==========  =========================================================
-``desc_*`` in                          320 ps      the top's 300 ps plus 20 ps for the top's input buffer
-                                                   and the 4 um wire
-``res_*`` out, not ``res_valid``       250 ps      100 ps skew across the hierarchy, 80 ps wire and buffer,
-                                                   40 ps setup and 30 ps margin at the east-strip register
-``res_valid`` out                      340 ps      100 ps skew, 80 ps wire and buffer, 15 ps for the OR of
-                                                   the enable, 60 ps enable setup of the top's result gate
-                                                   and 85 ps by which the gate's clock leads its registers
-``cfg_*``, ``rst_n`` in                250 ps      60 ps clock to output, 90 ps wire and buffer, 100 ps skew
-``cfg_rdata`` out                      250 ps      as for the inputs
-``cfg_ack`` out                        340 ps      as ``res_valid``, for the gate of the fan-out's read data
-``scan_in``, ``scan_out``              250 ps      in function; 3,000 ps in shift (30% of the shift period)
-=====================================  ==========  =========================================================
+=====================================  ==========  ===========  =========================================================
+Port                                   Max delay   Partition    Derivation
+                                                   keeps
+=====================================  ==========  ===========  =========================================================
+``desc_*`` in                          320 ps      424 ps       the top's 300 ps plus 20 ps for the top's input buffer
+                                                                and the 4 um wire
+``res_*`` out, not ``res_valid``       250 ps      494 ps       100 ps skew across the hierarchy, 80 ps wire and buffer,
+                                                                40 ps setup and 30 ps margin at the east-strip register
+``res_valid`` out                      340 ps      404 ps       100 ps skew, 80 ps wire and buffer, 15 ps for the OR of
+                                                                the enable, 60 ps enable setup of the top's result gate
+                                                                and 85 ps by which the gate's clock leads its registers
+``cfg_*``, ``rst_n`` in                250 ps      494 ps       60 ps clock to output, 90 ps wire and buffer, 100 ps skew
+``cfg_rdata`` out                      250 ps      494 ps       as for the inputs
+``cfg_ack`` out                        340 ps      404 ps       as ``res_valid``, for the gate of the fan-out's read data
+``scan_in``, ``scan_out``, function    450 ps      294 ps       the top's own 250 ps at its north edge and 200 ps of
+                                                                buffered wire over up to 450 um of the top
+``scan_in``, ``scan_out``, shift       3,000 ps    6,975 ps     30% of the 10 ns shift period
+=====================================  ==========  ===========  =========================================================
+
+Release 1.1 gave the scan ports 250 ps in function, as for the other
+ports. The chains reach the top's scan ports on its north edge, and at
+0.769 ns the flat path from partition 2's last scan flop to ``scan_out[23]``
+missed by 51.9 ps (section 12.1).
 
 Several clock gates take their enable from a port. In the partition,
 ``desc_valid`` enables the P0 gates, ``cfg_valid`` the request gate, and
 ``rst_n`` every gate of a group with a reset value and every macro gate.
-These paths end at the gate's enable inside the partition and are timed
-there under the input budgets above, against the gate's own setup and its
-earlier clock. At the top, the partition's ``res_valid`` and ``cfg_ack``
-enable the gates of the result fields and of the fan-out's read data, which
-is why those two outputs get a larger share of the period, and ``reg_req``
-enables the register port's capture gate within its 2.0 ns budget on
-``reg_clk``. The P1 operation gate is enabled by slot select from
-registers of P0 and P1 within the partition.
+These gates stay, since the P0 branch, the configuration request and the
+groups with a reset value hold flops that the 95% gated share needs. Their
+paths end at the gate's enable inside the
+partition and are timed there under the input budgets above, against the
+gate's own setup and its earlier clock. At the top, the partition's
+``res_valid`` and ``cfg_ack`` enable the gates of the result fields and of
+the fan-out's read data, which is why those two outputs get a larger share
+of the period, and ``reg_req`` enables the register port's capture gate
+within its 2.0 ns budget on ``reg_clk``. The P1 operation gate is enabled by
+slot select from registers of P0 and P1 within the partition.
 
 The table below gives the slack at the enables of the partition's gates
 that no register a stage ahead drives, over all copies of each gate, in
-the final layout of run S24 (the flow's extraction, worst of the slow and
-fast corners).
+the final layout of release 1.2 at 0.769 ns (run S27, the flow's
+extraction, worst of the slow and fast corners).
 
 ===============================  ======  ======================  ===========  ==========
 Gate                             Copies  Enable                  Setup        Hold
 ===============================  ======  ======================  ===========  ==========
-P0 header (``u_header_gate``)    2       ``desc_valid``, ready   +258.6 ps    +52.7 ps
-P0 fields (``u_field_gate``)     2       ``desc_valid``, ready   +261.7 ps    +42.9 ps
-Configuration request            7       ``cfg_valid``           +361.1 ps    +28.3 ps
-P1 operation                     6       slot select             +187.6 ps    +98.8 ps
+P0 header (``u_header_gate``)    2       ``desc_valid``, ready   +188.5 ps    +54.1 ps
+P0 fields (``u_field_gate``)     2       ``desc_valid``, ready   +195.7 ps    +41.7 ps
+Configuration request            7       ``cfg_valid``           +299.7 ps    +28.4 ps
+P1 operation                     6       slot select             +158.4 ps    +87.9 ps
 ===============================  ======  ======================  ===========  ==========
 
 Minimum delays are 0 everywhere. ``rst_n`` and ``reg_rst_n`` at the top
@@ -736,34 +749,43 @@ that the groups take.
 ==========  =====================================================  ========  ======
 Level       Group                                                  Groups    Share
 ==========  =====================================================  ========  ======
-Partition   2 NAND2, 2 NOR2, AND2, OR2, XOR2, 2 AO22, AOI22,       15        2.3%
+Partition   2 NAND2, 2 NOR2, AND2, OR2, XOR2, 2 AO22, AOI22,       15        2.09%
             OAI22, 2 INV, BUF, 2 SDFH, TIEHI, TIELO
-Top         NAND2, NOR2, AND2, OR2, XOR2, AO22, AOI22, 2 INV,      18        2.1%
+Top         NAND2, NOR2, AND2, OR2, XOR2, AO22, AOI22, 2 INV,      20        2.07%
             BUF, 2 SDFH, TIEHI, TIELO
 ==========  =====================================================  ========  ======
+
+In each partition group one of the two NAND2, NOR2, AO22 and INV cells and
+the OR2 are SLVT and the rest RVT, since the patch of revision A1 lands on
+the ends of path S, of the length adjustment and of ``cfg_rdata``. A patch
+gate takes an SLVT spare unless an RVT one of its kind stands 10 um
+nearer. The LENGTH flop's write and hold gates and the tie-high sources
+prefer RVT ones, since the flop's shortest hold path runs through them.
 
 The top's strips are 30 um wide, so the reach sets the count of its groups,
 and its groups hold one gate of each kind: enough for a register read-back
 term, a counter bit or a fan-out repair. The partition's groups hold what
 the two changes of revision A1 need from the groups around the wire-byte P1
 register, the configuration decode and the P5 threshold registers, as the
-table below gives for the final layout of revision A0 of release 1.1
-(``build/meter_partition_a1/patch/patch.rpt``).
+table below gives for the final layout of revision A0 of release 1.2 (run
+S27, the patch's own report).
 
 ==================  ===================================================  ======
 Change              Spare cells                                          Count
 ==================  ===================================================  ======
-Overdraw rule       INV, AND2, 2 AO22                                    4
-FCS removal         SDFH, 2 XOR2, 5 NOR2, 4 NAND2, 3 OR2, 3 AND2,        20
-                    INV, AO22
-Tie-high inputs     6 INV, 2 NAND2, 4 NOR2, 5 AOI22, 4 OAI22 with all    21
+Overdraw rule       4 INV, 2 AO22                                        6
+FCS removal         SDFH, 2 XOR2, 6 NOR2, 3 NAND2, 3 OR2, 3 AND2,        21
+                    2 INV, AO22
+Tie-high inputs     6 INV, 6 NAND2, NOR2, 3 AOI22, OAI22 with all        17
                     inputs on the groups' tie-low nets
 ==================  ===================================================  ======
 
-A spare TIEHI has no net in A0, so a netlist of A0 leaves it out. Inverting
-spare gates whose inputs all sit on the tie-low nets give the patch's
-constant ones instead, one within 10 um of each pin that needs it. Release
-1.0's patch used 37 spares (9, 20 and 8).
+20 of the 44 are SLVT, among them both sign-bit AO22 gates, the adjustment
+gates and the read-back gates. The patch moves 188 pins, 62 of them to a
+tie. A spare TIEHI has no net in A0, so a netlist of A0 leaves it out.
+Inverting spare gates whose inputs all sit on the tie-low nets give the
+patch's constant ones instead, one within 10 um of each pin that needs it.
+Release 1.1's patch used 45 spares (4, 20 and 21), and release 1.0's 37.
 
 11 Revision A1
 ==============
@@ -849,14 +871,136 @@ a NOR2. The clamp at zero, built in A0, is now reached.
 ----------------------------
 
 The patch lengthens the paths into the three adjustment registers by two
-gates and the paths into bit 23 of the path-S buckets by one AO22. The
-flow's report of the patched layout gives the adjustment paths +3.3 ps at
-the slow corner, and sign-off's extracted timing gives the partition
-+16.5 ps in all, 10.6 ps below A0 (run record "Worst paths of the final
-sign-off runs"). The clock tree, its insertion and skew are those of A0.
+gates, into ``cfg_rdata[0]`` by the read-back NAND, and into bit 23 of the
+path-S buckets by one AO22. Revision A0 keeps, at every register that the
+patch of release 1.1 slowed, that loss plus 15 ps (section 12.3), and the
+patch takes SLVT spares for the gates on these path ends. The patch is
+generated and timed on every candidate layout of A0, and an A0 layout is
+final only when A1 on it keeps at least 10 ps of setup and hold in the
+flow's extraction. The clock tree, its insertion and skew are those of A0.
 The patch is simulated against the synthesized patched RTL before it is
 written, and sign-off and the equivalence checker prove the patched
 layout's netlist equal to that RTL register by register. The equivalence
 checker starts from the reset, since A1's netlist keeps the two cover-flag
 registers that the patched RTL no longer reads.
 The stream of A1 equals A0's on every layer below M1.
+
+12 Speed grade of 1.3 GHz
+=========================
+
+Release 1.2 closes the same design at 1.3 GHz, with ``clk`` at 0.769 ns in
+function, at both levels and in both revisions. Function at the pins, the
+latency of 9 cycles, the macros, outline and pins, and every other target
+are those of release 1.1. The bench runs at 0.769 ns, where its throughput
+of 127 descriptors in 128 cycles is 1,290 Mpps against the target of at
+least 1,289 Mpps.
+
+12.1 Release 1.1 at 0.769 ns
+----------------------------
+
+A path uses the period less its slack, so release 1.1's layouts fall short
+at 0.769 ns by 64 ps less their slack at 0.833 ns. The table below gives
+that estimate and the slack that sign-off's timing gives the final layouts
+of release 1.1 (run S24) under the constraints at 0.769 ns (run S26), with
+the worst endpoint of each level.
+
+==================  ==========  ==========  ==========  ==========================================================
+Level               At 0.833    Estimate    Measured    Worst endpoint at 0.769 ns
+==================  ==========  ==========  ==========  ==========================================================
+Partition, A0       +45.0 ps    -19 ps      -19.0 ps    ``p5_full_tc[16]`` from ``p4_hit`` (path S in P5), then
+                                                        ``p4_committed_credit[22]`` (product sum in P4)
+Partition, A1       +20.9 ps    -43 ps      -43.1 ps    ``adjust_p1[2]``, the patched length adjustment
+Top                 +57.3 ps    -7 ps       -6.7 ps     ``sum3[63]`` of a byte counter, the forwarded add
+Flat                +12.1 ps    -52 ps      -51.9 ps    ``scan_out[23]`` from partition 2's chain 7, in function
+Loop P6             --          --          -1.2 ps     ``loop_tc[18]`` from ``history_tc[8]``
+==================  ==========  ==========  ==========  ==========================================================
+
+The flat path is a scan chain in function. The chain's last flop in the
+partition drives ``scan_out[7]`` through X1 cells, since the partition gave
+it 250 ps outside and the path kept 200 ps of slack against that, and the
+top carries it 450 um to its scan ports on the north edge.
+
+12.2 Where the time comes from
+------------------------------
+
+No stage is added. The interface and the held bench fix the latency at 9
+cycles and the reset edges, a stage inside the window from the state read
+(P1) to the write-back (P7) would carry the forwarding distance past 8
+cycles, the shortest tick, and the outline leaves the partition about 25 um2
+of cell area at 53% starting utilization, less than one stage
+(section 12.4). The plan's levers were taken in its order, each only as far
+as the paths called for it:
+
+- Logic moved between stages P1 to P5. Not needed. Synthesized for
+  0.769 ns, the partition's arithmetic stages meet the period with the same
+  stage boundaries (8,420 cells and 3,741.5 um2, against 8,341 and
+  3,732.1 um2 at 0.833 ns).
+- SLVT cells. Synthesis and repair at the new period give the partition
+  22.2% SLVT cells (11.5% in release 1.1) and the top 7.7% (8.2%), within
+  the 35% share.
+- The loop. It stays one cycle, with the look-ahead of section 3.7 and its
+  enable from the P5 valid register. Synthesized and repaired at the new
+  period it keeps +73.7 ps in sign-off (``loop_tp[8]``, run S27), so
+  neither further look-ahead nor a redundant bucket is used.
+- Sizing after placement: repair at the clock tree and at global route, at
+  the new period.
+
+The top's forwarded add was the top's worst path at 0.769 ns in release
+1.1, since the top had been synthesized for 0.833 ns. Synthesized for
+0.769 ns, it keeps +74.4 ps in sign-off on the final layout (run S27), so
+it is not split and the counters' function and order are those of release
+1.1. The flat path is mended at its cause: the partition gives its
+scan ports 450 ps outside in function (section 9), and repair then drives
+``scan_out[7]`` at the speed that the top's wire needs.
+
+The slacks that result on the final layouts of release 1.2 are given with
+its sign-off run in the README and in the run records.
+
+12.3 Margins of revision A1
+---------------------------
+
+Revision A1's patch adds gates at the ends of paths, so its loss at an
+endpoint is absolute. It is measured as A1's setup slack less A0's at the
+same endpoint in release 1.1's sign-off (run S24). 640 registers, clock
+gates and memories lose 1 ps or more. The table below gives the largest
+losses.
+
+===========================  ==========  ==========  ==========
+Endpoint                     A0 slack    A1 slack    Loss
+===========================  ==========  ==========  ==========
+``adjust_p1[2]``             +160.7 ps   +20.9 ps    139.8 ps
+``adjust_p1[0]``             +214.0 ps   +111.9 ps   102.1 ps
+``cfg_rdata[0]``             +124.0 ps   +24.1 ps    99.9 ps
+``adjust_p1[1]``             +158.3 ps   +65.0 ps    93.3 ps
+``cfg_rdata[4]``             +142.1 ps   +70.4 ps    71.6 ps
+``p5_full_tc[23]``           +64.6 ps    +29.7 ps    35.0 ps
+``p5_full_tp[23]``           +83.2 ps    +59.1 ps    24.1 ps
+===========================  ==========  ==========  ==========
+
+A0 keeps each endpoint's loss plus 15 ps. The layout flow sets that margin
+as extra setup uncertainty on the clock pins of those cells during repair
+behind the clock tree and on global routes, from a table generated from the
+two runs, and sign-off reads the constraints without it. The partition's
+repair swaps no pins and rebuilds no logic cones, since the patch finds the
+nets that it moves by their function. On the first trial layout at
+0.769 ns, without these margins, A1 missed setup by 8.4 ps in the flow's
+extraction at ``p5_full_tp[23]``, where the patch's RVT AO22 took 51 ps
+(run F5). The final layouts are checked against the table by
+``a1_margins.py --check``.
+
+12.4 What is kept
+-----------------
+
+The outline is release 1.1's. The partition's synthesized area of
+3,741.5 um2 gives a starting utilization of 52.92% against the 53% target,
+and one more stage at P4's width with one more window entry would add about
+115 um2 (an 8,030 um2 partition). The in-flight window stays 6 cycles, so
+two operations in it are at most one tick apart at the shortest tick of 8
+cycles and forwarding's credit of 0 or ``rate`` stays exact.
+
+Insertion, skew, clock-path slew and the port-register window are absolute
+limits, so they take a larger share of the shorter period. The port
+registers stay within 30 ps of the mean, inside the 38.45 ps (5% of
+0.769 ns) that sign-off allows. Dynamic power grows with the clock, within
+release 1.1's targets (section 8.4). The sweep bound and the timestamp wrap
+are counted in cycles and do not change.
