@@ -63,9 +63,9 @@ read_sdc -read_dir /opt/signoff [setting SYNTH_SDC]
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
-# Paths get 5% beyond the constraints' derate, so that placement starts
-# with room on the one-cycle loop.
-set_layout_estimate -figures {derate 0.05}
+# Paths get a share beyond the constraints' derate (5% unless the level
+# asks less), so that placement starts with room on the one-cycle loop.
+set_layout_estimate -figures [list derate [setting SYNTH_DERATE 0.05]]
 synthesize -stages $out/stages
 
 write_netlist $out/synth.v

@@ -25,7 +25,8 @@ $(1)_LEVEL ?= $(1)
 
 $(BUILD)/$(1)/synth/inputs.sha: FORCE
 	$$(call content_stamp,$$($(1)_RTL) $$(wildcard constraints/$$($(1)_LEVEL).*.sdc) constraints/derates.sdc \
-	  tools/synth.tcl /opt/signoff/sdc.tcl $(SLOW_LIBS),$$(TOOL_VERSIONS) $$($(1)_BLACKBOX) $$($(1)_RESETS))
+	  tools/synth.tcl /opt/signoff/sdc.tcl $(SLOW_LIBS),$$(TOOL_VERSIONS) $$($(1)_BLACKBOX) $$($(1)_RESETS) \
+	  $$($(1)_SYNTH_DERATE))
 
 $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.sha
 	@test -n "$(strip $(SLOW_CELL_LIBS))" || { echo "no slow-corner Liberty under $(LIB_DIR)"; exit 1; }
@@ -33,6 +34,7 @@ $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.sha
 	@rm -rf $(BUILD)/$(1)/synth/stages $$@
 	@SYNTH_TOP=$$($(1)_TOP) SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_SDC=constraints/$$($(1)_LEVEL).func.sdc \
 	  SYNTH_RTL="$$($(1)_RTL)" SYNTH_BLACKBOX="$$($(1)_BLACKBOX)" SYNTH_RESETS="$$($(1)_RESETS)" \
+	  $$(if $$($(1)_SYNTH_DERATE),SYNTH_DERATE=$$($(1)_SYNTH_DERATE)) \
 	  $(GATESYN) --run-record $(BUILD)/$(1)/synth/run.json tools/synth.tcl \
 	  > $(BUILD)/$(1)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
 	@sed -n 's/^Note: \[FLOW-040\] /estimate         /p' $(BUILD)/$(1)/synth/synth.log >> $(BUILD)/$(1)/synth/figures.rpt
