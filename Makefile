@@ -16,6 +16,10 @@ meter_partition_RTL      := $(COMMON_RTL) $(PARTITION_MODULES)
 meter_partition_RESETS   := rst_n
 meter_partition_BLACKBOX :=
 
+# Synthesis aims 3% beyond the derates in the partition, where 5% grew the
+# cells past the outline of release 1.1 at 0.769 ns.
+meter_partition_SYNTH_DERATE := 0.03
+
 # The top is built with the partition as a black box of its port list.
 meter_top_RTL      := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/partition/meter_partition.sv
 meter_top_RESETS   := rst_n reg_rst_n

@@ -36,6 +36,7 @@ meter_partition_a1_LEVEL  := meter_partition
 meter_partition_a1_JOB    := meter_partition_a1
 meter_partition_a1_RTL    := $(patsubst rtl/%,$(A1)/rtl/%,$(meter_partition_RTL))
 meter_partition_a1_RESETS := $(meter_partition_RESETS)
+meter_partition_a1_SYNTH_DERATE := $(meter_partition_SYNTH_DERATE)
 meter_partition_a1_ENV     = $(meter_partition_ENV)
 
 $(eval $(call synthesis_rules,meter_partition_a1))

@@ -124,7 +124,10 @@ meter_partition_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=meter_partition \
 # one of the tree's leaf clusters.
 meter_partition_CLUSTERS := CTS_CLUSTER_SIZE=24 CTS_CLUSTER_DIAMETER=25
 
-meter_partition_floorplan_ENV    := CORE_UTILIZATION=53 CORE_ASPECT_RATIO=1.2 CORE_MARGIN=1.08
+# The outline of release 1.1 (350 rows of 1,456 sites) is kept, since the
+# pins and views were handed off with it.
+meter_partition_floorplan_ENV    := CORE_UTILIZATION=53 CORE_ASPECT_RATIO=1.2 CORE_MARGIN=1.08 \
+  CORE_ROWS=350 CORE_SITES=1456
 meter_partition_global_place_ENV := PLACE_DENSITY=0.60 SCAN_CHAINS=clk:0-7 SPLIT_CLOCK_GATES=1 $(meter_partition_CLUSTERS)
 # Revision A1's patch takes its gates from these groups (specification
 # section 10). One of each pair, and the OR, are SLVT, since the

@@ -59,6 +59,17 @@ set core_area   [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
 set rows        [expr {2 * int(ceil(sqrt($core_area * $aspect_ratio) / $row_height / 2.0))}]
 set core_height [expr {$rows * $row_height}]
 set sites       [expr {4 * int(ceil($core_area / $core_height / $site_width / 4.0))}]
+
+# A later release keeps the outline that the pins and views were handed off
+# with. The derivation above is then only reported, and the starting
+# utilization is measured on the outline kept.
+if {[info exists ::env(CORE_ROWS)] && [info exists ::env(CORE_SITES)]} {
+  puts [format "Outline kept at %d rows and %d sites, where %d rows and %d sites were derived" \
+    $::env(CORE_ROWS) $::env(CORE_SITES) $rows $sites]
+  set rows        $::env(CORE_ROWS)
+  set core_height [expr {$rows * $row_height}]
+  set sites       $::env(CORE_SITES)
+}
 set core_width  [expr {$sites * $site_width}]
 set die_width   [expr {$core_width + 2 * $core_space}]
 set die_height  [expr {$core_height + 2 * $core_space}]
