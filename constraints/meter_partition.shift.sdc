@@ -21,7 +21,8 @@ set_case_analysis 1 [get_ports scan_en]
 # -----------------------------------------------------------------------------
 # Ports and variation
 # -----------------------------------------------------------------------------
-# The tester drives and samples the chains at 30% of the shift period.
-set scan_budget 3000
+# The tester drives and samples the chains at 30% of the shift period at the
+# top's scan ports, and the top's wire to them takes about 200 ps more.
+set scan_budget 3200
 source [file join $constraints meter_partition.ports.sdc]
 source [file join $constraints derates.sdc]
