@@ -156,6 +156,14 @@ check-spares-top:
 check-sweep-bound:
 	@$(call run_check,$(CHECKS)/sweep/bound.log,$(PYTHON_EXE) checks/sweep_bound.py)
 
+# Revision A1's margins: A0 keeps each patched endpoint's loss plus 15 ps in
+# sign-off, and A1 keeps 10 ps of setup and hold in the flow's extraction.
+.PHONY: check-a1-margins
+check-a1-margins:
+	@$(call run_check,$(CHECKS)/a1_margins.log,$(PYTHON_EXE) eco/a1_margins.py --check $(A1_MARGINS) \
+	  $(BUILD)/signoff/meter_partition/timing/func/SS/sta.tsv $(BUILD)/signoff/meter_partition_a1/timing/func/SS/sta.tsv \
+	  $(BUILD)/meter_partition_a1/final/timing.rpt)
+
 fault-sweep-from-last:
 	@if $(call run_check,$(CHECKS)/sweep/from_last.log,$(PYTHON_EXE) checks/sweep_bound.py --from-last); then \
 	  echo "FAIL $@: the search passed a pacing from the last refresh"; false; \
@@ -275,7 +283,7 @@ checks-cheap: $(CHECKS_CHEAP)
 # reports, the flow's extraction for the clock trees and sign-off's for
 # flat timing, and the base layers against A0.
 CHECKS_A1     := check-insertion check-clock-slew check-spares check-flat-timing check-scan check-ir \
-                 check-base-layers check-idle-power power-partial check-gated-share
+                 check-base-layers check-idle-power power-partial check-gated-share check-a1-margins
 A1_CHECK_VARS := CHECKS=$(BUILD)/checks_a1 POWER_WORK=$(BUILD)/power_activity_a1 \
   POWER_BENCH='$(BUILD)/a1/model/meter_model_pkg.sv $(BUILD)/a1/tb/meter_check_pkg.sv $(BUILD)/a1/tb/meter_tb.sv' \
   PARTITION_CHECK_DB=$(BUILD)/meter_partition_a1/final/final.odb TOP_CHECK_DB=$(BUILD)/meter_top_a1/final/final.odb \
