@@ -11,8 +11,8 @@ Ingress Byte Meter: Integration
 ========
 
 The byte meter is handed to chip integration as one hard block,
-``meter_top``, of 125.118 x 453.33 um. It holds four placed instances of a
-second hard block, ``meter_partition``, of 80.784 x 97.2 um, in a column
+``meter_top``, of 125.118 x 451.17 um. It holds four placed instances of a
+second hard block, ``meter_partition``, of 80.784 x 96.66 um, in a column
 along its west edge. Both blocks are delivered at revisions A0 and A1.
 Revision A1 changes only metal (section 7), so both revisions have the same
 outline, pins, placement and base layers, and a chip laid out with one can

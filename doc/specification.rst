@@ -14,8 +14,9 @@ The ingress byte meter colors every frame of a 3.2 Tb/s access aggregation
 switch against one of 512 two-rate meters of its port group and counts the
 colored bytes per port. Four identical meter partitions (``u_partition0`` in
 the north to ``u_partition3`` in the south) each serve one 800 Gb/s group at
-one descriptor per cycle of ``clk`` (1.3 GHz in the speed grade of
-release 1.2, so 1.29 Gpps of 64-byte frames, and 1.2 GHz in release 1.1). The top level (``meter_top``) holds the register port on
+one descriptor per cycle of ``clk``, 1.3 GHz in the speed grade of release
+1.2 and 1.2 GHz in release 1.1. A group at its 800 Gb/s line rate carries at
+most 1.19 Gpps of 64-byte frames. The top level (``meter_top``) holds the register port on
 ``reg_clk`` (200 MHz), the configuration fan-out, the reset synchronizers and
 one byte counter unit per group. Ports, registers and the order of requests
 are given in the interface document, which this specification does not
@@ -391,17 +392,20 @@ are read, so the other header pins of each partition are unread inputs.
 
 The outline follows from 53% starting utilization of cells and macros, with
 the area of the scan flops that replace the plain flops after the
-floorplan.
+floorplan. Release 1.2 keeps release 1.1's core, so that pins and views do
+not move, and the table below gives release 1.2's areas in it.
 
 ===========================  ==================
 Item                         Value
 ===========================  ==================
-Standard cells               1,273.4 um2
-Scan flop growth             149.4 um2
+Standard cells               1,235.0 um2
+Scan flop growth             150.2 um2
 Macros                       2,528.1 um2
-Core at 53%                  7,454.6 um2
-Core (height/width 1.2)      78.624 x 95.040 um
-Die (1.08 um margin)         80.784 x 97.200 um
+Core at 53%                  7,383.5 um2
+Core kept from release 1.1   78.624 x 94.500 um
+                             (350 rows, 1,456 sites)
+Die (1.08 um margin)         80.784 x 96.660 um
+Starting utilization         52.67%
 ===========================  ==================
 
 Data flows from west to east. The descriptor pins stand on the west edge in
@@ -427,10 +431,10 @@ global routing by 92,000 tracks.
 ===========================  ======================================
 Item                         Value
 ===========================  ======================================
-Column height                4 x 97.2 + 3 x 10 = 418.8 um
+Column height                4 x 96.66 + 3 x 10 = 416.64 um
 Width                        4.32 + 80.784 + 10 + 30 = 125.104 um
-Height                       4.32 + 418.8 + 30 = 453.12 um
-Die                          125.118 x 453.330 um
+Height                       4.32 + 416.64 + 30 = 450.96 um
+Die                          125.118 x 451.170 um
 ===========================  ======================================
 
 The east strip holds, level with each partition, its counter unit and result
@@ -690,14 +694,19 @@ Port                                   Max delay   Partition    Derivation
 ``cfg_rdata`` out                      250 ps      494 ps       as for the inputs
 ``cfg_ack`` out                        340 ps      404 ps       as ``res_valid``, for the gate of the fan-out's read data
 ``scan_in``, ``scan_out``, function    450 ps      294 ps       the top's own 250 ps at its north edge and 200 ps of
-                                                                buffered wire over up to 450 um of the top
-``scan_in``, ``scan_out``, shift       3,000 ps    6,975 ps     30% of the 10 ns shift period
+                                                                buffered wire over up to 430 um of the top
+``scan_in``, ``scan_out``, shift       3,200 ps    6,775 ps     30% of the 10 ns shift period at the top's ports, and
+                                                                the same 200 ps of wire
 =====================================  ==========  ===========  =========================================================
 
-Release 1.1 gave the scan ports 250 ps in function, as for the other
-ports. The chains reach the top's scan ports on its north edge, and at
-0.769 ns the flat path from partition 2's last scan flop to ``scan_out[23]``
-missed by 51.9 ps (section 12.1).
+Release 1.1 gave the scan ports 250 ps in function and 3,000 ps in shift,
+as for the other ports. The chains reach the top's scan ports on its north
+edge, and at 0.769 ns the flat path from partition 2's last scan flop to
+``scan_out[23]`` missed by 51.9 ps (section 12.1). The scan budgets hold no
+share for the skew across the hierarchy, which the result budgets do. The
+top and partition trees differ in mean arrival by less than that skew
+(39.2 ps at most), and the flat timing check times the chains from end to
+end.
 
 Several clock gates take their enable from a port. In the partition,
 ``desc_valid`` enables the P0 gates, ``cfg_valid`` the request gate, and
@@ -918,23 +927,24 @@ Loop P6             --          --          -1.2 ps     ``loop_tc[18]`` from ``h
 The flat path is a scan chain in function. The chain's last flop in the
 partition drives ``scan_out[7]`` through X1 cells, since the partition gave
 it 250 ps outside and the path kept 200 ps of slack against that, and the
-top carries it 450 um to its scan ports on the north edge.
+top carries it 320 um to its scan port on the north edge. The farthest
+chain, partition 3's chain 7, runs 430 um.
 
 12.2 Where the time comes from
 ------------------------------
 
 No stage is added. The interface and the held bench fix the latency at 9
-cycles and the reset edges, a stage inside the window from the state read
-(P1) to the write-back (P7) would carry the forwarding distance past 8
-cycles, the shortest tick, and the outline leaves the partition about 25 um2
-of cell area at 53% starting utilization, less than one stage
+cycles and the reset edges, and the outline leaves the partition about
+25 um2 of cell area at 53% starting utilization, less than one stage
 (section 12.4). The plan's levers were taken in its order, each only as far
 as the paths called for it:
 
 - Logic moved between stages P1 to P5. Not needed. Synthesized for
   0.769 ns, the partition's arithmetic stages meet the period with the same
-  stage boundaries (8,420 cells and 3,741.5 um2, against 8,341 and
-  3,732.1 um2 at 0.833 ns).
+  stage boundaries. Synthesis aims 3% beyond the derates in the partition,
+  where release 1.1 aimed 5%: at 5% the cells grew from 1,255.4 to
+  1,264.8 um2 and the derived core by four sites, past the outline that is
+  kept. At 3% they take 1,235.0 um2.
 - SLVT cells. Synthesis and repair at the new period give the partition
   22.2% SLVT cells (11.5% in release 1.1) and the top 7.7% (8.2%), within
   the 35% share.
@@ -960,10 +970,10 @@ its sign-off run in the README and in the run records.
 ---------------------------
 
 Revision A1's patch adds gates at the ends of paths, so its loss at an
-endpoint is absolute. It is measured as A1's setup slack less A0's at the
-same endpoint in release 1.1's sign-off (run S24). 640 registers, clock
-gates and memories lose 1 ps or more. The table below gives the largest
-losses.
+endpoint is absolute. The loss is A0's setup slack less A1's at the same
+endpoint in release 1.1's sign-off (run S24). 640 registers, clock gates and
+memories lose 1 ps or more. The table below gives the ten largest losses and
+those at the two path-S sign bits.
 
 ===========================  ==========  ==========  ==========
 Endpoint                     A0 slack    A1 slack    Loss
@@ -971,8 +981,13 @@ Endpoint                     A0 slack    A1 slack    Loss
 ``adjust_p1[2]``             +160.7 ps   +20.9 ps    139.8 ps
 ``adjust_p1[0]``             +214.0 ps   +111.9 ps   102.1 ps
 ``cfg_rdata[0]``             +124.0 ps   +24.1 ps    99.9 ps
+``p2_packet`` (scan input)   +668.9 ps   +574.0 ps   94.9 ps
 ``adjust_p1[1]``             +158.3 ps   +65.0 ps    93.3 ps
 ``cfg_rdata[4]``             +142.1 ps   +70.4 ps    71.6 ps
+``cfg_rdata[3]``             +137.6 ps   +72.5 ps    65.1 ps
+``cfg_rdata[8]``             +150.7 ps   +92.0 ps    58.7 ps
+``request_data[4]`` (scan)   +662.6 ps   +605.5 ps   57.2 ps
+``cfg_rdata[1]``             +165.8 ps   +109.7 ps   56.2 ps
 ``p5_full_tc[23]``           +64.6 ps    +29.7 ps    35.0 ps
 ``p5_full_tp[23]``           +83.2 ps    +59.1 ps    24.1 ps
 ===========================  ==========  ==========  ==========
@@ -985,18 +1000,24 @@ repair swaps no pins and rebuilds no logic cones, since the patch finds the
 nets that it moves by their function. On the first trial layout at
 0.769 ns, without these margins, A1 missed setup by 8.4 ps in the flow's
 extraction at ``p5_full_tp[23]``, where the patch's RVT AO22 took 51 ps
-(run F5). The final layouts are checked against the table by
-``a1_margins.py --check``.
+(run F5). The own check ``check-a1-margins`` reads the final layouts' sign-off
+lists against the table, and A1's own timing report for the 10 ps in the
+flow's extraction.
 
 12.4 What is kept
 -----------------
 
-The outline is release 1.1's. The partition's synthesized area of
-3,741.5 um2 gives a starting utilization of 52.92% against the 53% target,
-and one more stage at P4's width with one more window entry would add about
-115 um2 (an 8,030 um2 partition). The in-flight window stays 6 cycles, so
-two operations in it are at most one tick apart at the shortest tick of 8
-cycles and forwarding's credit of 0 or ``rate`` stays exact.
+The outline and pins are release 1.1's. The floorplan keeps release 1.1's
+core of 350 rows of 1,456 sites and reports the outline that 53% would
+derive beside it (section 7.1). At 53% that core holds 3,937.9 um2 of cells,
+scan growth and macros, and release 1.2 places 3,913.3 um2, a starting
+utilization of 52.67% with 24.6 um2 to spare. One more stage at P4's width
+with one more window entry would add about 115 um2 (an 8,030 um2 partition).
+The in-flight window stays 6 cycles. Forwarding credits a forwarded source
+by tick parity, which is exact while two operations in the window are at
+most one tick apart. At the shortest tick of 8 cycles that holds for a
+window of up to 8 cycles, so one added stage would keep it and three would
+break it.
 
 Insertion, skew, clock-path slew and the port-register window are absolute
 limits, so they take a larger share of the shorter period. The port
