@@ -106,10 +106,12 @@ Release 1.2 closes the block at 769 ps (1.3 GHz), and release 1.1 at 833 ps
 (1.2 GHz). A part of the faster speed grade also runs at 833 ps, with more
 slack. Rates are counted per tick of ``clk`` cycles, so a rate word written
 for 1.2 GHz meters 8.3% more bytes a second at 1.3 GHz (10.83 Gb/s for a
-10 Gb/s setting). The configuration of the faster part scales ``cir`` and
-``pir`` by 12/13, or writes them from the rate in bytes a second as the
-interface document gives (section 4.2), for example 3,938 in place of 4,267
-for 10 Gb/s at a ``tick_cycles`` of 16. Bursts do not change.
+10 Gb/s setting). The configuration of the faster part writes ``cir`` and
+``pir`` from the rate in bytes a second at the nominal 1.3 GHz, as the
+interface document gives (section 4.2): 3,938 in place of 4,267 for 10 Gb/s
+at a ``tick_cycles`` of 16. Scaling a word written for 1.2 GHz by 12/13
+instead gives 3,939 (4,267 x 12/13 = 3,938.8), 0.03% more. Bursts do not
+change.
 
 Both clocks run at 10,000 ps in scan shift. The port budgets of section 4
 count from the mean clock arrival at the port registers. The timing models

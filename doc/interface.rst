@@ -205,7 +205,8 @@ The fields behave as follows.
   cycles, so the byte rate that a setting meters follows the clock. At
   1.3 GHz the same settings meter 8.3% more bytes a second than at
   1.2 GHz. A rate of ``R`` bytes a second takes
-  ``cir = round(R * 256 * tick_cycles / f_clk)``, and likewise ``pir``.
+  ``cir = round(R * 256 * tick_cycles / f_clk)``, and likewise ``pir``,
+  where ``f_clk`` is the part's nominal clock (1.2 or 1.3 GHz).
   With ``tick_cycles`` at 16, 10 Gb/s (1.25 x 10^9 bytes a second) is
   ``cir = 4267`` at 1.2 GHz and ``cir = 3938`` at 1.3 GHz. Set for
   1.2 GHz and run at 1.3 GHz, ``cir = 4267`` meters 10.83 Gb/s. Bursts are
