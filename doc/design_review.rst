@@ -156,8 +156,8 @@ includes register reads and clears (``test=counters``).
 =============
 
 The findings on the plan of release 1.2 (SG-1 to SG-5) and on the
-specification's sections written from it (SG-6 on) are listed in the table
-below.
+specification's sections written from it (SG-6 to SG-15, by a reviewer with
+no part in them) are listed in the table below.
 
 ======  ============================================  ========  ====================================================  ===================================
 Case    Failing case                                  Severity  Fix                                                   Cover
@@ -179,11 +179,44 @@ SG-5    the partition's gates on ``desc_valid``,      serious   the gates stay u
         ``cfg_valid`` and ``rst_n`` have no                     0.769 ns; the flat path, read first, is a scan        slack table (specification
         register ahead, and the -52 ps flat path                chain in function, mended by a 450 ps scan budget     section 9)
         was not shown to be an enable path                      outside the partition
+SG-6    synthesized at 0.769 ns the partition's       serious   the floorplan keeps release 1.1's 350 rows of 1,456   die and pins of both levels' views
+        cells grew by 9.4 um2 and the derived core              sites; synthesis aims 3% beyond the derates, 1,235.0  against release 1.1's (run S28),
+        by four sites: die 81.000 x 96.660 um, every            um2, starting utilization 52.67%                      ``check-utilization``
+        east pin of both levels moved 0.216 um
+SG-7    the A1 check read sign-off setup lists only,  serious   ``check-a1-margins`` also reads A1's final timing     ``check-a1-margins``, which fails
+        where the rule is 10 ps of setup and hold in            report, setup and hold, against 10 ps; clock gate     on release 1.1's pair (+6.6 and
+        the flow's extraction (release 1.1's A1:                copies are read as their original                     +9.5 ps)
+        +20.9 ps in sign-off, +6.6 ps in the flow)
+SG-8    runs S26, S27 and F5 were cited with no       minor     run records and README of release 1.2                 ``runs/release_1_2.rst``
+        record, and the README still described
+        release 1.1
+SG-9    one added stage makes the window 7 cycles,    minor     the decision rests on latency, bench and area; the    none (text)
+        which still keeps forwarding exact at the               window argument is stated for three stages
+        8-cycle tick; the stated reason held only
+        for three stages
+SG-10   ``round(R * 256 * tick / f_clk)`` left        minor     ``f_clk`` is the nominal clock; the scaled example    none (text)
+        ``f_clk`` open (3,937 at 1/0.769 ns), and               is 3,939, the computed one 3,938
+        4,267 x 12/13 rounds to 3,939, not 3,938
+SG-11   the text called the adjustment gates SLVT,    minor     the text lists the threshold of each patch gate       the patch report of run S28
+        but the groups hold no SLVT XOR2, and the               from the final patch report
+        LENGTH hold gate's OR2 exists only as SLVT
+SG-12   the table of largest A1 losses left out nine  minor     the ten largest in order, and loss defined as A0      none (text)
+        larger ones, and defined the loss with the              less A1
+        wrong sign
+SG-13   the shift budget left the top's 200 ps of     minor     shift budget 3,200 ps; the skew term's absence        ``check-flat-timing`` in both
+        wire out (6,975 + 200 + 3,000 > 9,975 ps),              stated; distances corrected                           modes
+        and partition 2's chain runs 320 um, not 450
+SG-14   integration section 3.2 gave release 1.1's    minor     replaced by run S28's figures                         ``check-insertion``,
+        insertion, skew and slew                                                                                      ``check-clock-slew`` of S28
+SG-15   "1.29 Gpps of 64-byte frames" mixed the       minor     capacity and a group's line rate stated apart         none (text)
+        capacity (1.30 Gpps at one per cycle) with
+        the bench's 127 of 128 and the line rate
 ======  ============================================  ========  ====================================================  ===================================
 
 The plan's minor points are settled as follows. The byte counters'
 forwarded add was the top's worst path at 0.769 ns in release 1.1 (-6.7 ps),
-but synthesized for the new period it keeps +74.4 ps, so it is not split
+but synthesized for the new period it keeps positive slack (section 12.2),
+so it is not split
 (specification section 12.2). The interface and the integration notes state
 that a rate counted per tick of ``clk`` cycles meters 8.3% more bytes a
 second at 1.3 GHz and give the settings for the faster part. The

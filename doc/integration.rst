@@ -122,7 +122,8 @@ timer can balance the block against its neighbours.
 ----------------------
 
 The table below gives the clock figures at the slow corner for revision A0
-of release 1.1, from run S24 (``make signoff`` in a clean checkout). The
+of release 1.2 at 769 ps, from run S28 (``make signoff`` in a clean
+checkout). The
 insertion, skew and port register figures are those of the project's check
 ``check-insertion``, the latency and the clock-pin slew those of sign-off.
 Revision A1 has the same trees.
@@ -130,12 +131,12 @@ Revision A1 has the same trees.
 ================================  ==============  ==========  ====================
 Figure                            Limit           Partition   Top
 ================================  ==============  ==========  ====================
-Insertion, clock pin to any sink  350 and 595 ps  156.5 ps    323.0 ps
-Mean latency of the registers                     134.0 ps    283.3 ps
-Skew                              80 and 100 ps   17.6 ps     38.6 ps
-Port registers from the mean      30 ps           7.7 ps      8.0 ps
-Clock-path slew, every tree pin   60 ps           53.6 ps     53.1 ps
-Clock-pin slew, typical corner    60 ps           29.7 ps     23.3 ps
+Insertion, clock pin to any sink  350 and 595 ps  157.6 ps    309.1 ps
+Mean latency of the registers                     132.6 ps    273.6 ps
+Skew                              80 and 100 ps   22.1 ps     29.9 ps
+Port registers from the mean      30 ps           9.0 ps      6.5 ps
+Clock-path slew, every tree pin   60 ps           53.5 ps     52.9 ps
+Clock-pin slew, typical corner    60 ps           29.9 ps     19.9 ps
 ================================  ==============  ==========  ====================
 
 Almost every register of both levels is clocked through a clock gate, and
@@ -215,28 +216,29 @@ Partition  M6     0.576 um  5.4 um         horizontal   18 VSS from y 2.042, 17 
 ---------------
 
 The static drop of 2% of the supply is shared as 0.5% in the partition and
-1.5% at the top. Sign-off measured 0.160% in the partition and 0.807% at
-the top (run S24), and the project's check ``check-ir`` summed them to
-0.967%, the same for revision A1. The figures rest on the specification's
+1.5% at the top. At 769 ps sign-off measured 0.198% in the partition and
+0.942% at the top (run S28), and the project's check ``check-ir`` summed
+them to 1.140% (1.141% for revision A1). The figures rest on the specification's
 power for each memory macro, so they are estimates.
 
 5.4 Power
 ---------
 
 The table below gives the power of the whole top with its four partitions
-at the typical corner (run S24). Full load is sign-off's figure for the
+at the typical corner and 769 ps (run S28). Full load is sign-off's figure
+for the
 bench's workload, with the specification's fixed macro figures. Idle (no
 descriptor and no access) and partial load (the bench's ``test=idle``,
 descriptors in 30% of the cycles) are the project's own measurements,
 without the fixed figures.
 
-==================  ==========  ===========
-Load                Power       Release 1.0
-==================  ==========  ===========
-Full                117.1 mW    240.1 mW
-Partial             38.9 mW     188.1 mW
-Idle                10.6 mW     183.2 mW
-==================  ==========  ===========
+==================  ==========  ============================  ===========
+Load                Power       Release 1.1 at 833 ps (S24)   Release 1.0
+==================  ==========  ============================  ===========
+Full                122.6 mW    117.1 mW                      240.1 mW
+Partial             42.5 mW     38.9 mW                       188.1 mW
+Idle                11.5 mW     10.6 mW                       183.2 mW
+==================  ==========  ============================  ===========
 
 An idle partition reads its macros once in 128 cycles, so the chip's idle
 power is set by the clock trees up to the gates and by leakage.

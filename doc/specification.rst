@@ -650,19 +650,20 @@ section 8.2 (``check-gated-share``).
 
 The targets of release 1.1, against release 1.0 measured in the same way
 (run S22, and S21 for full load), are given in the table below with the
-figures of release 1.1's final layouts (run S24).
+figures of release 1.1's final layouts at 833 ps (run S24) and of release
+1.2's at 769 ps (run S28). Release 1.2 keeps release 1.1's targets.
 
-===================  ===========  ==================  ============
-Figure               Release 1.0  Release 1.1 target  Release 1.1
-===================  ===========  ==================  ============
-Idle, partition      38.27 mW     at most 7.65 mW     2.11 mW
-Idle, top            183.16 mW    at most 36.63 mW    10.60 mW
-Partial, partition   39.16 mW     none                6.78 mW
-Partial, top         188.11 mW    none                38.91 mW
-Full load,           51.20 mW     at most 41.0 mW     23.27 mW
+===================  ===========  ==================  ============  ============
+Figure               Release 1.0  Target              Release 1.1   Release 1.2
+===================  ===========  ==================  ============  ============
+Idle, partition      38.27 mW     at most 7.65 mW     2.11 mW       2.29 mW
+Idle, top            183.16 mW    at most 36.63 mW    10.60 mW      11.47 mW
+Partial, partition   39.16 mW     none                6.78 mW       7.48 mW
+Partial, top         188.11 mW    none                38.91 mW      42.52 mW
+Full load,           51.20 mW     at most 41.0 mW     23.27 mW      24.32 mW
 partition
-Full load, top       240.09 mW    at most 192.1 mW    117.15 mW
-===================  ===========  ==================  ============
+Full load, top       240.09 mW    at most 192.1 mW    117.15 mW     122.58 mW
+===================  ===========  ==================  ============  ============
 
 In release 1.0 the macros are 33.07 mW of the partition's 38.27 mW at idle,
 since their clock pins are charged on every edge.
@@ -724,16 +725,16 @@ slot select from registers of P0 and P1 within the partition.
 
 The table below gives the slack at the enables of the partition's gates
 that no register a stage ahead drives, over all copies of each gate, in
-the final layout of release 1.2 at 0.769 ns (run S27, the flow's
+the final layout of release 1.2 at 0.769 ns (run S28, the flow's
 extraction, worst of the slow and fast corners).
 
 ===============================  ======  ======================  ===========  ==========
 Gate                             Copies  Enable                  Setup        Hold
 ===============================  ======  ======================  ===========  ==========
-P0 header (``u_header_gate``)    2       ``desc_valid``, ready   +188.5 ps    +54.1 ps
-P0 fields (``u_field_gate``)     2       ``desc_valid``, ready   +195.7 ps    +41.7 ps
-Configuration request            7       ``cfg_valid``           +299.7 ps    +28.4 ps
-P1 operation                     6       slot select             +158.4 ps    +87.9 ps
+P0 header (``u_header_gate``)    2       ``desc_valid``, ready   +191.5 ps    +52.2 ps
+P0 fields (``u_field_gate``)     5       ``desc_valid``, ready   +202.6 ps    +39.1 ps
+Configuration request            4       ``cfg_valid``           +291.0 ps    +33.6 ps
+P1 operation                     5       slot select             +247.3 ps    +82.9 ps
 ===============================  ======  ======================  ===========  ==========
 
 Minimum delays are 0 everywhere. ``rst_n`` and ``reg_rst_n`` at the top
@@ -765,11 +766,11 @@ Top         NAND2, NOR2, AND2, OR2, XOR2, AO22, AOI22, 2 INV,      20        2.0
 ==========  =====================================================  ========  ======
 
 In each partition group one of the two NAND2, NOR2, AO22 and INV cells and
-the OR2 are SLVT and the rest RVT, since the patch of revision A1 lands on
-the ends of path S, of the length adjustment and of ``cfg_rdata``. A patch
-gate takes an SLVT spare unless an RVT one of its kind stands 10 um
-nearer. The LENGTH flop's write and hold gates and the tie-high sources
-prefer RVT ones, since the flop's shortest hold path runs through them.
+the OR2 are SLVT, and the rest RVT. A patch gate takes an SLVT spare unless
+an RVT one of its kind stands 10 um nearer. The LENGTH flop's write and
+hold gates and the tie-high sources ask for RVT ones, since the flop's
+shortest hold path runs through them, but take an SLVT one where no RVT one
+stands within those 10 um. The groups hold no SLVT XOR2 or AND2.
 
 The top's strips are 30 um wide, so the reach sets the count of its groups,
 and its groups hold one gate of each kind: enough for a register read-back
@@ -777,24 +778,28 @@ term, a counter bit or a fan-out repair. The partition's groups hold what
 the two changes of revision A1 need from the groups around the wire-byte P1
 register, the configuration decode and the P5 threshold registers, as the
 table below gives for the final layout of revision A0 of release 1.2 (run
-S27, the patch's own report).
+S28, the patch's own report).
 
 ==================  ===================================================  ======
 Change              Spare cells                                          Count
 ==================  ===================================================  ======
-Overdraw rule       4 INV, 2 AO22                                        6
-FCS removal         SDFH, 2 XOR2, 6 NOR2, 3 NAND2, 3 OR2, 3 AND2,        21
-                    2 INV, AO22
-Tie-high inputs     6 INV, 6 NAND2, NOR2, 3 AOI22, OAI22 with all        17
-                    inputs on the groups' tie-low nets
+Overdraw rule       7 INV, 2 AO22                                        9
+FCS removal         SDFH, 2 XOR2, 5 NOR2, 4 NAND2, 3 OR2, 3 AND2,        20
+                    INV, AO22
+Tie-high inputs     NAND2, NOR2, OAI22 with all inputs on the groups'    3
+                    tie-low nets
 ==================  ===================================================  ======
 
-20 of the 44 are SLVT, among them both sign-bit AO22 gates, the adjustment
-gates and the read-back gates. The patch moves 188 pins, 62 of them to a
-tie. A spare TIEHI has no net in A0, so a netlist of A0 leaves it out.
-Inverting spare gates whose inputs all sit on the tie-low nets give the
-patch's constant ones instead, one within 10 um of each pin that needs it.
-Release 1.1's patch used 45 spares (4, 20 and 21), and release 1.0's 37.
+17 of the 32 are SLVT: both sign-bit AO22 gates, five of the seven
+inverters of the overdraw rule, the CONTROL select, the read-back gates
+and the borrow and bit-2 gates of the length adjustment. The two XOR2 gates
+of the adjustment, its zero NOR2, the LENGTH write and hold gates but the
+OR2 and the register-write NOR2, and the three tie-high sources are RVT.
+The patch moves 199 pins, 74 of them to a tie. A spare TIEHI has no net in
+A0, so a netlist of A0 leaves it out. Inverting spare gates whose inputs
+all sit on the tie-low nets give the patch's constant ones instead, one
+within 10 um of each pin that needs it. Release 1.1's patch used 45 spares
+(4, 20 and 21), and release 1.0's 37.
 
 11 Revision A1
 ==============
@@ -946,21 +951,24 @@ as the paths called for it:
   1,264.8 um2 and the derived core by four sites, past the outline that is
   kept. At 3% they take 1,235.0 um2.
 - SLVT cells. Synthesis and repair at the new period give the partition
-  22.2% SLVT cells (11.5% in release 1.1) and the top 7.7% (8.2%), within
-  the 35% share.
+  28.6% SLVT cells on the final layout (11.5% in release 1.1) and the top
+  6.8% (8.2%), within the 35% share.
 - The loop. It stays one cycle, with the look-ahead of section 3.7 and its
   enable from the P5 valid register. Synthesized and repaired at the new
-  period it keeps +73.7 ps in sign-off (``loop_tp[8]``, run S27), so
+  period it keeps +59.8 ps in sign-off (``loop_tc[11]``, run S28), so
   neither further look-ahead nor a redundant bucket is used.
 - Sizing after placement: repair at the clock tree and at global route, at
   the new period.
 
 The top's forwarded add was the top's worst path at 0.769 ns in release
 1.1, since the top had been synthesized for 0.833 ns. Synthesized for
-0.769 ns, it keeps +74.4 ps in sign-off on the final layout (run S27), so
-it is not split and the counters' function and order are those of release
-1.1. The flat path is mended at its cause: the partition gives its
-scan ports 450 ps outside in function (section 9), and repair then drives
+0.769 ns, it keeps +27.6 ps in sign-off on the final layout (``sum3[56]``,
+run S28), where it is again the top's worst path, and +74.4 ps on the
+candidate layout before it. It is not split, so the counters' function and
+order are those of release 1.1. Its margin is the top's thinnest.
+
+The flat path is mended at its cause: the partition gives its scan ports
+450 ps outside in function (section 9), and repair then drives
 ``scan_out[7]`` at the speed that the top's wire needs.
 
 The slacks that result on the final layouts of release 1.2 are given with

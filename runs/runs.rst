@@ -43,6 +43,12 @@ F4     9270531   top         final            +23.7     0       +12.3   0       
 S23    9270531   all four    make signoff     +20.4     0       +9.2    0         0      --            ``release_1_1.rst``
 S24    927c5a6   all four    make signoff     +20.9     0       +9.2    0         0      --            ``release_1_1.rst``
 S25    2127bc2   all four    release          +20.9     0       +9.2    0         0      --            ``release_1_1.rst``
+S26    927c5a6   all four    timing 0.769 ns  -43.1     --      +9.2    --        --     --            ``release_1_2.rst``
+F5     f4d6cd0   both        final 0.769 ns   -8.4      -8.4    +12.5   0         0      4,190         ``release_1_2.rst``
+F6     0c1589e   both        final 0.769 ns   +32.7     0       +11.9   0         0      4,208         ``release_1_2.rst``
+S27    0c1589e   partition   make signoff     +36.9     0       +12.1   0         0      --            ``release_1_2.rst``
+F7     e6db791   both        final 0.769 ns   +22.1     0       +11.5   0         0      4,223         ``release_1_2.rst``
+S28    622bc47   all four    make signoff     +27.6     0       +8.7    0         0      4,223         ``release_1_2.rst``
 =====  ========  ==========  ===============  ========  ======  ======  ========  =====  ============  ==============================
 
 (*) The top's design area counts the four partitions as macros.
