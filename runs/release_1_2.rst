@@ -175,6 +175,27 @@ netlist, again carries no places:
 
 The record of this run is ``runs/signoff.csv``.
 
+Run S29: release runs of release 1.2
+====================================
+
+``signoff run signoff/NAME.toml --release -j 12`` ran for the four
+configurations, one after another, in the clean clone of run S28 after it
+was brought to commit 0447d0e, which adds only records and documents to
+622bc47. The build was S28's, and each run's ``record`` check found S28's
+figures in ``runs/signoff.csv``.
+
+::
+
+   SIGNOFF PASS meter_partition: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS meter_top: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS meter_partition_a1: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF FAIL meter_top_a1 (not signed off): 31 passed; failed: goals; not applicable: antenna, rebuilt
+           error cells_moved: this run measured no figure cells_moved
+
+A release admits no open item, so the top of A1 fails on its 'tool:' row
+alone; it is the one item not signed off. Release 1.2 is made from commit
+0447d0e.
+
 Release 1.2 against release 1.1
 ===============================
 

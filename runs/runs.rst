@@ -49,6 +49,7 @@ F6     0c1589e   both        final 0.769 ns   +32.7     0       +11.9   0       
 S27    0c1589e   partition   make signoff     +36.9     0       +12.1   0         0      --            ``release_1_2.rst``
 F7     e6db791   both        final 0.769 ns   +22.1     0       +11.5   0         0      4,223         ``release_1_2.rst``
 S28    622bc47   all four    make signoff     +27.6     0       +8.7    0         0      4,223         ``release_1_2.rst``
+S29    0447d0e   all four    release          +27.6     0       +8.7    0         0      --            ``release_1_2.rst``
 =====  ========  ==========  ===============  ========  ======  ======  ========  =====  ============  ==============================
 
 (*) The top's design area counts the four partitions as macros.

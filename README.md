@@ -44,11 +44,16 @@ in. Revision A1 is made again by the metal-only patch on the new A0
 partition (32 spare cells, 17 of them SLVT, and 199 reconnected pins) and
 keeps +26.8 ps of setup and +11.6 ps of hold in the flow's extraction.
 
-Release 1.2 is made from the commit that records run S28; its release
-runs are run S29 (`runs/release_1_2.rst`). Release 1.1 is made from
-commit 2127bc2 and rebuilds from it with `make signoff` at 0.833 ns; its
-sign-off stands in its own run records (S24, S25). Release 1.0 is made from
-commit 9a4224c and rebuilds from commit 48a4dad.
+Release 1.2 is made from commit 0447d0e. Its release runs (`signoff run
+--release`, run S29) pass for the partition and the top of A0 and for the
+partition of A1; the top of A1 fails its release run on the open item
+alone (`goals:cells_moved`, not measured), since a release admits no open
+item.
+
+Release 1.1 is made from commit 2127bc2 and rebuilds from it with `make`
+at 0.833 ns. Its sign-off stands in its own run records (S24, S25), since
+the locked limits now give 0.769 ns. Release 1.0 is made from commit
+9a4224c and rebuilds from commit 48a4dad.
 
 ## Targets and results
 
