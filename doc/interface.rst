@@ -21,10 +21,11 @@ needs, and the reference model follows it.
 All times below count rising edges of ``clk``. "Sampled at edge n" means that
 the value on the pin just before rising edge n is taken.
 
-The document covers revisions A0 and A1. The two differ only in the
-overdraw rule (section 3) and the LENGTH register (section 4.2), and the
-text names the revision wherever they differ. Everything else holds for
-both.
+The document covers revisions A0, A1 and A2. A0 and A1 differ only in the
+overdraw rule (section 3) and the LENGTH register (section 4.2). A2 is A1
+with packet mode, bit 1 of LENGTH (section 4.2), and equals A1 at the pins
+while that bit is 0. The text names the revision wherever they differ.
+Everything else holds for all three.
 
 2 Ports
 =======
@@ -50,7 +51,7 @@ Port                   Width  Dir       Meaning
 ``resg_color``         2      out       green 0, yellow 1, red 2
 ``resg_meter``         9      out       meter index of the descriptor
 ``resg_port``          4      out       port of the descriptor
-``resg_bytes``         16     out       wire bytes charged (specification, section 3.1)
+``resg_bytes``         16     out       bytes charged: wire bytes (specification, section 3.1), or 64 a frame in packet mode (A2)
 ``reg_req``            1      in        register request level
 ``reg_write``          1      in        1 for a write
 ``reg_addr``           16     in        64-bit word address
@@ -131,14 +132,14 @@ frame, and ``b'`` is a bucket credited to the packet's tick (``tc'`` or
 Revision  A credited bucket conforms                           Lowest stored bucket
 ========  ===================================================  =============================================
 A0        if it holds at least the frame (``b' >= B256``)      0
-A1        while it is at least zero (``b' >= 0``)              ``-B256``, since the debit may take it below
+A1, A2    while it is at least zero (``b' >= 0``)              ``-B256``, since the debit may take it below
                                                                zero
 ========  ===================================================  =============================================
 
 A packet is red if the peak bucket does not conform, else yellow if the
 committed bucket does not conform, else green, and the debits are the same
-in both revisions. In revision A1 ``B`` also depends on the LENGTH
-register.
+in every revision. In revisions A1 and A2 ``B`` also depends on the
+LENGTH register, and in A2's packet mode ``B`` is 64 for every frame.
 
 4 Register map
 ==============
@@ -174,6 +175,7 @@ Address            Name        Kind  Fields
 ``0x0410``         CONTROL     RW    ``[8:0] tick_cycles``
 ``0x0411``         LENGTH      RES   revision A0: reserved
 ``0x0411``         LENGTH      RW    revision A1: ``[0] fcs``
+``0x0411``         LENGTH      RW    revision A2: ``[1] packets``, ``[0] fcs``
 =================  ==========  ====  =================================================================
 
 The fields behave as follows.
@@ -218,6 +220,21 @@ The fields behave as follows.
   ``B = max(0, length + gap[port] + vlan_adjust + pppoe_adjust - 4 * fcs)``.
   A LENGTH write governs the frames of later slots, as a CONTROL write
   does.
+- LENGTH in revision A2: ``fcs`` as in A1, and ``packets`` (bit 1, reset
+  0) reads back as written; the other bits read as zero. While
+  ``packets`` is 1 every frame of the partition costs ``B = 64``, whatever
+  its length, gap, tags and ``fcs``: the meter debits 64 and
+  ``resg_bytes`` carries 64. A LENGTH write governs exactly the frames of
+  later slots, both bits together (specification, section 13.1).
+- Rates in packet mode (A2): rates stay in 1/256 unit per tick and bursts
+  in units, with 64 units a frame. A rate of ``R`` frames a second takes
+  ``cir = round(R * 16384 * tick_cycles / f_clk)``: at 1.3 GHz, 1,000,000
+  frames a second is ``cir = 202`` with ``tick_cycles`` at 16 and
+  ``cir = 3226`` at 256, and the step of one unit is 4,959 and 310 frames
+  a second. A burst of ``N`` frames takes ``cbs = 64 x (N - 1)``
+  (likewise ``pbs``): at rate 0 a full bucket of ``cbs`` 0 passes one
+  frame, 64 passes two and 32,767 passes 512, the most. The
+  specification's section 13.2 gives a table.
 
 4.3 Counter registers
 ---------------------
@@ -230,6 +247,11 @@ Address (within the group's space)    Kind  Meaning
 ====================================  ====  ================================================
 ``0x2000 + 16 * color + port``        RW    64-bit sum of ``resg_bytes``, modulo 2^64
 ====================================  ====  ================================================
+
+In revision A2 a frame metered in packet mode adds 64 to its counter, not
+its wire bytes, so a counter that spans a change of ``packets`` holds a
+sum of both units. Clear the group's counters when the mode changes if
+one unit is needed.
 
 A read returns the counter. A write clears it to zero, whatever the data.
 Words with color 3 (``0x2030`` to ``0x203F``) are reserved.
@@ -250,7 +272,7 @@ at least 8 ``clk`` cycles.
   E + 262 the partitions clear every memory (the initialization phase).
 - All meters, rates and counters are zero after the phase, every port holds
   gap 20 with both actions keep, and ``tick_cycles`` is 16. In revision A1
-  ``fcs`` is 0.
+  ``fcs`` is 0, and in revision A2 ``fcs`` and ``packets`` are 0.
 - The tick counts from zero. A descriptor sampled at edge E + 262 + j sees
   tick ``floor(j / 16) mod 65536`` while ``tick_cycles`` keeps its reset value.
 - No register access starts from edge F + 3 until edge E + 262. An access
@@ -332,7 +354,7 @@ RATE write and the sweep on that meter                the sweep does not refresh
                                                       operations, so the result does not depend on the sweep
 packet and the sweep, one meter                       the result never depends on the sweep (specification, section 3.5)
 packet and PORT, CONTROL or LENGTH write              packets ordered after the write use the new value
-                                                      (LENGTH in revision A1)
+                                                      (LENGTH in revisions A1 and A2, both bits together)
 result and counter read, one counter                  the read includes every result ordered ahead of it
 result and counter clear, one counter                 results ordered ahead are cleared, later ones count from zero
 two results on one counter, any distance              both are counted

@@ -159,7 +159,9 @@ are counted up to 4. A refresh that falls due while the count stands at 4 is
 dropped. A refresh taken in a slot removes one from the count, and a slot
 that both takes one and ends with a new one due leaves the count unchanged.
 The first refresh after reset can thus be taken in slot 128, and an idle
-partition refreshes one meter in slots 128, 256, 384 and so on.
+partition refreshes one meter in slots 128, 256, 384 and so on. The sweep
+pointer is meter 0 after reset and moves to the next meter, modulo 512,
+after each refresh.
 
 The bound on the time between two refreshes of one meter follows from the
 slots that the sweep can take (free, not configuration, not held). Since at
@@ -751,8 +753,14 @@ lies within 25 um of a group. The groups are placed after global placement
 with their inputs tied low and their flops on ``clk`` itself, never behind a
 clock gate, so that a spare flop is a sink of the clock tree from the start
 and is clocked in every cycle. A register that a metal-only change builds
-from a spare flop (the LENGTH bit of revision A1) is written in a cycle
-without a packet, when the stage gates are closed. The table below gives the
+from a spare flop is written in a configuration slot, a cycle without a
+packet in P0. That does not keep every stage gate closed on its write
+edge: a LENGTH write in slot ``m`` changes its flops at edge ``m + 1``, the
+edge at which the P2 gate opens for the packet of slot ``m - 1``. The
+``fcs`` bit of revision A1 is read at P1, whose gate is closed at that
+edge, but the ``packets`` bit of revision A2 is read at P2, so its hold
+path from the free-clock flop into the gated P2 leaf is timed and met at
+the fast corner (section 13.3). The table below gives the
 content of a group at each level and the share of the level's cell area
 that the groups take.
 
@@ -1033,3 +1041,142 @@ registers stay within 30 ps of the mean, inside the 38.45 ps (5% of
 0.769 ns) that sign-off allows. Dynamic power grows with the clock, within
 release 1.1's targets (section 8.4). The sweep bound and the timestamp wrap
 are counted in cycles and do not change.
+
+13 Revision A2: packet mode
+===========================
+
+Release 1.3 adds revision A2 to release 1.2. A2 lets a partition meter
+frames instead of bytes, as carriers do for control and signalling
+traffic, and makes the change in metal only on the final layout of
+revision A1. Revisions A0 and A1 of release 1.2 are its base: their RTL,
+scripts, settings and layouts stay as they are, and make rebuilds them
+unchanged. Nothing in A0 was prepared for this change, so A2 fits the
+spares and the slack that release 1.2 left. Every limit and target of
+release 1.2 holds in A2 at 0.769 ns.
+
+13.1 Function
+-------------
+
+Bit 1 of LENGTH (0x0411), ``packets``, resets to 0 and reads back as
+written beside ``fcs`` (bit 0). The other bits read zero.
+
+- While ``packets`` is 1, every packet of the partition costs a fixed
+  ``B = 64``, whatever its length, gap, tags and ``fcs``, so that
+  ``B256 = 16,384``. While it is 0, ``B`` is revision A1's (section 11.1).
+- Operations other than packets (sweep refreshes, register accesses,
+  empty slots) still carry zero bytes.
+- ``B`` is both what the meter debits and what the result's bytes carry.
+  The result of a packet in packet mode carries ``res_bytes`` = 64, and
+  the group's byte counters add 64 for each such frame. A counter that
+  spans a mode change holds a sum of wire bytes and frame units, and
+  software that needs one unit clears the counters when it changes the
+  mode.
+- Marking and debit are A1's (the overdraw rule) with ``B = 64``.
+
+**Where the bit is read.** The bit is read where the P2 bytes register
+loads, the clamp at zero of section 3.1, one stage after ``fcs``, which is
+read where the P1 adjustment loads. For a descriptor sampled at the west
+pins at edge ``n``, ``fcs`` is read at edge ``n + 1`` and ``packets`` at
+edge ``n + 2``. A LENGTH write in configuration slot ``m`` reaches both
+flops at edge ``m + 1``. The packet of slot ``m - 1`` therefore takes both
+old values (``fcs`` at edge ``m``, ``packets`` at edge ``m + 1``, just
+before the flops change), and the packet of slot ``m + 1`` takes both new
+values (edges ``m + 2`` and ``m + 3``). A LENGTH write in slot ``m``
+governs exactly the packets of slots after ``m``, both bits together, as
+a PORT or CONTROL write does. Read at the P3 packet gate instead, the bit
+would take its value of edge ``n + 3``, so the packet of slot ``m - 1``,
+ordered ahead of the write, would already see the new ``packets`` with the
+old ``fcs`` (review case PM-1). A copy of the bit delayed by one register
+is not such a fault: read at edge ``n + 2``, it holds the value of edge
+``n + 1``, which is ``fcs``'s timing and keeps the rule.
+
+With ``packets`` at 0, A2 equals A1 at every pin in function. Each
+partition's scan chains hold one flop more than A1's (section 13.3).
+
+13.2 Rates and bursts in frames
+-------------------------------
+
+Rates stay in 1/256 unit per tick and bursts in units. In packet mode a
+frame is 64 units, so a ``cir`` of 16,384 is one frame a tick and a
+``cbs`` counts 64 units a frame. A rate of ``R`` frames a second takes
+
+``cir = round(R * 16384 * tick_cycles / f_clk)``
+
+and likewise ``pir``. At 1.3 GHz the step of one unit of ``cir`` is 310
+frames a second with ``tick_cycles`` at 256 and 4,959 with it at 16 (4,961
+at the part's 1,300.4 MHz of the bench). The table below gives settings at
+1.3 GHz.
+
+===================  ==============================  ==============================
+Frames a second      ``cir``, ``tick_cycles`` = 16   ``cir``, ``tick_cycles`` = 256
+===================  ==============================  ==============================
+1,000                0 (step 4,959)                  3 (930 metered)
+10,000               2 (9,918 metered)               32 (9,918 metered)
+100,000              20 (99,182 metered)             323 (100,112 metered)
+1,000,000            202 (1,001,740 metered)         3,226 (999,880 metered)
+10,000,000           2,016 (9,997,559 metered)       32,264 (10,000,038 metered)
+100,000,000          20,165 (100,000,381 metered)    above the field (at most 20.3 M)
+===================  ==============================  ==============================
+
+Under A1's overdraw rule a frame conforms while its credited bucket is at
+least zero, and its debit may take the bucket down to -64. At rate 0 with a
+full bucket, a burst of ``bs`` bytes in units therefore passes
+``floor(bs / 64) + 1`` frames: a burst of ``N`` frames takes
+``cbs = 64 x (N - 1)`` (likewise ``pbs``), a burst of 0 passes one frame,
+64 passes two, and the largest, 32,767, passes 512, the 512th seeing 63
+and leaving -1 (review case PM-2). Bursts above 32,767 are taken as 32,767
+(section 2.2), so 512 frames is the longest burst.
+
+**Why 64.** A constant cost changes no width and no adder. With cost 1,
+the step at the longest tick would be 19,836 frames a second, too coarse
+for control traffic. With cost 256, bursts would end at 128 frames. 64
+gives a step of 310 frames a second and bursts of up to 512 frames. And
+``B = 64`` sets one bit of the P2 bytes register and clears the others,
+so that the patch acts where the datapath already clears every bit of
+``B`` under one condition, the clamp at zero, with a few gates rather
+than one for each bit.
+
+13.3 Patch
+----------
+
+A2 is made by a metal-only patch on A1's final partition database, in the
+same way as A1 (section 11). No cell is added, moved, resized or removed,
+only spare cells are connected, and every layer below M1 equals A0's. The
+patch is written by ``eco/partition_patch_a2.py`` from A1's final netlist
+and the synthesized RTL patched for A1 and A2, and, as A1's, names no net
+of synthesis: it finds each net by its function.
+
+- The flop. A spare scan flop on the free clock leaf that it was placed on
+  holds ``packets``, with the next value ``reset ? 0 : write ? wdata[1] :
+  packets`` from the LENGTH write that A1 formed, through NAND2, OR2 and
+  AND2 gates as A1's LENGTH flop. It joins a scan chain between the two
+  nearest chained flops that are on the free clock like itself, as A1's
+  LENGTH flop does, so the clock tree, its insertion and its skew are
+  A1's.
+- Read-back. Bit 1 of the read data register gains the term ``register
+  read & LENGTH & ~PORT & packets``, from A1's read select.
+- The clamp. The P2 bytes register loads ``total[15] ? 0 : total[14:0]``
+  in A1. The patch finds the nets that carry the clamp's condition into
+  the register's bits, in either polarity, and puts ``packets`` onto
+  each, so that every bit clears in packet mode, and bit 6 then gains
+  ``| packets``.
+
+The sign of the P2 adder is the clamp's condition and its latest net, so
+the gates of the clamp lengthen the paths into the P2 bytes register. The
+paths into ``cfg_rdata[1]`` and the flop's own write paths are the others
+that change. The bit can change on the edge at which the P2 gate opens for
+the packet of slot ``m - 1``, so the hold path from the free-clock flop
+into the gated P2 leaf is checked at the fast corner (section 10 is
+corrected for this bit).
+
+13.4 Timing and verification
+----------------------------
+
+The patch is simulated against the synthesized A2 RTL before it is
+written. Sign-off and the equivalence checker prove A2's final netlist
+equal to the RTL patched by A1's and A2's patches, the latter from the
+reset as for A1. The bench is release 1.0's held bench with A1's patch
+and a patch of A2's own, whose tests are written from this specification
+by another author than the patches'. Scan shift through every chain, the
+four-state run, flat timing, the base-layer comparison and every own check
+run on A2 as on A1.
