@@ -48,6 +48,7 @@ include tools/tools.mk
 -include flow/flow.mk
 include checks/checks.mk
 include eco/eco.mk
+include eco/a2.mk
 include flow/handoff.mk
 
 # -----------------------------------------------------------------------------
@@ -101,18 +102,21 @@ ci-early: ci-flow synth-top
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
-# Both levels and both revisions from the committed files to GDS and views,
+# Both levels and every revision from the committed files to GDS and views,
 # the whole sign-off run of each, then the project's own checks of each
 # revision. Every step runs, and the target fails at the end if any one
 # failed.
+SIGNOFF_CONFIGS := meter_partition meter_top meter_partition_a1 meter_top_a1 meter_partition_a2 meter_top_a2
+
 .PHONY: signoff
-signoff: views a1
+signoff: views a1 a2
 	@status=0; \
-	for config in meter_partition meter_top meter_partition_a1 meter_top_a1; do \
+	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k checks-a1 || status=1; \
+	$(MAKE) -k checks-a2 || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------

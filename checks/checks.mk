@@ -170,11 +170,25 @@ fault-sweep-from-last:
 	else echo "PASS $@: the search failed as planted"; fi
 
 # -----------------------------------------------------------------------------
+# Four-state run
+# -----------------------------------------------------------------------------
+# The RTL of a revision from power-up, every variable unknown, through both
+# resets and the memory initialization.
+FOUR_STATE_RTL ?= rtl
+
+.PHONY: check-four-state
+check-four-state:
+	@$(call run_check,$(CHECKS)/four_state/xcheck.log, \
+	  sh -c 'sh tools/xcheck.sh $(abspath $(FOUR_STATE_RTL)) $(abspath $(CHECKS)/four_state/work) \
+	  && echo "PASS four-state run of $(FOUR_STATE_RTL)"')
+
+# -----------------------------------------------------------------------------
 # Clock gating
 # -----------------------------------------------------------------------------
-# Share of flops behind a clock gate on the final layout, spares aside. The
-# free-clock limits are the flops that the specification lists by name as
-# left ungated (section 8.2).
+# Share of flops behind a clock gate on the final layout, unused spares
+# aside. The free-clock limits are the flops that the specification lists
+# by name as left ungated (section 8.2), and a metal-only revision adds the
+# spare flops that it connects.
 GATED_SHARE_MIN        ?= 95.0
 GATED_UNGATED_PARTITION ?= 51
 GATED_UNGATED_TOP       ?= 67
@@ -273,9 +287,9 @@ check-base-layers-top:
 CHECKS_CHEAP := check-utilization check-vt-partition check-scan-partition
 CHECKS_ALL   := check-insertion check-clock-slew check-vt check-utilization check-channels \
                 check-spares check-flat-timing check-scan check-ir check-idle-power power-partial \
-                check-gated-share check-sweep-bound
+                check-gated-share check-sweep-bound check-four-state
 
-.PHONY: checks checks-cheap checks-a1
+.PHONY: checks checks-cheap checks-a1 checks-a2
 checks:       $(CHECKS_ALL)
 checks-cheap: $(CHECKS_CHEAP)
 
@@ -283,7 +297,8 @@ checks-cheap: $(CHECKS_CHEAP)
 # reports, the flow's extraction for the clock trees and sign-off's for
 # flat timing, and the base layers against A0.
 CHECKS_A1     := check-insertion check-clock-slew check-spares check-flat-timing check-scan check-ir \
-                 check-base-layers check-idle-power power-partial check-gated-share check-a1-margins
+                 check-base-layers check-idle-power power-partial check-gated-share check-a1-margins \
+                 check-four-state
 A1_CHECK_VARS := CHECKS=$(BUILD)/checks_a1 POWER_WORK=$(BUILD)/power_activity_a1 \
   POWER_BENCH='$(BUILD)/a1/model/meter_model_pkg.sv $(BUILD)/a1/tb/meter_check_pkg.sv $(BUILD)/a1/tb/meter_tb.sv' \
   PARTITION_CHECK_DB=$(BUILD)/meter_partition_a1/final/final.odb TOP_CHECK_DB=$(BUILD)/meter_top_a1/final/final.odb \
@@ -291,10 +306,29 @@ A1_CHECK_VARS := CHECKS=$(BUILD)/checks_a1 POWER_WORK=$(BUILD)/power_activity_a1
   PARTITION_CHECK_VIEWS=$(BUILD)/meter_partition_a1/views/meter_partition_CORNER.lib \
   PARTITION_CHECK_SPEF=$(BUILD)/meter_partition_a1/final/final.spef TOP_CHECK_SPEF=$(BUILD)/meter_top_a1/final/final.spef \
   PARTITION=$(BUILD)/meter_partition_a1 TOP=$(BUILD)/meter_top_a1 \
-  PARTITION_SIGNOFF=$(BUILD)/signoff/meter_partition_a1 TOP_SIGNOFF=$(BUILD)/signoff/meter_top_a1
+  PARTITION_SIGNOFF=$(BUILD)/signoff/meter_partition_a1 TOP_SIGNOFF=$(BUILD)/signoff/meter_top_a1 \
+  FOUR_STATE_RTL=$(BUILD)/a1/rtl GATED_UNGATED_PARTITION=52
 
 checks-a1:
 	$(MAKE) -k $(CHECKS_A1) $(A1_CHECK_VARS)
+
+# Revision A2: A1's checks on A2's layouts, with the base layers against A0
+# and no margin table of its own.
+CHECKS_A2     := check-insertion check-clock-slew check-spares check-flat-timing check-scan check-ir \
+                 check-base-layers check-idle-power power-partial check-gated-share check-four-state
+A2_CHECK_VARS := CHECKS=$(BUILD)/checks_a2 POWER_WORK=$(BUILD)/power_activity_a2 \
+  POWER_BENCH='$(BUILD)/a2/model/meter_model_pkg.sv $(BUILD)/a2/tb/meter_check_pkg.sv $(BUILD)/a2/tb/meter_tb.sv' \
+  PARTITION_CHECK_DB=$(BUILD)/meter_partition_a2/final/final.odb TOP_CHECK_DB=$(BUILD)/meter_top_a2/final/final.odb \
+  PARTITION_CHECK_NETLIST=$(BUILD)/meter_partition_a2/final/final.v TOP_CHECK_NETLIST=$(BUILD)/meter_top_a2/final/final.v \
+  PARTITION_CHECK_VIEWS=$(BUILD)/meter_partition_a2/views/meter_partition_CORNER.lib \
+  PARTITION_CHECK_SPEF=$(BUILD)/meter_partition_a2/final/final.spef TOP_CHECK_SPEF=$(BUILD)/meter_top_a2/final/final.spef \
+  PARTITION=$(BUILD)/meter_partition_a2 TOP=$(BUILD)/meter_top_a2 \
+  PARTITION_SIGNOFF=$(BUILD)/signoff/meter_partition_a2 TOP_SIGNOFF=$(BUILD)/signoff/meter_top_a2 \
+  PARTITION_BASE_A1_GDS=$(BUILD)/meter_partition_a2/final/final.gds TOP_BASE_A1_GDS=$(BUILD)/meter_top_a2/final/final.gds \
+  FOUR_STATE_RTL=$(BUILD)/a2/rtl GATED_UNGATED_PARTITION=53
+
+checks-a2:
+	$(MAKE) -k $(CHECKS_A2) $(A2_CHECK_VARS)
 
 # -----------------------------------------------------------------------------
 # Planted faults

@@ -38,6 +38,15 @@ proc clock_source {iterm} {
   return undriven
 }
 
+proc output_connected {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # -----------------------------------------------------------------------------
 # Count
 # -----------------------------------------------------------------------------
@@ -47,8 +56,12 @@ set ungated {}
 set strange {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]] \
-      || [string match spare_* [$inst getName]]} {
+  if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+    continue
+  }
+
+  # A spare flop counts once a metal-only change has connected its output
+  if {[string match spare_* [$inst getName]] && ![output_connected $inst]} {
     continue
   }
   incr flops

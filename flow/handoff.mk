@@ -1,5 +1,5 @@
 # =============================================================================
-# handoff.mk : hand-off views of both levels and both revisions
+# handoff.mk : hand-off views of both levels and every revision
 # =============================================================================
 
 HANDOFF         := $(BUILD)/handoff
@@ -29,6 +29,7 @@ endef
 
 $(eval $(call top_views,meter_top,meter_partition))
 $(eval $(call top_views,meter_top_a1,meter_partition_a1))
+$(eval $(call top_views,meter_top_a2,meter_partition_a2))
 
 # -----------------------------------------------------------------------------
 # Hand-off folders
@@ -66,9 +67,11 @@ $(eval $(call handoff_folder,meter_partition,a0,meter_partition))
 $(eval $(call handoff_folder,meter_partition,a1,meter_partition_a1))
 $(eval $(call handoff_folder,meter_top,a0,meter_top))
 $(eval $(call handoff_folder,meter_top,a1,meter_top_a1))
+$(eval $(call handoff_folder,meter_partition,a2,meter_partition_a2))
+$(eval $(call handoff_folder,meter_top,a2,meter_top_a2))
 
-HANDOFF_FILES := $(foreach folder,meter_partition/a0 meter_partition/a1 meter_top/a0 meter_top/a1, \
-                   $(HANDOFF)/$(folder)/SHA256SUMS)
+HANDOFF_FILES := $(foreach folder,meter_partition/a0 meter_partition/a1 meter_top/a0 meter_top/a1 \
+                   meter_partition/a2 meter_top/a2,$(HANDOFF)/$(folder)/SHA256SUMS)
 
 # -----------------------------------------------------------------------------
 # Targets
@@ -76,5 +79,5 @@ HANDOFF_FILES := $(foreach folder,meter_partition/a0 meter_partition/a1 meter_to
 # views keeps the build folders' own views and adds the hand-off folders.
 .PHONY: views-a0 top-views
 views-a0: $(HANDOFF)/meter_partition/a0/SHA256SUMS $(HANDOFF)/meter_top/a0/SHA256SUMS
-top-views: $(call top_view_files,meter_top) $(call top_view_files,meter_top_a1)
+top-views: $(call top_view_files,meter_top) $(call top_view_files,meter_top_a1) $(call top_view_files,meter_top_a2)
 views: $(HANDOFF_FILES)
