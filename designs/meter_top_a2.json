@@ -69,15 +69,7 @@
       "+test=reset_clk",
       "+test=reset_reg",
       "+test=reset_both",
-      "+test=revision_a1",
-      "+test=packet_mode",
-      "+test=packet_hits",
-      "+test=packet_slots",
-      "+test=packet_bursts",
-      "+test=packet_registers",
-      "+test=packet_counters",
-      "+test=packet_sweep",
-      "+test=packet_reset"
+      "+test=revision_a2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -771,7 +771,7 @@ diff -ruN a/tb/meter_tb.sv b/tb/meter_tb.sv
      $finish;
    end
  
-@@ -2313,6 +3019,24 @@
+@@ -2313,6 +3019,26 @@
          test_overdraw();
          test_fcs();
        end
@@ -784,6 +784,8 @@ diff -ruN a/tb/meter_tb.sv b/tb/meter_tb.sv
 +      "packet_sweep":     test_packet_sweep();
 +      "packet_reset":     test_packet_reset();
 +      "revision_a2": begin
++        test_overdraw();
++        test_fcs();
 +        test_packet_mode();
 +        test_packet_hits();
 +        test_packet_slots();
@@ -796,7 +798,7 @@ diff -ruN a/tb/meter_tb.sv b/tb/meter_tb.sv
        default:      fail($sformatf("unknown test %s", test_name));
      endcase
      drain();
-@@ -2363,6 +3087,9 @@
+@@ -2363,6 +3089,9 @@
      end
      else begin
        $display("BENCH FAIL %0d failures", failure_count);
