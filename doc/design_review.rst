@@ -20,7 +20,9 @@ in the same way, and the specification's sections on slots, sweep,
 pipeline, loop, clocking and power were then worked through once more by a
 reviewer with no part in them (rows RR, section 3). The plan of release 1.2
 (the 1.3 GHz speed grade) and the specification's sections written from it
-were reviewed in the same way (rows SG, section 4). Each row
+were reviewed in the same way (rows SG, section 4), and so were the plan
+of release 1.3 (revision A2, packet mode) and the specification's and
+interface's sections written from it (rows PM, section 5). Each row
 below gives the failing case, its severity, the fix that the specification
 now holds, and the bench run or flow run that covers it. Bench runs are named
 by their plusargs (``test=NAME``).
@@ -221,3 +223,68 @@ so it is not split
 that a rate counted per tick of ``clk`` cycles meters 8.3% more bytes a
 second at 1.3 GHz and give the settings for the faster part. The
 port-register window at 0.769 ns is 38.45 ps, and the 30 ps target stands.
+
+5 Release 1.3
+=============
+
+The findings on the plan of release 1.3 (PM-1 and PM-2), of the author of
+the A2 bench, who worked from the specification alone (PM-3 to PM-5), and
+of a reviewer with no part in the changed sections, who worked concrete
+cases through them and through the A2 RTL (PM-6 to PM-13), are listed in
+the table below with one of the flow's own (PM-14). The reviewer found no
+fault in the function that the sections describe: the slot rule, bursts
+of 0 to 40,000 at rate 0, every setting of the rate table, the result's
+bytes and counters, ``fcs`` with the clamp, the read-back and both resets
+came out as the text states, in a simulation of the A2 RTL.
+
+======  ============================================  ========  ====================================================  ===================================
+Case    Failing case                                  Severity  Fix                                                   Cover
+======  ============================================  ========  ====================================================  ===================================
+PM-1    read where ``p3_bytes`` loads (edge n + 3),   serious   the bit is read where the P2 bytes register loads     ``test=revision_a2`` (its slot
+        ``packets`` already reaches the packet of               (edge n + 2), so slot m - 1 takes both old values     case); planted fault
+        slot m - 1, ordered ahead of a LENGTH write             and slot m + 1 both new ones (specification section   ``packets_read_late``
+        in slot m, with the old ``fcs``                         13.1)
+PM-2    with ``cbs`` 32,767, rate 0 and full          serious   a burst of N frames takes ``cbs`` = 64 x (N - 1), at  ``test=revision_a2`` (bursts of 0,
+        buckets, A1's overdraw passes 512 frames,               most 512 frames (specification section 13.2,          64 and 32,767); planted fault
+        not 511, and ``cbs`` = 64 x N passes N + 1              interface, integration notes)                         ``packet_cost_65``
+PM-3    A1's own LENGTH test writes random data, so   serious   LENGTH's other bits must be written as zero           ``test=revision_a2``, which runs
+        bit 1 turns packet mode on in A2 and five of            (specification section 13.1, interface); A2's bench   A1's tests first
+        its checks fail; A1 software may do the same            keeps bit 1 clear in A1's test
+PM-4    a copy of the bit delayed by one register     minor     the late read is stated as the bit's value of edge n  planted fault ``packets_read_late``
+        was taken for the late read of PM-1, but it             + 3; the planted fault applies the bit at the
+        reads the value of edge n + 1, as ``fcs``               register's output
+        does, and keeps the rule
+PM-5    the sweep pointer's value after reset was     minor     section 3.5: meter 0 after reset                      ``test=revision_a2`` (sweep case),
+        not stated, though a bench case rests on it                                                                   ``test=sweep_hold``
+PM-6    section 13.3 gave more than 300 ps and 100    serious   the slack of every changed endpoint before and        sign-off of A2; the table of
+        ps for the flop's write paths and                       after, from sign-off, in a table written by           section 13.3
+        ``cfg_rdata[1]``; sign-off gives 260.8 and              ``eco/endpoint_table.py``
+        90.6 ps, and the P2 bytes register keeps
+        42.7 ps, not stated
+PM-7    a change of ``packets`` rescales nothing: a   serious   software writes the RATE and STATE words anew when    none (text)
+        ``cir`` of 3,938 set for 10 Gb/s meters 19.5            it changes the mode (specification section 13.1,
+        M frames a second, and a ``cbs`` of 1,500               interface, integration notes)
+        bytes passes 24 frames
+PM-8    the cell list named 13 of the 14 spares (no   minor     list completed; the write OR2 is SLVT, the only kind  the patch report of run F10
+        read-back OR2) and called the write gates
+        RVT, though the groups hold no RVT OR2
+PM-9    statements still written for A1 alone:        minor     each names A1 and A2                                  none (text)
+        negative STATE reads, the bucket floor, a
+        counter adding wire bytes, the free-clock
+        flops
+PM-10   "as a PORT or CONTROL write" brought back     minor     compared with a PORT write only, in section 13.1 and  none (text)
+        the CONTROL comparison of AR-4, since a                 the interface
+        CONTROL write governs the divider in its own
+        slot
+PM-11   slot m and edge m + 1 were used without       minor     section 13.1 states the counting (section 3.5)        none (text)
+        saying that edges are counted as slots are
+PM-12   "each chain is one flop longer"; only the     minor     wording of sections 13.1 and 13.3                     ``check-scan`` of A2 (chain
+        chain that takes the flop grows, and the                                                                      lengths)
+        tree is A1's because the flop stays on its
+        leaf
+PM-13   section 10 gave release 1.1's groups (top     minor     release 1.2's figures (run S28)                       ``check-spares`` of S28
+        20, 2.07%; partition 2.09%) where release
+        1.2 has 21 top groups (2.16%) and 2.07%
+PM-14   the A2 bench listed 20 runs, where sign-off   minor     ``test=revision_a2`` runs A1's tests and the eight    sign-off's design check (run S30)
+        allows twelve                                           packet tests in one run, beside the eleven held runs
+======  ============================================  ========  ====================================================  ===================================

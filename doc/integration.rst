@@ -251,7 +251,7 @@ power is set by the clock trees up to the gates and by leakage.
 
 ``make views`` writes one folder for each level and revision,
 ``build/handoff/LEVEL/REVISION/``, where LEVEL is ``meter_partition`` or
-``meter_top`` and REVISION is ``a0`` or ``a1``. The files of a folder are
+``meter_top`` and REVISION is ``a0``, ``a1`` or ``a2``. The files of a folder are
 listed in the table below, with L for the level.
 
 ======================================================  ============================================================
@@ -312,13 +312,15 @@ stage whose inputs changed.
 ========================  ============================================================================
 Target                    Result
 ========================  ============================================================================
-``make views``            all four folders, and the build folders' own views that ``make signoff``
+``make views``            all six folders, and the build folders' own views that ``make signoff``
                           reads
 ``make views-a0``         the two folders of revision A0
-``make top-views``        the top's abstract and timing models of both revisions, in
-                          ``build/meter_top/views`` and ``build/meter_top_a1/views``
+``make top-views``        the top's abstract and timing models of every revision, in
+                          ``build/meter_top/views``, ``build/meter_top_a1/views`` and
+                          ``build/meter_top_a2/views``
 ``make partition-views``  the abstract and timing models of the A0 partition
 ``make a1``               the A1 layouts of both levels
+``make a2``               the A2 layouts of both levels
 ========================  ============================================================================
 
 Every folder and the top's views follow content stamps. A folder is
@@ -329,45 +331,62 @@ then whole.
 ===========
 
 Revision A1 is a metal-only patch on the final layout of revision A0
-(specification, section 11). The table below gives what changes.
+(specification, section 11), and revision A2 a metal-only patch on the
+final layout of A1 (specification, section 13). The table below gives
+what changes.
 
-==================  =============================================  ====================================================
-Item                A0                                             A1
-==================  =============================================  ====================================================
-Overdraw rule       a packet conforms to a bucket that holds at    a packet conforms while its credited bucket is at
-                    least its bytes, and buckets stay at zero or   least zero, and the debit may take the bucket down
-                    above                                          to ``-B256``
-LENGTH (0x0411)     reserved, reads zero                           bit 0 removes 4 bytes from the wire bytes of every
-                                                                   frame of the partition, reset 0
-Partition layout                                                   spare cells connected and the touched nets
-                                                                   rerouted, no cell added, moved, resized or removed
-Top layout                                                         A0's top database with A1's partitions merged in
-==================  =============================================  ====================================================
+==================  ==================================  ==================================  ==================================
+Item                A0                                  A1                                  A2
+==================  ==================================  ==================================  ==================================
+Overdraw rule       a packet conforms to a bucket       a packet conforms while its         as A1
+                    that holds at least its bytes, and  credited bucket is at least zero,
+                    buckets stay at zero or above       and the debit may take the bucket
+                                                        down to ``-B256``
+LENGTH (0x0411)     reserved, reads zero                bit 0 removes 4 bytes from the      bit 0 as A1; bit 1 makes every
+                                                        wire bytes of every frame of the    frame of the partition cost 64,
+                                                        partition, reset 0                  reset 0
+Partition layout                                        spare cells connected and the       spare cells connected on A1's
+                                                        touched nets rerouted, no cell      layout in the same way
+                                                        added, moved, resized or removed
+Top layout                                              A0's top database with A1's         A0's top database with A2's
+                                                        partitions merged in                partitions merged in
+==================  ==================================  ==================================  ==================================
 
 The register fields and the order of a LENGTH write against the packets
-are given in the interface document. The table below gives which files of
-a hand-off folder differ between the revisions. Every file not listed is
-the same in both.
+are given in the interface document. In A2's packet mode, rates stay in
+1/256 unit per tick and bursts in units, with 64 units a frame:
+``cir = round(R * 16384 * tick_cycles / f_clk)`` for ``R`` frames a
+second, 202 for a million frames a second at a ``tick_cycles`` of 16 on
+the 1.3 GHz part, and ``cbs = 64 x (N - 1)`` for a burst of ``N`` frames,
+512 at most. A change of the mode rescales no rate, burst or bucket, so
+the configuration writes the RATE and STATE words of the partition's
+meters anew. The byte counters then add 64 for each frame metered in
+packet mode, so a counter that spans a change of the mode holds a sum of
+wire bytes and frame units; the configuration clears a group's counters
+when it changes the mode, where one unit is needed.
+
+The table below gives which files of a hand-off folder differ from the
+revision before. Every file not listed is the same.
 
 =========  ==============================================================================
-Level      Files that differ between A0 and A1
+Level      Files that differ from the revision before (A1 from A0, A2 from A1)
 =========  ==============================================================================
 Partition  GDS, netlist, the three timing models, the three SPEF files and the timed SDC
 Top        GDS and the three timing models
 =========  ==============================================================================
 
-The top's netlist is the same in both revisions, so a flat netlist of A1
-takes the partition's A1 netlist with it.
+The top's netlist is the same in every revision, so a flat netlist of A1
+or A2 takes the partition's netlist of that revision with it.
 
 8 Open items
 ============
 
-- The top of revision A1 is not signed off on one item: no start that
-  sign-off's frozen check accepts measures cell movement on A0's unchanged
-  top (A0's DEF is refused as identical, A0's netlist carries no places,
-  and A0's database cannot be read), so its release run fails on that item
-  alone. The base-layer comparison of the merged streams (0 differences)
-  stands in.
+- The tops of revisions A1 and A2 are not signed off on one item: no
+  start that sign-off's frozen check accepts measures cell movement on
+  A0's unchanged top (A0's or A1's DEF is refused as identical, their
+  netlists carry no places, and A0's database cannot be read), so their
+  release runs fail on that item alone. The base-layer comparison of the
+  merged streams (0 differences) stands in.
 - The memory macros are empty cells in both streams, because their models
   ship without a layout. The memory layouts must be merged before the
   chip's own DRC and LVS.

@@ -184,8 +184,8 @@ The fields behave as follows.
   would be, with no debit, the credited buckets and the current tick are
   written back, and that word is returned. Repeated reads within one tick
   therefore return the same word. ``tc`` and ``tp`` are never negative in
-  revision A0. In revision A1 a read can return a negative bucket, down to
-  ``-B256`` of the frame that was last debited from it.
+  revision A0. In revisions A1 and A2 a read can return a negative bucket,
+  down to ``-B256`` of the frame that was last debited from it.
 - STATE write: ``tc`` and ``tp`` are replaced by ``wdata[63:40]`` and
   ``wdata[39:16]``, ``ts`` is set to the current tick, and ``wdata[15:0]``
   is ignored. A bucket written above its burst is brought down to the burst
@@ -218,14 +218,17 @@ The fields behave as follows.
   other bits read as zero. While it is 1, 4 bytes are taken from the wire
   bytes of every frame of the partition before the clamp at zero, so that
   ``B = max(0, length + gap[port] + vlan_adjust + pppoe_adjust - 4 * fcs)``.
-  A LENGTH write governs the frames of later slots, as a CONTROL write
-  does.
+  A LENGTH write governs the frames of later slots, as a PORT write does.
 - LENGTH in revision A2: ``fcs`` as in A1, and ``packets`` (bit 1, reset
   0) reads back as written; the other bits read as zero. While
   ``packets`` is 1 every frame of the partition costs ``B = 64``, whatever
   its length, gap, tags and ``fcs``: the meter debits 64 and
   ``resg_bytes`` carries 64. A LENGTH write governs exactly the frames of
-  later slots, both bits together (specification, section 13.1).
+  later slots, both bits together (specification, section 13.1). The
+  other bits must be written as zero, since software written for A1 that
+  writes bit 1 as one turns packet mode on. A change of ``packets``
+  rescales no rate, burst or bucket: write the RATE and STATE words of the
+  partition's meters anew in the new unit.
 - Rates in packet mode (A2): rates stay in 1/256 unit per tick and bursts
   in units, with 64 units a frame. A rate of ``R`` frames a second takes
   ``cir = round(R * 16384 * tick_cycles / f_clk)``: at 1.3 GHz, 1,000,000

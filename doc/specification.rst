@@ -138,9 +138,9 @@ The meter is written back with the new buckets and ``ts = now``. A sweep
 refresh and a STATE read write back ``tc'``, ``tp'`` and ``now``. A STATE
 write stores the written buckets and ``now``. Every stored bucket fits 24
 bits: a credited bucket is at most 0x7FFF00, and after a debit it is at
-least 0 in revision A0 and at least ``-B256`` in revision A1.
+least 0 in revision A0 and at least ``-B256`` in revisions A1 and A2.
 
-The credit clamp is exact for every bucket that either revision can leave.
+The credit clamp is exact for every bucket that any revision can leave.
 Refilling the A1 floor of -16,458 bytes to the largest burst takes 49,225
 bytes, below the 65,535.996 bytes of the clamp.
 
@@ -160,8 +160,7 @@ dropped. A refresh taken in a slot removes one from the count, and a slot
 that both takes one and ends with a new one due leaves the count unchanged.
 The first refresh after reset can thus be taken in slot 128, and an idle
 partition refreshes one meter in slots 128, 256, 384 and so on. The sweep
-pointer is meter 0 after reset and moves to the next meter, modulo 512,
-after each refresh.
+pointer is meter 0 after reset.
 
 The bound on the time between two refreshes of one meter follows from the
 slots that the sweep can take (free, not configuration, not held). Since at
@@ -333,7 +332,7 @@ strip, one register stage per partition, with one access outstanding.
 -----------------
 
 Each group has one counter unit, a 64-word register file with words
-``{color[1:0], port[3:0]}``. Every result adds its wire bytes to its word by
+``{color[1:0], port[3:0]}``. Every result adds its bytes to its word by
 a read, add and write, with the adder output forwarded to the next updates
 of the same word, so that a counter hit in every cycle stays exact. Register
 reads and clears use cycles without a result. Results are registered once
@@ -497,8 +496,8 @@ group of 4 or more flops that is loaded for some operations only. That size
 is a choice with margin over both break-even points, since a gate also adds
 a tree pin, an enable path with its own setup and a cell to place beside its
 flops. Groups of 3 or fewer and registers that load in every cycle stay on
-the free clock. The one other flop on the free clock by design is the
-LENGTH bit of revision A1, a spare flop (section 11).
+the free clock. The other flops on the free clock by design are the
+LENGTH bits of revisions A1 and A2, spare flops (sections 11 and 13).
 
 A gated group with a reset value takes the reset into its enable (``write
 | ~rst_n``), so that every reset restores it even when no write occurs. A
@@ -762,14 +761,14 @@ edge, but the ``packets`` bit of revision A2 is read at P2, so its hold
 path from the free-clock flop into the gated P2 leaf is timed and met at
 the fast corner (section 13.3). The table below gives the
 content of a group at each level and the share of the level's cell area
-that the groups take.
+that the groups take on the final layouts of release 1.2 (run S28).
 
 ==========  =====================================================  ========  ======
 Level       Group                                                  Groups    Share
 ==========  =====================================================  ========  ======
-Partition   2 NAND2, 2 NOR2, AND2, OR2, XOR2, 2 AO22, AOI22,       15        2.09%
+Partition   2 NAND2, 2 NOR2, AND2, OR2, XOR2, 2 AO22, AOI22,       15        2.07%
             OAI22, 2 INV, BUF, 2 SDFH, TIEHI, TIELO
-Top         NAND2, NOR2, AND2, OR2, XOR2, AO22, AOI22, 2 INV,      20        2.07%
+Top         NAND2, NOR2, AND2, OR2, XOR2, AO22, AOI22, 2 INV,      21        2.16%
             BUF, 2 SDFH, TIEHI, TIELO
 ==========  =====================================================  ========  ======
 
@@ -1077,21 +1076,31 @@ written beside ``fcs`` (bit 0). The other bits read zero.
 loads, the clamp at zero of section 3.1, one stage after ``fcs``, which is
 read where the P1 adjustment loads. For a descriptor sampled at the west
 pins at edge ``n``, ``fcs`` is read at edge ``n + 1`` and ``packets`` at
-edge ``n + 2``. A LENGTH write in configuration slot ``m`` reaches both
-flops at edge ``m + 1``. The packet of slot ``m - 1`` therefore takes both
+edge ``n + 2``. Edges are counted here as slots are (section 3.5), so slot
+``m`` is that of the descriptor sampled at edge ``m``. A LENGTH write in
+configuration slot ``m`` reaches both flops at edge ``m + 1``. The packet of slot ``m - 1`` therefore takes both
 old values (``fcs`` at edge ``m``, ``packets`` at edge ``m + 1``, just
 before the flops change), and the packet of slot ``m + 1`` takes both new
 values (edges ``m + 2`` and ``m + 3``). A LENGTH write in slot ``m``
 governs exactly the packets of slots after ``m``, both bits together, as
-a PORT or CONTROL write does. Read at the P3 packet gate instead, the bit
+a PORT write does. Read at the P3 packet gate instead, the bit
 would take its value of edge ``n + 3``, so the packet of slot ``m - 1``,
 ordered ahead of the write, would already see the new ``packets`` with the
 old ``fcs`` (review case PM-1). A copy of the bit delayed by one register
 is not such a fault: read at edge ``n + 2``, it holds the value of edge
 ``n + 1``, which is ``fcs``'s timing and keeps the rule.
 
-With ``packets`` at 0, A2 equals A1 at every pin in function. Each
-partition's scan chains hold one flop more than A1's (section 13.3).
+With ``packets`` at 0, A2 equals A1 at every pin in function. One scan
+chain of each partition holds one flop more than in A1 (section 13.3).
+LENGTH's other bits must be written as zero: software written for A1
+that writes bit 1 as one turns packet mode on in A2.
+
+A change of ``packets`` rescales nothing. RATE words, bursts and the
+stored buckets are read in the new unit from the first packet after the
+write, so a ``cir`` of 3,938 set for 10 Gb/s at a tick of 16 cycles meters
+19.5 million frames a second in packet mode, and a ``cbs`` of 1,500 bytes
+passes 24 frames. Software that changes the mode writes the RATE and
+STATE words of the partition's meters anew.
 
 13.2 Rates and bursts in frames
 -------------------------------
@@ -1144,30 +1153,76 @@ same way as A1 (section 11). No cell is added, moved, resized or removed,
 only spare cells are connected, and every layer below M1 equals A0's. The
 patch is written by ``eco/partition_patch_a2.py`` from A1's final netlist
 and the synthesized RTL patched for A1 and A2, and, as A1's, names no net
-of synthesis: it finds each net by its function.
+of synthesis: it finds A1's LENGTH write and read select by their values,
+and the nets that carry the clamp's condition by forcing them. On the
+final layout of release 1.2 it connects 14 spare cells and moves 15 pins,
+one of them to a tie, as listed below (run F10).
 
-- The flop. A spare scan flop on the free clock leaf that it was placed on
-  holds ``packets``, with the next value ``reset ? 0 : write ? wdata[1] :
-  packets`` from the LENGTH write that A1 formed, through NAND2, OR2 and
-  AND2 gates as A1's LENGTH flop. It joins a scan chain between the two
-  nearest chained flops that are on the free clock like itself, as A1's
-  LENGTH flop does, so the clock tree, its insertion and its skew are
-  A1's.
+- The flop. A spare scan flop holds ``packets`` on the free clock leaf that
+  it was placed on, with the next value ``reset ? 0 : write ? wdata[1] :
+  packets`` from A1's LENGTH write, through an OR2, two NAND2 and an AND2
+  as A1's LENGTH flop. It stays on the clock leaf that it was placed on,
+  so the clock tree is A1's, and it joins a scan chain between the two
+  nearest chained flops that are on the free clock like itself (ahead of
+  ``tick_count[4]``), so that chain is one flop longer.
 - Read-back. Bit 1 of the read data register gains the term ``register
-  read & LENGTH & ~PORT & packets``, from A1's read select.
-- The clamp. The P2 bytes register loads ``total[15] ? 0 : total[14:0]``
-  in A1. The patch finds the nets that carry the clamp's condition into
-  the register's bits, in either polarity, and puts ``packets`` onto
-  each, so that every bit clears in packet mode, and bit 6 then gains
-  ``| packets``.
+  read & LENGTH & ~PORT & packets`` from A1's read select. As for bit 0, an
+  OR2 forms the term's complement, and a NAND2 of the read multiplexer's
+  last input and that complement takes the place of the multiplexer's last
+  inverter, which is tied off.
+- The clamp. In A1 the P2 bytes register loads ``total[15] ? 0 :
+  total[14:0]``, and the sign reaches bits 0 to 12 through one net that six
+  gates read: the inverter that forms the keep condition of eight bits and
+  the NOR2 gates of five. An OR2 puts ``packets`` onto that net at its six
+  loads, so that all 13 bits clear in packet mode. Bits 13 and 14 take the
+  sign merged in their adder logic, so each is cleared by an AND2 on an
+  early net of the length register's top bits, off the sign's path.
+- Bit 6. Two NAND2 gates take the place of bit 6's AND2, giving
+  ``(keep & sum) | packets``, and read the keep condition from an inverter
+  of the clamp's net ahead of the OR2, so that bit 6's path passes no gate
+  of the clamp. An inverter gives ``packets`` from the flop's inverted
+  output for the OR2.
 
-The sign of the P2 adder is the clamp's condition and its latest net, so
-the gates of the clamp lengthen the paths into the P2 bytes register. The
-paths into ``cfg_rdata[1]`` and the flop's own write paths are the others
-that change. The bit can change on the edge at which the P2 gate opens for
+The sign is the clamp's condition and the latest net of the P2 adder, so
+the OR2 on it lengthens the paths into bits 0 to 12 of the P2 bytes
+register, where release 1.2 left 95 to 130 ps in sign-off. A gate of the
+patch takes an SLVT spare unless an RVT one stands 10 um nearer, and the
+groups hold no RVT OR2 and no SLVT AND2. The flop's write gates and the
+inverter of ``packets`` ask for RVT spares, and the write OR2 is SLVT, the
+only kind. The bit can change on the edge at which the P2 gate opens for
 the packet of slot ``m - 1``, so the hold path from the free-clock flop
-into the gated P2 leaf is checked at the fast corner (section 10 is
-corrected for this bit).
+into the gated P2 leaf is timed at the fast corner, where its shortest
+path passes one SLVT NAND2 into bit 6 and the capture clock arrives about
+14 ps after the flop's, through the P2 gate (section 10 is corrected for
+this bit).
+
+The table below gives the slack of the endpoints that the patch changes,
+in sign-off of A1 (run S28) and of A2 (run S30): setup at the slow corner
+and hold at the fast one, each on the worst path into the endpoint, for
+six of the 15 bits of the P2 bytes register (the others follow bits 0 and
+3, or 13 and 14). It is written by ``eco/endpoint_table.py``. A1's LENGTH
+write now drives two more loads, so A1's LENGTH flop loses 37 ps.
+
+========================================  ==========  ==========  ==========  ==========  ==========  ==========
+Endpoint                                  Setup       Setup       Change      Hold        Hold        Change    
+                                          before      after                   before      after                 
+========================================  ==========  ==========  ==========  ==========  ==========  ==========
+``packets`` flop D                        --          +260.8      --          --          +28.8       --        
+``fcs`` flop D                            +328.4      +291.5      -36.8       +16.8       +21.0       +4.2      
+``u_control.cfg_rdata[1]/D``              +117.8      +90.6       -27.1       +57.7       +69.6       +11.9     
+``u_control.tick_count[4]/SI``            +619.2      +463.5      -155.7      +24.4       +76.2       +51.9     
+``u_wire_bytes.bytes[0]/D``               +97.9       +45.5       -52.4       +24.4       +24.4       +0.1      
+``u_wire_bytes.bytes[10]/D``              +126.2      +73.8       -52.4       +48.3       +52.0       +3.6      
+``u_wire_bytes.bytes[13]/D``              +85.3       +84.4       -0.9        +44.5       +44.8       +0.4      
+``u_wire_bytes.bytes[14]/D``              +113.7      +112.8      -0.9        +42.4       +47.5       +5.1      
+``u_wire_bytes.bytes[3]/D``               +95.9       +42.7       -53.3       +42.5       +42.5       +0.1      
+``u_wire_bytes.bytes[6]/D``               +96.4       +54.5       -41.8       +52.5       +64.1       +11.6     
+========================================  ==========  ==========  ==========  ==========  ==========  ==========
+
+The partition's gated share counts the two spare flops that the patches
+connect as free-clock flops: 2,009 of 2,062 flops are behind a gate
+(97.4%), and 53 are on the free clock, the 51 of section 8.2 and the two
+LENGTH flops.
 
 13.4 Timing and verification
 ----------------------------
@@ -1180,3 +1235,63 @@ and a patch of A2's own, whose tests are written from this specification
 by another author than the patches'. Scan shift through every chain, the
 four-state run, flat timing, the base-layer comparison and every own check
 run on A2 as on A1.
+
+13.5 Spare budget
+-----------------
+
+A late change starts from the spares that the earlier ones left. The
+table below gives the partition's free spares by kind and threshold
+voltage in the final netlists of revisions A0, A1 and A2 of release 1.2
+and 1.3, as ``eco/spare_budget.py`` counts them (``make spare-budget``).
+Tie cells are left out. The top has 21 groups (21 each of NAND2, NOR2,
+AND2, OR2, XOR2, AO22, AOI22 and BUF, 42 INV and 42 SDFH, all
+RVT, with a TIEHI and a TIELO beside them in each group), and neither
+revision connects any of them.
+
+============  ==========  ==========  ==========
+Kind          Free, A0    Free, A1    Free, A2  
+============  ==========  ==========  ==========
+AND2 RVT      15 of 15    12 of 15    9 of 15   
+AO22 RVT      15 of 15    15 of 15    15 of 15  
+AO22 SLVT     15 of 15    12 of 15    12 of 15  
+AOI22 RVT     15 of 15    15 of 15    15 of 15  
+BUF RVT       15 of 15    15 of 15    15 of 15  
+INV RVT       15 of 15    13 of 15    12 of 15  
+INV SLVT      15 of 15    9 of 15     8 of 15   
+NAND2 RVT     15 of 15    12 of 15    10 of 15  
+NAND2 SLVT    15 of 15    13 of 15    10 of 15  
+NOR2 RVT      15 of 15    12 of 15    12 of 15  
+NOR2 SLVT     15 of 15    12 of 15    12 of 15  
+OAI22 RVT     15 of 15    14 of 15    14 of 15  
+OR2 SLVT      15 of 15    12 of 15    9 of 15   
+SDFH RVT      30 of 30    29 of 30    28 of 30  
+XOR2 RVT      15 of 15    13 of 15    13 of 15  
+All           240 of 240  208 of 240  194 of 240
+============  ==========  ==========  ==========
+
+The table below gives, for each of the partition's 15 groups, the kinds
+that have no free spare left after A2. A change near the configuration
+decode and the read data (groups 4, 5 and 7, at the north of the core
+around x = 27 to 64 um, y = 60 to 70 um) finds no AND2, NAND2 or OR2 there
+and must reach groups 2, 8, 10 or 11, 15 to 30 um away. The south half
+(groups 9 and 12 to 14) and the west edge (groups 0, 1 and 3) are untouched.
+
+=====  ================  ==============================
+Group  Centre (um)       Kinds used up
+=====  ================  ==============================
+0      1.6, 53.5         none
+1      1.4, 35.3         none
+2      27.2, 90.0        AND2, OR2
+3      5.6, 81.8         none
+4      42.8, 66.8        AND2, NAND2, NOR2, OAI22, OR2, XOR2
+5      64.4, 59.7        AND2, NAND2, NOR2, OR2
+6      75.0, 44.2        INV
+7      27.3, 70.4        AND2, INV, NAND2, NOR2, OR2, SDFH, XOR2
+8      21.9, 50.3        AND2, OR2
+9      51.7, 31.0        none
+10     50.6, 48.0        INV, NAND2, OR2
+11     68.3, 75.9        AND2
+12     27.3, 30.9        none
+13     68.1, 29.5        none
+14     39.2, 19.8        none
+=====  ================  ==============================

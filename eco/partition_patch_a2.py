@@ -175,11 +175,12 @@ def clamp(patch, registers, flop_n, report):
     each of which clears a set of bits when its loads inside the register's
     cone read one level. The fewest such nets that clear every bit are
     taken, and packet mode joins each at those loads, so that nothing
-    changes while the bit is 0: an AND2 where the loads must read 0, and a
-    NAND2 of the net's complement where they must read 1. A complement that
-    is formed from the net itself keeps its own input. These gates take RVT
-    spares only, since the bit can change on the edge at which the gated P2
-    leaf loads, and the groups hold no RVT OR2.
+    changes while the bit is 0: an AND2 where the loads must read 0, and an
+    OR2 with the bit, or a NAND2 of the net's complement, where they must
+    read 1. A complement that is formed from the net itself keeps its own
+    input. These gates lie on the sign's late path and take SLVT spares
+    where near; the hold path from the flop, which can change on the edge
+    at which the gated P2 leaf loads, is timed at the fast corner.
     """
     inputs = [patch.input_of(register) for register in registers]
     cone = set()

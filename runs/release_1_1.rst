@@ -212,3 +212,137 @@ Not checked or weak
   specification's fixed macro power, so they are estimates.
 - The settings of the tree (skew bound 25 ps, setup margins 30 and 20 ps)
   were judged on one layout each; run-to-run spread was not measured.
+
+Results of release 1.1
+======================
+
+The table below gives each target of the specification against release
+1.1 at 0.833 ns, from run S24 (``make signoff --record`` in a clean
+checkout of commit 927c5a6) unless another run is named. It stood in the
+README until release 1.3. Release 1.1 is made from commit 2127bc2 and
+rebuilds from it with ``make``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Target
+     - Limit
+     - Release 1.1, A0 (S24)
+     - Release 1.1, A1 (S24)
+   * - Clock period in function
+     - 0.833 ns
+     - 0.833 ns
+     - 0.833 ns
+   * - Setup, func, SS, extracted
+     - no violation
+     - partition +45.0 ps, top +57.3 ps
+     - partition +20.9 ps, top +57.3 ps
+   * - Hold, every corner
+     - no violation
+     - partition +12.9 ps, top +11.6 ps
+     - partition +9.2 ps, top +11.6 ps
+   * - Flat timing across the hierarchy (own check)
+     - no violation
+     - setup +12.1 ps, hold +9.2 ps
+     - setup +12.0 ps, hold +9.1 ps
+   * - A1 in the flow's extraction, A0 margins (own check ``check-a1-margins``)
+     - 10 ps; A0 keeps each loss + 15 ps
+     - --
+     - +6.6 / +9.5 ps (fails)
+   * - Insertion, top pin to any sink (flat, own check)
+     - at most 595 ps
+     - 323.0 ps
+     - same trees
+   * - Insertion inside a partition (own check)
+     - at most 350 ps
+     - 156.5 ps
+     - same trees
+   * - Skew across the hierarchy, inside a partition (own check)
+     - 100 ps, 80 ps
+     - 38.6 ps, 17.6 ps
+     - same trees
+   * - Port registers from the mean (own check)
+     - within 30 ps
+     - partition 7.7 ps, top 8.0 ps
+     - same trees
+   * - Clock-path slew, every tree pin, slow (own check)
+     - at most 60 ps
+     - partition 53.6 ps, top 53.1 ps
+     - same trees
+   * - Clock-pin slew at typical
+     - at most 60 ps
+     - partition 29.7 ps, top 23.3 ps
+     - partition 29.7 ps, top 23.3 ps
+   * - SLVT share of cells (own check)
+     - at most 35%
+     - partition 11.5%, top 8.2%
+     - same cells
+   * - Starting utilization of the partition (own check)
+     - 53%
+     - 52.94%
+     - --
+   * - Plain channels (own check)
+     - at most 12 um
+     - 10.242 um
+     - same
+   * - Idle power, own stimulus, no fixed macro figures (own check)
+     - at most 7.65 mW and 36.63 mW
+     - 2.11 mW, 10.60 mW
+     - 2.11 mW, 10.60 mW
+   * - Partial load, ``test=idle``, no fixed macro figures
+     - none, reported
+     - 6.78 mW, 38.91 mW
+     - 6.94 mW, 39.55 mW
+   * - Full-load power, sign-off's workload
+     - at most 41.0 mW and 192.1 mW
+     - 23.27 mW, 117.15 mW
+     - 23.36 mW, 117.48 mW
+   * - Flops behind a clock gate (own check)
+     - at least 95%, no flop free beyond those listed
+     - 97.5%, 96.6%
+     - same but the spare flop
+   * - Static IR drop
+     - 0.5%, 1.5%, 2% in all
+     - 0.160%, 0.807%, 0.967%
+     - same
+   * - Refresh bound of the sweep
+     - a quarter of the wrap (131,072 cycles planned)
+     - 131,199 cycles, 262,271 with RATE holds (own check ``check-sweep-bound``)
+     - same
+   * - Spare cells
+     - about 2%, flop within 25 um
+     - partition 1.98%, top 1.98%
+     - reach kept
+   * - Cells added, removed, resized, moved
+     - 0 each
+     - --
+     - partition 0, 0, 0, 0; top 0, 0, 0 and moved not measured
+   * - Base layers of A1 against A0 (own check)
+     - no difference
+     - --
+     - 0 differences on 15 layers at both levels
+   * - Scan chains (own check)
+     - every chain shifts
+     - 8 and 40 chains
+     - 8 and 40 chains
+   * - Throughput, latency
+     - 1,190 Mpps; 12 cycles
+     - 1,191 Mpps, 9 cycles
+     - 1,191 Mpps, 9 cycles
+   * - Coverage, mutants
+     - 90%, 26 of 30 and 14 of 20
+     - 100%; partition 28 of 30 and 19 of 20, top 30 of 30 and 18 of 20
+     - --
+   * - DRC and LVS
+     - no marker beyond a stock block's
+     - pass at both levels
+     - pass at both levels
+   * - Outline
+     - 7,853 and 56,720 um2
+     - 7,808.6 and 56,449.5 um2
+     - same
+   * - Cell count (sign-off's synthesized cells)
+     - about 102,000 planned
+     - 4 x 8,335 + 6,595 = 39,935
+     - --
