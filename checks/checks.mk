@@ -170,6 +170,16 @@ fault-sweep-from-last:
 	else echo "PASS $@: the search failed as planted"; fi
 
 # -----------------------------------------------------------------------------
+# Layouts of release 1.2 rebuilt
+# -----------------------------------------------------------------------------
+# Revisions A0 and A1 are kept from release 1.2: their final DEFs must have
+# run S28's SHA-256, and their streams its digest but for the writer's dates.
+.PHONY: check-rebuilt
+check-rebuilt:
+	@$(call run_check,$(CHECKS)/rebuilt.log, \
+	  $(PYTHON_EXE) checks/stream_digest.py --check checks/release_1_2.digests $(BUILD))
+
+# -----------------------------------------------------------------------------
 # Four-state run
 # -----------------------------------------------------------------------------
 # The RTL of a revision from power-up, every variable unknown, through both
@@ -287,7 +297,7 @@ check-base-layers-top:
 CHECKS_CHEAP := check-utilization check-vt-partition check-scan-partition
 CHECKS_ALL   := check-insertion check-clock-slew check-vt check-utilization check-channels \
                 check-spares check-flat-timing check-scan check-ir check-idle-power power-partial \
-                check-gated-share check-sweep-bound check-four-state
+                check-gated-share check-sweep-bound check-four-state check-rebuilt
 
 .PHONY: checks checks-cheap checks-a1 checks-a2
 checks:       $(CHECKS_ALL)
