@@ -103,13 +103,14 @@ ci-early: ci-flow synth-top
 # Sign-off
 # -----------------------------------------------------------------------------
 # Both levels and every revision from the committed files to GDS and views,
-# the whole sign-off run of each, then the project's own checks of each
+# the equivalence checker on the patched partitions, the whole sign-off run
+# of each, then the project's own checks of each
 # revision. Every step runs, and the target fails at the end if any one
 # failed.
 SIGNOFF_CONFIGS := meter_partition meter_top meter_partition_a1 meter_top_a1 meter_partition_a2 meter_top_a2
 
 .PHONY: signoff
-signoff: views a1 a2
+signoff: views a1 a2 equiv-partition-a1 equiv-partition-a2
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
