@@ -1197,7 +1197,7 @@ path passes one SLVT NAND2 into bit 6 and the capture clock arrives about
 this bit).
 
 The table below gives the slack of the endpoints that the patch changes,
-in sign-off of A1 (run S28) and of A2 (run S30): setup at the slow corner
+in sign-off of A1 (run S28) and of A2 (run S31): setup at the slow corner
 and hold at the fast one, each on the worst path into the endpoint, for
 six of the 15 bits of the P2 bytes register (the others follow bits 0 and
 3, or 13 and 14). It is written by ``eco/endpoint_table.py``. A1's LENGTH

@@ -50,6 +50,15 @@ S27    0c1589e   partition   make signoff     +36.9     0       +12.1   0       
 F7     e6db791   both        final 0.769 ns   +22.1     0       +11.5   0         0      4,223         ``release_1_2.rst``
 S28    622bc47   all four    make signoff     +27.6     0       +8.7    0         0      4,223         ``release_1_2.rst``
 S29    0447d0e   all four    release          +27.6     0       +8.7    0         0      --            ``release_1_2.rst``
+F8     (**)      part. A2    ECO, final       -32.2     -61.2   +11.6   --        0      --            ``release_1_3.rst``
+F9     (**)      part. A2    ECO, final       -11.6     -11.6   +11.6   --        0      --            ``release_1_3.rst``
+F10    fcbe7a7   part. A2    ECO, final       +26.6     0       +11.6   --        0      4,223         ``release_1_3.rst``
+S30    fcbe7a7   A2 levels   sign-off trials  +36.3     0       +11.4   0         0      --            ``release_1_3.rst``
+S31    65ef33e   all six     make signoff     +27.6     0       +8.7    0         0      4,223         ``release_1_3.rst``
+S32    REL       all six     release          +27.6     0       +8.7    0         0      --            ``release_1_3.rst``
 =====  ========  ==========  ===============  ========  ======  ======  ========  =====  ============  ==============================
 
 (*) The top's design area counts the four partitions as macros.
+
+(**) F8 and F9 ran on working trees before commit fcbe7a7, each an earlier version of the
+A2 patch script; their figures are in the flow's extraction.

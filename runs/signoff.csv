@@ -27,6 +27,20 @@ meter_partition_a1,setup_slack_ns,0.03631
 meter_partition_a1,synth_cells,8321
 meter_partition_a1,timed_endpoints,9676
 meter_partition_a1,wire_length_um,80828.8
+meter_partition_a2,bench_latency_cycles,9
+meter_partition_a2,bench_mpps,1290
+meter_partition_a2,cell_area_um2,1671.31
+meter_partition_a2,core_area_um2,7429.97
+meter_partition_a2,die_area_um2,7808.58
+meter_partition_a2,excepted_endpoints,0
+meter_partition_a2,exceptions,2
+meter_partition_a2,hold_slack_ns,0.011434
+meter_partition_a2,period_ns,0.769
+meter_partition_a2,power_mw,24.4259
+meter_partition_a2,setup_slack_ns,0.03631
+meter_partition_a2,synth_cells,8278
+meter_partition_a2,timed_endpoints,9680
+meter_partition_a2,wire_length_um,81502.4
 meter_top,bench_latency_cycles,9
 meter_top,bench_mpps,1290
 meter_top,cell_area_um2,1795.54
@@ -57,3 +71,18 @@ meter_top_a1,setup_slack_ns,0.027642
 meter_top_a1,synth_cells,6639
 meter_top_a1,timed_endpoints,10584
 meter_top_a1,wire_length_um,147436
+meter_top_a2,bench_latency_cycles,9
+meter_top_a2,bench_mpps,1290
+meter_top_a2,cell_area_um2,1795.54
+meter_top_a2,core_area_um2,55209.4
+meter_top_a2,die_area_um2,56449.5
+meter_top_a2,excepted_endpoints,596
+meter_top_a2,exceptions,10
+meter_top_a2,hold_slack_ns,0.011134
+meter_top_a2,max_delays_ns,15.769
+meter_top_a2,period_ns,0.769
+meter_top_a2,power_mw,122.998
+meter_top_a2,setup_slack_ns,0.027642
+meter_top_a2,synth_cells,6639
+meter_top_a2,timed_endpoints,10584
+meter_top_a2,wire_length_um,147436

@@ -1,18 +1,19 @@
 ..
    ==========================================================================
-   worst_paths.rst : worst paths of the sign-off runs of release 1.2
+   worst_paths.rst : worst paths of the sign-off runs of releases 1.2 and 1.3
    ==========================================================================
 
-=================================================
-Worst paths of the sign-off runs of release 1.2
-=================================================
+==============================================================
+Worst paths of the sign-off runs of releases 1.2 and 1.3
+==============================================================
 
 The runs read are those of run S28 (``make signoff --record`` in a clean
 checkout of commit 622bc47, period 0.769 ns): ``build/signoff/meter_partition``,
 ``meter_partition_a1`` and ``meter_top``, with setup at the slow corner (SS)
 and hold at the fast corner (FF) in mode func, from each run's endpoint list
 (``timing/func/CORNER/sta.tsv``), and the flat timing check
-(``checks/flat_timing``). Register suffixes are dropped below.
+(``checks/flat_timing``). Revision A2's are read from run S31, in which A0
+and A1 gave the same figures. Register suffixes are dropped below.
 
 Partition, revision A0
 ======================
@@ -48,6 +49,19 @@ the first patched one is ``p5_full_tp[23]`` from ``p4_hit`` at +39.0 ps,
 where A0 keeps +95.7 ps against its margin of 39.1 ps.
 ``check-a1-margins`` finds every margin of release 1.1's losses kept, the
 least by 42.4 ps beyond it (``p5_full_tp[17]``).
+
+Partition, revision A2
+======================
+
+A2 (run S31) keeps A0's and A1's worst setup, +36.3 ps at the P3 partial
+products, and their worst hold, +11.4 ps on the scan link into ``p3_tp[14]``.
+The first endpoint that the patch changes is bit 3 of the P2 bytes
+register, at +42.7 ps from ``length_p1[0]``: the wire-byte adder's carry to
+the sign, then the SLVT OR2 of ``packets`` on the sign's net, then the keep
+inverter and the bit's AND2. Bits 0 to 12 keep +42.7 to +77.4 ps, bits 13
+and 14 lose under 1 ps, and ``cfg_rdata[1]`` keeps +90.6 ps. The top's
+worst paths are those of A0 and A1 below, unchanged with A2's partition
+views.
 
 Top
 ===
