@@ -168,8 +168,25 @@ written after S31's commit and ran on S31's build folder by hand (below).
 Run S32: release runs of release 1.3
 ====================================
 
-The release runs run on the release commit of release 1.3, the commit that
-holds this record, and their results follow in the next commit.
+Release 1.3 is made from commit 643802c. In S31's checkout, moved to that
+commit, make found nothing to rebuild and ``check-rebuilt`` passed, and
+``signoff run --release -j 10`` ran on each of the six configurations in
+turn (04:48 to 06:16).
+
+::
+
+   SIGNOFF PASS meter_partition: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS meter_top: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS meter_partition_a1: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF FAIL meter_top_a1 (not signed off): 31 passed; failed: goals; not applicable: antenna, rebuilt
+   SIGNOFF PASS meter_partition_a2: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF FAIL meter_top_a2 (not signed off): 31 passed; failed: goals; not applicable: antenna, rebuilt
+           error cells_moved: this run measured no figure cells_moved; ...
+
+The two tops fail on ``goals:cells_moved`` alone, their 'tool:' rows,
+since a release admits no open item. The record check passed in every
+run against S31's ``runs/signoff.csv``. ``make ci`` passed in a clean
+clone of 643802c with a fresh HOME beside the release runs, in 18.1 min.
 
 Revisions A0 and A1 rebuilt
 ===========================

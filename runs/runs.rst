@@ -55,7 +55,7 @@ F9     (**)      part. A2    ECO, final       -11.6     -11.6   +11.6   --      
 F10    fcbe7a7   part. A2    ECO, final       +26.6     0       +11.6   --        0      4,223         ``release_1_3.rst``
 S30    fcbe7a7   A2 levels   sign-off trials  +36.3     0       +11.4   0         0      --            ``release_1_3.rst``
 S31    65ef33e   all six     make signoff     +27.6     0       +8.7    0         0      4,223         ``release_1_3.rst``
-S32    REL       all six     release          +27.6     0       +8.7    0         0      --            ``release_1_3.rst``
+S32    643802c   all six     release          +27.6     0       +8.7    0         0      --            ``release_1_3.rst``
 =====  ========  ==========  ===============  ========  ======  ======  ========  =====  ============  ==============================
 
 (*) The top's design area counts the four partitions as macros.

@@ -25,7 +25,7 @@ Release 1.3 adds revision A2 to release 1.2. LENGTH bit 1 (`packets`)
 makes every frame of a partition cost 64, read where the P2 bytes register
 loads, one stage after `fcs`, so that a LENGTH write governs exactly the
 frames of later slots (specification section 13). A2 is a metal-only patch
-on A1's final partition layout: 14 spare cells (9 of them SLVT) and 15
+on A1's final partition layout: 14 spare cells (7 of them SLVT) and 15
 reconnected pins, no cell added, moved, resized or removed, every layer
 below M1 equal to A0's. A2's top is A0's top layout with A2's partition in
 place. Revisions A0 and A1 are release 1.2's and were not laid out again.
@@ -43,9 +43,12 @@ merged streams stands in. A0's and A1's final DEFs in S31 have the SHA-256
 of run S28's, and their streams differ from S28's only in the dates that
 the stream writer stamps into them (`check-rebuilt`).
 
-Release 1.3's release runs (S32, `signoff run --release` on all six
-configurations) run on its release commit and are recorded in
-`runs/release_1_3.rst`.
+Release 1.3 is made from commit 643802c. Its release runs (`signoff run
+--release`, run S32) pass for the partition and the top of A0 and for the
+partitions of A1 and A2; the tops of A1 and A2 fail their release runs on
+the open item alone (`goals:cells_moved`, not measured), since a release
+admits no open item. `make ci` passed in a clean clone of that commit in
+18.1 min.
 
 Release 1.2 is made from commit 0447d0e and rebuilds from it; its release
 runs are S29. Release 1.1 is made from commit 2127bc2 and rebuilds from it
