@@ -60,7 +60,7 @@ min = 1289.0
 figure = "bench_latency_cycles"
 max = 12
 
-# Outline of the partition column with its channels and strips (125.118 x 453.33 um)
+# Outline of the partition column with strips sized by their contents (about 105 x 423 um)
 [[goal]]
 figure = "die_area_um2"
-max = 56720.0
+max = 46000.0
