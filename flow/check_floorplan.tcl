@@ -234,11 +234,29 @@ foreach name $order {
 judge "pin order" [expr {[llength $order] > 0 && $reversals == 0}] \
   "[llength $order] west pins, $reversals out of the parser's order"
 
-# Clock pin near mid-height of the east edge, where the trunk arrives
-set clock_box [pin_box [$block findBTerm clk]]
-set offset    [expr {abs(([$clock_box yMin] + [$clock_box yMax]) / 2.0 - ([$die yMin] + [$die yMax]) / 2.0)}]
-judge "clock pin" [expr {[edge_of $clock_box] eq "east" && $offset <= 0.05 * [$die dy]}] \
-  [format "%.1f um from mid-height of the %s edge" [microns $offset] [edge_of $clock_box]]
+# Clock pin near mid-height of the east edge, where the trunk arrives. At
+# the top that is the partition column's mid-height, so that the trunk
+# reaches north and south equally.
+set clock_box    [pin_box [$block findBTerm clk]]
+set middle       [expr {([$die yMin] + [$die yMax]) / 2.0}]
+set middle_name  "the east edge"
+set column_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "meter_partition"} {
+    lappend column_boxes [$inst getBBox]
+  }
+}
+set allowed [expr {0.05 * [$die dy]}]
+if {[llength $column_boxes]} {
+  set column_low  [tcl::mathfunc::min {*}[lmap box $column_boxes {$box yMin}]]
+  set column_high [tcl::mathfunc::max {*}[lmap box $column_boxes {$box yMax}]]
+  set middle      [expr {($column_low + $column_high) / 2.0}]
+  set middle_name "the partition column"
+  set allowed     [expr {2.0 * $dbu}]
+}
+set offset [expr {abs(([$clock_box yMin] + [$clock_box yMax]) / 2.0 - $middle)}]
+judge "clock pin" [expr {[edge_of $clock_box] eq "east" && $offset <= $allowed}] \
+  [format "%.1f um from mid-height of %s, on the %s edge" [microns $offset] $middle_name [edge_of $clock_box]]
 
 # -----------------------------------------------------------------------------
 # Layers

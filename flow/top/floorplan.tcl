@@ -22,29 +22,60 @@ proc microns {value} {
 # Outline
 # -----------------------------------------------------------------------------
 # The partitions stand in one column 4.32 um from the west edge, u_partition0
-# in the north. The north strip holds the register port and synchronizers,
-# the east strip each group's counter unit and result registers. The west
-# gap holds one column of rows for the descriptor input buffers, which
-# sign-off asks for at every switching port: 1.08 um of core margin, 2.16 um
-# of rows and the partitions' 1.08 um halo.
+# in the north. The west gap holds one column of rows for the descriptor
+# input buffers, which sign-off asks for at every switching port: 1.08 um of
+# core margin, 2.16 um of rows and the partitions' 1.08 um halo. The other
+# dimensions follow from what each strip holds (specification section 14).
 set partitions {u_partition0 u_partition1 u_partition2 u_partition3}
 set partition_master [[$block findInst u_partition0] getMaster]
 set partition_width  [microns [$partition_master getWidth]]
 set partition_height [microns [$partition_master getHeight]]
+set bank_master      [$db findMaster fakeregfile_64x64]
+set bank_width       [microns [$bank_master getWidth]]
+set bank_height      [microns [$bank_master getHeight]]
 
 set west_gap     4.32
 set buffer_rows  2.16
-set channel      10.0
-set east_channel 10.0
-set east_strip   30.0
-set north_strip  30.0
+set halo         1.08
 set row_height   0.270
 set site_width   0.054
 set pin_pitch    0.048
 set core_space   1.08
 
+# Cell area of each strip: the first synthesis's cells by the strip that
+# release 1.3 placed them in, and the growth to its final layout from scan,
+# repair, the clock tree and spares. The worst group's band sizes them all.
+set north_synth   103.6
+set north_growth  2.00
+set band_synth    236.6
+set band_growth   1.73
+set strip_density 0.30
+
+# A channel holds two halos and one VDD and VSS pair of the M6 straps, in
+# whole row pairs, and no rows.
+set m6_pitch 2.700
+set m6_width 0.288
+set pair     [expr {2 * $row_height}]
+set channel  [expr {$pair * ceil((2 * $halo + $m6_pitch + $m6_width) / $pair)}]
+
+# The east strip's rows take a band's cells at the strip density beside its
+# counter bank and the bank's halo. A halo is the east channel.
+set band_height  [expr {$partition_height + $channel}]
+set band_cells   [expr {$band_synth * $band_growth}]
+set bank_keepout [expr {($bank_width + $halo) * ($bank_height + 2 * $halo)}]
+set east_rows    [expr {($band_cells / $strip_density + $bank_keepout) / $band_height}]
+set east_rows    [expr {$site_width * ceil($east_rows / $site_width)}]
+set east_channel $halo
+set east_strip   [expr {$east_rows + $core_space}]
+set die_width    [expr {$west_gap + $partition_width + $east_channel + $east_strip}]
+
+# The north strip's rows take its cells at the strip density over the core's
+# width, above one halo.
+set north_cells [expr {$north_synth * $north_growth}]
+set north_rows  [expr {$row_height * ceil($north_cells / $strip_density / ($die_width - 2 * $core_space) / $row_height)}]
+set north_strip [expr {$halo + $north_rows + $core_space}]
+
 set column_height [expr {4 * $partition_height + 3 * $channel}]
-set die_width     [expr {$west_gap + $partition_width + $east_channel + $east_strip}]
 set die_height    [expr {$west_gap + $column_height + $north_strip}]
 set rows          [expr {int(ceil(($die_height - 2 * $core_space) / $row_height))}]
 set sites         [expr {int(ceil(($die_width - 2 * $core_space) / $site_width))}]
@@ -55,12 +86,21 @@ set die_height    [expr {$core_height + 2 * $core_space}]
 
 puts "Outline derivation"
 puts [format "  partition        %9.3f x %.3f um" $partition_width $partition_height]
-puts [format "  column           %9.3f um, 4 partitions and 3 channels of %.1f um" $column_height $channel]
-puts [format "  width            %9.3f um = %.1f west + partition + %.1f channel + %.1f east strip" \
+puts [format "  channel          %9.3f um = 2 x %.2f halo + %.3f M6 pitch + %.3f strap, in row pairs" \
+  $channel $halo $m6_pitch $m6_width]
+puts [format "  column           %9.3f um, 4 partitions and 3 channels" $column_height]
+puts [format "  band cells       %9.1f um2 = %.1f synthesized x %.2f, in %.3f um bands" \
+  $band_cells $band_synth $band_growth $band_height]
+puts [format "  east rows        %9.3f um = (%.1f / %.2f + %.1f bank and halo) / %.3f" \
+  $east_rows $band_cells $strip_density $bank_keepout $band_height]
+puts [format "  north cells      %9.1f um2 = %.1f synthesized x %.2f" $north_cells $north_synth $north_growth]
+puts [format "  north rows       %9.3f um" $north_rows]
+puts [format "  width            %9.3f um = %.2f west + partition + %.2f channel + %.3f east strip" \
   [expr {$west_gap + $partition_width + $east_channel + $east_strip}] $west_gap $east_channel $east_strip]
-puts [format "  height           %9.3f um = %.1f south + column + %.1f north strip" \
+puts [format "  height           %9.3f um = %.2f south + column + %.3f north strip" \
   [expr {$west_gap + $column_height + $north_strip}] $west_gap $north_strip]
-puts [format "  die              %9.3f x %.3f um (%d rows, %d sites)" $die_width $die_height $rows $sites]
+puts [format "  die              %9.3f x %.3f um, %.1f um2 (%d rows, %d sites)" \
+  $die_width $die_height [expr {$die_width * $die_height}] $rows $sites]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -96,9 +136,6 @@ foreach inst [$block getInsts] {
   }
 }
 set banks [lsort -dictionary $banks]
-set bank_master [[$block findInst [lindex $banks 0]] getMaster]
-set bank_width  [microns [$bank_master getWidth]]
-set bank_height [microns [$bank_master getHeight]]
 foreach name $banks y $partition_y {
   set bank_y [on_pitch [expr {$y + $partition_height - $bank_height - 2.0}]]
   place_macro -macro_name $name -orientation R0 -exact \
@@ -112,7 +149,7 @@ foreach name $banks y $partition_y {
 # The channels between partitions and beside them carry wires only, so rows
 # are kept only in the north and east strips and the west buffer column.
 set column_east [expr {$west_gap + $partition_width + $east_channel}]
-set column_top  [expr {[lindex $partition_y 0] + $partition_height + $channel}]
+set column_top  [expr {[lindex $partition_y 0] + $partition_height + $halo}]
 set site        [[lindex [$block getRows] 0] getSite]
 set site_dbu    [$site getWidth]
 set row_dbu     [$site getHeight]
@@ -177,8 +214,10 @@ proc spread_pins {names layer edge position from to {skip_from 0} {skip_to 0}} {
   }
 }
 
-# Clock and reset at mid-height of the east edge
-set middle [expr {$die_height / 2}]
+# Clock and reset at the column's mid-height on the east edge, opposite the
+# channel between u_partition1 and u_partition2, so that the trunk reaches
+# north and south equally
+set middle [expr {([lindex $partition_y 3] + [lindex $partition_y 0] + $partition_height) / 2}]
 place_pin -pin_name clk   -layer M4 -force_to_die_boundary -location [list $die_width [expr {$middle + 0.5}]]
 place_pin -pin_name rst_n -layer M4 -force_to_die_boundary -location [list $die_width [expr {$middle - 0.5}]]
 
