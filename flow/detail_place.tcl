@@ -19,6 +19,9 @@ buffer_ports -inputs -outputs
 
 # Slew, capacitance and fan-out, which also buffers scan_en and the reset
 repair_design
+if {[info exists ::env(SCAN_ENABLE_SLEW)]} {
+  source $flow_dir/scan_enable.tcl
+}
 read_sdc $::env(SDC_FILE)
 
 source $flow_dir/spare_cells.tcl

@@ -41,6 +41,9 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$setup_repair_args
 repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$setup_repair_args
+if {[info exists ::env(SCAN_ENABLE_SLEW)]} {
+  source $flow_dir/scan_enable.tcl
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
