@@ -106,6 +106,43 @@ check-clock-slew-top:
 	test -z "$$failed"
 
 # -----------------------------------------------------------------------------
+# Scan enable slew
+# -----------------------------------------------------------------------------
+# The top's scan_en tree at the slow corner against the flow's own target,
+# which leaves margin below the kit's limit that sign-off checks.
+.PHONY: check-scan-enable
+check-scan-enable:
+	@$(call run_check,$(CHECKS)/scan_enable/meter_top.log, \
+	  env $(TOP_CHECK_ENV) CORNERS=slow CHECK_DB=$(TOP_CHECK_DB) CHECK_SDC=$(TOP_SDC) SCAN_ENABLE_SLEW=$(SCAN_ENABLE_SLEW) \
+	  CHECK_SPEF=$(or $(TOP_CHECK_SPEF),$(call check_spef,slow,$(TOP_SIGNOFF),$(TOP))) \
+	  $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit checks/scan_enable_slew.tcl)
+
+# -----------------------------------------------------------------------------
+# Bump sites
+# -----------------------------------------------------------------------------
+# The committed supply sources must be those that the top's grid gives now.
+.PHONY: check-bump-sites
+check-bump-sites: $(TOP)/pdn/pdn.odb
+	@$(call run_check,$(CHECKS)/bumps/bump_sites.log, \
+	  sh -c 'env BUMP_DB=$< BUMP_FILE=$(CHECKS)/bumps/meter_top.bumps.toml $(PNR) -threads $(LAYOUT_THREADS) -no_init \
+	  -exit flow/top/bump_sites.tcl && if cmp -s $(CHECKS)/bumps/meter_top.bumps.toml $(BUMP_SITES); \
+	  then echo "BUMP SITES PASS: $(BUMP_SITES) matches the grid"; \
+	  else diff $(BUMP_SITES) $(CHECKS)/bumps/meter_top.bumps.toml | head -5; echo "BUMP SITES FAIL: $(BUMP_SITES) differs from the grid"; exit 1; fi')
+
+# The top routed again from its clock tree without the scan enable step
+# after repair, and finished, for check-scan-enable to read
+FAULT_SCAN := $(CHECKS)/faults/scan_enable
+
+.PHONY: fault-scan-enable
+fault-scan-enable:
+	rm -rf $(FAULT_SCAN) && mkdir -p $(FAULT_SCAN)/route $(FAULT_SCAN)/final
+	ln -s $(abspath $(TOP)/cts) $(FAULT_SCAN)/cts
+	env $(meter_top_ENV) $(filter-out SCAN_ENABLE_SLEW=%,$(meter_top_route_ENV)) RESULTS_DIR=$(FAULT_SCAN)/route \
+	  $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit flow/route.tcl > $(FAULT_SCAN)/route/route.log 2>&1
+	env $(meter_top_ENV) $(meter_top_final_ENV) RESULTS_DIR=$(FAULT_SCAN)/final \
+	  $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit flow/final.tcl > $(FAULT_SCAN)/final/final.log 2>&1
+
+# -----------------------------------------------------------------------------
 # Threshold voltage mix
 # -----------------------------------------------------------------------------
 .PHONY: check-vt check-vt-partition check-vt-top
@@ -170,14 +207,29 @@ fault-sweep-from-last:
 	else echo "PASS $@: the search failed as planted"; fi
 
 # -----------------------------------------------------------------------------
-# Layouts of release 1.2 rebuilt
+# Partitions of release 1.3 rebuilt
 # -----------------------------------------------------------------------------
-# Revisions A0 and A1 are kept from release 1.2: their final DEFs must have
-# run S28's SHA-256, and their streams its digest but for the writer's dates.
+# The partitions of revisions A0, A1 and A2 are kept from release 1.3: their
+# final DEFs must have run S31's SHA-256, and their streams its digest but
+# for the writer's dates.
+REBUILT_BUILD ?= $(BUILD)
+
 .PHONY: check-rebuilt
 check-rebuilt:
 	@$(call run_check,$(CHECKS)/rebuilt.log, \
-	  $(PYTHON_EXE) checks/stream_digest.py --check checks/release_1_2.digests $(BUILD))
+	  $(PYTHON_EXE) checks/stream_digest.py --check checks/release_1_3.digests $(REBUILT_BUILD))
+
+# A copy of the three partitions' final layouts, with one cell of A2's
+# stream moved by a site
+.PHONY: fault-changed-partition
+fault-changed-partition:
+	rm -rf $(CHECKS)/faults/rebuilt
+	for name in meter_partition meter_partition_a1 meter_partition_a2; do \
+	  mkdir -p $(CHECKS)/faults/rebuilt/$$name/final && \
+	  cp $(BUILD)/$$name/final/final.def $(BUILD)/$$name/final/final.gds $(CHECKS)/faults/rebuilt/$$name/final/ || exit 1; \
+	done
+	$(PYTHON_EXE) tests/faults/moved_cell.py $(CHECKS)/faults/rebuilt/meter_partition_a2/final/final.gds \
+	  $(CHECKS)/faults/rebuilt/meter_partition_a2/final/final.gds
 
 # -----------------------------------------------------------------------------
 # Four-state run
@@ -295,7 +347,7 @@ check-base-layers-top:
 # make -k checks runs every check and lists each failure. The cheap ones
 # need no layout beyond the partition's floorplan and placement.
 CHECKS_CHEAP := check-utilization check-vt-partition check-scan-partition
-CHECKS_ALL   := check-insertion check-clock-slew check-vt check-utilization check-channels \
+CHECKS_ALL   := check-insertion check-clock-slew check-scan-enable check-bump-sites check-vt check-utilization check-channels \
                 check-spares check-flat-timing check-scan check-ir check-idle-power power-partial \
                 check-gated-share check-sweep-bound check-four-state check-rebuilt
 
@@ -306,7 +358,7 @@ checks-cheap: $(CHECKS_CHEAP)
 # Revision A1: the same checks on A1's layouts, with its own sign-off
 # reports, the flow's extraction for the clock trees and sign-off's for
 # flat timing, and the base layers against A0.
-CHECKS_A1     := check-insertion check-clock-slew check-spares check-flat-timing check-scan check-ir \
+CHECKS_A1     := check-insertion check-clock-slew check-scan-enable check-spares check-flat-timing check-scan check-ir \
                  check-base-layers check-idle-power power-partial check-gated-share check-a1-margins \
                  check-four-state
 A1_CHECK_VARS := CHECKS=$(BUILD)/checks_a1 POWER_WORK=$(BUILD)/power_activity_a1 \
@@ -324,7 +376,7 @@ checks-a1:
 
 # Revision A2: A1's checks on A2's layouts, with the base layers against A0
 # and no margin table of its own.
-CHECKS_A2     := check-insertion check-clock-slew check-spares check-flat-timing check-scan check-ir \
+CHECKS_A2     := check-insertion check-clock-slew check-scan-enable check-spares check-flat-timing check-scan check-ir \
                  check-base-layers check-idle-power power-partial check-gated-share check-four-state
 A2_CHECK_VARS := CHECKS=$(BUILD)/checks_a2 POWER_WORK=$(BUILD)/power_activity_a2 \
   POWER_BENCH='$(BUILD)/a2/model/meter_model_pkg.sv $(BUILD)/a2/tb/meter_check_pkg.sv $(BUILD)/a2/tb/meter_tb.sv' \

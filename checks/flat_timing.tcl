@@ -90,6 +90,26 @@ foreach {check slack} [list setup $setup hold $hold] {
   puts [format "%s flat %-5s slack %8.1f ps  limit 0.0 ps  mode %s, %s, %d unannotated drivers" \
     $verdict $check $slack $mode $corner $unannotated]
 }
+
+# Descriptor pins into each partition, whose hold follows the trunk's
+# arrival at that partition
+foreach instance $partitions group {0 1 2 3} {
+  set paths [find_timing_paths -path_delay min -from [get_ports desc${group}_*] -to [get_pins $instance/*]]
+  if {[llength $paths] == 0} {
+    set paths [find_timing_paths -path_delay min -from [get_ports desc${group}_*]]
+  }
+  set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : ""}]
+  if {![string is double -strict $slack]} {
+    puts "FAIL flat hold from desc${group} into $instance in mode $mode at $corner: no path"
+    exit 1
+  }
+  set endpoint [get_full_name [get_property [lindex $paths 0] endpoint]]
+  set verdict  [expr {$slack >= 0 ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} {
+    incr failures
+  }
+  puts [format "%s flat hold  desc%d into %s %8.1f ps  limit 0.0 ps  at %s" $verdict $group $instance $slack $endpoint]
+}
 if {$unannotated > 0} {
   puts "FAIL flat timing in mode $mode at $corner: $unannotated drivers without parasitics"
   incr failures

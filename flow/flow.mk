@@ -55,12 +55,14 @@ endef
 # floorplan check reads the global placement.
 check_settings = $($(1)_ENV) $($(1)_floorplan_ENV) $($(1)_global_place_ENV)
 
+SCAN_ENABLE_STEP := flow/scan_enable.tcl flow/scan_enable_tree.tcl
+
 # $(1) level
 define shared_stages
 $(call layout_stage,$(1),scan,flow/scan.tcl,flow/scan_swap.tcl,$(1)/pdn)
 $(call layout_stage,$(1),global_place,flow/global_place.tcl,flow/scan_stitch.tcl flow/clock_gate_clones.tcl flow/memory_clocks.tcl,$(1)/scan)
-$(call layout_stage,$(1),detail_place,flow/detail_place.tcl,flow/spare_cells.tcl flow/spare_check.tcl,$(1)/global_place)
-$(call layout_stage,$(1),route,flow/route.tcl,flow/detail_route.tcl $($(1)_MARGINS),$(1)/cts)
+$(call layout_stage,$(1),detail_place,flow/detail_place.tcl,flow/spare_cells.tcl flow/spare_check.tcl $(SCAN_ENABLE_STEP),$(1)/global_place)
+$(call layout_stage,$(1),route,flow/route.tcl,flow/detail_route.tcl $(SCAN_ENABLE_STEP) $($(1)_MARGINS),$(1)/cts)
 $(call layout_stage,$(1),final,flow/final.tcl,flow/clock_report.tcl,$(1)/route)
 
 $(call stage_stamp,$(BUILD)/$(1)/place/settings.sha,flow/picture.tcl flow/lef.tcl,$(1)/detail_place,PICTURE_WIDTH=$(PICTURE_WIDTH) $$($(1)_PICTURE_LEF))
@@ -239,8 +241,13 @@ meter_top_global_place_ENV := PLACE_DENSITY=0.60 SCAN_CHAINS="clk:32-37 reg_clk:
 # The reach sets the count of the top's groups in its thin strips, so its
 # groups are smaller: one gate of each kind for read-back, counter and
 # fan-out fixes, two flops and a tie.
+# scan_en is buffered to 240 ps at the slow corner ahead of the tree and
+# again after repair on global routes, 80 ps inside the kit's 320 ps, since
+# extraction reads its long nets slower than either estimate.
+SCAN_ENABLE_SLEW ?= 240
 meter_top_detail_place_ENV := SPARE_SHARE=0.02 SPARE_REACH=20 SPARE_LIMIT=25 SPARE_CLOCK=clk \
-  SPARE_GROUP="NAND2x1 NOR2x1 AND2x2 OR2x2 XOR2x1 AO22x1 AOI22x1 INVx2 INVx2 BUFx2 SDFHx1 SDFHx1 TIEHIx1"
+  SPARE_GROUP="NAND2x1 NOR2x1 AND2x2 OR2x2 XOR2x1 AO22x1 AOI22x1 INVx2 INVx2 BUFx2 SDFHx1 SDFHx1 TIEHIx1" \
+  SCAN_ENABLE_SLEW=$(SCAN_ENABLE_SLEW)
 
 # The trunk reads the partition's own mean insertion from its routed layout.
 # Under a skew bound of 40 ps the counter banks, on their gates at the
@@ -252,7 +259,7 @@ meter_top_cts_ENV   := CORNERS="slow fast" \
   CTS_MAX_SKEW=25 CTS_MAX_SLEW=60 \
   $(meter_top_CLUSTERS) SETUP_MARGIN=10 HOLD_MARGIN=15 \
   PARTITION_CLOCK_REPORT=$(PARTITION)/final/clock.rpt
-meter_top_route_ENV := CORNERS="slow fast" ROUTE_ADJUSTMENT=0.25 SETUP_MARGIN=5 HOLD_MARGIN=12
+meter_top_route_ENV := CORNERS="slow fast" ROUTE_ADJUSTMENT=0.25 SETUP_MARGIN=5 HOLD_MARGIN=12 SCAN_ENABLE_SLEW=$(SCAN_ENABLE_SLEW)
 meter_top_final_ENV := CORNERS="slow fast typical" $(FINAL_CELLS)
 
 # The routed top is turned a quarter to the left, north to the left of the
@@ -282,6 +289,16 @@ $(eval $(call layout_stage,meter_top,pdn,flow/top/pdn.tcl,,meter_top/floorplan))
 $(eval $(call layout_stage,meter_top,cts,flow/top/cts.tcl,flow/memory_clocks.tcl flow/clock_report.tcl \
   $(PARTITION)/final/clock.rpt,meter_top/detail_place))
 $(eval $(call shared_stages,meter_top))
+
+# The three top configurations take their supply sources from the bump
+# sites on the top's M9 straps, and check-bump-sites holds the committed
+# file to the grid.
+BUMP_SITES := signoff/meter_top.bumps.toml
+
+.PHONY: bump-sites
+bump-sites: $(TOP)/pdn/pdn.odb
+	env BUMP_DB=$< BUMP_FILE=$(BUMP_SITES) $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit flow/top/bump_sites.tcl \
+	  > $(TOP)/pdn/bump_sites.log 2>&1 || { tail -20 $(TOP)/pdn/bump_sites.log; exit 1; }
 
 # The partitions' own stream is merged in as their layout
 $(eval $(call stream_layout,meter_top,$(PARTITION)/views/meter_partition.lef,$(PARTITION)/final/final.gds))

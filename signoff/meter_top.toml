@@ -1,7 +1,7 @@
 # =============================================================================
 # meter_top.toml : sign-off configuration of the meter top level
 # =============================================================================
-include = "signoff/meter_top.limits.toml"
+include = ["signoff/meter_top.limits.toml", "signoff/meter_top.bumps.toml"]
 design  = "design.json"
 patience = 3
 
@@ -43,50 +43,11 @@ gds  = "build/meter_partition/final/final.gds"
 lib  = { slow = "build/meter_partition/views/meter_partition_slow.lib", fast = "build/meter_partition/views/meter_partition_fast.lib", typical = "build/meter_partition/views/meter_partition_typical.lib" }
 
 # -----------------------------------------------------------------------------
+# -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
-# Bumps stand on a 40 um pitch in columns at x = 28, 68 and 108 um and rows
-# from y = 26.665 um, VDD and VSS alternating along rows and columns. Each
-# 16 um pad lands on the M9 straps of its net under it, given here as three
-# points a strap, 5 um apart.
-[power]
-sources.VDD = [
-  ["M9", 22.08, 21.66], ["M9", 22.08, 26.66], ["M9", 22.08, 31.66], ["M9", 27.28, 21.66], ["M9", 27.28, 26.66], ["M9", 27.28, 31.66], ["M9", 32.48, 21.66], ["M9", 32.48, 26.66], ["M9", 32.48, 31.66],
-  ["M9", 105.28, 21.66], ["M9", 105.28, 26.66], ["M9", 105.28, 31.66], ["M9", 110.48, 21.66], ["M9", 110.48, 26.66], ["M9", 110.48, 31.66],
-  ["M9", 63.68, 61.66], ["M9", 63.68, 66.66], ["M9", 63.68, 71.66], ["M9", 68.88, 61.66], ["M9", 68.88, 66.66], ["M9", 68.88, 71.66], ["M9", 74.08, 61.66], ["M9", 74.08, 66.66], ["M9", 74.08, 71.66],
-  ["M9", 22.08, 101.66], ["M9", 22.08, 106.66], ["M9", 22.08, 111.66], ["M9", 27.28, 101.66], ["M9", 27.28, 106.66], ["M9", 27.28, 111.66], ["M9", 32.48, 101.66], ["M9", 32.48, 106.66], ["M9", 32.48, 111.66],
-  ["M9", 105.28, 101.66], ["M9", 105.28, 106.66], ["M9", 105.28, 111.66], ["M9", 110.48, 101.66], ["M9", 110.48, 106.66], ["M9", 110.48, 111.66],
-  ["M9", 63.68, 141.66], ["M9", 63.68, 146.66], ["M9", 63.68, 151.66], ["M9", 68.88, 141.66], ["M9", 68.88, 146.66], ["M9", 68.88, 151.66], ["M9", 74.08, 141.66], ["M9", 74.08, 146.66], ["M9", 74.08, 151.66],
-  ["M9", 22.08, 181.66], ["M9", 22.08, 186.66], ["M9", 22.08, 191.66], ["M9", 27.28, 181.66], ["M9", 27.28, 186.66], ["M9", 27.28, 191.66], ["M9", 32.48, 181.66], ["M9", 32.48, 186.66], ["M9", 32.48, 191.66],
-  ["M9", 105.28, 181.66], ["M9", 105.28, 186.66], ["M9", 105.28, 191.66], ["M9", 110.48, 181.66], ["M9", 110.48, 186.66], ["M9", 110.48, 191.66],
-  ["M9", 63.68, 221.66], ["M9", 63.68, 226.66], ["M9", 63.68, 231.66], ["M9", 68.88, 221.66], ["M9", 68.88, 226.66], ["M9", 68.88, 231.66], ["M9", 74.08, 221.66], ["M9", 74.08, 226.66], ["M9", 74.08, 231.66],
-  ["M9", 22.08, 261.67], ["M9", 22.08, 266.67], ["M9", 22.08, 271.67], ["M9", 27.28, 261.67], ["M9", 27.28, 266.67], ["M9", 27.28, 271.67], ["M9", 32.48, 261.67], ["M9", 32.48, 266.67], ["M9", 32.48, 271.67],
-  ["M9", 105.28, 261.67], ["M9", 105.28, 266.67], ["M9", 105.28, 271.67], ["M9", 110.48, 261.67], ["M9", 110.48, 266.67], ["M9", 110.48, 271.67],
-  ["M9", 63.68, 301.67], ["M9", 63.68, 306.67], ["M9", 63.68, 311.67], ["M9", 68.88, 301.67], ["M9", 68.88, 306.67], ["M9", 68.88, 311.67], ["M9", 74.08, 301.67], ["M9", 74.08, 306.67], ["M9", 74.08, 311.67],
-  ["M9", 22.08, 341.67], ["M9", 22.08, 346.67], ["M9", 22.08, 351.67], ["M9", 27.28, 341.67], ["M9", 27.28, 346.67], ["M9", 27.28, 351.67], ["M9", 32.48, 341.67], ["M9", 32.48, 346.67], ["M9", 32.48, 351.67],
-  ["M9", 105.28, 341.67], ["M9", 105.28, 346.67], ["M9", 105.28, 351.67], ["M9", 110.48, 341.67], ["M9", 110.48, 346.67], ["M9", 110.48, 351.67],
-  ["M9", 63.68, 381.67], ["M9", 63.68, 386.67], ["M9", 63.68, 391.67], ["M9", 68.88, 381.67], ["M9", 68.88, 386.67], ["M9", 68.88, 391.67], ["M9", 74.08, 381.67], ["M9", 74.08, 386.67], ["M9", 74.08, 391.67],
-  ["M9", 22.08, 421.67], ["M9", 22.08, 426.67], ["M9", 22.08, 431.67], ["M9", 27.28, 421.67], ["M9", 27.28, 426.67], ["M9", 27.28, 431.67], ["M9", 32.48, 421.67], ["M9", 32.48, 426.67], ["M9", 32.48, 431.67],
-  ["M9", 105.28, 421.67], ["M9", 105.28, 426.67], ["M9", 105.28, 431.67], ["M9", 110.48, 421.67], ["M9", 110.48, 426.67], ["M9", 110.48, 431.67],
-]
-sources.VSS = [
-  ["M9", 61.08, 21.66], ["M9", 61.08, 26.66], ["M9", 61.08, 31.66], ["M9", 66.28, 21.66], ["M9", 66.28, 26.66], ["M9", 66.28, 31.66], ["M9", 71.48, 21.66], ["M9", 71.48, 26.66], ["M9", 71.48, 31.66],
-  ["M9", 24.68, 61.66], ["M9", 24.68, 66.66], ["M9", 24.68, 71.66], ["M9", 29.88, 61.66], ["M9", 29.88, 66.66], ["M9", 29.88, 71.66], ["M9", 35.08, 61.66], ["M9", 35.08, 66.66], ["M9", 35.08, 71.66],
-  ["M9", 102.68, 61.66], ["M9", 102.68, 66.66], ["M9", 102.68, 71.66], ["M9", 107.88, 61.66], ["M9", 107.88, 66.66], ["M9", 107.88, 71.66], ["M9", 113.08, 61.66], ["M9", 113.08, 66.66], ["M9", 113.08, 71.66],
-  ["M9", 61.08, 101.66], ["M9", 61.08, 106.66], ["M9", 61.08, 111.66], ["M9", 66.28, 101.66], ["M9", 66.28, 106.66], ["M9", 66.28, 111.66], ["M9", 71.48, 101.66], ["M9", 71.48, 106.66], ["M9", 71.48, 111.66],
-  ["M9", 24.68, 141.66], ["M9", 24.68, 146.66], ["M9", 24.68, 151.66], ["M9", 29.88, 141.66], ["M9", 29.88, 146.66], ["M9", 29.88, 151.66], ["M9", 35.08, 141.66], ["M9", 35.08, 146.66], ["M9", 35.08, 151.66],
-  ["M9", 102.68, 141.66], ["M9", 102.68, 146.66], ["M9", 102.68, 151.66], ["M9", 107.88, 141.66], ["M9", 107.88, 146.66], ["M9", 107.88, 151.66], ["M9", 113.08, 141.66], ["M9", 113.08, 146.66], ["M9", 113.08, 151.66],
-  ["M9", 61.08, 181.66], ["M9", 61.08, 186.66], ["M9", 61.08, 191.66], ["M9", 66.28, 181.66], ["M9", 66.28, 186.66], ["M9", 66.28, 191.66], ["M9", 71.48, 181.66], ["M9", 71.48, 186.66], ["M9", 71.48, 191.66],
-  ["M9", 24.68, 221.66], ["M9", 24.68, 226.66], ["M9", 24.68, 231.66], ["M9", 29.88, 221.66], ["M9", 29.88, 226.66], ["M9", 29.88, 231.66], ["M9", 35.08, 221.66], ["M9", 35.08, 226.66], ["M9", 35.08, 231.66],
-  ["M9", 102.68, 221.66], ["M9", 102.68, 226.66], ["M9", 102.68, 231.66], ["M9", 107.88, 221.66], ["M9", 107.88, 226.66], ["M9", 107.88, 231.66], ["M9", 113.08, 221.66], ["M9", 113.08, 226.66], ["M9", 113.08, 231.66],
-  ["M9", 61.08, 261.67], ["M9", 61.08, 266.67], ["M9", 61.08, 271.67], ["M9", 66.28, 261.67], ["M9", 66.28, 266.67], ["M9", 66.28, 271.67], ["M9", 71.48, 261.67], ["M9", 71.48, 266.67], ["M9", 71.48, 271.67],
-  ["M9", 24.68, 301.67], ["M9", 24.68, 306.67], ["M9", 24.68, 311.67], ["M9", 29.88, 301.67], ["M9", 29.88, 306.67], ["M9", 29.88, 311.67], ["M9", 35.08, 301.67], ["M9", 35.08, 306.67], ["M9", 35.08, 311.67],
-  ["M9", 102.68, 301.67], ["M9", 102.68, 306.67], ["M9", 102.68, 311.67], ["M9", 107.88, 301.67], ["M9", 107.88, 306.67], ["M9", 107.88, 311.67], ["M9", 113.08, 301.67], ["M9", 113.08, 306.67], ["M9", 113.08, 311.67],
-  ["M9", 61.08, 341.67], ["M9", 61.08, 346.67], ["M9", 61.08, 351.67], ["M9", 66.28, 341.67], ["M9", 66.28, 346.67], ["M9", 66.28, 351.67], ["M9", 71.48, 341.67], ["M9", 71.48, 346.67], ["M9", 71.48, 351.67],
-  ["M9", 24.68, 381.67], ["M9", 24.68, 386.67], ["M9", 24.68, 391.67], ["M9", 29.88, 381.67], ["M9", 29.88, 386.67], ["M9", 29.88, 391.67], ["M9", 35.08, 381.67], ["M9", 35.08, 386.67], ["M9", 35.08, 391.67],
-  ["M9", 102.68, 381.67], ["M9", 102.68, 386.67], ["M9", 102.68, 391.67], ["M9", 107.88, 381.67], ["M9", 107.88, 386.67], ["M9", 107.88, 391.67], ["M9", 113.08, 381.67], ["M9", 113.08, 386.67], ["M9", 113.08, 391.67],
-  ["M9", 61.08, 421.67], ["M9", 61.08, 426.67], ["M9", 61.08, 431.67], ["M9", 66.28, 421.67], ["M9", 66.28, 426.67], ["M9", 66.28, 431.67], ["M9", 71.48, 421.67], ["M9", 71.48, 426.67], ["M9", 71.48, 431.67],
-]
+# The supply sources are the bump sites of signoff/meter_top.bumps.toml,
+# which make bump-sites writes from the top's grid.
 
 # -----------------------------------------------------------------------------
 # Scan
@@ -197,6 +158,28 @@ command = """make check-insertion-top \
 says    = "FAIL port_offset u_partition0"
 needs   = ["build/meter_partition/final/final.v", "build/meter_partition/final/final.spef",
            "build/meter_top/final/final.v", "build/meter_top/final/final.spef"]
+
+[[fault]]
+name    = "scan_enable_step_left_out"
+build   = "make fault-scan-enable"
+command = """make check-scan-enable TOP_CHECK_DB=build/checks/faults/scan_enable/final/final.odb \
+  TOP_CHECK_SPEF=build/checks/faults/scan_enable/final/final.spef"""
+says    = "SCAN ENABLE FAIL"
+needs   = ["build/meter_top/cts/cts.odb"]
+
+[[fault]]
+name    = "changed_partition"
+build   = "make fault-changed-partition"
+command = "make check-rebuilt REBUILT_BUILD=build/checks/faults/rebuilt"
+says    = "REBUILT FAIL"
+needs   = ["build/meter_partition_a2/final/final.gds", "build/meter_partition_a2/final/final.def"]
+
+[[fault]]
+name    = "moved_bump_site"
+build   = "mkdir -p build/checks/faults && sed '0,/M9\", [0-9.]*, /s//M9\", 0.00, /' signoff/meter_top.bumps.toml > build/checks/faults/meter_top.bumps.toml"
+command = "make check-bump-sites BUMP_SITES=build/checks/faults/meter_top.bumps.toml"
+says    = "BUMP SITES FAIL"
+needs   = ["build/meter_top/pdn/pdn.odb"]
 
 # The drop sum's fault is planted by revision A1's top configuration, since
 # it reads this level's report, which its own run removes as it starts.

@@ -1,7 +1,7 @@
 # =============================================================================
 # meter_top_a2.toml : sign-off of the top level, revision A2
 # =============================================================================
-include = "signoff/meter_top.limits.toml"
+include = ["signoff/meter_top.limits.toml", "signoff/meter_top.bumps.toml"]
 design  = "designs/meter_top_a2.json"
 patience = 3
 
@@ -44,50 +44,11 @@ lib  = { slow = "build/meter_partition_a2/views/meter_partition_slow.lib", fast 
 report = "build/signoff/meter_partition_a2/report.json"
 
 # -----------------------------------------------------------------------------
+# -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
-# Bumps stand on a 40 um pitch in columns at x = 28, 68 and 108 um and rows
-# from y = 26.665 um, VDD and VSS alternating along rows and columns. Each
-# 16 um pad lands on the M9 straps of its net under it, given here as three
-# points a strap, 5 um apart.
-[power]
-sources.VDD = [
-  ["M9", 22.08, 21.66], ["M9", 22.08, 26.66], ["M9", 22.08, 31.66], ["M9", 27.28, 21.66], ["M9", 27.28, 26.66], ["M9", 27.28, 31.66], ["M9", 32.48, 21.66], ["M9", 32.48, 26.66], ["M9", 32.48, 31.66],
-  ["M9", 105.28, 21.66], ["M9", 105.28, 26.66], ["M9", 105.28, 31.66], ["M9", 110.48, 21.66], ["M9", 110.48, 26.66], ["M9", 110.48, 31.66],
-  ["M9", 63.68, 61.66], ["M9", 63.68, 66.66], ["M9", 63.68, 71.66], ["M9", 68.88, 61.66], ["M9", 68.88, 66.66], ["M9", 68.88, 71.66], ["M9", 74.08, 61.66], ["M9", 74.08, 66.66], ["M9", 74.08, 71.66],
-  ["M9", 22.08, 101.66], ["M9", 22.08, 106.66], ["M9", 22.08, 111.66], ["M9", 27.28, 101.66], ["M9", 27.28, 106.66], ["M9", 27.28, 111.66], ["M9", 32.48, 101.66], ["M9", 32.48, 106.66], ["M9", 32.48, 111.66],
-  ["M9", 105.28, 101.66], ["M9", 105.28, 106.66], ["M9", 105.28, 111.66], ["M9", 110.48, 101.66], ["M9", 110.48, 106.66], ["M9", 110.48, 111.66],
-  ["M9", 63.68, 141.66], ["M9", 63.68, 146.66], ["M9", 63.68, 151.66], ["M9", 68.88, 141.66], ["M9", 68.88, 146.66], ["M9", 68.88, 151.66], ["M9", 74.08, 141.66], ["M9", 74.08, 146.66], ["M9", 74.08, 151.66],
-  ["M9", 22.08, 181.66], ["M9", 22.08, 186.66], ["M9", 22.08, 191.66], ["M9", 27.28, 181.66], ["M9", 27.28, 186.66], ["M9", 27.28, 191.66], ["M9", 32.48, 181.66], ["M9", 32.48, 186.66], ["M9", 32.48, 191.66],
-  ["M9", 105.28, 181.66], ["M9", 105.28, 186.66], ["M9", 105.28, 191.66], ["M9", 110.48, 181.66], ["M9", 110.48, 186.66], ["M9", 110.48, 191.66],
-  ["M9", 63.68, 221.66], ["M9", 63.68, 226.66], ["M9", 63.68, 231.66], ["M9", 68.88, 221.66], ["M9", 68.88, 226.66], ["M9", 68.88, 231.66], ["M9", 74.08, 221.66], ["M9", 74.08, 226.66], ["M9", 74.08, 231.66],
-  ["M9", 22.08, 261.67], ["M9", 22.08, 266.67], ["M9", 22.08, 271.67], ["M9", 27.28, 261.67], ["M9", 27.28, 266.67], ["M9", 27.28, 271.67], ["M9", 32.48, 261.67], ["M9", 32.48, 266.67], ["M9", 32.48, 271.67],
-  ["M9", 105.28, 261.67], ["M9", 105.28, 266.67], ["M9", 105.28, 271.67], ["M9", 110.48, 261.67], ["M9", 110.48, 266.67], ["M9", 110.48, 271.67],
-  ["M9", 63.68, 301.67], ["M9", 63.68, 306.67], ["M9", 63.68, 311.67], ["M9", 68.88, 301.67], ["M9", 68.88, 306.67], ["M9", 68.88, 311.67], ["M9", 74.08, 301.67], ["M9", 74.08, 306.67], ["M9", 74.08, 311.67],
-  ["M9", 22.08, 341.67], ["M9", 22.08, 346.67], ["M9", 22.08, 351.67], ["M9", 27.28, 341.67], ["M9", 27.28, 346.67], ["M9", 27.28, 351.67], ["M9", 32.48, 341.67], ["M9", 32.48, 346.67], ["M9", 32.48, 351.67],
-  ["M9", 105.28, 341.67], ["M9", 105.28, 346.67], ["M9", 105.28, 351.67], ["M9", 110.48, 341.67], ["M9", 110.48, 346.67], ["M9", 110.48, 351.67],
-  ["M9", 63.68, 381.67], ["M9", 63.68, 386.67], ["M9", 63.68, 391.67], ["M9", 68.88, 381.67], ["M9", 68.88, 386.67], ["M9", 68.88, 391.67], ["M9", 74.08, 381.67], ["M9", 74.08, 386.67], ["M9", 74.08, 391.67],
-  ["M9", 22.08, 421.67], ["M9", 22.08, 426.67], ["M9", 22.08, 431.67], ["M9", 27.28, 421.67], ["M9", 27.28, 426.67], ["M9", 27.28, 431.67], ["M9", 32.48, 421.67], ["M9", 32.48, 426.67], ["M9", 32.48, 431.67],
-  ["M9", 105.28, 421.67], ["M9", 105.28, 426.67], ["M9", 105.28, 431.67], ["M9", 110.48, 421.67], ["M9", 110.48, 426.67], ["M9", 110.48, 431.67],
-]
-sources.VSS = [
-  ["M9", 61.08, 21.66], ["M9", 61.08, 26.66], ["M9", 61.08, 31.66], ["M9", 66.28, 21.66], ["M9", 66.28, 26.66], ["M9", 66.28, 31.66], ["M9", 71.48, 21.66], ["M9", 71.48, 26.66], ["M9", 71.48, 31.66],
-  ["M9", 24.68, 61.66], ["M9", 24.68, 66.66], ["M9", 24.68, 71.66], ["M9", 29.88, 61.66], ["M9", 29.88, 66.66], ["M9", 29.88, 71.66], ["M9", 35.08, 61.66], ["M9", 35.08, 66.66], ["M9", 35.08, 71.66],
-  ["M9", 102.68, 61.66], ["M9", 102.68, 66.66], ["M9", 102.68, 71.66], ["M9", 107.88, 61.66], ["M9", 107.88, 66.66], ["M9", 107.88, 71.66], ["M9", 113.08, 61.66], ["M9", 113.08, 66.66], ["M9", 113.08, 71.66],
-  ["M9", 61.08, 101.66], ["M9", 61.08, 106.66], ["M9", 61.08, 111.66], ["M9", 66.28, 101.66], ["M9", 66.28, 106.66], ["M9", 66.28, 111.66], ["M9", 71.48, 101.66], ["M9", 71.48, 106.66], ["M9", 71.48, 111.66],
-  ["M9", 24.68, 141.66], ["M9", 24.68, 146.66], ["M9", 24.68, 151.66], ["M9", 29.88, 141.66], ["M9", 29.88, 146.66], ["M9", 29.88, 151.66], ["M9", 35.08, 141.66], ["M9", 35.08, 146.66], ["M9", 35.08, 151.66],
-  ["M9", 102.68, 141.66], ["M9", 102.68, 146.66], ["M9", 102.68, 151.66], ["M9", 107.88, 141.66], ["M9", 107.88, 146.66], ["M9", 107.88, 151.66], ["M9", 113.08, 141.66], ["M9", 113.08, 146.66], ["M9", 113.08, 151.66],
-  ["M9", 61.08, 181.66], ["M9", 61.08, 186.66], ["M9", 61.08, 191.66], ["M9", 66.28, 181.66], ["M9", 66.28, 186.66], ["M9", 66.28, 191.66], ["M9", 71.48, 181.66], ["M9", 71.48, 186.66], ["M9", 71.48, 191.66],
-  ["M9", 24.68, 221.66], ["M9", 24.68, 226.66], ["M9", 24.68, 231.66], ["M9", 29.88, 221.66], ["M9", 29.88, 226.66], ["M9", 29.88, 231.66], ["M9", 35.08, 221.66], ["M9", 35.08, 226.66], ["M9", 35.08, 231.66],
-  ["M9", 102.68, 221.66], ["M9", 102.68, 226.66], ["M9", 102.68, 231.66], ["M9", 107.88, 221.66], ["M9", 107.88, 226.66], ["M9", 107.88, 231.66], ["M9", 113.08, 221.66], ["M9", 113.08, 226.66], ["M9", 113.08, 231.66],
-  ["M9", 61.08, 261.67], ["M9", 61.08, 266.67], ["M9", 61.08, 271.67], ["M9", 66.28, 261.67], ["M9", 66.28, 266.67], ["M9", 66.28, 271.67], ["M9", 71.48, 261.67], ["M9", 71.48, 266.67], ["M9", 71.48, 271.67],
-  ["M9", 24.68, 301.67], ["M9", 24.68, 306.67], ["M9", 24.68, 311.67], ["M9", 29.88, 301.67], ["M9", 29.88, 306.67], ["M9", 29.88, 311.67], ["M9", 35.08, 301.67], ["M9", 35.08, 306.67], ["M9", 35.08, 311.67],
-  ["M9", 102.68, 301.67], ["M9", 102.68, 306.67], ["M9", 102.68, 311.67], ["M9", 107.88, 301.67], ["M9", 107.88, 306.67], ["M9", 107.88, 311.67], ["M9", 113.08, 301.67], ["M9", 113.08, 306.67], ["M9", 113.08, 311.67],
-  ["M9", 61.08, 341.67], ["M9", 61.08, 346.67], ["M9", 61.08, 351.67], ["M9", 66.28, 341.67], ["M9", 66.28, 346.67], ["M9", 66.28, 351.67], ["M9", 71.48, 341.67], ["M9", 71.48, 346.67], ["M9", 71.48, 351.67],
-  ["M9", 24.68, 381.67], ["M9", 24.68, 386.67], ["M9", 24.68, 391.67], ["M9", 29.88, 381.67], ["M9", 29.88, 386.67], ["M9", 29.88, 391.67], ["M9", 35.08, 381.67], ["M9", 35.08, 386.67], ["M9", 35.08, 391.67],
-  ["M9", 102.68, 381.67], ["M9", 102.68, 386.67], ["M9", 102.68, 391.67], ["M9", 107.88, 381.67], ["M9", 107.88, 386.67], ["M9", 107.88, 391.67], ["M9", 113.08, 381.67], ["M9", 113.08, 386.67], ["M9", 113.08, 391.67],
-  ["M9", 61.08, 421.67], ["M9", 61.08, 426.67], ["M9", 61.08, 431.67], ["M9", 66.28, 421.67], ["M9", 66.28, 426.67], ["M9", 66.28, 431.67], ["M9", 71.48, 421.67], ["M9", 71.48, 426.67], ["M9", 71.48, 431.67],
-]
+# The supply sources are the bump sites of signoff/meter_top.bumps.toml,
+# which make bump-sites writes from the top's grid.
 
 # -----------------------------------------------------------------------------
 # Scan
@@ -145,6 +106,17 @@ output_ns = [0.0, 3.0]
 name      = "*"
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4
+
+# -----------------------------------------------------------------------------
+# Bench of the paced sweep
+# -----------------------------------------------------------------------------
+# A0's paced bench, run on the model and check package of revision A2.
+# The revision leaves the refresh pacing and the sweep pointer as they are.
+[[extra_bench]]
+top       = "meter_paced_tb"
+files     = ["build/a2/model/meter_model_pkg.sv", "build/a2/tb/meter_check_pkg.sv", "tests/bench/meter_paced_tb.sv"]
+plusargs  = ["+test=paced_hold", "+test=sweep_window0", "+test=sweep_window3", "+test=idle_start"]
+timescale = "1ns/1ps"
 
 # -----------------------------------------------------------------------------
 # Coverage
