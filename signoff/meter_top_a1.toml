@@ -175,13 +175,14 @@ reason = "access captured on reg_clk and held until the synchronized request sta
 # Metal-only revision
 # -----------------------------------------------------------------------------
 # The top of revision A1 is A0's final top database, unchanged, with the
-# partition of revision A1 in its place. Its DEF is A0's own, so the start
-# is A0's netlist, against which the netlist, ports, clock tree and logic
-# are compared.
+# partition of revision A1 in its place. Its final DEF is A0's own, which
+# sign-off refuses as a start, so the start is A0's routed DEF before fill:
+# it holds every placed cell, and the netlist, ports, clock tree, logic and
+# each cell's place are compared with it.
 [frozen]
-start  = "build/meter_top/final/final.v"
+start  = "build/meter_top/route/route.def"
 keep   = ["ports", "netlist", "clock_tree", "logic"]
-reason = "the top of revision A1 is A0's final top layout, copied unchanged; its placement and base layers are A0's DEF itself, and check-base-layers compares the merged stream with A0's"
+reason = "the top of revision A1 is A0's final top layout, copied unchanged; against A0's routed DEF only fill is new, and check-base-layers compares the merged stream with A0's"
 
 [[goal]]
 figure = "cells_added"
