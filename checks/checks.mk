@@ -122,25 +122,26 @@ check-scan-enable:
 # -----------------------------------------------------------------------------
 # The committed supply sources must be those that the top's grid gives now.
 .PHONY: check-bump-sites
-check-bump-sites: $(TOP)/pdn/pdn.odb
+check-bump-sites:
 	@$(call run_check,$(CHECKS)/bumps/bump_sites.log, \
-	  sh -c 'env BUMP_DB=$< BUMP_FILE=$(CHECKS)/bumps/meter_top.bumps.toml $(PNR) -threads $(LAYOUT_THREADS) -no_init \
+	  sh -c 'env BUMP_DB=$(TOP)/pdn/pdn.odb BUMP_FILE=$(CHECKS)/bumps/meter_top.bumps.toml $(PNR) -threads $(LAYOUT_THREADS) -no_init \
 	  -exit flow/top/bump_sites.tcl && if cmp -s $(CHECKS)/bumps/meter_top.bumps.toml $(BUMP_SITES); \
 	  then echo "BUMP SITES PASS: $(BUMP_SITES) matches the grid"; \
 	  else diff $(BUMP_SITES) $(CHECKS)/bumps/meter_top.bumps.toml | head -5; echo "BUMP SITES FAIL: $(BUMP_SITES) differs from the grid"; exit 1; fi')
 
 # The top routed again from its clock tree without the scan enable step
-# after repair, and finished, for check-scan-enable to read
-FAULT_SCAN := $(CHECKS)/faults/scan_enable
+# after repair, and finished, for check-scan-enable to read. Sign-off's
+# copy of the project lays it out in place (FAULT_TOP=build/meter_top).
+FAULT_TOP ?= $(CHECKS)/faults/scan_enable
 
 .PHONY: fault-scan-enable
 fault-scan-enable:
-	rm -rf $(FAULT_SCAN) && mkdir -p $(FAULT_SCAN)/route $(FAULT_SCAN)/final
-	ln -s $(abspath $(TOP)/cts) $(FAULT_SCAN)/cts
-	env $(meter_top_ENV) $(filter-out SCAN_ENABLE_SLEW=%,$(meter_top_route_ENV)) RESULTS_DIR=$(FAULT_SCAN)/route \
-	  $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit flow/route.tcl > $(FAULT_SCAN)/route/route.log 2>&1
-	env $(meter_top_ENV) $(meter_top_final_ENV) RESULTS_DIR=$(FAULT_SCAN)/final \
-	  $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit flow/final.tcl > $(FAULT_SCAN)/final/final.log 2>&1
+	mkdir -p $(FAULT_TOP)/route $(FAULT_TOP)/final
+	test -e $(FAULT_TOP)/cts || ln -s $(abspath $(TOP)/cts) $(FAULT_TOP)/cts
+	env $(meter_top_ENV) $(filter-out SCAN_ENABLE_SLEW=%,$(meter_top_route_ENV)) RESULTS_DIR=$(FAULT_TOP)/route \
+	  $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit flow/route.tcl > $(FAULT_TOP)/route/route.log 2>&1
+	env $(meter_top_ENV) $(meter_top_final_ENV) RESULTS_DIR=$(FAULT_TOP)/final \
+	  $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit flow/final.tcl > $(FAULT_TOP)/final/final.log 2>&1
 
 # -----------------------------------------------------------------------------
 # Threshold voltage mix
@@ -212,24 +213,10 @@ fault-sweep-from-last:
 # The partitions of revisions A0, A1 and A2 are kept from release 1.3: their
 # final DEFs must have run S31's SHA-256, and their streams its digest but
 # for the writer's dates.
-REBUILT_BUILD ?= $(BUILD)
-
 .PHONY: check-rebuilt
 check-rebuilt:
 	@$(call run_check,$(CHECKS)/rebuilt.log, \
-	  $(PYTHON_EXE) checks/stream_digest.py --check checks/release_1_3.digests $(REBUILT_BUILD))
-
-# A copy of the three partitions' final layouts, with one cell of A2's
-# stream moved by a site
-.PHONY: fault-changed-partition
-fault-changed-partition:
-	rm -rf $(CHECKS)/faults/rebuilt
-	for name in meter_partition meter_partition_a1 meter_partition_a2; do \
-	  mkdir -p $(CHECKS)/faults/rebuilt/$$name/final && \
-	  cp $(BUILD)/$$name/final/final.def $(BUILD)/$$name/final/final.gds $(CHECKS)/faults/rebuilt/$$name/final/ || exit 1; \
-	done
-	$(PYTHON_EXE) tests/faults/moved_cell.py $(CHECKS)/faults/rebuilt/meter_partition_a2/final/final.gds \
-	  $(CHECKS)/faults/rebuilt/meter_partition_a2/final/final.gds
+	  $(PYTHON_EXE) checks/stream_digest.py --check checks/release_1_3.digests $(BUILD))
 
 # -----------------------------------------------------------------------------
 # Four-state run

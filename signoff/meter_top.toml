@@ -161,23 +161,24 @@ needs   = ["build/meter_partition/final/final.v", "build/meter_partition/final/f
 
 [[fault]]
 name    = "scan_enable_step_left_out"
-build   = "make fault-scan-enable"
-command = """make check-scan-enable TOP_CHECK_DB=build/checks/faults/scan_enable/final/final.odb \
-  TOP_CHECK_SPEF=build/checks/faults/scan_enable/final/final.spef"""
+build   = "make fault-scan-enable FAULT_TOP=build/meter_top"
+command = "make check-scan-enable TOP_CHECK_DB=build/meter_top/final/final.odb TOP_CHECK_SPEF=build/meter_top/final/final.spef"
 says    = "SCAN ENABLE FAIL"
-needs   = ["build/meter_top/cts/cts.odb"]
+needs   = ["build/meter_top/cts/cts.odb", "build/meter_top/final/final.odb", "build/meter_top/final/final.spef"]
 
 [[fault]]
 name    = "changed_partition"
-build   = "make fault-changed-partition"
-command = "make check-rebuilt REBUILT_BUILD=build/checks/faults/rebuilt"
+build   = "${PYTHON_EXE:-python3} tests/faults/moved_cell.py build/meter_partition_a2/final/final.gds build/meter_partition_a2/final/final.gds"
+command = "make check-rebuilt"
 says    = "REBUILT FAIL"
-needs   = ["build/meter_partition_a2/final/final.gds", "build/meter_partition_a2/final/final.def"]
+needs   = ["build/meter_partition/final/final.def", "build/meter_partition/final/final.gds",
+           "build/meter_partition_a1/final/final.def", "build/meter_partition_a1/final/final.gds",
+           "build/meter_partition_a2/final/final.def", "build/meter_partition_a2/final/final.gds"]
 
 [[fault]]
 name    = "moved_bump_site"
-build   = "mkdir -p build/checks/faults && sed '0,/M9\", [0-9.]*, /s//M9\", 0.00, /' signoff/meter_top.bumps.toml > build/checks/faults/meter_top.bumps.toml"
-command = "make check-bump-sites BUMP_SITES=build/checks/faults/meter_top.bumps.toml"
+build   = "sed -i '0,/M9\", [0-9.]*, /s//M9\", 0.00, /' signoff/meter_top.bumps.toml"
+command = "make check-bump-sites"
 says    = "BUMP SITES FAIL"
 needs   = ["build/meter_top/pdn/pdn.odb"]
 
