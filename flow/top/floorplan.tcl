@@ -51,12 +51,23 @@ set band_synth    236.6
 set band_growth   1.73
 set strip_density 0.30
 
+# Origins on the M4 pitch keep the partitions' edge pins on the top's tracks.
+proc on_pitch {value} {
+  upvar pin_pitch pitch
+  return [expr {$pitch * round($value / $pitch)}]
+}
+
+# Whole steps that cover a length, with a nanometre's slack for rounding
+proc steps {value step} {
+  return [expr {int(ceil($value / $step - 1e-6))}]
+}
+
 # A channel holds two halos and one VDD and VSS pair of the M6 straps, in
 # whole row pairs, and no rows.
 set m6_pitch 2.700
 set m6_width 0.288
 set pair     [expr {2 * $row_height}]
-set channel  [expr {$pair * ceil((2 * $halo + $m6_pitch + $m6_width) / $pair)}]
+set channel  [expr {$pair * [steps [expr {2 * $halo + $m6_pitch + $m6_width}] $pair]}]
 
 # The east strip's rows take a band's cells at the strip density beside its
 # counter bank and the bank's halo. A halo is the east channel.
@@ -64,21 +75,23 @@ set band_height  [expr {$partition_height + $channel}]
 set band_cells   [expr {$band_synth * $band_growth}]
 set bank_keepout [expr {($bank_width + $halo) * ($bank_height + 2 * $halo)}]
 set east_rows    [expr {($band_cells / $strip_density + $bank_keepout) / $band_height}]
-set east_rows    [expr {$site_width * ceil($east_rows / $site_width)}]
+set east_rows    [expr {$site_width * [steps $east_rows $site_width]}]
 set east_channel $halo
 set east_strip   [expr {$east_rows + $core_space}]
 set die_width    [expr {$west_gap + $partition_width + $east_channel + $east_strip}]
 
 # The north strip's rows take its cells at the strip density over the core's
-# width, above one halo.
-set north_cells [expr {$north_synth * $north_growth}]
-set north_rows  [expr {$row_height * ceil($north_cells / $strip_density / ($die_width - 2 * $core_space) / $row_height)}]
-set north_strip [expr {$halo + $north_rows + $core_space}]
+# width, above one halo over the northmost partition as placed on the pitch.
+set north_cells  [expr {$north_synth * $north_growth}]
+set north_count  [steps [expr {$north_cells / $strip_density / ($die_width - 2 * $core_space)}] $row_height]
+set north_rows   [expr {$north_count * $row_height}]
+set column_north [expr {[on_pitch [expr {$west_gap + 3 * ($partition_height + $channel)}]] + $partition_height}]
+set rows         [expr {[steps [expr {$column_north + $halo - $core_space}] $row_height] + $north_count}]
+set north_strip  [expr {2 * $core_space + $rows * $row_height - $column_north}]
 
 set column_height [expr {4 * $partition_height + 3 * $channel}]
-set die_height    [expr {$west_gap + $column_height + $north_strip}]
-set rows          [expr {int(ceil(($die_height - 2 * $core_space) / $row_height))}]
-set sites         [expr {int(ceil(($die_width - 2 * $core_space) / $site_width))}]
+set die_height    [expr {$column_north + $north_strip}]
+set sites         [steps [expr {$die_width - 2 * $core_space}] $site_width]
 set core_width    [expr {$sites * $site_width}]
 set core_height   [expr {$rows * $row_height}]
 set die_width     [expr {$core_width + 2 * $core_space}]
@@ -94,11 +107,11 @@ puts [format "  band cells       %9.1f um2 = %.1f synthesized x %.2f, in %.3f um
 puts [format "  east rows        %9.3f um = (%.1f / %.2f + %.1f bank and halo) / %.3f" \
   $east_rows $band_cells $strip_density $bank_keepout $band_height]
 puts [format "  north cells      %9.1f um2 = %.1f synthesized x %.2f" $north_cells $north_synth $north_growth]
-puts [format "  north rows       %9.3f um" $north_rows]
+puts [format "  north rows       %9.3f um (%d rows)" $north_rows $north_count]
 puts [format "  width            %9.3f um = %.2f west + partition + %.2f channel + %.3f east strip" \
   [expr {$west_gap + $partition_width + $east_channel + $east_strip}] $west_gap $east_channel $east_strip]
-puts [format "  height           %9.3f um = %.2f south + column + %.3f north strip" \
-  [expr {$west_gap + $column_height + $north_strip}] $west_gap $north_strip]
+puts [format "  height           %9.3f um = %.3f to the column's top on the pitch + %.3f north strip" \
+  $die_height $column_north $north_strip]
 puts [format "  die              %9.3f x %.3f um, %.1f um2 (%d rows, %d sites)" \
   $die_width $die_height [expr {$die_width * $die_height}] $rows $sites]
 
@@ -113,11 +126,6 @@ set core_uy [expr {$core_space + $core_height}]
 # -----------------------------------------------------------------------------
 # Partitions and counter banks
 # -----------------------------------------------------------------------------
-# Origins on the M4 pitch keep the partitions' edge pins on the top's tracks.
-proc on_pitch {value} {
-  upvar pin_pitch pitch
-  return [expr {$pitch * round($value / $pitch)}]
-}
 
 set partition_y {}
 foreach name $partitions index {0 1 2 3} {
