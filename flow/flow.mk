@@ -241,9 +241,10 @@ meter_top_global_place_ENV := PLACE_DENSITY=0.60 SCAN_CHAINS="clk:32-37 reg_clk:
 # The reach sets the count of the top's groups in its thin strips, so its
 # groups are smaller: one gate of each kind for read-back, counter and
 # fan-out fixes, two flops and a tie.
-# scan_en is buffered to 240 ps at the slow corner ahead of the tree and
-# again after repair on global routes, 80 ps inside the kit's 320 ps, since
-# extraction reads its long nets slower than either estimate.
+# scan_en is buffered to 240 ps at the slow corner, 80 ps inside the kit's
+# 320 ps, ahead of the tree and again after repair on global routes. The
+# setup repair of the tree stage takes out buffers that time nothing, about
+# a third of the scan_en tree's among them, so only the second pass holds.
 SCAN_ENABLE_SLEW ?= 240
 meter_top_detail_place_ENV := SPARE_SHARE=0.02 SPARE_REACH=20 SPARE_LIMIT=25 SPARE_CLOCK=clk \
   SPARE_GROUP="NAND2x1 NOR2x1 AND2x2 OR2x2 XOR2x1 AO22x1 AOI22x1 INVx2 INVx2 BUFx2 SDFHx1 SDFHx1 TIEHIx1" \

@@ -4,7 +4,8 @@
 # scan_en is held constant in both modes, so timing repair never sees it,
 # and one trial layout of release 1.2 left 77 of its pins over the kit's
 # limit. Its own tree is repaired here against a tighter limit, with every
-# other net kept as it stands, the scan data inputs among them.
+# other net kept as it stands, the scan data inputs among them, and the
+# stage fails if a pin is still over that limit.
 source $flow_dir/scan_enable_tree.tcl
 set scan_target $::env(SCAN_ENABLE_SLEW)
 set kit_slew    320
