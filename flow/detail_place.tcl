@@ -20,6 +20,7 @@ buffer_ports -inputs -outputs
 # Slew, capacitance and fan-out, which also buffers scan_en and the reset
 repair_design
 if {[info exists ::env(SCAN_ENABLE_SLEW)]} {
+  set scan_estimate -placement
   source $flow_dir/scan_enable.tcl
 }
 read_sdc $::env(SDC_FILE)

@@ -42,6 +42,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$setup_repair_args
 repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$setup_repair_args
 if {[info exists ::env(SCAN_ENABLE_SLEW)]} {
+  set scan_estimate -global_routing
   source $flow_dir/scan_enable.tcl
 }
 detailed_placement

@@ -10,7 +10,10 @@ source $flow_dir/scan_enable_tree.tcl
 set scan_target $::env(SCAN_ENABLE_SLEW)
 set kit_slew    320
 set scan_block  [ord::get_db_block]
+
+# The estimate is taken again with the enable free, so that its wires count
 unset_case_analysis [get_ports scan_en]
+estimate_parasitics $scan_estimate
 
 lassign [scan_enable_tree] scan_nets scan_loads
 lassign [scan_enable_worst $scan_loads] scan_before scan_before_pin
