@@ -22,7 +22,9 @@ reviewer with no part in them (rows RR, section 3). The plan of release 1.2
 (the 1.3 GHz speed grade) and the specification's sections written from it
 were reviewed in the same way (rows SG, section 4), and so were the plan
 of release 1.3 (revision A2, packet mode) and the specification's and
-interface's sections written from it (rows PM, section 5). Each row
+interface's sections written from it (rows PM, section 5), and the plan of
+release 1.4 (a smaller top outline) and the specification's section written
+from it (rows TO and TS, section 6). Each row
 below gives the failing case, its severity, the fix that the specification
 now holds, and the bench run or flow run that covers it. Bench runs are named
 by their plusargs (``test=NAME``).
@@ -287,4 +289,78 @@ PM-13   section 10 gave release 1.1's groups (top     minor     release 1.2's fi
         1.2 has 21 top groups (2.16%) and 2.07%
 PM-14   the A2 bench listed 20 runs, where sign-off   minor     ``test=revision_a2`` runs A1's tests and the eight    sign-off's design check (run S30)
         allows twelve                                           packet tests in one run, beside the eleven held runs
+======  ============================================  ========  ====================================================  ===================================
+
+6 Release 1.4
+=============
+
+The plan of release 1.4 (a smaller top outline) was reviewed by working the
+outline, strip capacity, boundary budgets, clock reach, bump grid, spare
+reach and the revisions' base layers through it, and found one minor fault
+(TO-1). The specification's section 14 was then given to a reviewer with no
+part in it, who recomputed its figures from the floorplan script, the grid
+and the layout (TS-1 to TS-15). The reviewer found sound the channel, band
+and row derivation up to its rounding, the die and release 1.3 figures, the
+strip table against the first synthesis, the partition origins and
+channels, the M6 straps in every channel, the pin counts and spans, the
+clock pin and all eight branch lengths, the bump grid against the straps of
+each net and the committed site file, the step's reach, and the spare
+figures. The table below gives each finding with its fix and cover.
+
+======  ============================================  ========  ====================================================  ===================================
+Case    Failing case                                  Severity  Fix                                                   Cover
+======  ============================================  ========  ====================================================  ===================================
+TO-1    the clock trunk's reach barely shrinks: with  minor     ``clk`` and ``rst_n`` at the column's mid-height;     ``check-flat-timing`` per partition
+        ``clk`` at the die's mid-height the pin                 the four branches derived (specification section      on the first routed trial of the
+        moves 13.9 um south, the branch to                      14.3); hold fixed only in the west column or by the   final flow (T2) and the final
+        ``u_partition1`` grows and the longest reach            trunk's balance                                       layout; floorplan check of the
+        falls only from 172.7 to 158.8 um                                                                             clock pin
+TS-1    the setup repair of the tree stage removes    serious   section 14.5 and the flow's comment state that the    ``check-scan-enable``; fault
+        81 of the 227 ``scan_en`` buffers, so the               second pass is the one kept; the step estimates the   ``scan_enable_step_left_out``
+        tree reads 321.5 ps at global route; the                tree again with the enable free                       (244.0 ps, 24 pins over)
+        flow gave extraction as the reason for the
+        second pass
+TS-2    the north strip got 25 rows, not 26, since    serious   the height counts rows from the northmost partition   floorplan printout of run T4
+        ``u_partition0``'s origin on the M4 pitch               as placed (26 rows)
+        lifts the column 12 nm above a row boundary
+TS-3    ceil of 1876.0000000000002 gave 1,877 sites,  serious   whole rows and sites with a nanometre of slack        floorplan printout of run T4
+        a die 0.054 um wider than its derivation                (1,876 sites)
+TS-4    not every north pin meets a register in the   serious   section 14.2 says so                                  none (text)
+        north strip: 64 scan pins run to the
+        partitions and 11 to chain ends in the east
+        bands
+TS-5    the densities were said to count rows under   minor     the rule and band limits are stated                   none (text)
+        the banks, where the rows stop at each
+        bank's halo, and the band limits were not
+        stated
+TS-6    the derivation's bank keep-out (284.7 um2)    minor     kept as a margin on the side of room                  none
+        is 9 um2 more than the rows the tap step
+        cuts (275.6 um2)
+TS-7    16.158 um given as 16.15; 937 for 936 um2 of  minor     figures corrected; the 2.1 um2 that repair removed    none (text)
+        banks; the strip table sums to 984.4 of                 are named
+        986.4 um2
+TS-8    the M6 pair read as if VDD and VSS stood 2.7  minor     wording of section 14.2                               none (text)
+        um apart; row pairs no longer hold after the
+        pitch rounding
+TS-9    the 18.5 um was put on the east strip's       minor     18.4 um from the die edge; 1.03 um above mid-height   none (text)
+        edge, where it is the pin's distance from
+        the die edge; section 8.1 had the
+        partition's clock pin at mid-edge
+TS-10   the global-route usage was from before        minor     before and after repair stated                        route log of run S33
+        repair and "no overflow left" held only
+        against the raw capacity
+TS-11   "no point farther than 20 um" read as a       minor     distances to any bump and to each net's stated        ``check-bump-sites``; fault
+        supply distance; the nearest VDD bump can be                                                                  ``moved_bump_site``
+        41.5 um away
+TS-12   where the step runs, that it fails its        minor     section 14.5                                          none (text)
+        stage, and that hold repair still buffers
+        the scan inputs were not stated
+TS-13   the tree walk ends at any cell but a buffer   minor     kept: every load today is an SE pin or a partition's  listed as a weakness in the README
+        or inverter, and the check reads only the               ``scan_en``
+        final loads
+TS-14   344 ps in the specification against 354 ps    minor     two events: 354 ps before the placement repair took   none (text)
+        in a flow comment                                       the enable in (release 1.1), 344 ps in a trial top
+                                                                of release 1.2
+TS-15   no table of the top's pins by edge, origins   minor     the integration notes give them for release 1.4       none (text)
+        or bumps for integration
 ======  ============================================  ========  ====================================================  ===================================

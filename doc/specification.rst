@@ -423,19 +423,20 @@ edge.
 -------
 
 The four partitions stand in a column 4.32 um from the west edge,
-``u_partition0`` in the north, with channels of 10 um that hold no logic.
+``u_partition0`` in the north, with channels of 5.4 um that hold no logic.
 The 4.32 um hold the 1.08 um margin, one column of rows of 2.16 um for the
 input buffers of the descriptor pins, and a 1.08 um halo. The plan's 2 um
 left no rows there, and the buffers went to the east strip, which overflowed
-global routing by 92,000 tracks.
+global routing by 92,000 tracks. Release 1.4 derives the channels and strips
+from what they hold (section 14), and the table below gives its outline.
 
 ===========================  ======================================
 Item                         Value
 ===========================  ======================================
-Column height                4 x 96.66 + 3 x 10 = 416.64 um
-Width                        4.32 + 80.784 + 10 + 30 = 125.104 um
-Height                       4.32 + 416.64 + 30 = 450.96 um
-Die                          125.118 x 451.170 um
+Column height                4 x 96.66 + 3 x 5.4 = 402.84 um
+Width                        4.32 + 80.784 + 1.08 + 17.28 = 103.464 um
+Height                       407.172 + 9.438 = 416.610 um
+Die                          103.464 x 416.610 um
 ===========================  ======================================
 
 The east strip holds, level with each partition, its counter unit and result
@@ -449,7 +450,7 @@ level with the partition pins they feed.
 8.1 Clock trees
 ---------------
 
-``clk`` enters each partition at the middle of its east edge and ``reg_clk``
+``clk`` enters each partition on its east edge, 1.03 um above mid-height, and ``reg_clk``
 exists only in the top's north strip. The insertion limits are 350 ps inside
 a partition and 595 ps from the top's ``clk`` pin to any flop or macro, with
 80 ps of skew inside a partition and 100 ps across the hierarchy. Port
@@ -606,8 +607,8 @@ is shared as 0.5% in the partition and 1.5% at the top. The partition's grid
 uses M5 straps of 0.216 um at 2.16 um and M6 straps of 0.576 um at 5.4 um,
 which the placed estimate puts at 0.32% on VDD and 0.30% on VSS.
 
-The top is fed at bump sites on M9 on a 40 um pitch, in columns at x = 28,
-68 and 108 um and eleven rows from y = 26.665 um, with VDD and VSS
+The top is fed at bump sites on M9 on a 40 um pitch, in three columns and
+eleven rows centred on the die (section 14.4), with VDD and VSS
 alternating. Each bump is taken as a 16 um pad over the M9 straps of its net.
 M8 and M9 carry no signals at the top and are filled with 1.6 um straps at
 1 um spacing. M6 straps stand at 2.7 um, and the counter banks sit on a
@@ -761,15 +762,17 @@ edge, but the ``packets`` bit of revision A2 is read at P2, so its hold
 path from the free-clock flop into the gated P2 leaf is timed and met at
 the fast corner (section 13.3). The table below gives the
 content of a group at each level and the share of the level's cell area
-that the groups take on the final layouts of release 1.2 (run S28).
+that the groups take on the final layouts of release 1.2 (run S28) and, for
+the smaller top, release 1.4 (run S33).
 
 ==========  =====================================================  ========  ======
 Level       Group                                                  Groups    Share
 ==========  =====================================================  ========  ======
 Partition   2 NAND2, 2 NOR2, AND2, OR2, XOR2, 2 AO22, AOI22,       15        2.07%
             OAI22, 2 INV, BUF, 2 SDFH, TIEHI, TIELO
-Top         NAND2, NOR2, AND2, OR2, XOR2, AO22, AOI22, 2 INV,      21        2.16%
+Top, 1.2    NAND2, NOR2, AND2, OR2, XOR2, AO22, AOI22, 2 INV,      21        2.16%
             BUF, 2 SDFH, TIEHI, TIELO
+Top, 1.4    the same                                               18        1.82%
 ==========  =====================================================  ========  ======
 
 In each partition group one of the two NAND2, NOR2, AO22 and INV cells and
@@ -779,7 +782,7 @@ hold gates and the tie-high sources ask for RVT ones, since the flop's
 shortest hold path runs through them, but take an SLVT one where no RVT one
 stands within those 10 um. The groups hold no SLVT XOR2 or AND2.
 
-The top's strips are 30 um wide, so the reach sets the count of its groups,
+The top's strips are narrow, so the reach sets the count of its groups,
 and its groups hold one gate of each kind: enough for a register read-back
 term, a counter bit or a fan-out repair. The partition's groups hold what
 the two changes of revision A1 need from the groups around the wire-byte P1
@@ -1243,10 +1246,10 @@ A late change starts from the spares that the earlier ones left. The
 table below gives the partition's free spares by kind and threshold
 voltage in the final netlists of revisions A0, A1 and A2 of release 1.2
 and 1.3, as ``eco/spare_budget.py`` counts them (``make spare-budget``).
-Tie cells are left out. The top has 21 groups (21 each of NAND2, NOR2,
-AND2, OR2, XOR2, AO22, AOI22 and BUF, 42 INV and 42 SDFH, all
-RVT, with a TIEHI and a TIELO beside them in each group), and neither
-revision connects any of them.
+Tie cells are left out. The top of release 1.3 had 21 groups (21 each of
+NAND2, NOR2, AND2, OR2, XOR2, AO22, AOI22 and BUF, 42 INV and 42 SDFH, all
+RVT, with a TIEHI and a TIELO beside them in each group), and release 1.4's
+has 18 (section 14.6). Neither revision connects any of them.
 
 ============  ==========  ==========  ==========
 Kind          Free, A0    Free, A1    Free, A2  
@@ -1295,3 +1298,219 @@ Group  Centre (um)       Kinds used up
 13     68.1, 29.5        none
 14     39.2, 19.8        none
 =====  ================  ==============================
+
+14 Release 1.4: top outline
+===========================
+
+Release 1.4 lays the top level out again in an outline of at most
+46,000 um2, 18.5% below release 1.3's 56,449.5 um2, for a chip floorplan
+that gives the meter less area. The four partitions are release 1.3's hard
+blocks: their RTL, netlists, layouts, views and sign-off configurations
+stay as they are, and make rebuilds the final DEF of each partition revision
+(A0, A1 and A2) with the SHA-256 of run S31 (``make check-rebuilt``). The
+top's RTL and synthesized netlist do not change either. Every limit and
+target of release 1.3 holds at 0.769 ns in all three revisions.
+
+14.1 What the strips hold
+-------------------------
+
+Release 1.3's outline was set by fixed strips. Its top core was 55,209 um2,
+of which the partitions took 31,234 um2, while the top's own cells
+(1,796 um2) and its four counter banks (936 um2) filled 11.4% of the rest.
+The table below gives the cell area of the top's first synthesis by the
+strip in which release 1.3's final layout placed each cell, and the cell
+area of that final layout in the same strip, with scan, repair, the clock
+trees and the spares. A partition's band reaches to the middle of the
+channels beside it. The first synthesis holds 986.4 um2, of which 2.1 um2
+are cells that release 1.3's repair removed.
+
+=========================  ===============  =================  ======
+Strip                      First synthesis  Release 1.3 final  Growth
+=========================  ===============  =================  ======
+North strip                103.6 um2        207.3 um2          2.00
+East band, partition 0     211.4 um2        374.4 um2          1.77
+East band, partition 1     236.6 um2        409.4 um2          1.73
+East band, partition 2     229.0 um2        400.5 um2          1.75
+East band, partition 3     203.8 um2        321.1 um2          1.58
+West buffer column         none             82.8 um2
+=========================  ===============  =================  ======
+
+The north strip holds the register port, its synchronizers, the access
+control, the root of the fan-out and the ``reg_clk`` tree. Each east band
+holds its group's counter unit, result registers and fan-out stage, beside
+the group's 8.36 x 28 um counter bank. The west column holds the input
+buffers of the descriptor pins.
+
+14.2 Outline
+------------
+
+The partition column, the west gap of 4.32 um (1.08 um margin, one column
+of buffer rows and a 1.08 um halo), the south margin of 4.32 um and the
+1.08 um core margin stay. Each other dimension follows from what it holds,
+as ``flow/top/floorplan.tcl`` derives it, with a strip density of 30% for
+the placed cells.
+
+* A channel between two partitions holds no logic and no signal that runs
+  along it, since descriptors enter from the west and results leave to the
+  east. It holds a halo of 1.08 um on each side and one whole VDD and VSS
+  pair of the top's M6 straps wherever the pattern falls, which takes one
+  pitch of the pair (2.7 um) and one strap width (0.288 um). The 5.148 um
+  round up to 5.40 um, a whole number of row pairs.
+* The east channel is one halo, so the partitions' east pins face the
+  strip's rows.
+* A band of the east strip is 102.06 um tall (a partition and a channel).
+  Its rows take the worst band's 409.3 um2 (236.6 um2 synthesized, grown
+  1.73 times) at 30% density beside the bank and its halo
+  ((8.36 + 1.08) x (28 + 2.16) = 284.7 um2), which is 16.16 um, or 16.20 um
+  in whole sites.
+* The north strip's rows take its 207.2 um2 (103.6 um2 grown 2.00 times) at
+  30% density over the core's width of 101.3 um, 6.82 um or 26 rows of
+  7.02 um. They start on the first row boundary above one halo over
+  ``u_partition0``, 0.258 um above the halo.
+
+The table below compares the two outlines.
+
+===============================  ====================  ====================
+Item                             Release 1.3           Release 1.4
+===============================  ====================  ====================
+Channels between partitions      10 um                 5.40 um
+East channel                     10 um                 1.08 um
+East strip with core margin      30 um                 17.28 um
+North strip with core margin     30 um                 9.438 um
+Column height                    416.64 um             402.84 um
+Die                              125.118 x 451.170 um  103.464 x 416.610 um
+Die area                         56,449.5 um2          43,104.1 um2
+Rows and sites                   1,663 and 2,277       1,535 and 1,876
+===============================  ====================  ====================
+
+The die is 6.3% under the goal of 46,000 um2. Partition origins stay on the
+M4 pitch of 0.048 um, which leaves channels of 5.388 to 5.436 um and puts
+the column's top at 407.172 um. The grid's straps are those of release 1.3
+(section 8.3), and every channel holds one pair of M6 straps outside the
+partitions' macro grid.
+
+The pins set no dimension. The 1,136 descriptor pins stay on the west edge
+level with the partition pins that they feed. Each group's 32 result pins
+stand on the east edge level with its partition and below its bank, in
+62.7 um, about 2 um a pin. The 230 pins of the register port and scan take
+the north edge from 4 um inside each corner, 0.42 um a pin on M5. Each
+register port pin meets a register in the north strip. The scan data pins
+run to the ends of their chains, in the partitions (64 pins) and in the
+strips, and ``scan_en`` to its buffer tree.
+
+The table below gives each strip's placed density in the final layout
+(run S33): the cell area over the row area, where rows stop at each bank's
+halo. A band here reaches from its partition's south edge to the south
+edge of the partition above.
+
+=========================  =========  =========
+Strip                      Cells      Density
+=========================  =========  =========
+North strip                212.9 um2  29.1%
+East band, partition 0     379.6 um2  29.5%
+East band, partition 1     409.0 um2  29.7%
+East band, partition 2     431.0 um2  31.3%
+East band, partition 3     310.2 um2  21.7%
+West buffer column         82.8 um2   9.4%
+=========================  =========  =========
+
+The band of partition 2 holds 5% more than the worst band of release 1.3
+that sized the strip, and stays within a point and a half of the 30% aimed
+at. The first global route of the top used 11.8% of its tracks, 22.8% of
+M3 at most, and overflowed on no edge after its own iterations. After
+repair, three gcell edges stand above the adjusted capacity, all with free
+tracks, and the detailed route ends with no violation (run S33).
+
+14.3 Clock trunk
+----------------
+
+``clk`` and ``rst_n`` stand on the east edge at the partition column's
+mid-height, opposite the channel between ``u_partition1`` and
+``u_partition2``, where no counter bank stands. The column runs from
+y = 4.32 to 407.172 um, so its middle is at 205.746 um, and ``clk`` is
+0.5 um above it and ``rst_n`` 0.5 um below. The die's mid-height would
+stand 2.6 um north of the column's. The trunk runs west from the pin to a
+column of trunk buffers 1 um inside the east strip's west edge, and north
+and south from there to each partition's clock pin, which stands on the
+partition's east edge 49.356 um above its origin, 18.4 um west of the die
+edge. The table below gives each branch from the pin, its north or south
+reach and the 18.4 um across.
+
+=================  =============  ==============  ==============
+Partition          Clock pin y    Release 1.3     Release 1.4
+=================  =============  ==============  ==============
+``u_partition0``   359.868 um     187.6 um        172.0 um
+``u_partition1``   257.820 um     81.0 um         70.0 um
+``u_partition2``   155.724 um     105.8 um        68.9 um
+``u_partition3``   53.676 um      212.5 um        171.0 um
+=================  =============  ==============  ==============
+
+The north and south reaches are 153.6 and 152.6 um, against 147.6 and
+172.4 um in release 1.3. The top's own registers are balanced to the
+partitions' mean arrival as before. The flat hold from each group's
+descriptor pins into its partition's input register depends on the trunk's
+arrival at that partition, so ``check-flat-timing`` reads it for each
+partition. Since the partitions are frozen, a hold fix there is made in the
+west buffer column or by the trunk's balance, never inside a partition.
+
+14.4 Bump sites
+---------------
+
+The bumps stay on a 40 um pitch, in three columns at x = 11.73, 51.73 and
+91.73 um and eleven rows from y = 8.31 um, centred on the die, with VDD and
+VSS alternating along rows and columns. Every pad lies inside the die.
+Every point of the die lies within 20 um in x of a column and within 20 um
+in y of a row, and within 28.0 um of a bump, but the nearest bump of one net
+can stand up to 41.5 um (VDD) or 49.7 um (VSS) away, as with release 1.3's
+pattern. Each 16 um pad lands on the M9 straps of its net that lie wholly
+under it, given to sign-off as three points a strap, 5 um apart.
+The 33 sites (17 VDD, 16 VSS) count from the die's origin.
+``make bump-sites`` writes them from the grid into
+``signoff/meter_top.bumps.toml``, which the three top revisions include,
+and ``check-bump-sites`` fails if that file and the grid disagree. The top
+keeps its 1.5% share of the static drop.
+
+14.5 Scan enable
+----------------
+
+``scan_en`` is held constant in both modes, so timing repair does not time
+its tree, and one trial layout of release 1.2 left 77 of its pins at up to
+344 ps against the kit's limit of 320 ps. A flow step of its own
+(``flow/scan_enable.tcl``) buffers the top's ``scan_en`` tree to 240 ps at
+the slow corner, 80 ps inside the limit. It runs in the placement stage
+after the electrical repair, ahead of the clock tree, and in the route
+stage after repair on global routes, ahead of the detailed route, and it
+fails its stage if a pin stays over the target. It repairs only the nets
+of that tree, with every other net held, so it never buffers the scan data
+inputs. Hold repair buffers the flops' scan inputs as it buffers any short
+path. The setup repair of the tree
+stage removes buffers that time nothing, part of this tree's among them,
+so the second pass is the one that the final layout keeps. The table below
+gives the worst ``scan_en`` pin of the release 1.4 layout (run S33).
+
+=========================================  =========  =========  =========
+Stage                                      Before     After      Added
+=========================================  =========  =========  =========
+Placement, placement estimate              223.2 ps   201.7 ps   2 cells
+Global route after repair, its estimate    254.1 ps   63.7 ps    137 cells
+Final layout, extracted                               63.2 ps
+=========================================  =========  =========  =========
+
+``check-scan-enable`` holds the final tree to the 240 ps target at the slow
+corner. It follows the tree from the port through buffers and inverters to
+the pins that they end on. Routed without the step's second pass, the same
+top reads 244.0 ps with 24 pins over the target, and the check fails.
+
+14.6 Spares and revisions
+-------------------------
+
+The top's spare groups are placed again on the new strips: 18 groups of the
+kinds of section 10, 252 cells or 1.82% of the top's cell area, with no flop
+farther than 17.8 um from a group.
+
+The tops of revisions A1 and A2 are the new A0 top layout with A1's and
+A2's partitions in place, by release 1.3's method, and each merged stream
+matches A0's below M1 by XOR. Sign-off's frozen check now starts from A0's
+routed top DEF before fill and measures every cell's place. Release 1.3
+stays buildable from commit 643802c, and its sign-off stands in its run
+records.
