@@ -11,17 +11,38 @@ Ingress Byte Meter: Integration
 ========
 
 The byte meter is handed to chip integration as one hard block,
-``meter_top``, of 125.118 x 451.17 um. It holds four placed instances of a
+``meter_top``, of 103.464 x 416.610 um. It holds four placed instances of a
 second hard block, ``meter_partition``, of 80.784 x 96.66 um, in a column
-along its west edge. Both blocks are delivered at revisions A0 and A1.
-Revision A1 changes only metal (section 7), so both revisions have the same
-outline, pins, placement and base layers, and a chip laid out with one can
-take the other by exchanging the views. Ports and registers are defined in
-the interface document, the function and floorplan in the specification.
+along its west edge. These notes describe release 1.4, which keeps the
+partitions of release 1.3 and lays the top out again in a smaller outline,
+so the top's pins, supply straps and bump sites move while the partition's
+views stay as they were. Both blocks are delivered at revisions A0, A1 and
+A2. Revisions A1 and A2 change only metal (section 7), so all three
+revisions have the same outline, pins, placement and base layers, and a
+chip laid out with one can take another by exchanging the views. Ports and
+registers are defined in the interface document, the function and
+floorplan in the specification.
 
 Coordinates below are in um from the lower left corner of the block, and
 every pin is a 0.084 x 0.024 um shape (0.024 x 0.084 um on the north edge)
 at the die edge.
+
+The partitions and the top's four counter banks (``fakeregfile_64x64``,
+8.36 x 28 um) are placed at the origins in the table below, all in
+orientation N.
+
+===============================================  ========================  ===================
+Instance                                         Cell                      Origin (x, y)
+===============================================  ========================  ===================
+``u_partition0``                                 ``meter_partition``       4.320, 310.512
+``u_partition1``                                 ``meter_partition``       4.320, 208.464
+``u_partition2``                                 ``meter_partition``       4.320, 106.368
+``u_partition3``                                 ``meter_partition``       4.320, 4.320
+``g_group[0].u_counter.u_bank.u_macro``          ``fakeregfile_64x64``     94.024, 377.184
+``g_group[1].u_counter.u_bank.u_macro``          ``fakeregfile_64x64``     94.024, 275.136
+``g_group[2].u_counter.u_bank.u_macro``          ``fakeregfile_64x64``     94.024, 173.040
+``g_group[3].u_counter.u_bank.u_macro``          ``fakeregfile_64x64``     94.024, 70.992
+===============================================  ========================  ===================
 
 2 Pins
 ======
@@ -37,32 +58,33 @@ each field from bit 0.
 =================================  =====  ===================================================  ======================
 Pins                               Edge   Order                                                Span
 =================================  =====  ===================================================  ======================
-``desc0_*``                        west   north to south: valid, meter, port, length, header   y 421.116 to 327.900
-``desc1_*``                        west   as ``desc0_*``                                       y 313.932 to 220.716
-``desc2_*``                        west   as ``desc0_*``                                       y 206.700 to 113.484
-``desc3_*``                        west   as ``desc0_*``                                       y 99.516 to 6.300
-``res0_*``                         east   north to south: valid, color, meter, port, bytes     y 391.116 to 327.900
-``res1_*``                         east   as ``res0_*``, passing over 225.2 to 228.2           y 283.932 to 220.716
-``res2_*``                         east   as ``res0_*``                                        y 176.700 to 113.484
-``res3_*``                         east   as ``res0_*``                                        y 69.516 to 6.300
-``clk``                            east                                                        y 227.148
-``rst_n``                          east                                                        y 226.188
+``desc0_*``                        west   north to south: valid, meter, port, length, header   y 405.180 to 312.492
+``desc1_*``                        west   as ``desc0_*``                                       y 303.132 to 210.444
+``desc2_*``                        west   as ``desc0_*``                                       y 201.036 to 108.348
+``desc3_*``                        west   as ``desc0_*``                                       y 98.988 to 6.300
+``res0_*``                         east   north to south: valid, color, meter, port, bytes     y 375.180 to 312.492
+``res1_*``                         east   as ``res0_*``                                        y 273.132 to 210.444
+``res2_*``                         east   as ``res0_*``                                        y 171.036 to 108.348
+``res3_*``                         east   as ``res0_*``                                        y 68.988 to 6.300
+``clk``                            east                                                        y 206.268
+``rst_n``                          east                                                        y 205.260
 ``reg_clk``                        north                                                       x 3.996
-``reg_rst_n``                      north                                                       x 4.524
-``reg_req``, ``reg_write``         north  west to east                                         x 5.004 and 5.532
-``reg_addr``                       north  west to east                                         x 6.060 to 13.740
-``reg_wdata``                      north  west to east                                         x 14.220 to 46.428
-``reg_ack``                        north                                                       x 46.956
-``reg_rdata``                      north  west to east                                         x 47.484 to 79.692
-``scan_en``                        north                                                       x 80.220
-``scan_in``                        north  west to east                                         x 80.700 to 100.668
-``scan_out``                       north  west to east                                         x 101.196 to 121.116
+``reg_rst_n``                      north                                                       x 4.428
+``reg_req``, ``reg_write``         north  west to east                                         x 4.812 and 5.244
+``reg_addr``                       north  west to east                                         x 5.676 to 11.916
+``reg_wdata``                      north  west to east                                         x 12.348 to 38.604
+``reg_ack``                        north                                                       x 39.036
+``reg_rdata``                      north  west to east                                         x 39.420 to 65.676
+``scan_en``                        north                                                       x 66.108
+``scan_in``                        north  west to east                                         x 66.540 to 82.812
+``scan_out``                       north  west to east                                         x 83.196 to 99.468
 =================================  =====  ===================================================  ======================
 
 The descriptor pins of each group stand level with the partition pins that they
 feed, behind one input buffer in the west column of rows, so they keep the
 partition's pitch. The result pins of each group stand level with its partition
-and below its counter bank.
+and below its counter bank. ``clk`` and ``rst_n`` stand opposite the channel
+between ``u_partition1`` and ``u_partition2``, clear of every result group.
 
 2.2 Partition
 -------------
@@ -74,14 +96,14 @@ to them.
 =====  ====================  ======================================================================
 Edge   Span                  Pins, north to south
 =====  ====================  ======================================================================
-west   y 95.196 to 1.980     ``desc_valid``, ``desc_meter``, ``desc_port``, ``desc_length``,
+west   y 94.668 to 1.980     ``desc_valid``, ``desc_meter``, ``desc_port``, ``desc_length``,
                              ``desc_header``
-east   y 60.492 to 50.844    ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
-east   y 50.748 to 49.740    ``scan_en``, ``scan_in``
-east   y 49.644              ``clk``
-east   y 49.500              ``rst_n``
-east   y 49.404 to 40.620    ``scan_out``, ``cfg_ack``, ``cfg_rdata``
-east   y 40.476 to 36.684    ``res_valid``, ``res_color``, ``res_meter``, ``res_port``, ``res_bytes``
+east   y 59.964 to 50.556    ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+east   y 50.412 to 49.452    ``scan_en``, ``scan_in``
+east   y 49.356              ``clk``
+east   y 49.212              ``rst_n``
+east   y 49.116 to 40.524    ``scan_out``, ``cfg_ack``, ``cfg_rdata``
+east   y 40.380 to 36.684    ``res_valid``, ``res_color``, ``res_meter``, ``res_port``, ``res_bytes``
 =====  ====================  ======================================================================
 
 3 Clocks
@@ -96,7 +118,7 @@ from unrelated sources. Their pins and trees are given in the table below.
 ===========  =============  ==========================  ====================================================
 Clock        Period         Pin                         Tree
 ===========  =============  ==========================  ====================================================
-``clk``      769 ps         east edge, M4, y 227.148    trunk from the pin with one tap buffer at the
+``clk``      769 ps         east edge, M4, y 206.268    trunk from the pin with one tap buffer at the
                                                         ``clk`` pin of each partition (middle of its east
                                                         edge), and a tree over the top's own registers
 ``reg_clk``  5,000 ps       north edge, M5, x 3.996     north strip only
@@ -122,21 +144,21 @@ timer can balance the block against its neighbours.
 ----------------------
 
 The table below gives the clock figures at the slow corner for revision A0
-of release 1.2 at 769 ps, from run S28 (``make signoff`` in a clean
+of release 1.4 at 769 ps, from run S33 (``make signoff`` in a clean
 checkout). The
 insertion, skew and port register figures are those of the project's check
 ``check-insertion``, the latency and the clock-pin slew those of sign-off.
-Revision A1 has the same trees.
+Revisions A1 and A2 have the same trees, within 0.2 ps.
 
 ================================  ==============  ==========  ====================
 Figure                            Limit           Partition   Top
 ================================  ==============  ==========  ====================
-Insertion, clock pin to any sink  350 and 595 ps  157.6 ps    309.1 ps
-Mean latency of the registers                     132.6 ps    273.6 ps
-Skew                              80 and 100 ps   22.1 ps     29.9 ps
-Port registers from the mean      30 ps           9.0 ps      6.5 ps
-Clock-path slew, every tree pin   60 ps           53.5 ps     52.9 ps
-Clock-pin slew, typical corner    60 ps           29.9 ps     19.9 ps
+Insertion, clock pin to any sink  350 and 595 ps  157.6 ps    306.2 ps
+Mean latency of the registers                     132.6 ps    269.2 ps
+Skew                              80 and 100 ps   22.1 ps     26.2 ps
+Port registers from the mean      30 ps           9.0 ps      7.5 ps
+Clock-path slew, every tree pin   60 ps           53.5 ps     53.4 ps
+Clock-pin slew, typical corner    60 ps           29.9 ps     22.5 ps
 ================================  ==============  ==========  ====================
 
 Almost every register of both levels is clocked through a clock gate, and
@@ -182,18 +204,20 @@ constant of each mode (0 in function, 1 in shift) and is not timed.
 --------------
 
 The top is fed at 33 bump sites on M9, on a 40 um pitch in three columns
-and eleven rows, as the table below gives. Each bump is a 16 um pad over
+and eleven rows centred on the die, as the table below gives. The
+coordinates are those of the bump centres. Each bump is a 16 um pad over
 the M9 straps of its net. The drop figures of section 5.3 hold only for a
-chip that places its bumps at these sites, which sign-off takes as three
-points on each strap under a pad (``[power]`` in
-``signoff/meter_top.toml``).
+chip that places its bumps at these sites. Sign-off takes them from
+``signoff/meter_top.bumps.toml``, which the configurations of all three
+top revisions include, as three points on each strap under a pad, 5 um
+apart.
 
-========================  ===================================  ======  ======  =======
-Rows                      y                                    x 28    x 68    x 108
-========================  ===================================  ======  ======  =======
-0, 2, 4, 6, 8, 10         26.665 + 80 k, k = 0 to 5            VDD     VSS     VDD
-1, 3, 5, 7, 9             66.665 + 80 k, k = 0 to 4            VSS     VDD     VSS
-========================  ===================================  ======  ======  =======
+========================  ===================================  ========  ========  ========
+Rows                      y                                    x 11.73   x 51.73   x 91.73
+========================  ===================================  ========  ========  ========
+0, 2, 4, 6, 8, 10         8.31 + 80 k, k = 0 to 5              VDD       VSS       VDD
+1, 3, 5, 7, 9             48.31 + 80 k, k = 0 to 4             VSS       VDD       VSS
+========================  ===================================  ========  ========  ========
 
 This gives 17 VDD and 16 VSS bumps.
 
@@ -208,7 +232,7 @@ its own M7 straps (0.544 um wide at 10.8 um).
 =========  =====  ========  =============  ===========  ================================================
 Block      Layer  Width     Pitch per net  Direction    Straps, from the west or south edge
 =========  =====  ========  =============  ===========  ================================================
-Top        M9     1.6 um    5.2 um         vertical     24 VSS from x 2.28, 23 VDD from x 4.88
+Top        M9     1.6 um    5.2 um         vertical     20 VSS from x 2.28, 19 VDD from x 4.88
 Partition  M6     0.576 um  5.4 um         horizontal   18 VSS from y 2.042, 17 VDD from y 4.742
 =========  =====  ========  =============  ===========  ================================================
 
@@ -217,15 +241,15 @@ Partition  M6     0.576 um  5.4 um         horizontal   18 VSS from y 2.042, 17 
 
 The static drop of 2% of the supply is shared as 0.5% in the partition and
 1.5% at the top. At 769 ps sign-off measured 0.198% in the partition and
-0.942% at the top (run S28), and the project's check ``check-ir`` summed
-them to 1.140% (1.141% for revision A1). The figures rest on the specification's
+1.079% at the top (run S33, 1.080% in A1 and A2), and the project's check
+``check-ir`` summed them to 1.278%. The figures rest on the specification's
 power for each memory macro, so they are estimates.
 
 5.4 Power
 ---------
 
 The table below gives the power of the whole top with its four partitions
-at the typical corner and 769 ps (run S28). Full load is sign-off's figure
+at the typical corner and 769 ps (run S33, revision A0). Full load is sign-off's figure
 for the
 bench's workload, with the specification's fixed macro figures. Idle (no
 descriptor and no access) and partial load (the bench's ``test=idle``,
@@ -235,8 +259,8 @@ without the fixed figures.
 ==================  ==========  ============================  ===========
 Load                Power       Release 1.1 at 833 ps (S24)   Release 1.0
 ==================  ==========  ============================  ===========
-Full                122.6 mW    117.1 mW                      240.1 mW
-Partial             42.5 mW     38.9 mW                       188.1 mW
+Full                122.7 mW    117.1 mW                      240.1 mW
+Partial             42.6 mW     38.9 mW                       188.1 mW
 Idle                11.5 mW     10.6 mW                       183.2 mW
 ==================  ==========  ============================  ===========
 
@@ -381,12 +405,6 @@ or A2 takes the partition's netlist of that revision with it.
 8 Open items
 ============
 
-- The tops of revisions A1 and A2 are not signed off on one item: no
-  start that sign-off's frozen check accepts measures cell movement on
-  A0's unchanged top (A0's or A1's DEF is refused as identical, their
-  netlists carry no places, and A0's database cannot be read), so their
-  release runs fail on that item alone. The base-layer comparison of the
-  merged streams (0 differences) stands in.
 - The memory macros are empty cells in both streams, because their models
   ship without a layout. The memory layouts must be merged before the
   chip's own DRC and LVS.

@@ -291,3 +291,185 @@ Not run or not met
   pins stays without a preventing step.
 - The patch was judged on one layout, A1's final one, as a metal-only
   change must be.
+
+Targets and results of release 1.3
+===================================
+
+The table below is the README's table of release 1.3, moved here when
+release 1.4 laid the top out again. It gives each target against
+revisions A0 and A1 of release 1.2 (run S28, ``make signoff --record`` in a
+clean checkout of commit 622bc47, and run S31, the same of commit 65ef33e,
+which rebuilt the same layouts and gave the same figures) and revision A2
+of release 1.3 (run S31). Release 1.3 rebuilds from commit 643802c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - A0 (S28, S31)
+     - A1 (S28, S31)
+     - A2 (S31)
+   * - Clock period in function
+     - 0.769 ns
+     - 0.769 ns
+     - 0.769 ns
+     - 0.769 ns
+   * - Setup, func, SS, extracted
+     - no violation
+     - partition +36.3 ps, top +27.6 ps
+     - partition +36.3 ps, top +27.6 ps
+     - partition +36.3 ps, top +27.6 ps
+   * - Hold, every corner
+     - no violation
+     - partition +11.4 ps, top +11.1 ps
+     - partition +11.4 ps, top +11.1 ps
+     - partition +11.4 ps, top +11.1 ps
+   * - Flat timing across the hierarchy (own check)
+     - no violation
+     - setup +27.6 ps, hold +8.7 ps
+     - setup +27.6 ps, hold +8.7 ps
+     - setup +27.6 ps, hold +8.7 ps
+   * - Patched endpoints
+     - A1: 10 ps in the flow's extraction, A0 keeps each loss + 15 ps (own check ``check-a1-margins``); A2: no violation
+     - --
+     - +26.8 / +11.6 ps in the flow; margins kept, least by 42.4 ps
+     - least +42.7 ps setup (P2 bytes register), hold at least +24.4 ps (specification section 13.3)
+   * - Insertion, top pin to any sink (flat, own check)
+     - at most 595 ps
+     - 309.1 ps
+     - 309.1 ps
+     - 309.1 ps
+   * - Insertion inside a partition (own check)
+     - at most 350 ps
+     - 157.6 ps
+     - 157.8 ps
+     - 157.6 ps
+   * - Skew across the hierarchy, inside a partition (own check)
+     - 100 ps, 80 ps
+     - 29.9 ps, 22.1 ps
+     - 29.8 ps, 22.2 ps
+     - 29.8 ps, 22.2 ps
+   * - Port registers from the mean (own check)
+     - within 30 ps
+     - partition 9.0 ps, top 6.5 ps
+     - partition 9.0 ps, top 6.5 ps
+     - partition 8.9 ps, top 6.5 ps
+   * - Clock-path slew, every tree pin, slow (own check)
+     - at most 60 ps
+     - partition 53.5 ps, top 52.9 ps
+     - partition 53.3 ps, top 52.6 ps
+     - partition 53.4 ps, top 52.6 ps
+   * - Clock-pin slew at typical
+     - at most 60 ps
+     - partition 29.9 ps, top 19.9 ps
+     - partition 29.9 ps, top 19.9 ps
+     - partition 29.9 ps, top 19.9 ps
+   * - SLVT share of cells (own check)
+     - at most 35%
+     - partition 28.6%, top 6.8%
+     - same cells
+     - same cells
+   * - Starting utilization of the partition (own check)
+     - 53%
+     - 52.67% (outline of 1.1 kept)
+     - --
+     - --
+   * - Plain channels (own check)
+     - at most 12 um
+     - 10.242 um
+     - same
+     - same
+   * - Idle power, own stimulus, no fixed macro figures (own check)
+     - at most 7.65 mW and 36.63 mW
+     - 2.29 mW, 11.47 mW
+     - 2.29 mW, 11.48 mW
+     - 2.30 mW, 11.48 mW
+   * - Partial load, ``test=idle``, no fixed macro figures
+     - none, reported
+     - 7.48 mW, 42.52 mW
+     - 7.67 mW, 43.25 mW
+     - 7.67 mW, 43.25 mW
+   * - Full-load power, sign-off's workload
+     - at most 41.0 mW and 192.1 mW
+     - 24.32 mW, 122.58 mW
+     - 24.42 mW, 122.99 mW
+     - 24.43 mW, 123.00 mW
+   * - Flops behind a clock gate (own check)
+     - at least 95%, no flop free beyond those listed
+     - 97.5%, 96.6%
+     - 97.5%, 96.6% (the spare flop listed)
+     - 97.4%, 96.6% (both spare flops listed)
+   * - Static IR drop
+     - 0.5%, 1.5%, 2% in all
+     - 0.198%, 0.942%, 1.140%
+     - 0.198%, 0.943%, 1.141%
+     - 0.198%, 0.943%, 1.141%
+   * - Refresh bound of the sweep
+     - a quarter of the wrap (131,072 cycles planned)
+     - 131,199 cycles, 262,271 with RATE holds (own check ``check-sweep-bound``)
+     - same
+     - same
+   * - Spare cells
+     - about 2%, flop within 25 um
+     - partition 2.07%, top 2.16%
+     - 32 connected, reach kept
+     - 46 connected, reach kept (specification section 13.5)
+   * - Cells added, removed, resized, moved
+     - 0 each
+     - --
+     - partition 0, 0, 0, 0; top 0, 0, 0 and moved not measured
+     - partition 0, 0, 0, 0; top 0, 0, 0 and moved not measured
+   * - Base layers against A0 (own check)
+     - no difference
+     - --
+     - 0 differences on 15 layers at both levels
+     - 0 differences on 15 layers at both levels
+   * - Scan chains (own check)
+     - every chain shifts
+     - 8 and 40 chains, 2,060 flops in the partition
+     - 2,061 flops
+     - 2,062 flops
+   * - Four-state run of the RTL (own check)
+     - no control output unknown after reset
+     - pass
+     - pass
+     - pass
+   * - Throughput, latency
+     - 1,289 Mpps; 12 cycles
+     - 1,290 Mpps, 9 cycles
+     - 1,290 Mpps, 9 cycles
+     - 1,290 Mpps, 9 cycles
+   * - Coverage, mutants
+     - 90%, 26 of 30 and 14 of 20
+     - 100%; partition 28 of 30 and 19 of 20, top 30 of 30 and 19 of 20
+     - 100%; partition 28 of 30 and 19 of 20, top 30 of 30 and 18 of 20 (S31)
+     - 100%; partition 28 of 30 and 19 of 20, top 30 of 30 and 18 of 20
+   * - A2 bench's planted faults
+     - each caught
+     - --
+     - --
+     - ``packets`` read one stage late, frame cost 65: both caught
+   * - DRC and LVS
+     - no marker beyond a stock block's
+     - pass at both levels
+     - pass at both levels
+     - pass at both levels
+   * - Outline
+     - 7,853 and 56,720 um2
+     - 7,808.6 and 56,449.5 um2
+     - same
+     - same
+   * - Cell count (sign-off's synthesized cells)
+     - about 102,000 planned
+     - 4 x 8,110 + 6,639 = 39,079
+     - --
+     - --
+
+The reports of S31 were overwritten by S32's release runs in the same
+checkout. In S32 every top kills 18 of its 20 control mutants, since an
+extra bench does not count at a release: 92 (``sweep_slot && !pace_end``
+inverted, which only the extra bench's ``test=sweep_window3`` kills) and
+``pace_end`` inverted (106 in A0, 108 in A1 and A2) survive. The
+partitions' survivors are 7, 15 and 102 in A0 (101 in A1 and A2); every one
+only moves or speeds the sweep, which no result shows.

@@ -56,9 +56,21 @@ F10    fcbe7a7   part. A2    ECO, final       +26.6     0       +11.6   --      
 S30    fcbe7a7   A2 levels   sign-off trials  +36.3     0       +11.4   0         0      --            ``release_1_3.rst``
 S31    65ef33e   all six     make signoff     +27.6     0       +8.7    0         0      4,223         ``release_1_3.rst``
 S32    643802c   all six     release          +27.6     0       +8.7    0         0      --            ``release_1_3.rst``
+T1     fc7ef2d   top         final            +25.5     0       +4.7    0         0      --            ``release_1_4.rst``
+T2     c98ccd7   top         final            +31.0     0       +11.2   0         0      --            ``release_1_4.rst``
+V1     c98ccd7   top         sign-off trial   +33.0     0       +10.0   0         0      --            ``release_1_4.rst``
+T3     3dbbeed   top         final            +36.2     0       +10.6   0         0      --            ``release_1_4.rst``
+V2     ab105d2   top         sign-off trial   +43.0     0       +9.9    0         0      --            ``release_1_4.rst``
+T4     f1c3bcd   top         final            +36.3     0       +10.5   0         0      --            ``release_1_4.rst``
+S33    95baafd   all six     make signoff     +36.1     0       +9.9    0         0      43,104 (die)  ``release_1_4.rst``
+S34    (***)     all six     release          +36.1     0       +9.9    0         0      --            ``release_1_4.rst``
 =====  ========  ==========  ===============  ========  ======  ======  ========  =====  ============  ==============================
 
-(*) The top's design area counts the four partitions as macros.
+(\*) The top's design area counts the four partitions as macros.
 
-(**) F8 and F9 ran on working trees before commit fcbe7a7, each an earlier version of the
+(\*\*) F8 and F9 ran on working trees before commit fcbe7a7, each an earlier version of the
 A2 patch script; their figures are in the flow's extraction.
+
+(\*\*\*) S34 ran on the commit that release 1.4 is made from, named in ``release_1_4.rst``.
+T1 to T4 give the flow's own final timing with the partitions' views; V1, V2, S33 and
+S34 give sign-off's, with flat timing for S33 and S34.

@@ -43,46 +43,46 @@ meter_partition_a2,timed_endpoints,9680
 meter_partition_a2,wire_length_um,81502.4
 meter_top,bench_latency_cycles,9
 meter_top,bench_mpps,1290
-meter_top,cell_area_um2,1795.54
-meter_top,core_area_um2,55209.4
-meter_top,die_area_um2,56449.5
+meter_top,cell_area_um2,1825.49
+meter_top,core_area_um2,41985.4
+meter_top,die_area_um2,43104.1
 meter_top,excepted_endpoints,596
 meter_top,exceptions,10
-meter_top,hold_slack_ns,0.011134
+meter_top,hold_slack_ns,0.009914
 meter_top,max_delays_ns,15.769
 meter_top,period_ns,0.769
-meter_top,power_mw,122.576
-meter_top,setup_slack_ns,0.027642
+meter_top,power_mw,122.653
+meter_top,setup_slack_ns,0.043261
 meter_top,synth_cells,6639
-meter_top,timed_endpoints,10584
-meter_top,wire_length_um,147436
+meter_top,timed_endpoints,10654
+meter_top,wire_length_um,132389
 meter_top_a1,bench_latency_cycles,9
 meter_top_a1,bench_mpps,1290
-meter_top_a1,cell_area_um2,1795.54
-meter_top_a1,core_area_um2,55209.4
-meter_top_a1,die_area_um2,56449.5
+meter_top_a1,cell_area_um2,1825.49
+meter_top_a1,core_area_um2,41985.4
+meter_top_a1,die_area_um2,43104.1
 meter_top_a1,excepted_endpoints,596
 meter_top_a1,exceptions,10
-meter_top_a1,hold_slack_ns,0.011134
+meter_top_a1,hold_slack_ns,0.009914
 meter_top_a1,max_delays_ns,15.769
 meter_top_a1,period_ns,0.769
-meter_top_a1,power_mw,122.986
-meter_top_a1,setup_slack_ns,0.027642
+meter_top_a1,power_mw,123.063
+meter_top_a1,setup_slack_ns,0.043261
 meter_top_a1,synth_cells,6639
-meter_top_a1,timed_endpoints,10584
-meter_top_a1,wire_length_um,147436
+meter_top_a1,timed_endpoints,10654
+meter_top_a1,wire_length_um,132389
 meter_top_a2,bench_latency_cycles,9
 meter_top_a2,bench_mpps,1290
-meter_top_a2,cell_area_um2,1795.54
-meter_top_a2,core_area_um2,55209.4
-meter_top_a2,die_area_um2,56449.5
+meter_top_a2,cell_area_um2,1825.49
+meter_top_a2,core_area_um2,41985.4
+meter_top_a2,die_area_um2,43104.1
 meter_top_a2,excepted_endpoints,596
 meter_top_a2,exceptions,10
-meter_top_a2,hold_slack_ns,0.011134
+meter_top_a2,hold_slack_ns,0.009914
 meter_top_a2,max_delays_ns,15.769
 meter_top_a2,period_ns,0.769
-meter_top_a2,power_mw,122.998
-meter_top_a2,setup_slack_ns,0.027642
+meter_top_a2,power_mw,123.075
+meter_top_a2,setup_slack_ns,0.043261
 meter_top_a2,synth_cells,6639
-meter_top_a2,timed_endpoints,10584
-meter_top_a2,wire_length_um,147436
+meter_top_a2,timed_endpoints,10654
+meter_top_a2,wire_length_um,132389

@@ -1,10 +1,10 @@
 ..
    ==========================================================================
-   worst_paths.rst : worst paths of the sign-off runs of releases 1.2 and 1.3
+   worst_paths.rst : worst paths of the sign-off runs of releases 1.2 to 1.4
    ==========================================================================
 
 ==============================================================
-Worst paths of the sign-off runs of releases 1.2 and 1.3
+Worst paths of the sign-off runs of releases 1.2 to 1.4
 ==============================================================
 
 The runs read are those of run S28 (``make signoff --record`` in a clean
@@ -13,7 +13,8 @@ checkout of commit 622bc47, period 0.769 ns): ``build/signoff/meter_partition``,
 and hold at the fast corner (FF) in mode func, from each run's endpoint list
 (``timing/func/CORNER/sta.tsv``), and the flat timing check
 (``checks/flat_timing``). Revision A2's are read from run S31, in which A0
-and A1 gave the same figures. Register suffixes are dropped below.
+and A1 gave the same figures. The smaller top of release 1.4 is read from
+run S33, whose partitions are S31's. Register suffixes are dropped below.
 
 Partition, revision A0
 ======================
@@ -63,8 +64,8 @@ and 14 lose under 1 ps, and ``cfg_rdata[1]`` keeps +90.6 ps. The top's
 worst paths are those of A0 and A1 below, unchanged with A2's partition
 views.
 
-Top
-===
+Top of release 1.3
+==================
 
 Setup keeps +27.6 ps and hold +11.1 ps. The worst setup endpoints are the
 byte counters' forwarded add (``sum3``, from the stage-2 bytes or from
@@ -83,8 +84,8 @@ Slack    End                                       Start                        
 +11.3    ``u_register_port.access_address[14]``    ``reg_addr[14]``                        port, hold
 =======  ========================================  ======================================  ==================
 
-Flat
-====
+Flat, release 1.3
+=================
 
 Flat timing across the hierarchy keeps +27.6 ps of setup at the slow
 corner, on the same forwarded add, and +8.7 ps of hold at the fast corner,
@@ -95,3 +96,38 @@ chain that limited flat timing at -51.9 ps in release 1.1 at 0.769 ns and
 +12.1 ps at 0.833 ns. With 450 ps outside the partition in function, repair
 drives the partition's last chain link at the speed that the top's wire
 needs.
+
+Top of release 1.4
+==================
+
+The smaller top (run S33, the same in A0, A1 and A2) keeps +43.3 ps of
+setup and +9.9 ps of hold. The worst setup endpoints are now the byte
+counters' far sum in group 1, from the word compare, and the forwarded add
+keeps more than these. The crossings between the register port and the
+fan-out keep over 400 ps under their one-period bound.
+
+=======  ========================================  ======================================  ==================
+Slack    End                                       Start                                   Class
+=======  ========================================  ======================================  ==================
++43.3    ``g_group[1].u_counter.sum_far[57]``      ``g_group[1].u_counter.word1[2]``       far sum
++44.5    ``g_group[1].u_counter.sum_far[63]``      ``g_group[1].u_counter.word1[0]``       far sum
++44.6    ``g_group[1].u_counter.sum_far[49]``      ``g_group[1].u_counter.word1[2]``       far sum
++45.7    ``g_group[1].u_counter.sum_far[53]``      ``g_group[1].u_counter.word1[0]``       far sum
++9.9     ``g_group[1].u_fanout.address[0]``        ``g_group[1].u_fanout.up_rdata[22]``    scan input, hold
++11.9    ``u_partition3`` (``p0_length[12]``)      ``desc3_length[12]``                    port, hold
+=======  ========================================  ======================================  ==================
+
+Flat, release 1.4
+=================
+
+Flat timing keeps +36.1 ps of setup at the slow corner, at the P3 partial
+product of every partition (``u_datapath.u_committed_product.partial[19]``),
+the partition's own worst path, and +9.9 ps of hold at the fast corner, on
+the scan input of ``g_group[1].u_fanout.address[0]``. The hold from the
+descriptor pins into the partitions' input registers keeps +13.5, +14.5,
++12.5 and +11.4 ps from ``u_partition0`` to ``u_partition3``, against 12.5,
+13.0, 9.1 and 9.5 ps on release 1.3's layout in the flow's extraction. In
+A1 and A2 flat setup keeps +33.6 and +33.4 ps inside the patched
+partitions, at ``u_datapath.p5_full_tp[23]`` (path S, which A1's patch
+lengthens), where the partition alone keeps +36.3 ps. In release 1.3 the
+top's forwarded add (+27.6 ps) hid it.

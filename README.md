@@ -13,116 +13,113 @@ patch on the revision before. The design is in ASAP7.
 
 ![Routed top level](doc/meter_top_routed.png)
 
-The picture shows the routed top of release 1.2, revision A0, with the four
+The picture shows the routed top of release 1.4, revision A0, with the four
 partitions in place (drawn by `make top-final-picture` from the merged
-stream, commit 622bc47), turned a quarter counterclockwise: north to the
-left, the partitions along the west edge at the bottom. The placed
+stream of run S33, commit 95baafd), turned a quarter counterclockwise: north
+to the left, the partitions along the west edge at the bottom. The placed
 partition is in `doc/meter_partition_placed.png`.
 
 ## Status
 
-Release 1.3 adds revision A2 to release 1.2. LENGTH bit 1 (`packets`)
-makes every frame of a partition cost 64, read where the P2 bytes register
-loads, one stage after `fcs`, so that a LENGTH write governs exactly the
-frames of later slots (specification section 13). A2 is a metal-only patch
-on A1's final partition layout: 14 spare cells (7 of them SLVT) and 15
-reconnected pins, no cell added, moved, resized or removed, every layer
-below M1 equal to A0's. A2's top is A0's top layout with A2's partition in
-place. Revisions A0 and A1 are release 1.2's and were not laid out again.
+Release 1.4 lays the top level out again in a smaller outline around
+release 1.3's partitions, for a chip floorplan that gives the meter less
+area (specification section 14). Each channel and strip is derived from
+what it holds: channels of 5.4 um (two halos and a pair of M6 straps), an
+east strip of 17.28 um and a north strip of 9.438 um, both sized for their
+cells at 30% density. The die is 103.464 x 416.610 um, 43,104.1 um2, 23.6%
+below release 1.3's 56,449.5 um2 and 6.3% under the goal of 46,000 um2.
+`clk` and `rst_n` stand at the partition column's mid-height, so the trunk
+reaches 153.6 um north and 152.6 um south. A flow step of its own buffers
+`scan_en` to 240 ps at the slow corner before the clock tree and again after
+repair on global routes. The bump sites are redrawn for the new die and
+given to all three top configurations. The partitions, their RTL, layouts,
+views and configurations are release 1.3's, and their final DEFs rebuild
+with run S31's SHA-256 (`check-rebuilt`). The tops of A1 and A2 are the new
+A0 top with their partitions in place.
 
-In run S31, `make signoff --record` in a clean checkout of commit 65ef33e
-rebuilt every level and revision from the committed files (106 min, exit
-0). It ended in SIGNOFF PASS for the partition and the top of revision A0
-and for the partitions of revisions A1 and A2, and every own check of the
-three revisions passed. The tops of A1 and A2 end in SIGNOFF OPEN on their
-one item each in `signoff/pending`, whose reasons start with "tool:": each
-is A0's top layout unchanged, and no start that sign-off's frozen check
-accepts measures cell movement on it (A1's top DEF, tried first for A2, is
-refused as the final layout itself). The base-layer comparison of the
-merged streams stands in. A0's and A1's final DEFs in S31 have the SHA-256
-of run S28's, and their streams differ from S28's only in the dates that
-the stream writer stamps into them (`check-rebuilt`).
+In run S33, `make signoff --record` in a clean checkout of commit 95baafd
+rebuilt every level and revision from the committed files (101 min, exit
+0). It ended in SIGNOFF PASS for all six configurations, the partitions and
+tops of revisions A0, A1 and A2, and every own check of the three revisions
+passed. Sign-off's frozen check now measures the movement of every cell in
+the tops of A1 and A2 (0), from A0's routed DEF before fill, so
+`signoff/pending` is empty.
 
-Release 1.3 is made from commit 643802c. Its release runs (`signoff run
---release`, run S32) pass for the partition and the top of A0 and for the
-partitions of A1 and A2; the tops of A1 and A2 fail their release runs on
-the open item alone (`goals:cells_moved`, not measured), since a release
-admits no open item. `make ci` passed in a clean clone of that commit in
-18.1 min.
+Release 1.4 is made from the commit that first carries these figures. Its
+release runs (`signoff run --release`, run S34) follow on that commit, and
+their record names it (`runs/release_1_4.rst`).
 
-Release 1.2 is made from commit 0447d0e and rebuilds from it; its release
-runs are S29. Release 1.1 is made from commit 2127bc2 and rebuilds from it
-at 0.833 ns; its results are in `runs/release_1_1.rst`. Release 1.0 is made
-from commit 9a4224c and rebuilds from commit 48a4dad.
+Release 1.3 is made from commit 643802c and rebuilds from it; its figures
+are in `runs/release_1_3.rst`. Release 1.2 is made from commit 0447d0e and
+rebuilds from it; its release runs are S29. Release 1.1 is made from commit
+2127bc2 and rebuilds from it at 0.833 ns; its results are in
+`runs/release_1_1.rst`. Release 1.0 is made from commit 9a4224c and
+rebuilds from commit 48a4dad.
 
 ## Targets and results
 
-The table gives each target of the specification against revisions A0 and
-A1 of release 1.2 (run S28, `make signoff --record` in a clean checkout of
-commit 622bc47, and run S31, the same of commit 65ef33e, which rebuilt the
-same layouts and gave the same figures) and revision A2 of release 1.3
-(run S31), unless another run is named. Runs are described in `runs/`.
-Own checks are the project's scripts in `checks/`, run by `make signoff`
-(`make checks` for A0, `make checks-a1` for A1, `make checks-a2` for A2).
+The table gives each target of the specification against revisions A0, A1
+and A2 of release 1.4 (run S33, `make signoff --record` in a clean checkout
+of commit 95baafd), unless another run is named. Runs are described in
+`runs/`. Own checks are the project's scripts in `checks/`, run by `make
+signoff` (`make checks` for A0, `make checks-a1` for A1, `make checks-a2`
+for A2).
 
-| Target | Limit | A0 (S28, S31) | A1 (S28, S31) | A2 (S31) |
+| Target | Limit | A0 (S33) | A1 (S33) | A2 (S33) |
 |---|---|---|---|---|
 | Clock period in function | 0.769 ns | 0.769 ns | 0.769 ns | 0.769 ns |
-| Setup, func, SS, extracted | no violation | partition +36.3 ps, top +27.6 ps | partition +36.3 ps, top +27.6 ps | partition +36.3 ps, top +27.6 ps |
-| Hold, every corner | no violation | partition +11.4 ps, top +11.1 ps | partition +11.4 ps, top +11.1 ps | partition +11.4 ps, top +11.1 ps |
-| Flat timing across the hierarchy (own check) | no violation | setup +27.6 ps, hold +8.7 ps | setup +27.6 ps, hold +8.7 ps | setup +27.6 ps, hold +8.7 ps |
+| Setup, func, SS, extracted | no violation | partition +36.3 ps, top +43.3 ps | partition +36.3 ps, top +43.3 ps | partition +36.3 ps, top +43.3 ps |
+| Hold, every corner | no violation | partition +11.4 ps, top +9.9 ps | partition +11.4 ps, top +9.9 ps | partition +11.4 ps, top +9.9 ps |
+| Flat timing across the hierarchy (own check) | no violation | setup +36.1 ps, hold +9.9 ps | setup +33.6 ps, hold +9.9 ps | setup +33.4 ps, hold +9.9 ps |
+| Flat hold, descriptor pins into partitions 0 to 3, fast (own check) | no violation | +13.5, +14.5, +12.5, +11.4 ps | the same | the same |
 | Patched endpoints | A1: 10 ps in the flow's extraction, A0 keeps each loss + 15 ps (own check `check-a1-margins`); A2: no violation | -- | +26.8 / +11.6 ps in the flow; margins kept, least by 42.4 ps | least +42.7 ps setup (P2 bytes register), hold at least +24.4 ps (specification section 13.3) |
-| Insertion, top pin to any sink (flat, own check) | at most 595 ps | 309.1 ps | 309.1 ps | 309.1 ps |
+| Insertion, top pin to any sink (flat, own check) | at most 595 ps | 306.2 ps | 306.4 ps | 306.3 ps |
 | Insertion inside a partition (own check) | at most 350 ps | 157.6 ps | 157.8 ps | 157.6 ps |
-| Skew across the hierarchy, inside a partition (own check) | 100 ps, 80 ps | 29.9 ps, 22.1 ps | 29.8 ps, 22.2 ps | 29.8 ps, 22.2 ps |
-| Port registers from the mean (own check) | within 30 ps | partition 9.0 ps, top 6.5 ps | partition 9.0 ps, top 6.5 ps | partition 8.9 ps, top 6.5 ps |
-| Clock-path slew, every tree pin, slow (own check) | at most 60 ps | partition 53.5 ps, top 52.9 ps | partition 53.3 ps, top 52.6 ps | partition 53.4 ps, top 52.6 ps |
-| Clock-pin slew at typical | at most 60 ps | partition 29.9 ps, top 19.9 ps | partition 29.9 ps, top 19.9 ps | partition 29.9 ps, top 19.9 ps |
-| SLVT share of cells (own check) | at most 35% | partition 28.6%, top 6.8% | same cells | same cells |
+| Skew across the hierarchy, inside a partition (own check) | 100 ps, 80 ps | 26.2 ps, 22.1 ps | 26.2 ps, 22.2 ps | 26.2 ps, 22.2 ps |
+| Port registers from the mean (own check) | within 30 ps | partition 9.0 ps, top 7.5 ps | partition 9.0 ps, top 7.5 ps | partition 8.9 ps, top 7.5 ps |
+| Clock-path slew, every tree pin, slow (own check) | at most 60 ps | partition 53.5 ps, top 53.4 ps | partition 53.3 ps, top 53.1 ps | partition 53.4 ps, top 53.1 ps |
+| Clock-pin slew at typical | at most 60 ps | partition 29.9 ps, top 22.5 ps | partition 29.9 ps, top 22.5 ps | partition 29.9 ps, top 22.5 ps |
+| `scan_en` slew at the top, slow (own check `check-scan-enable`) | the flow's 240 ps, inside the kit's 320 ps | 62.3 ps | 63.2 ps | 63.2 ps |
+| SLVT share of cells (own check) | at most 35% | partition 28.6%, top 10.3% | same cells | same cells |
 | Starting utilization of the partition (own check) | 53% | 52.67% (outline of 1.1 kept) | -- | -- |
-| Plain channels (own check) | at most 12 um | 10.242 um | same | same |
-| Idle power, own stimulus, no fixed macro figures (own check) | at most 7.65 mW and 36.63 mW | 2.29 mW, 11.47 mW | 2.29 mW, 11.48 mW | 2.30 mW, 11.48 mW |
-| Partial load, `test=idle`, no fixed macro figures | none, reported | 7.48 mW, 42.52 mW | 7.67 mW, 43.25 mW | 7.67 mW, 43.25 mW |
-| Full-load power, sign-off's workload | at most 41.0 mW and 192.1 mW | 24.32 mW, 122.58 mW | 24.42 mW, 122.99 mW | 24.43 mW, 123.00 mW |
+| Plain channels (own check) | at most 12 um | 5.436 um | same | same |
+| Idle power, own stimulus, no fixed macro figures (own check) | at most 7.65 mW and 36.63 mW | 2.29 mW, 11.49 mW | 2.29 mW, 11.49 mW | 2.30 mW, 11.50 mW |
+| Partial load, `test=idle`, no fixed macro figures | none, reported | 7.48 mW, 42.59 mW | 7.67 mW, 43.32 mW | 7.67 mW, 43.32 mW |
+| Full-load power, sign-off's workload | at most 41.0 mW and 192.1 mW | 24.32 mW, 122.65 mW | 24.42 mW, 123.06 mW | 24.43 mW, 123.08 mW |
 | Flops behind a clock gate (own check) | at least 95%, no flop free beyond those listed | 97.5%, 96.6% | 97.5%, 96.6% (the spare flop listed) | 97.4%, 96.6% (both spare flops listed) |
-| Static IR drop | 0.5%, 1.5%, 2% in all | 0.198%, 0.942%, 1.140% | 0.198%, 0.943%, 1.141% | 0.198%, 0.943%, 1.141% |
+| Static IR drop | 0.5%, 1.5%, 2% in all | 0.198%, 1.079%, 1.278% | 0.198%, 1.080%, 1.278% | 0.198%, 1.080%, 1.278% |
 | Refresh bound of the sweep | a quarter of the wrap (131,072 cycles planned) | 131,199 cycles, 262,271 with RATE holds (own check `check-sweep-bound`) | same | same |
-| Spare cells | about 2%, flop within 25 um | partition 2.07%, top 2.16% | 32 connected, reach kept | 46 connected, reach kept (specification section 13.5) |
-| Cells added, removed, resized, moved | 0 each | -- | partition 0, 0, 0, 0; top 0, 0, 0 and moved not measured | partition 0, 0, 0, 0; top 0, 0, 0 and moved not measured |
+| Spare cells | about 2%, flop within 25 um | partition 2.07%, top 1.82% (18 groups) | 32 connected, reach kept | 46 connected, reach kept (specification section 13.5) |
+| Cells added, removed, resized, moved | 0 each | -- | partition 0, 0, 0, 0; top 0, 0, 0, 0 | partition 0, 0, 0, 0; top 0, 0, 0, 0 |
 | Base layers against A0 (own check) | no difference | -- | 0 differences on 15 layers at both levels | 0 differences on 15 layers at both levels |
+| Partitions as release 1.3 (own check `check-rebuilt`) | final DEF of run S31 | equal | equal | equal |
 | Scan chains (own check) | every chain shifts | 8 and 40 chains, 2,060 flops in the partition | 2,061 flops | 2,062 flops |
 | Four-state run of the RTL (own check) | no control output unknown after reset | pass | pass | pass |
 | Throughput, latency | 1,289 Mpps; 12 cycles | 1,290 Mpps, 9 cycles | 1,290 Mpps, 9 cycles | 1,290 Mpps, 9 cycles |
-| Coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100%; partition 28 of 30 and 19 of 20, top 30 of 30 and 19 of 20 | 100%; partition 28 of 30 and 19 of 20, top 30 of 30 and 18 of 20 (S31) | 100%; partition 28 of 30 and 19 of 20, top 30 of 30 and 18 of 20 |
+| Coverage, mutants | 90%, 26 of 30 and 14 of 20 | 100%; partition 28 of 30 and 19 of 20, top 30 of 30 and 19 of 20 | the same | the same |
 | A2 bench's planted faults | each caught | -- | -- | `packets` read one stage late, frame cost 65: both caught |
 | DRC and LVS | no marker beyond a stock block's | pass at both levels | pass at both levels | pass at both levels |
-| Outline | 7,853 and 56,720 um2 | 7,808.6 and 56,449.5 um2 | same | same |
+| Outline | 7,853 and 46,000 um2 | 7,808.6 and 43,104.1 um2 | same | same |
 | Cell count (sign-off's synthesized cells) | about 102,000 planned | 4 x 8,110 + 6,639 = 39,079 | -- | -- |
 
 The cell count is well below the plan's estimate, and no logic was added to
 reach it (specification section 6). The power and drop figures rest on the
 specification's macro power and on typical-only macro timing views, so they
 are estimates. The three SPEF files of each hand-off folder come from one
-extraction, since the kit has one set of extraction rules. Release 1.1's
-figures are in `runs/release_1_1.rst`, and release 1.0's in
-`runs/signoff_revisions.rst`.
+extraction, since the kit has one set of extraction rules. The control
+mutants of the tops count the extra bench in S33; at a release, where an
+extra bench does not count, they are 18 of 20 (run S34). Release 1.3's
+figures are in `runs/release_1_3.rst`, release 1.1's in
+`runs/release_1_1.rst`, and release 1.0's in `runs/signoff_revisions.rst`.
 
 ## Open items
 
-- The tops of revisions A1 and A2 are not signed off: SIGNOFF OPEN on their
-  'tool:' rows in `signoff/pending` (`goals:cells_moved`, not measured),
-  with the base-layer comparison standing in. Their release runs fail on
-  that item alone.
 - The plan splits the byte counters' forwarded add. Synthesized for
-  0.769 ns it keeps +27.6 ps, the top's worst path, so it was not split
-  (specification section 12.2).
+  0.769 ns it kept +27.6 ps in release 1.3 and keeps more in the smaller
+  top, so it was not split (specification section 12.2).
 
 ## Known weaknesses
 
-- One trial layout of release 1.2 failed sign-off's slew limit on 77 scan
-  enable pins of the top (344 ps against 320 ps), and no step of the flow
-  prevents it. Release 1.3 keeps A0 as it is; the next A0 layout needs a
-  step for it.
 - A change of `packets` rescales no rate, burst or bucket, and counters
   that span it hold a sum of bytes and frame units; software must rewrite
   the RATE and STATE words and clear the counters (interface section 4).
@@ -141,8 +138,8 @@ figures are in `runs/release_1_1.rst`, and release 1.0's in
   inverted (131,199), all within the bound of 131,199 cycles. The one
   survivor of release 1.1 that slows the sweep past the bound is killed by
   the extra bench's `test=sweep_window3` (`runs/release_1_2.rst`).
-- The extra bench's four runs take about 26 s of simulation, over the 15 s
-  aimed at, since two of them must pass the timestamp wrap of 524,288
+- The extra bench's four runs take about 26 s of simulation in A0 and 34 s
+  in A1 and A2, which now run it too, over the 15 s aimed at, since two of them must pass the timestamp wrap of 524,288
   cycles. The locked bench predicts the sweep pointer as release 1.0 moved
   it, so its `test=sweep_hold` no longer meets the pointer; the extra
   bench's `test=paced_hold` does, but an extra bench does not count at a
@@ -151,10 +148,11 @@ figures are in `runs/release_1_1.rst`, and release 1.0's in
   control rule off, since copies of one clock gate may power up apart, and
   A1's and A2's netlists keep two cover-flag registers that the patched RTL
   drops; sign-off's own equivalence and structure checks run unchanged.
-- The thinnest margins are the top's forwarded add of the byte counters
-  (+27.6 ps, setup) and the flat hold from the top's descriptor pins into
-  partition 2's input register (+8.7 ps). A2's thinnest new margin is the
-  P2 bytes register (+42.7 ps).
+- The thinnest margins are the partition's P3 partial product (+36.3 ps,
+  setup, +36.1 ps flat), the top's far sum of the byte counters (+43.3 ps)
+  and the flat hold into the scan input of a fan-out register (+9.9 ps);
+  the descriptor pins keep +11.4 ps of hold into partition 3. A2's
+  thinnest new margin is the P2 bytes register (+42.7 ps).
 - A0's margins at A1's patched endpoints come from release 1.1's losses;
   the patch of release 1.2 is checked against them, not derived from them.
 - In revisions A1 and A2 the first frame on a meter without rates is green,
@@ -164,6 +162,22 @@ figures are in `runs/release_1_1.rst`, and release 1.0's in
   version.
 - Each layout setting (skew bound, setup margins, synthesis derate, scan
   budget) was judged on one layout; run-to-run spread was not measured.
+- One outline was laid out, the one that the strips' contents give, and
+  corrected once for rounding; it met every target at its first routed
+  trial, so no other outline was tried and no smaller one was sought.
+- The band of the east strip beside partition 2 holds 431.0 um2, 5% more
+  than the worst band of release 1.3 that sized the strip, and is placed at
+  31.3% (specification section 14.2).
+- The scan enable fault (the step's second pass left out) reads 244.0 ps
+  against the 240 ps target in this layout, so it is caught by 4 ps; the
+  tree stage's repair removes part of the first pass's buffers, and only the
+  second pass keeps the tree well inside the kit's limit.
+- `check-scan-enable` follows the tree through buffers and inverters only,
+  and reads the final loads, not the inputs of the tree's own buffers.
+- The figures of the flow's own checks prefer sign-off's extraction where a
+  sign-off report is in the build folder, so a check run on a layout newer
+  than that report reads stale parasitics (this voided one trial reading,
+  `runs/release_1_4.rst`).
 
 ## Layout of the repository
 
