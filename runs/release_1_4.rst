@@ -243,3 +243,27 @@ refresh due twice as often (131,135), all from release 1.2's record, whose
 pacing logic is unchanged. The tops of A1 and A2 now run A0's extra bench
 on their own model, so 92 dies there in S33 as in A0; release 1.3's
 configurations of A1 and A2 had no extra bench.
+
+Run S34: release runs of release 1.4
+====================================
+
+Release 1.4 is made from commit f730ae7. In S33's checkout, moved to that
+commit, make found nothing to rebuild for the views, the revisions and
+their equivalence checks, ``check-rebuilt`` passed, and ``signoff run
+--release -j 10`` ran on each of the six configurations in turn (10:23 to
+11:56).
+
+::
+
+   SIGNOFF PASS meter_partition: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS meter_top: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS meter_partition_a1: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS meter_top_a1: 32 passed; not applicable: antenna, rebuilt
+   SIGNOFF PASS meter_partition_a2: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS meter_top_a2: 32 passed; not applicable: antenna, rebuilt
+
+The record check passed in every run against S33's ``runs/signoff.csv``,
+and the slack, power, drop and area figures equal S33's. The tops count 18 of 20 control mutants at a
+release, where the extra bench does not count (92 and 106 or 108 survive),
+above the bar of 70%. ``make ci`` passed in a clean clone of f730ae7 with an
+empty HOME, beside the release runs, in 19.4 min.

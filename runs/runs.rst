@@ -63,7 +63,7 @@ T3     3dbbeed   top         final            +36.2     0       +10.6   0       
 V2     ab105d2   top         sign-off trial   +43.0     0       +9.9    0         0      --            ``release_1_4.rst``
 T4     f1c3bcd   top         final            +36.3     0       +10.5   0         0      --            ``release_1_4.rst``
 S33    95baafd   all six     make signoff     +36.1     0       +9.9    0         0      43,104 (die)  ``release_1_4.rst``
-S34    (***)     all six     release          +36.1     0       +9.9    0         0      --            ``release_1_4.rst``
+S34    f730ae7   all six     release          +36.3     0       +9.9    0         0      --            ``release_1_4.rst``
 =====  ========  ==========  ===============  ========  ======  ======  ========  =====  ============  ==============================
 
 (\*) The top's design area counts the four partitions as macros.
@@ -71,6 +71,6 @@ S34    (***)     all six     release          +36.1     0       +9.9    0       
 (\*\*) F8 and F9 ran on working trees before commit fcbe7a7, each an earlier version of the
 A2 patch script; their figures are in the flow's extraction.
 
-(\*\*\*) S34 ran on the commit that release 1.4 is made from, named in ``release_1_4.rst``.
-T1 to T4 give the flow's own final timing with the partitions' views; V1, V2, S33 and
-S34 give sign-off's, with flat timing for S33 and S34.
+T1 to T4 give the flow's own final timing with the partitions' views, V1 and V2
+sign-off's on the top, S33 the flat timing of the own check, and S34 the worst of
+sign-off's six runs.
