@@ -49,6 +49,7 @@ include tools/tools.mk
 include checks/checks.mk
 include eco/eco.mk
 include eco/a2.mk
+include derivative/derivative.mk
 include flow/handoff.mk
 
 # -----------------------------------------------------------------------------
