@@ -34,12 +34,24 @@ check_spef = $(firstword $(wildcard $(2)/parasitics/$(call signoff_corner,$(1)).
 PARTITION_CHECK_SPEF ?=
 TOP_CHECK_SPEF       ?=
 
+# Every extraction and netlist that a check reads must be of the layout
+# that it judges, or the check fails before it starts: a sign-off folder
+# left from an older layout otherwise goes on being read. A check of a
+# database takes the DEF written with it, and a check of netlists the
+# level's final DEF.
+PARTITION_CHECK_DEF ?= $(PARTITION)/final/final.def
+TOP_CHECK_DEF       ?= $(TOP)/final/final.def
+
+# $(1) DEF, $(2) files read with it
+layout_tie = $(PYTHON_EXE) checks/layout_tie.py $(1) $(2)
+
 PARTITION_CHECK_ENV = $(CHECK_PLATFORM) CHECK_LEVEL=meter_partition SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6
 TOP_CHECK_ENV       = $(CHECK_PLATFORM) CHECK_LEVEL=meter_top SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 \
                       EXTRA_LIBERTY=$(PARTITION_CHECK_VIEWS)
 
-# $(1) log, $(2) command; a shell command line that fails with the check
-run_check = mkdir -p $(dir $(1)) && { timeout $(CHECK_TIMEOUT) $(2) > $(1) 2>&1; status=$$?; \
+# $(1) log, $(2) command, $(3) optional command that must pass first; a
+# shell command line that fails with the check
+run_check = mkdir -p $(dir $(1)) && { { $(if $(strip $(3)),$(3) &&) timeout $(CHECK_TIMEOUT) $(2); } > $(1) 2>&1; status=$$?; \
   grep -E '^(PASS|FAIL|NOTE|[A-Z ]+ (PASS|FAIL)|Vt mix|Starting|Spare reach|clock |scan flops|parasitics:)|^  [^ ]' $(1); \
   if [ $$status -eq 124 ]; then echo "FAIL time-out after $(CHECK_TIMEOUT) s, see $(1)"; fi; \
   if [ $$status -ne 0 ]; then grep -E '^(Error|\[ERROR)' $(1) | head -5; \
@@ -56,16 +68,20 @@ run_check = mkdir -p $(dir $(1)) && { timeout $(CHECK_TIMEOUT) $(2) > $(1) 2>&1;
 check-insertion: check-insertion-partition check-insertion-top
 
 # $(1) corner
+partition_spef = $(or $(PARTITION_CHECK_SPEF),$(call check_spef,$(1),$(PARTITION_SIGNOFF),$(PARTITION)))
+
 insertion_partition = $(call run_check,$(CHECKS)/insertion/meter_partition_$(1).log, \
   env $(PARTITION_CHECK_ENV) CORNERS=$(1) CHECK_DB=$(PARTITION_CHECK_DB) CHECK_SDC=constraints/meter_partition.func.sdc \
-  CHECK_SPEF=$(or $(PARTITION_CHECK_SPEF),$(call check_spef,$(1),$(PARTITION_SIGNOFF),$(PARTITION))) \
-  $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit checks/clock_insertion.tcl)
+  CHECK_SPEF=$(call partition_spef,$(1)) \
+  $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit checks/clock_insertion.tcl, \
+  $(if $(call partition_spef,$(1)),$(call layout_tie,$(basename $(PARTITION_CHECK_DB)).def,$(call partition_spef,$(1)))))
 
 insertion_top = $(call run_check,$(CHECKS)/insertion/meter_top_$(1).log, \
   env $(CHECK_PLATFORM) CHECK_LEVEL=meter_top CORNERS=$(1) CHECK_SDC=constraints/meter_top.func.sdc \
   CHECK_TOP_NETLIST=$(TOP_CHECK_NETLIST) CHECK_PARTITION_NETLIST=$(PARTITION_CHECK_NETLIST) \
   CHECK_TOP_SPEF=$(call flat_spef,TOP,$(1),$(TOP)) CHECK_PARTITION_SPEF=$(call flat_spef,PARTITION,$(1),$(PARTITION)) \
-  $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit checks/clock_insertion.tcl)
+  $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit checks/clock_insertion.tcl, \
+  $(call flat_tie,$(1)))
 
 check-insertion-partition:
 	@failed=""; \
@@ -90,10 +106,12 @@ check-clock-slew: check-clock-slew-partition check-clock-slew-top
 
 # $(1) level, $(2) SDC, $(3) corner, $(4) environment, $(5) database, $(6) sign-off folder,
 # $(7) parasitics given on the command line
+slew_spef  = $(or $(4),$(call check_spef,$(2),$(3),$(BUILD)/$(1)))
 slew_check = $(call run_check,$(CHECKS)/clock_slew/$(notdir $(basename $(2)))_$(3).log, \
   env $(4) CORNERS=$(3) CHECK_DB=$(5) CHECK_SDC=$(2) CHECK_MODE=$(subst $(1).,,$(notdir $(basename $(2)))) \
-  CHECK_SPEF=$(or $(7),$(call check_spef,$(3),$(6),$(BUILD)/$(1))) \
-  $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit checks/clock_slew.tcl)
+  CHECK_SPEF=$(call slew_spef,$(1),$(3),$(6),$(7)) \
+  $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit checks/clock_slew.tcl, \
+  $(if $(call slew_spef,$(1),$(3),$(6),$(7)),$(call layout_tie,$(basename $(5)).def,$(call slew_spef,$(1),$(3),$(6),$(7)))))
 
 check-clock-slew-partition:
 	@failed=""; \
@@ -110,12 +128,15 @@ check-clock-slew-top:
 # -----------------------------------------------------------------------------
 # The top's scan_en tree at the slow corner against the flow's own target,
 # which leaves margin below the kit's limit that sign-off checks.
+SCAN_ENABLE_SPEF = $(or $(TOP_CHECK_SPEF),$(call check_spef,slow,$(TOP_SIGNOFF),$(TOP)))
+
 .PHONY: check-scan-enable
 check-scan-enable:
 	@$(call run_check,$(CHECKS)/scan_enable/meter_top.log, \
 	  env $(TOP_CHECK_ENV) CORNERS=slow CHECK_DB=$(TOP_CHECK_DB) CHECK_SDC=$(TOP_SDC) SCAN_ENABLE_SLEW=$(SCAN_ENABLE_SLEW) \
-	  CHECK_SPEF=$(or $(TOP_CHECK_SPEF),$(call check_spef,slow,$(TOP_SIGNOFF),$(TOP))) \
-	  $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit checks/scan_enable_slew.tcl)
+	  CHECK_SPEF=$(SCAN_ENABLE_SPEF) \
+	  $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit checks/scan_enable_slew.tcl, \
+	  $(call layout_tie,$(basename $(TOP_CHECK_DB)).def,$(SCAN_ENABLE_SPEF)))
 
 # -----------------------------------------------------------------------------
 # Bump sites
@@ -208,15 +229,25 @@ fault-sweep-from-last:
 	else echo "PASS $@: the search failed as planted"; fi
 
 # -----------------------------------------------------------------------------
-# Partitions of release 1.3 rebuilt
+# Layouts of release 1.4 rebuilt
 # -----------------------------------------------------------------------------
-# The partitions of revisions A0, A1 and A2 are kept from release 1.3: their
-# final DEFs must have run S31's SHA-256, and their streams its digest but
-# for the writer's dates.
-.PHONY: check-rebuilt
+# The final DEFs of both levels in revisions A0, A1 and A2 must have run
+# S33's SHA-256, and their streams its digest but for the writer's dates.
+# The partitions' rows are those of release 1.3 (run S31), whose partitions
+# release 1.4 keeps. make rebuilt-digests REBUILT_RUN=... writes the table
+# from a release run's build folder.
+REBUILT_DIGESTS := checks/release_1_4.digests
+REBUILT_LAYOUTS := meter_partition meter_partition_a1 meter_partition_a2 meter_top meter_top_a1 meter_top_a2
+REBUILT_RUN     ?=
+
+.PHONY: check-rebuilt rebuilt-digests
 check-rebuilt:
 	@$(call run_check,$(CHECKS)/rebuilt.log, \
-	  $(PYTHON_EXE) checks/stream_digest.py --check checks/release_1_3.digests $(BUILD))
+	  $(PYTHON_EXE) checks/stream_digest.py --check $(REBUILT_DIGESTS) $(BUILD))
+
+rebuilt-digests:
+	@test -n "$(REBUILT_RUN)" || { echo "FAIL $@: REBUILT_RUN names no release run"; false; }
+	$(PYTHON_EXE) checks/stream_digest.py --write $(REBUILT_DIGESTS) $(BUILD) $(REBUILT_RUN) $(REBUILT_LAYOUTS)
 
 # -----------------------------------------------------------------------------
 # Four-state run
@@ -262,12 +293,17 @@ FLAT_MODES ?= func shift
 
 flat_spef = $(or $($(1)_FLAT_SPEF),$(call check_spef,$(2),$($(1)_SIGNOFF),$(3)),$($(1)_SIGNOFF)/parasitics/$(call signoff_corner,$(2)).spef)
 
+# $(1) corner; both levels' netlists and parasitics against their DEFs
+flat_tie = $(call layout_tie,$(TOP_CHECK_DEF),$(TOP_CHECK_NETLIST) $(call flat_spef,TOP,$(1),$(TOP))) && \
+  $(call layout_tie,$(PARTITION_CHECK_DEF),$(PARTITION_CHECK_NETLIST) $(call flat_spef,PARTITION,$(1),$(PARTITION)))
+
 # $(1) mode, $(2) corner
 flat_check = $(call run_check,$(CHECKS)/flat_timing/$(1)_$(2).log, \
   env $(CHECK_PLATFORM) CORNERS=$(2) CHECK_MODE=$(1) CHECK_SDC=constraints/meter_top.$(1).sdc \
   CHECK_TOP_NETLIST=$(TOP_CHECK_NETLIST) CHECK_PARTITION_NETLIST=$(PARTITION_CHECK_NETLIST) \
   CHECK_TOP_SPEF=$(call flat_spef,TOP,$(2),$(TOP)) CHECK_PARTITION_SPEF=$(call flat_spef,PARTITION,$(2),$(PARTITION)) \
-  $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit checks/flat_timing.tcl)
+  $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit checks/flat_timing.tcl, \
+  $(call flat_tie,$(2)))
 
 .PHONY: check-flat-timing
 check-flat-timing:
@@ -385,8 +421,8 @@ checks-a2:
 # These overwrite the layout named by FAULT_DB, so they are meant for a
 # throwaway copy of the build. FAULT_DB has no default to avoid damaging the
 # flow's own results by accident.
-.PHONY: fault-moved-partition fault-lost-spares fault-ungated-stage
-fault-moved-partition fault-lost-spares fault-ungated-stage:
+.PHONY: fault-moved-partition fault-lost-spares fault-ungated-stage fault-logic-in-scan-enable
+fault-moved-partition fault-lost-spares fault-ungated-stage fault-logic-in-scan-enable:
 	@test -n "$(FAULT_DB)" || { echo "FAIL $@: FAULT_DB names no layout to damage"; false; }
 	@mkdir -p $(CHECKS)/faults
 	env FAULT_DB=$(FAULT_DB) $(PNR) -threads $(LAYOUT_THREADS) -no_init -exit \

@@ -25,6 +25,21 @@ if {[llength $loads] == 0} {
   exit 1
 }
 
+# The tree is walked through buffers and inverters only, so a branch behind
+# any other cell would go unjudged. Every other load must be the scan enable
+# pin of a flop, a clock gate or a partition.
+set unwalked 0
+foreach pin $loads {
+  set iterm  [sta::sta_to_db_pin $pin]
+  set master [[$iterm getInst] getMaster]
+  set name   [[$iterm getMTerm] getName]
+  if {![$master isSequential] || $name ni {SE scan_en}} {
+    puts "FAIL scan_en reaches [[$iterm getInst] getName] ([$master getName]) at pin $name,\
+      which is neither a buffer, an inverter nor a scan enable pin"
+    incr unwalked
+  }
+}
+
 set over 0
 foreach pin $loads {
   if {[get_property $pin slew_max] > $target} {
@@ -32,8 +47,9 @@ foreach pin $loads {
   }
 }
 lassign [scan_enable_worst $loads] worst where
-set verdict [expr {$over ? "FAIL" : "PASS"}]
-puts [format "%-4s scan_en slew %6.1f ps  limit %5.1f ps  %d loads on %d nets, %d over, worst %s" \
-  $verdict $worst $target [llength $loads] [llength $nets] $over $where]
+set failed  [expr {$over + $unwalked}]
+set verdict [expr {$failed ? "FAIL" : "PASS"}]
+puts [format "%-4s scan_en slew %6.1f ps  limit %5.1f ps  %d loads on %d nets, %d over, %d not walked, worst %s" \
+  $verdict $worst $target [llength $loads] [llength $nets] $over $unwalked $where]
 puts "SCAN ENABLE $verdict"
-exit [expr {$over ? 1 : 0}]
+exit [expr {$failed ? 1 : 0}]

@@ -5,10 +5,12 @@
 structure headers left out, since the stream writer stamps the time of
 writing there. With two streams, passes only if the digests are equal.
 With --check, compares the final DEF and stream of each layout in a table
-(build name, DEF SHA-256, stream digest) with those in a build folder.
+(build name, DEF SHA-256, stream digest) with those in a build folder, and
+with --write, writes that table from the named layouts of a run's build.
 
     stream_digest.py GDS [GDS]
     stream_digest.py --check TABLE BUILD_DIR
+    stream_digest.py --write TABLE BUILD_DIR RUN NAME...
 """
 import hashlib
 import struct
@@ -44,17 +46,34 @@ def digest(path):
     return found.hexdigest(), dated
 
 
+def final_digests(build, name):
+    try:
+        found_def = hashlib.sha256(open("%s/%s/final/final.def" % (build, name), "rb").read()).hexdigest()
+    except OSError:
+        sys.exit("FAIL %s/%s/final/final.def is missing" % (build, name))
+    return found_def, digest("%s/%s/final/final.gds" % (build, name))[0]
+
+
+def write(table, build, run, names):
+    rows = ["%s %s %s\n" % ((name,) + final_digests(build, name)) for name in names]
+    with open(table, "w") as stream:
+        stream.write("# Final layouts of run %s: build name, DEF SHA-256, stream digest without\n" % run)
+        stream.write("# dates. Generated from run %s's build folder by\n" % run)
+        stream.write("# checks/stream_digest.py --write; do not edit.\n")
+        stream.writelines(rows)
+    print("wrote %d layouts of run %s to %s" % (len(rows), run, table))
+
+
 def check(table, build):
     failed = 0
     rows = [line.split() for line in open(table) if line.strip() and not line.startswith("#")]
     if not rows:
         sys.exit("FAIL no layout listed in %s" % table)
-    for name, def_digest, stream in rows:
-        try:
-            found_def = hashlib.sha256(open("%s/%s/final/final.def" % (build, name), "rb").read()).hexdigest()
-        except OSError:
-            sys.exit("FAIL %s/%s/final/final.def is missing" % (build, name))
-        found_stream = digest("%s/%s/final/final.gds" % (build, name))[0]
+    for row in rows:
+        if len(row) != 3:
+            sys.exit("FAIL %s has a row that is not name, DEF digest and stream digest: %s" % (table, " ".join(row)))
+        name, def_digest, stream = row
+        found_def, found_stream = final_digests(build, name)
         same = found_def == def_digest and found_stream == stream
         failed += not same
         print("%s %-20s DEF %s, stream %s" % ("PASS" if same else "FAIL", name,
@@ -67,6 +86,9 @@ def check(table, build):
 def main():
     if len(sys.argv) == 4 and sys.argv[1] == "--check":
         check(sys.argv[2], sys.argv[3])
+    if len(sys.argv) > 5 and sys.argv[1] == "--write":
+        write(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5:])
+        return
     if len(sys.argv) not in (2, 3):
         sys.exit(__doc__)
     results = [digest(path) for path in sys.argv[1:]]

@@ -127,21 +127,24 @@ name    = "slow_clock_leaf"
 build   = "tclsh tests/faults/slow_clock_leaf.tcl build/meter_partition/final/final.spef"
 command = "make check-insertion-partition PARTITION_CHECK_SPEF=build/meter_partition/final/final.spef"
 says    = "FAIL port_offset"
-needs   = ["build/meter_partition/final/final.odb", "build/meter_partition/final/final.spef"]
+needs   = ["build/meter_partition/final/final.odb", "build/meter_partition/final/final.spef",
+           "build/meter_partition/final/final.def"]
 
 [[fault]]
 name    = "slow_clock_leaf_slew"
 build   = "tclsh tests/faults/slow_clock_leaf.tcl build/meter_partition/final/final.spef"
 command = "make check-clock-slew-partition PARTITION_CHECK_SPEF=build/meter_partition/final/final.spef"
 says    = "FAIL slew clk"
-needs   = ["build/meter_partition/final/final.odb", "build/meter_partition/final/final.spef"]
+needs   = ["build/meter_partition/final/final.odb", "build/meter_partition/final/final.spef",
+           "build/meter_partition/final/final.def"]
 
 [[fault]]
 name    = "lost_clock_slew_limit"
 build   = "tclsh tests/faults/lost_clock_slew_limit.tcl constraints/meter_partition.func.sdc"
 command = "make check-clock-slew-partition PARTITION_CHECK_SPEF=build/meter_partition/final/final.spef"
 says    = "no set_max_transition -clock_path"
-needs   = ["build/meter_partition/final/final.odb", "build/meter_partition/final/final.spef"]
+needs   = ["build/meter_partition/final/final.odb", "build/meter_partition/final/final.spef",
+           "build/meter_partition/final/final.def"]
 
 [[fault]]
 name    = "all_slvt"

@@ -147,7 +147,8 @@ command = """make check-flat-timing FLAT_MODES=func \
   TOP_CHECK_NETLIST=build/meter_top/final/final.v TOP_FLAT_SPEF=build/meter_top/final/final.spef"""
 says    = "FAIL flat setup"
 needs   = ["build/meter_partition/final/final.v", "build/meter_partition/final/final.spef",
-           "build/meter_top/final/final.v", "build/meter_top/final/final.spef"]
+           "build/meter_partition/final/final.def", "build/meter_top/final/final.v",
+           "build/meter_top/final/final.spef", "build/meter_top/final/final.def"]
 
 [[fault]]
 name    = "slow_clock_leaf_flat"
@@ -157,14 +158,34 @@ command = """make check-insertion-top \
   TOP_CHECK_NETLIST=build/meter_top/final/final.v TOP_FLAT_SPEF=build/meter_top/final/final.spef"""
 says    = "FAIL port_offset u_partition0"
 needs   = ["build/meter_partition/final/final.v", "build/meter_partition/final/final.spef",
-           "build/meter_top/final/final.v", "build/meter_top/final/final.spef"]
+           "build/meter_partition/final/final.def", "build/meter_top/final/final.v",
+           "build/meter_top/final/final.spef", "build/meter_top/final/final.def"]
 
 [[fault]]
 name    = "scan_enable_step_left_out"
 build   = "make fault-scan-enable FAULT_TOP=build/meter_top"
 command = "make check-scan-enable TOP_CHECK_DB=build/meter_top/final/final.odb TOP_CHECK_SPEF=build/meter_top/final/final.spef"
 says    = "SCAN ENABLE FAIL"
-needs   = ["build/meter_top/cts/cts.odb", "build/meter_top/final/final.odb", "build/meter_top/final/final.spef"]
+needs   = ["build/meter_top/cts/cts.odb", "build/meter_top/final/final.odb", "build/meter_top/final/final.spef",
+           "build/meter_top/final/final.def"]
+
+[[fault]]
+name    = "logic_in_scan_enable"
+build   = "make fault-logic-in-scan-enable FAULT_DB=build/meter_top/final/final.odb"
+command = "make check-scan-enable TOP_CHECK_DB=build/meter_top/final/final.odb TOP_CHECK_SPEF=build/meter_top/final/final.spef"
+says    = "which is neither a buffer, an inverter nor a scan enable pin"
+needs   = ["build/meter_top/final/final.odb", "build/meter_top/final/final.spef", "build/meter_top/final/final.def"]
+
+[[fault]]
+name    = "stale_partition_extraction"
+build   = "${PYTHON_EXE:-python3} tests/faults/relaid_partition.py build/meter_partition/final/final.def"
+command = """make check-flat-timing FLAT_MODES=func CHECK_CORNERS=slow \
+  PARTITION_CHECK_NETLIST=build/meter_partition/final/final.v \
+  TOP_CHECK_NETLIST=build/meter_top/final/final.v TOP_FLAT_SPEF=build/meter_top/final/final.spef"""
+says    = "is not of the layout judged"
+needs   = ["build/meter_partition/final/final.v", "build/meter_partition/final/final.def",
+           "build/signoff/meter_partition/parasitics/SS.spef", "build/meter_top/final/final.v",
+           "build/meter_top/final/final.spef", "build/meter_top/final/final.def"]
 
 [[fault]]
 name    = "changed_partition"
@@ -173,7 +194,22 @@ command = "make check-rebuilt"
 says    = "REBUILT FAIL"
 needs   = ["build/meter_partition/final/final.def", "build/meter_partition/final/final.gds",
            "build/meter_partition_a1/final/final.def", "build/meter_partition_a1/final/final.gds",
-           "build/meter_partition_a2/final/final.def", "build/meter_partition_a2/final/final.gds"]
+           "build/meter_partition_a2/final/final.def", "build/meter_partition_a2/final/final.gds",
+           "build/meter_top/final/final.def", "build/meter_top/final/final.gds",
+           "build/meter_top_a1/final/final.def", "build/meter_top_a1/final/final.gds",
+           "build/meter_top_a2/final/final.def", "build/meter_top_a2/final/final.gds"]
+
+[[fault]]
+name    = "changed_top"
+build   = "${PYTHON_EXE:-python3} tests/faults/moved_cell.py build/meter_top_a1/final/final.gds build/meter_top_a1/final/final.gds"
+command = "make check-rebuilt"
+says    = "FAIL meter_top_a1"
+needs   = ["build/meter_partition/final/final.def", "build/meter_partition/final/final.gds",
+           "build/meter_partition_a1/final/final.def", "build/meter_partition_a1/final/final.gds",
+           "build/meter_partition_a2/final/final.def", "build/meter_partition_a2/final/final.gds",
+           "build/meter_top/final/final.def", "build/meter_top/final/final.gds",
+           "build/meter_top_a1/final/final.def", "build/meter_top_a1/final/final.gds",
+           "build/meter_top_a2/final/final.def", "build/meter_top_a2/final/final.gds"]
 
 [[fault]]
 name    = "moved_bump_site"
