@@ -50,6 +50,8 @@ include checks/checks.mk
 include eco/eco.mk
 include eco/a2.mk
 include derivative/derivative.mk
+-include flow/flow_1024.mk
+include checks/checks_1024.mk
 include flow/handoff.mk
 
 # -----------------------------------------------------------------------------

@@ -142,13 +142,16 @@ check-scan-enable:
 # Bump sites
 # -----------------------------------------------------------------------------
 # The committed supply sources must be those that the top's grid gives now.
+BUMP_TARGET ?= bump-sites
+
 .PHONY: check-bump-sites
 check-bump-sites:
 	@$(call run_check,$(CHECKS)/bumps/bump_sites.log, \
-	  sh -c 'env BUMP_DB=$(TOP)/pdn/pdn.odb BUMP_FILE=$(CHECKS)/bumps/meter_top.bumps.toml $(PNR) -threads $(LAYOUT_THREADS) -no_init \
-	  -exit flow/top/bump_sites.tcl && if cmp -s $(CHECKS)/bumps/meter_top.bumps.toml $(BUMP_SITES); \
+	  sh -c 'env BUMP_DB=$(TOP)/pdn/pdn.odb BUMP_FILE=$(CHECKS)/bumps/$(notdir $(BUMP_SITES)) BUMP_TARGET=$(BUMP_TARGET) \
+	  $(PNR) -threads $(LAYOUT_THREADS) -no_init \
+	  -exit flow/top/bump_sites.tcl && if cmp -s $(CHECKS)/bumps/$(notdir $(BUMP_SITES)) $(BUMP_SITES); \
 	  then echo "BUMP SITES PASS: $(BUMP_SITES) matches the grid"; \
-	  else diff $(BUMP_SITES) $(CHECKS)/bumps/meter_top.bumps.toml | head -5; echo "BUMP SITES FAIL: $(BUMP_SITES) differs from the grid"; exit 1; fi')
+	  else diff $(BUMP_SITES) $(CHECKS)/bumps/$(notdir $(BUMP_SITES)) | head -5; echo "BUMP SITES FAIL: $(BUMP_SITES) differs from the grid"; exit 1; fi')
 
 # The top routed again from its clock tree without the scan enable step
 # after repair, and finished, for check-scan-enable to read. Sign-off's

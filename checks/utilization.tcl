@@ -16,9 +16,9 @@ close $stream
 
 # Outline derivation
 set fields {
-  cells       {^\s*cells\s+([0-9.]+) um2$}
+  cells       {^\s*cells\s+([0-9.]+) um2( \(.*\))?$}
   scan        {^\s*scan twins\s+([0-9.]+) um2$}
-  macros      {^\s*macros\s+([0-9.]+) um2$}
+  macros      {^\s*macros\s+([0-9.]+) um2( \(.*\))?$}
   utilization {^\s*utilization\s+([0-9.]+)$}
   core        {^\s*core\s+([0-9.]+ x [0-9.]+) um}
 }

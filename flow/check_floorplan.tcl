@@ -5,7 +5,8 @@ read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 set dbu   [$block getDbUnitsPerMicron]
-set level $::env(CHECK_LEVEL)
+# Targets are those of the design's level, whichever build holds it
+set level $::env(DESIGN_NAME)
 
 # -----------------------------------------------------------------------------
 # Targets by level
@@ -44,6 +45,11 @@ set targets [dict create \
     channel      12.0 \
     chains       {32 33 34 35 36 37 38 39}]]
 set target [dict get $targets $level]
+
+# A derivative of the level gives the targets in which it differs
+if {[info exists ::env(CHECK_TARGETS)]} {
+  set target [dict merge $target $::env(CHECK_TARGETS)]
+}
 
 set failures 0
 proc judge {name passed detail} {
@@ -99,7 +105,7 @@ foreach inst $macros {
   set master [[$inst getMaster] getName]
   set box    [$inst getBBox]
   if {[dict exists $orientation $master]} {
-    judge "orientation $name" [expr {[$inst getOrient] eq [dict get $orientation $master]}] \
+    judge "orientation $name" [expr {[$inst getOrient] in [dict get $orientation $master]}] \
       "[$inst getOrient], pins toward the logic in [dict get $orientation $master]"
   }
   judge "fixed $name" [expr {[$inst getPlacementStatus] in {FIRM LOCKED}}] [$inst getPlacementStatus]

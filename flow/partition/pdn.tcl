@@ -31,9 +31,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Memory grids
 # -----------------------------------------------------------------------------
 # The memories' own supply bars run east-west on M4 and are joined to M6 by
-# M5 straps over each memory.
+# M5 straps over each memory. A floorplan that mirrors memories about the x
+# axis names every orientation it uses.
+set memory_orientations [expr {[info exists ::env(MEMORY_ORIENTATIONS)] ? $::env(MEMORY_ORIENTATIONS) : {R0 MY}}]
 define_pdn_grid -name memories -voltage_domains CORE -macro \
-  -cells {fakeram_256x64 fakeregfile_128x64} -orient {R0 MY} -halo {0.54 0.54 0.54 0.54}
+  -cells {fakeram_256x64 fakeregfile_128x64} -orient $memory_orientations -halo {0.54 0.54 0.54 0.54}
 add_pdn_stripe -grid memories -layer M5 -width 0.120 -spacing 0.960 -pitch 2.160 -offset 0.600
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}

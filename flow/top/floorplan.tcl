@@ -45,9 +45,10 @@ set core_space   1.08
 # Cell area of each strip: the first synthesis's cells by the strip that
 # release 1.3 placed them in, and the growth to its final layout from scan,
 # repair, the clock tree and spares. The worst group's band sizes them all.
-set north_synth   103.6
+# A derivative gives its own first synthesis's figures.
+set north_synth   [expr {[info exists ::env(NORTH_SYNTH_AREA)] ? $::env(NORTH_SYNTH_AREA) : 103.6}]
 set north_growth  2.00
-set band_synth    236.6
+set band_synth    [expr {[info exists ::env(BAND_SYNTH_AREA)] ? $::env(BAND_SYNTH_AREA) : 236.6}]
 set band_growth   1.73
 set strip_density 0.30
 
