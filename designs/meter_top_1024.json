@@ -69,7 +69,7 @@
       "+test=reset_clk",
       "+test=reset_reg",
       "+test=reset_both",
-      "+test=revision_a2"
+      "+test=derivative"
     ],
     "timescale": "1ns/1ps"
   },

@@ -114,6 +114,32 @@ name  = "fakeregfile_64x64"
 model = ["rtl/macro/fakeregfile_64x64.sv"]
 
 # -----------------------------------------------------------------------------
+# Planted faults
+# -----------------------------------------------------------------------------
+# The bench must catch a state read select that drops meter[9], the
+# shortest tick left at 8, the RATE hold removed and a sweep pointer that
+# wraps at 512.
+[[fault]]
+name  = "bank_select_without_bit_9"
+patch = "tests/faults/d1024_bank_select.patch"
+fails = "bench"
+
+[[fault]]
+name  = "shortest_tick_8"
+patch = "tests/faults/d1024_tick_min_8.patch"
+fails = "bench"
+
+[[fault]]
+name  = "rate_hold_removed"
+patch = "tests/faults/d1024_rate_hold.patch"
+fails = "bench"
+
+[[fault]]
+name  = "pointer_wraps_at_512"
+patch = "tests/faults/d1024_pointer_512.patch"
+fails = "bench"
+
+# -----------------------------------------------------------------------------
 # Structure
 # -----------------------------------------------------------------------------
 # The parser reads only the three type fields (bytes 12, 13, 16, 17, 20 and
