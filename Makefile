@@ -75,32 +75,50 @@ endif
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-# Function checks of both levels, the partition's flow through global
+# Release 1.4's revision A0 and the derivative side by side: function
+# checks of both levels of each, the partition's flow through global
 # placement, equivalence of its last netlist, early sign-off of every level
 # and the floorplan and scan settings. Each sign-off run has its own folder.
+# Revisions A1 and A2 run in make signoff.
 SIGNOFF      := signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
+CI_JOBS      ?= 4
 CI_FUNCTION  := lock,design,bench,mutants,coverage
-CI_A1        := lock,design,bench
+CI_STREAMS   := ci-function-partition ci-function-top ci-function-1024-partition ci-function-1024-top ci-flow-early
 
-.PHONY: ci ci-function ci-flow ci-early
-ci: ci-function ci-flow ci-early
+.PHONY: ci $(CI_STREAMS) ci-flow ci-early
+ci:
+	$(MAKE) -j $(words $(CI_STREAMS)) $(CI_STREAMS) SIGNOFF_JOBS=$(CI_JOBS)
 
-ci-function: a1-sources
+ci-function-partition:
 	$(SIGNOFF) run signoff/meter_partition.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_partition
+
+ci-function-top:
 	$(SIGNOFF) run signoff/meter_top.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top
-	$(SIGNOFF) run signoff/meter_partition_a1.toml --only $(CI_A1) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_partition_a1
-	$(SIGNOFF) run signoff/meter_top_a1.toml --only $(CI_A1) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_a1
+
+ci-function-1024-partition: d1024-sources
+	$(SIGNOFF) run signoff/meter_partition_1024.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_partition_1024
+
+ci-function-1024-top: d1024-sources
+	$(SIGNOFF) run signoff/meter_top_1024.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_1024
+
+ci-flow-early: ci-flow ci-early
 
 ci-flow:
 	$(MAKE) partition-check equiv-partition-place
 
-ci-early: ci-flow synth-top
+# The derivative is not placed in CI, so both its levels are judged early
+# on their synthesized netlists.
+ci-early: ci-flow synth-top d1024-synth
 	$(SIGNOFF) run signoff/meter_partition.toml --early $(BUILD)/meter_partition/global_place/global_place.def \
 	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_partition_early
 	$(SIGNOFF) run signoff/meter_top.toml --early $(BUILD)/meter_top/synth/synth.v \
 	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_early
+	$(SIGNOFF) run signoff/meter_partition_1024.toml --early $(BUILD)/meter_partition_1024/synth/synth.v \
+	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_partition_1024_early
+	$(SIGNOFF) run signoff/meter_top_1024.toml --early $(BUILD)/meter_top_1024/synth/synth.v \
+	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_1024_early
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -110,10 +128,11 @@ ci-early: ci-flow synth-top
 # of each, then the project's own checks of each
 # revision. Every step runs, and the target fails at the end if any one
 # failed.
-SIGNOFF_CONFIGS := meter_partition meter_top meter_partition_a1 meter_top_a1 meter_partition_a2 meter_top_a2
+SIGNOFF_CONFIGS := meter_partition meter_top meter_partition_a1 meter_top_a1 meter_partition_a2 meter_top_a2 \
+                   meter_partition_1024 meter_top_1024
 
 .PHONY: signoff
-signoff: views a1 a2 equiv-partition-a1 equiv-partition-a2
+signoff: views a1 a2 equiv-partition-a1 equiv-partition-a2 d1024 d1024-views equiv-d1024
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
@@ -121,6 +140,7 @@ signoff: views a1 a2 equiv-partition-a1 equiv-partition-a2
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k checks-a1 || status=1; \
 	$(MAKE) -k checks-a2 || status=1; \
+	$(MAKE) -k checks-1024 || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
