@@ -110,6 +110,28 @@ foreach instance $partitions group {0 1 2 3} {
   }
   puts [format "%s flat hold  desc%d into %s %8.1f ps  limit 0.0 ps  at %s" $verdict $group $instance $slack $endpoint]
 }
+# Scan paths of the partition farthest from the north edge's scan ports,
+# whose budgets assume the top's wire to it (specification section 9)
+set far_partition [lindex $partitions end]
+foreach {direction through ports} [list in $far_partition/scan_in* scan_in* out $far_partition/scan_out* scan_out*] {
+  if {$direction eq "in"} {
+    set paths [find_timing_paths -path_delay max -from [get_ports $ports] -through [get_pins $through]]
+  } else {
+    set paths [find_timing_paths -path_delay max -through [get_pins $through] -to [get_ports $ports]]
+  }
+  set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : ""}]
+  if {![string is double -strict $slack]} {
+    puts "FAIL flat scan_$direction through $far_partition in mode $mode at $corner: no path"
+    exit 1
+  }
+  set verdict [expr {$slack >= 0 ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} {
+    incr failures
+  }
+  puts [format "%s flat setup scan_%s through %s %8.1f ps  limit 0.0 ps  at %s" $verdict $direction $far_partition $slack \
+    [get_full_name [get_property [lindex $paths 0] endpoint]]]
+}
+
 if {$unannotated > 0} {
   puts "FAIL flat timing in mode $mode at $corner: $unannotated drivers without parasitics"
   incr failures
