@@ -76,15 +76,17 @@ endif
 # Continuous integration
 # -----------------------------------------------------------------------------
 # Release 1.4's revision A0 and the derivative side by side: function
-# checks of both levels of each, the partition's flow through global
+# checks of both levels of each, each partition's flow through global
 # placement, equivalence of its last netlist, early sign-off of every level
 # and the floorplan and scan settings. Each sign-off run has its own folder.
-# Revisions A1 and A2 run in make signoff.
+# Revision A1's function runs and the derivative's mutants, whose bench
+# alone takes most of the 20 minutes that CI aims at, run in make signoff.
 SIGNOFF      := signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 CI_JOBS      ?= 4
 CI_FUNCTION  := lock,design,bench,mutants,coverage
+CI_1024      := lock,design,bench,coverage
 CI_STREAMS   := ci-function-partition ci-function-top ci-function-1024-partition ci-function-1024-top ci-flow-early
 
 .PHONY: ci $(CI_STREAMS) ci-flow ci-early
@@ -98,24 +100,24 @@ ci-function-top:
 	$(SIGNOFF) run signoff/meter_top.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top
 
 ci-function-1024-partition: d1024-sources
-	$(SIGNOFF) run signoff/meter_partition_1024.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_partition_1024
+	$(SIGNOFF) run signoff/meter_partition_1024.toml --only $(CI_1024) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_partition_1024
 
 ci-function-1024-top: d1024-sources
-	$(SIGNOFF) run signoff/meter_top_1024.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_1024
+	$(SIGNOFF) run signoff/meter_top_1024.toml --only $(CI_1024) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_1024
 
 ci-flow-early: ci-flow ci-early
 
 ci-flow:
-	$(MAKE) partition-check equiv-partition-place
+	$(MAKE) partition-check equiv-partition-place d1024-partition-check equiv-d1024-place
 
-# The derivative is not placed in CI, so both its levels are judged early
-# on their synthesized netlists.
+# The tops are not placed in CI, so they are judged early on their
+# synthesized netlists.
 ci-early: ci-flow synth-top d1024-synth
 	$(SIGNOFF) run signoff/meter_partition.toml --early $(BUILD)/meter_partition/global_place/global_place.def \
 	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_partition_early
 	$(SIGNOFF) run signoff/meter_top.toml --early $(BUILD)/meter_top/synth/synth.v \
 	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_early
-	$(SIGNOFF) run signoff/meter_partition_1024.toml --early $(BUILD)/meter_partition_1024/synth/synth.v \
+	$(SIGNOFF) run signoff/meter_partition_1024.toml --early $(BUILD)/meter_partition_1024/global_place/global_place.def \
 	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_partition_1024_early
 	$(SIGNOFF) run signoff/meter_top_1024.toml --early $(BUILD)/meter_top_1024/synth/synth.v \
 	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top_1024_early

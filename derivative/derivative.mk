@@ -54,6 +54,10 @@ $(TOP_1024)/synth/inputs.sha: | $(D1024)/applied
 $(eval $(call equivalence_rules,meter_partition_1024,synth,$(PARTITION_1024)/synth/synth.v))
 $(eval $(call equivalence_rules,meter_top_1024,synth,$(TOP_1024)/synth/synth.v))
 
-.PHONY: d1024-synth equiv-d1024
-d1024-synth: $(PARTITION_1024)/synth/synth.v $(TOP_1024)/synth/synth.v
-equiv-d1024: $(PARTITION_1024)/equiv/synth/equivalent $(TOP_1024)/equiv/synth/equivalent
+# The last netlist of the partition's flow that CI runs
+$(eval $(call equivalence_rules,meter_partition_1024,place,$(PARTITION_1024)/global_place/global_place.v))
+
+.PHONY: d1024-synth equiv-d1024 equiv-d1024-place
+d1024-synth:       $(PARTITION_1024)/synth/synth.v $(TOP_1024)/synth/synth.v
+equiv-d1024:       $(PARTITION_1024)/equiv/synth/equivalent $(TOP_1024)/equiv/synth/equivalent
+equiv-d1024-place: $(PARTITION_1024)/equiv/place/equivalent
