@@ -145,3 +145,10 @@ d1024-views: $(PARTITION_1024_VIEWS) $(addprefix $(PARTITION_1024)/final/final.,
              $(addprefix $(TOP_1024)/final/final.,v spef sdc gds)
 
 ALL_TARGETS += d1024-partition-picture d1024-partition-check d1024-top-picture d1024-top-check d1024
+
+# The derivative's pictures in doc/ are copies of those that
+# d1024-partition-picture and d1024-top-final-picture draw.
+.PHONY: d1024-doc-pictures
+d1024-doc-pictures: $(PARTITION_1024)/place/meter_partition_1024.png $(TOP_1024)/final/meter_top.png
+	cp $(PARTITION_1024)/place/meter_partition_1024.png doc/meter_partition_1024_placed.png
+	cp $(TOP_1024)/final/meter_top.png doc/meter_top_1024_routed.png
