@@ -117,8 +117,8 @@ model = ["rtl/macro/fakeregfile_64x64.sv"]
 # Planted faults
 # -----------------------------------------------------------------------------
 # The bench must catch a state read select that drops meter[9], the
-# shortest tick left at 8, the RATE hold removed and a sweep pointer that
-# wraps at 512.
+# shortest tick left at 8, the RATE hold removed, a sweep pointer that
+# wraps at 512 and a window compare five ahead that drops meter[9].
 [[fault]]
 name  = "bank_select_without_bit_9"
 patch = "tests/faults/d1024_bank_select.patch"
@@ -137,6 +137,11 @@ fails = "bench"
 [[fault]]
 name  = "pointer_wraps_at_512"
 patch = "tests/faults/d1024_pointer_512.patch"
+fails = "bench"
+
+[[fault]]
+name  = "window_compare_without_bit_9"
+patch = "tests/faults/d1024_window_compare.patch"
 fails = "bench"
 
 # -----------------------------------------------------------------------------
