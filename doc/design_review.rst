@@ -24,7 +24,9 @@ were reviewed in the same way (rows SG, section 4), and so were the plan
 of release 1.3 (revision A2, packet mode) and the specification's and
 interface's sections written from it (rows PM, section 5), and the plan of
 release 1.4 (a smaller top outline) and the specification's section written
-from it (rows TO and TS, section 6). Each row
+from it (rows TO and TS, section 6). The derivative of release 1.5, with
+1,024 meters a partition, was reviewed in the same way before its
+specification section was written (rows DV, section 7). Each row
 below gives the failing case, its severity, the fix that the specification
 now holds, and the bench run or flow run that covers it. Bench runs are named
 by their plusargs (``test=NAME``).
@@ -363,4 +365,128 @@ TS-14   344 ps in the specification against 354 ps    minor     two events: 354 
                                                                 of release 1.2
 TS-15   no table of the top's pins by edge, origins   minor     the integration notes give them for release 1.4       none (text)
         or bumps for integration
+======  ============================================  ========  ====================================================  ===================================
+
+7 Release 1.5
+=============
+
+The derivative of release 1.5, with 1,024 meters a partition, was reviewed
+before its specification section was written, by working concrete cases
+through its memories, register map, sweep, floorplan, power, bench and CI
+(rows DV). The review found sound the macro areas (5,056 um2) and the core
+of about 111 x 111 um, the four banks with three 6.48 um channels in the
+east half and the table pairs with the 8 um strip in the west half, the
+285 west and 197 east partition pins, the 1,140 west and 230 north top
+pins, the 13-bit pass-through and the unchanged counter decode, tick writes
+of 0, 8, 15, 16, 257 and 511, the sweep arithmetic and the wrap of
+1,048,576 cycles, the 256-cycle clearing, the latency of 9 cycles with
+10-bit compares registered outside the loop, the trunk reach, insertion and
+skew, power of 35.3 and 166.7 mW against the budgets, the partition's drop
+share and the spare reach at both levels. The planted fault
+``d1024_bank_select`` covers the bank select all the same. The table below
+gives each finding with its fix and cover.
+
+======  ============================================  ========  ====================================================  ===================================
+Case    Failing case                                  Severity  Fix                                                   Cover
+======  ============================================  ========  ====================================================  ===================================
+DV-1    only the extra bench aims a RATE write at     serious   one bench patch covers the locked and the extra       planted faults ``d1024_rate_hold``
+        the paced pointer, and without a patch its              bench (new map, 10-bit meters, pointer modulo 1,024,  and ``d1024_pointer_512``, each
+        writes land on other registers of the new               tick 16), and windows scale with the stored tick,     caught (run B4)
+        map, so a removed RATE hold passed, and                 1,054,976 cycles (specification section 15.12)
+        ``test=sweep`` at a written tick of 8 ran
+        half the wrap at the stored 16
+DV-2    ``make ci`` took 19.4 min of the 20 aimed at  serious   release 1.4's A0 jobs stay, the derivative's lock,    ``make ci`` timed in a clean clone
+        in release 1.4, and the derivative adds a               design, bench and early runs are added beside them,   (run S37)
+        bench with mutants at two levels, two                   A1's runs move to ``make signoff``, and a
+        syntheses and two early runs                            job that cannot fit is named (specification
+                                                                section 15.13)
+DV-3    with ``tc`` and ``tp`` at 50 bytes and a      minor     no fix, since A1 and A2 ship the rule, the            the derivative's bench runs A1's
+        frame of 84 bytes, A0 marks red and keeps               derivative takes the latest revision's function, and  overdraw tests
+        50, the derivative marks green and stores               a bit would add a select beside the loop and its own
+        -34, and no register gives A0's marking                 verification
+DV-4    with STATE from 0x0000 and RATE from 0x0400,  minor     PORT, CONTROL and LENGTH keep 0x0400 to 0x0411,       the bench's derivative cases on
+        a release 1.4 driver's CONTROL write to                 STATE moves to 0x0800 + m and RATE to 0x0C00 + m,     0x0000 + m and 0x0200 + m, which
+        0x0410 set meter 16's RATE word, and its                and the old STATE and RATE addresses are reserved     read zero and change nothing
+        RATE write to 0x0200 + m the STATE of meter
+        512 + m
+DV-5    a shortest tick of 16 halves the highest      minor     interface section 7.5 states the range, and the tick  the rate table of interface
+        rate, the largest ``cir`` metering about                stays 16 to keep the quarter and half fractions of    section 7.5, planted fault
+        166 Gb/s at 1.3 GHz against 333 Gb/s at 8               the wrap                                              ``d1024_tick_min_8``
+DV-6    ``check-sweep-bound`` has no meter count,     minor     the check stays as it is, and the derivative's        ``test=sweep`` of the derivative's
+        and run at 1,024 steps it would prove                   bound, the same formula at 1,024 steps, is tested by  bench, planted fault
+        nothing new                                             the bench's sweep window at tick 16                   ``d1024_pointer_512``
+DV-7    the drop estimate scaled with total power     minor     the 40 um bump pitch stays, the drop is estimated on  sign-off's IR check and
+        (1.47% at the top), where on the same grid              the placed derivative, and only the grids change if   ``check-ir`` of the derivative (run
+        and bump pitch it follows power density,                that estimate asks for it                             S35)
+        which falls from 3.11 to about 2.76 uW/um2
+DV-8    the scan budgets were derived for 430 um,     minor     scan budgets derived again on the placed top: the     ``check-flat-timing`` of the
+        and in the taller top partition 3's scan                pins stand 428 to 435 um from their ports, which      derivative on its routed top
+        pins stand about 453 um from the north edge,            needs 449 to 452 ps, so release 1.4's 450 and         (run S35)
+        on the path that failed by 51.9 ps in                   3,200 ps are kept and the flat path holds the rest
+        release 1.1                                             (specification section 15.9)
+======  ============================================  ========  ====================================================  ===================================
+
+Specification section 15 was then given to a reviewer who had no part in
+it, with the requirements and sections 1 to 15. The reviewer recomputed its
+derivations and found the faults in the table below (rows DR), all fixed
+in the section before its RTL freeze.
+
+======  ============================================  ========  ====================================================  ===================================
+Case    Failing case                                  Severity  Fix                                                   Cover
+======  ============================================  ========  ====================================================  ===================================
+DR-1    the scan budgets had three answers (release   serious   one answer in sections 15.1 and 15.9 and row DV-8:    ``check-flat-timing`` reads the
+        1.4's in the constraints, 461 ps derived,               450 and 3,200 ps kept, derived from the placed top's  scan paths through
+        470 ps in row DV-8), and a partition that               428 to 435 um, with the residue of 2 ps on the flat   ``u_partition3`` (run S35)
+        met 294 ps with a top at 461 ps missed the              path
+        flat path by 11 ps
+DR-2    meters m and m + 512 back to back test only   serious   twin meters at every distance from 1 to 6, with and   ``test=derivative``, planted fault
+        the compare one ahead, so bit 9 dropped from            without an operation on the same meter between, and   ``d1024_window_compare``
+        the compare five ahead passed every case                a planted fault in one window compare                 (run B4)
+DR-3    the tick cases had no 255 or 257, so a clamp  minor     tick writes of 255 and 257 added                      ``test=derivative``
+        written as above 257 passed
+DR-4    the rail part of release 1.4's worst drop     minor     section 15.10 gives 2.1 mV and names VSS              sign-off's IR check of the
+        was given as 3 mV where the figures leave                                                                     derivative (run S35)
+        2.14 mV, which moved the estimate by 0.1
+        point
+DR-5    the drop estimate averaged the current over   minor     the estimate is made for the east column (about       the same
+        all 36 sites, where the east column carries             15 mA a site, 1.26% and 1.30%), says that it leaves
+        1.54 times release 1.4's load, and the east             out the strip's distance from the column, and names
+        strip now stands 11.5 to 25.4 um beyond it              the fourth column as the remedy
+DR-6    the aspect table claimed the logic between    minor     the width rule's purpose, 0.336 um as a floor above   section 15.7
+        the halves had a half's width (it has 4.96              the mean, and 1.008 as built are stated
+        to 9.58 um), release 1.4's pin spacing as
+        0.336 um (its mean is 0.327 um) and an
+        aspect of 1.000 where 1.008 was built
+DR-7    an approximate die of 134 x 483 um            minor     the sentence is removed, and section 15.1 says that   section 15.14
+        contradicted the derived 132.948 x                      the 46,000 um2 goal of section 14 does not apply
+        481.680 um, and release 1.4's 46,000 um2
+        top goal was never lifted
+DR-8    the partition's share under a 450 ps budget   minor     294 ps                                                section 15.9
+        was given as 319 ps, leaving out the 25 ps
+        of setup uncertainty
+DR-9    ``d1024_pointer_512`` shows only through a    minor     the sweep tests add slow meters 813 to 832 (locked    planted fault ``d1024_pointer_512``,
+        slow meter at 512 or above, and the locked              bench) and 812 to 895 (paced bench)                   caught by ``test=sweep``
+        bench's slow meters were 301 to 320
+DR-10   the CI table decided in advance which jobs    minor     the table follows the timed run, names each job left  ``make ci`` timed in a clean clone
+        would not fit, named A2 runs that CI never              out with its reason, and the Makefile follows it      (run S37)
+        had, and differed from the Makefile
+DR-11   figures were left to be measured              minor     each is filled from its run before the section lands  section 15
+======  ============================================  ========  ====================================================  ===================================
+
+Release 1.4's records were read again as the derivative started, and three
+findings on its own checks and drop were fixed in release 1.5 (rows LR).
+
+======  ============================================  ========  ====================================================  ===================================
+Case    Failing case                                  Severity  Fix                                                   Cover
+======  ============================================  ========  ====================================================  ===================================
+LR-1    the own checks preferred a sign-off           serious   each extraction and netlist that a check reads is     planted fault
+        extraction found in the build folder, and               tied to the DEF that it judges, by sign-off's DEF     ``stale_partition_extraction``
+        run T1's flat-timing reading read run S31's             digest or the flow's stage folder and date, and a
+        stale one                                               mismatch fails the check
+LR-2    ``check-scan-enable`` walked only through     minor     a cell of the tree that is neither a buffer, an       planted fault
+        buffers and inverters, so a branch behind               inverter nor a scan enable pin fails the check        ``logic_in_scan_enable``
+        any other cell went unjudged
+LR-3    the top's drop rose by 0.14 points in         minor     the cause is stated (specification section 15.10):    sign-off's IR check of the
+        release 1.4 without a cause, and the                    the narrower east strip and a bump column moved       derivative (run S35)
+        derivative's estimate rests on the same grid            beside the partitions, with the same 33 sites
 ======  ============================================  ========  ====================================================  ===================================

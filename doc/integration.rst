@@ -402,7 +402,35 @@ Top        GDS and the three timing models
 The top's netlist is the same in every revision, so a flat netlist of A1
 or A2 takes the partition's netlist of that revision with it.
 
-8 Open items
+8 Derivative of 1,024 meters
+============================
+
+The derivative of release 1.5 (specification section 15) is a separate
+tape-out with revision A2's function. Its hard block keeps the module name
+``meter_partition``, so a chip must not link it with release 1.4's views.
+The table below gives what differs for integration. Everything else in
+sections 1 to 6 holds for it.
+
+================================  ==============================================
+Item                              Derivative
+================================  ==============================================
+Partition outline                 112.536 x 113.400 um, 12 macros inside
+Top outline                       132.948 x 481.680 um, partitions at x = 4.32 um
+                                  and y = 360.72, 241.92, 123.12 and 4.32 um
+Meter fields                      10 bits (``descg_meter``, ``resg_meter``)
+Top pins                          1,140 west, 134 east, 230 north
+Bump sites                        36, three columns of twelve
+                                  (``signoff/meter_top_1024.bumps.toml``)
+Views                             ``build/meter_partition_1024/views`` and the
+                                  ``final`` folders of both derivative levels
+Registers                         interface section 7
+================================  ==============================================
+
+The views are written as for release 1.4, each corner in a session of its
+own, by ``make d1024-views``. No hand-off folder is packed for the
+derivative before its release.
+
+9 Open items
 ============
 
 - The memory macros are empty cells in both streams, because their models

@@ -27,6 +27,10 @@ with packet mode, bit 1 of LENGTH (section 4.2), and equals A1 at the pins
 while that bit is 0. The text names the revision wherever they differ.
 Everything else holds for all three.
 
+Section 7 gives the derivative of release 1.5, which has 1,024 meters in
+each partition and carries revision A2's function, with what software
+written for release 1.4 must change.
+
 2 Ports
 =======
 
@@ -368,3 +372,127 @@ For counter reads and clears, the same rules hold with results in place of
 descriptors: a result that has left the east pins before ``reg_req`` rises
 is ordered before the access, and one that leaves after ``reg_ack`` rises is
 ordered after it.
+
+7 Derivative of 1,024 meters
+============================
+
+The derivative of release 1.5 (specification, section 15) holds 1,024
+meters in each partition. Its function is revision A2's: the overdraw rule
+of section 3 and the ``fcs`` and ``packets`` bits of LENGTH (section 4.2)
+apply as they do for A2. This section gives what differs from the sections
+above, and everything else holds as written for revision A2.
+
+7.1 Ports
+---------
+
+The meter fields are 10 bits wide at both levels, as the table below gives.
+No other port changes.
+
+=================  =========  =====  ===  ===============================================
+Port               Level      Width  Dir  Meaning
+=================  =========  =====  ===  ===============================================
+``descg_meter``    top        10     in   meter index within the group, 0 to 1,023
+``resg_meter``     top        10     out  meter index of the descriptor
+``desc_meter``     partition  10     in   meter index, 0 to 1,023
+``res_meter``      partition  10     out  meter index of the descriptor
+=================  =========  =====  ===  ===============================================
+
+7.2 Register map
+----------------
+
+The partition's registers are listed in the table below. ``m`` is the meter
+index (0 to 1,023) and ``p`` the port (0 to 15). The top's decode (section
+4.1) and the counter registers (section 4.3) do not change, and every
+partition address lies within the 13 bits that the top passes.
+
+=====================  ==========  ====  =================================================================
+Address                Name        Kind  Fields
+=====================  ==========  ====  =================================================================
+``0x0000`` to          reserved    RES   release 1.4's STATE and RATE (section 7.3)
+``0x03FF``
+``0x0400 + p``         PORT        RW    ``[5:0] gap``, ``[9:8] vlan``, ``[13:12] pppoe``
+``0x0410``             CONTROL     RW    ``[8:0] tick_cycles``, 16 to 256 (section 7.4)
+``0x0411``             LENGTH      RW    ``[1] packets``, ``[0] fcs``
+``0x0800 + m``         STATE       RW    ``[63:40] tc``, ``[39:16] tp``, ``[15:0] ts``
+``0x0C00 + m``         RATE        RW    ``[63:48] cir``, ``[47:32] pir``, ``[31:16] cbs``, ``[15:0] pbs``
+=====================  ==========  ====  =================================================================
+
+Every register behaves as section 4.2 gives for revision A2, with the tick
+range of section 7.4. Every address that the table does not name is
+reserved (``0x0412`` to ``0x07FF`` and ``0x1000`` to ``0x1FFF`` among
+them). A read returns zero and a write changes nothing, and both are
+acknowledged.
+
+7.3 Release 1.4's STATE and RATE addresses
+------------------------------------------
+
+A driver of release 1.4 reaches the STATE of meter ``m`` at ``0x0000 + m``
+and its RATE at ``0x0200 + m``. In the derivative both ranges are reserved.
+A read there returns zero, and a write changes no meter's state or rate
+word and no other register. Every such access is acknowledged as any
+other. PORT, CONTROL and LENGTH keep their addresses, so such a driver
+still sets the ports, the tick and LENGTH.
+
+7.4 Tick range
+--------------
+
+``tick_cycles`` ranges from 16 to 256 cycles and resets to 16. The table
+below gives the value that a CONTROL write stores.
+
+=========================  ===================
+Written ``[8:0]``          Stored
+=========================  ===================
+0 to 15                    16
+16 to 256                  the written value
+257 to 511                 256
+=========================  ===================
+
+The stored value reads back, and it governs the divider from the slot of
+the write, as in section 4.2.
+
+7.5 Rate range
+--------------
+
+Rates keep the units and formulas of section 4.2. The largest ``cir`` (or
+``pir``), 65,535, is 255.996 bytes a tick, so the shortest tick sets the
+highest rate that one meter can meter. The table below gives the range at
+1.3 GHz. A tick of 8 cycles is release 1.4's shortest and is given for
+comparison only, since the derivative stores it as 16.
+
+====================  ============================  =====================  ===================
+``tick_cycles``       Largest rate, bytes a second  Largest rate           Step of one unit
+====================  ============================  =====================  ===================
+8 (release 1.4 only)  41.60 x 10^9                  332.8 Gb/s             5.08 Mb/s
+16                    20.80 x 10^9                  166.4 Gb/s             2.54 Mb/s
+256                   1.300 x 10^9                  10.40 Gb/s             158.7 kb/s
+====================  ============================  =====================  ===================
+
+A flow above 166.4 Gb/s cannot be metered by one meter of the derivative.
+In packet mode the largest ``cir`` is about 4 frames a tick, 325 million
+frames a second at a tick of 16 cycles. The settings for 10 Gb/s of
+section 4.2 (``cir = 3938`` at 1.3 GHz and a tick of 16) hold unchanged.
+
+7.6 Software of release 1.4
+---------------------------
+
+Software written for release 1.4 must change as follows to drive the
+derivative.
+
+- Meter indices take 10 bits, 0 to 1,023, in descriptors, results and
+  register addresses.
+- STATE moves to ``0x0800 + m`` and RATE to ``0x0C00 + m``. A driver that
+  is not changed reads zero buckets and rates, and its STATE and RATE
+  writes are lost without an error (section 7.3).
+- A ``tick_cycles`` below 16 is stored as 16. Rates set for a shorter tick
+  must be computed again for the stored one, since a ``cir`` set for a tick
+  of 8 cycles meters half its rate at 16. Read CONTROL back to learn the
+  stored tick.
+- Rates above 166.4 Gb/s cannot be set at 1.3 GHz (section 7.5).
+- The overdraw rule of revisions A1 and A2 always applies, and no register
+  gives revision A0's marking. With ``tc`` and ``tp`` at 50 bytes, no
+  credit due and a frame of 84 bytes, the derivative marks green and
+  stores -34 bytes, where A0 marks red and keeps 50. STATE reads can
+  return buckets down to ``-B256``.
+- LENGTH holds ``fcs`` and ``packets`` as in revision A2, both 0 after
+  reset. Its other bits must be written as zero, and software that writes
+  bit 1 as one turns packet mode on.

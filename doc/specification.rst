@@ -22,6 +22,9 @@ one byte counter unit per group. Ports, registers and the order of requests
 are given in the interface document, which this specification does not
 repeat.
 
+Release 1.5 adds a derivative with 1,024 meters a partition, which section
+15 specifies. The other sections describe the design of 512 meters.
+
 2 Numbers and formats
 =====================
 
@@ -1307,8 +1310,9 @@ Release 1.4 lays the top level out again in an outline of at most
 that gives the meter less area. The four partitions are release 1.3's hard
 blocks: their RTL, netlists, layouts, views and sign-off configurations
 stay as they are, and make rebuilds the final DEF of each partition revision
-(A0, A1 and A2) with the SHA-256 of run S31 (``make check-rebuilt``). The
-top's RTL and synthesized netlist do not change either. Every limit and
+(A0, A1 and A2) with the SHA-256 of run S31. ``make check-rebuilt`` holds
+all six final layouts of release 1.4, partitions and tops, to the digests
+of run S33, whose partition rows are S31's. The top's RTL and synthesized netlist do not change either. Every limit and
 target of release 1.3 holds at 0.769 ns in all three revisions.
 
 14.1 What the strips hold
@@ -1514,3 +1518,505 @@ matches A0's below M1 by XOR. Sign-off's frozen check now starts from A0's
 routed top DEF before fill and measures every cell's place. Release 1.3
 stays buildable from commit 643802c, and its sign-off stands in its run
 records.
+
+15 Release 1.5: derivative of 1,024 meters
+==========================================
+
+Release 1.5 adds a derivative of the meter for line cards that meter more
+subscribers. Each partition holds 1,024 meters, the upper end of the range
+that the requirements accept, in twice the memories of release 1.4. The
+derivative is a new tape-out, not a metal-only revision, so its RTL carries
+revision A2's function (the overdraw rule, the FCS bit and packet mode) and
+its layout takes no patch. Release 1.4 and its six configurations stay as
+they are and rebuild with the digests of run S33. Every limit and target of
+release 1.4 holds for the derivative at 0.769 ns unless this section states
+otherwise.
+
+15.1 Levels and sources
+-----------------------
+
+The derivative has the two levels given in the table below. Each has a
+sign-off configuration of the same name, which includes the limits locked
+under that name.
+
+=========================  ===================  =================================
+Level                      Module               Contents
+=========================  ===================  =================================
+``meter_partition_1024``   ``meter_partition``  hard block of 1,024 meters and 12
+                                                macros
+``meter_top_1024``         ``meter_top``        four copies of the partition and
+                                                the top's own logic
+=========================  ===================  =================================
+
+The derivative's RTL is release 1.4's with revision A1's and A2's patches
+and one patch of the derivative's own, which make applies to copies under
+``build/d1024``. Release 1.4's sources and patches do not change. Clocks
+(``clk``, ``reg_clk``), modes (``func``, ``shift``), port prefixes (``desc``,
+``res``, ``reg_``, ``scan_``), constraints and scan budgets are release
+1.4's (section 15.9). The top outline goal of section 14 does not apply to
+the derivative, whose goals of both levels are set at its RTL freeze
+(section 15.14).
+
+15.2 Memories
+-------------
+
+Each partition holds the macros in the table below, 12 macros of
+5,056.1 um2 against release 1.4's 6 macros of 2,528.1 um2. With the top's
+four 64x64 counter banks the design holds 52 macros.
+
+==========  ========================  =====  ==============  ==============  ===========
+Memory      Macro                     Count  Select          Word            Area
+==========  ========================  =====  ==============  ==============  ===========
+State bank  ``fakeregfile_128x64``,   8      ``meter[9:7]``  ``meter[6:0]``  2,247.2 um2
+            1R1W, 8.36 x 33.6 um
+Rate table  ``fakeram_256x64``,       4      ``meter[9:8]``  ``meter[7:0]``  2,809.0 um2
+            single port, 16.72 x
+            42 um
+==========  ========================  =====  ==============  ==============  ===========
+
+The registered bank select widens from two bits to three, and its upper
+two bits select the rate word. The macro clocks take 20 gates,
+one for the read and one for the write clock of each state bank and one for
+each rate table. Every bank and table is written with zeros in parallel
+after reset, in the same 256 cycles as in release 1.4 (section 3.8), so the
+initialization phase and the reset edges of the interface do not change.
+
+15.3 Pipeline
+-------------
+
+The pipeline, its latency of 9 cycles, one packet a cycle, the forwarding
+window of 6 cycles and the one-cycle loop are release 1.4's (sections 3.6
+and 3.7). Two parts widen, both ahead of the loop.
+
+- The P2 registers load the state word through an eight-way select of the
+  banks (four-way in release 1.4) and the rate word through a four-way
+  select of the tables (two-way).
+- The in-flight meter compares of P3 to P5 take 10 bits. They are
+  registered there as before, so the loop stage reads the same one-bit
+  selects and its paths do not change.
+
+No stage is added. A stage between the read and the loop would add an
+in-flight source to the loop's forwarding select and move every result one
+cycle later, against the interface's latency and the locked bench (review
+cases SG-1 and SG-4). With the shortest tick at 16 cycles, two operations
+in the window still differ by at most one tick, so forwarding by tick parity
+stays exact (section 12.4).
+
+The bank select stays on the free clock with three flops, fewer than the
+four of a gated group (section 8.2). The two LENGTH flops (``fcs`` and
+``packets``) are synthesized here, where revisions A1 and A2 connect spare
+flops, and stay on the free clock as single flops. The derivative's
+free-clock flops are therefore those of section 8.2 with one more bank
+select flop and the two LENGTH flops, 54 in all.
+
+15.4 Ports and registers
+------------------------
+
+The meter index is 10 bits on the descriptor and result ports of both
+levels (``desc_meter``, ``res_meter``, ``descg_meter`` and ``resg_meter``).
+No other port changes. The table below gives the pin counts by edge.
+
+=========================  ===========  ==========
+Pins                       Release 1.4  Derivative
+=========================  ===========  ==========
+Partition, west edge       284          285
+Partition, east edge       196          197
+Top, west edge             1,136        1,140
+Top, result pins           128          132
+Top, north edge            230          230
+=========================  ===========  ==========
+
+PORT (``0x0400 + p``), CONTROL (``0x0410``) and LENGTH (``0x0411``, with
+A2's bits) keep their addresses. STATE moves to ``0x0800 + m`` and RATE to
+``0x0C00 + m``. Every partition register lies within the 13 bits that the
+top's decode passes, and that decode and the counter registers do not
+change. The addresses ``0x0000`` to ``0x03FF``, release 1.4's STATE and
+RATE, are reserved. A read there returns zero and a write changes nothing,
+so a driver of release 1.4 cannot write another meter's word. Had STATE
+started at ``0x0000``, such a driver's RATE write to ``0x0200 + m`` would
+set the STATE of meter 512 + m, and a RATE block at ``0x0400`` would cover
+PORT and CONTROL (review case DV-4). The interface document gives the map,
+the tick and rate ranges and what software must change.
+
+15.5 Sweep and tick
+-------------------
+
+The pacing of section 3.5 is kept. A refresh falls due every 128 slots, so
+an idle partition still reads its macros in one cycle in 128, and an idle
+round of 1,024 refreshes lasts 131,072 cycles. The sweep pointer has 10
+bits and advances modulo 1,024. The bound of section 3.5 at 1,024 steps is
+1,024 x 256 + 127 = 262,271 cycles, and with a RATE hold at every step
+262,271 + 1,024 x 256 = 524,415 cycles. The latter exceeds the wrap of
+65,536 ticks at release 1.4's shortest tick of 8 cycles (524,288 cycles) by
+127 cycles, so a meter could see its elapsed time wrap.
+
+The derivative's shortest tick is therefore 16 cycles. CONTROL stores a
+written value below 16 as 16 and one above 256 as 256, and resets to 16.
+The table below compares the bounds with the wrap at the shortest tick.
+
+======================================  ===================  ===================
+Figure                                  Release 1.4          Derivative
+======================================  ===================  ===================
+Meters a partition                      512                  1,024
+Shortest tick                           8 cycles             16 cycles
+Wrap of 65,536 ticks                    524,288 cycles       1,048,576 cycles
+Round without holds                     131,199 cycles,      262,271 cycles,
+                                        16,400 ticks         16,392 ticks
+Round with a RATE hold at every step    262,271 cycles,      524,415 cycles,
+                                        32,784 ticks         32,776 ticks
+Share of the wrap, without and with     25.0% and 50.0%      25.0% and 50.0%
+holds
+======================================  ===================  ===================
+
+The price is range. The largest ``cir`` (65,535, about 256 bytes a tick)
+meters about 166 Gb/s at 1.3 GHz with a tick of 16 cycles, against about
+333 Gb/s at 8, and the interface document gives the range (review case
+DV-5).
+
+``check-sweep-bound`` proves the bound's formulas, ``N`` x 2G + P - 1 and
+``N`` x 4G + P - 1 cycles, at small sizes and does not change. The
+derivative's figures are those formulas at ``N`` = 1,024, with a pacing
+period P and a free-cycle spacing G of 128 cycles, and its bench tests
+them with a sweep window scaled to the stored tick (section 15.12, review
+case DV-6).
+
+15.6 Size
+---------
+
+The table below gives the first synthesis of both levels (``make
+d1024-synth``, slow corner, registers kept) against release 1.4's and the
+estimates of section 6. Synthesis counts the macros at their Liberty area,
+and the floorplan at their outline (section 15.2).
+
+===============  ========  ===========  ==========  ======  ===========  ===========
+Level            Estimate  Release 1.4  Derivative  Flops   Cell area    Macro area
+===============  ========  ===========  ==========  ======  ===========  ===========
+Partition        22,000    8,110        8,615       2,073   1,293.1 um2  4,953.4 um2
+Top (own cells)  14,000    6,639        6,659       1,994   988.7 um2    917.3 um2
+Whole design     102,000   39,079       41,119      10,286
+===============  ========  ===========  ==========  ======  ===========  ===========
+
+The partition's cells take 58.1 um2 more than release 1.4's 1,235.0 um2,
+for the logic of revisions A1 and A2, the wider selects and the tenth bit
+of the meter registers. It has 63 clock gates, 43 of registers and 20 of
+macro clocks, and 2,019 of its 2,073 flops (97.4%) are behind a gate. The
+four more flops of the top are the wider meter fields of its result
+registers.
+
+15.7 Partition floorplan
+------------------------
+
+The outline follows from 53% starting utilization of the cells, the growth
+to scan flops and the macros, as in section 7.1. The table below gives the
+derivation.
+
+===========================  ===========================================
+Item                         Value
+===========================  ===========================================
+Standard cells               1,293.1 um2
+Scan flop growth             151.1 um2 (2,073 flops at 0.0729 um2)
+Macros                       5,056.1 um2
+Core at 53%                  12,264.9 um2
+Aspect (height / width)      1.000 asked, 1.008 built
+Core                         110.376 x 111.240 um (412 rows, 2,044 sites)
+Die (1.08 um margin)         112.536 x 113.400 um
+Die area                     12,761.6 um2
+Starting utilization         52.94%
+===========================  ===========================================
+
+The macros and the west pins bound the aspect, as the table below gives.
+Each half of the core holds one row of macros across it, so the core must
+be at least twice the wider row across for each half to take its row.
+
+=============================================  ==========  ====================
+Bound                                          Size        Height / width
+=============================================  ==========  ====================
+West half: 8 um input strip, two rate tables   47.92 um
+and a 6.48 um channel across
+East half: four state banks and three 6.48 um  52.88 um
+channels across
+Least core width, twice the wider half         105.76 um   at most 1.097
+285 west pins at seven M4 tracks (0.336 um),   97.26 um    at least 0.771
+a floor above release 1.4's mean of 0.327 um
+=============================================  ==========  ====================
+
+The squarest core within both bounds gives the shortest wires from the
+descriptor pins to the banks, so the aspect asked is 1.000. Whole row pairs
+and sites in fours give 1.008 as built, with 9.58 um between the table
+pairs and the first bank column. The west pins stand 0.385 um apart, and
+the pins level with a table pair climb over it on M5 and M6 from the input
+strip, as in release 1.4.
+
+Data flows from west to east as in release 1.4. The descriptor pins stand
+on the west edge in the parser's order, with the input register strip
+behind them. The four rate tables stand in two pairs against the north and
+south edges of the west half. The eight state banks stand in two rows of
+four against the north and south edges of the east half, flush with the
+east edge, with 6.48 um channels between them. The result, configuration,
+clock, reset and scan pins stand on the east edge between the bank rows.
+The northern table pair and bank row are mirrored about the x axis (R180
+and MX), so that every macro's clock pin faces the middle of the core. With
+the northern row in release 1.4's orientations, the tree builder moved its
+clock gates out of the channels, and the tree's skew was 37.9 ps and the
+worst memory clock-pin slew 72.1 ps at the slow corner, against 16.0 and
+44.8 ps mirrored.
+
+15.8 Top floorplan
+------------------
+
+The four partitions stand in a column 4.32 um from the west edge, as in
+release 1.4, and release 1.4's floorplan script derives every other
+dimension from what it holds (section 14.2). It takes the derivative's
+partition and the strip areas of the derivative's first top synthesis,
+6,659 cells of 988.7 um2 beside 917.3 um2 of counter banks. These hold
+2.3 um2 more than release 1.4's first synthesis, the tenth bit of each
+group's result meter register and its drivers, which stand in the east
+bands. The worst band is therefore taken at 237.2 um2 (release 1.4:
+236.6 um2) and the north strip keeps 103.6 um2, grown by the factors 1.73
+and 2.00 of release 1.3's final layout (section 14.1). The table below
+compares the outlines.
+
+===============================  ====================  ====================
+Item                             Release 1.4           Derivative
+===============================  ====================  ====================
+Partition                        80.784 x 96.660 um    112.536 x 113.400 um
+Channels between partitions      5.40 um               5.40 um
+East channel                     1.08 um               1.08 um
+East strip with core margin      17.28 um              15.012 um
+North strip with core margin     9.438 um              7.560 um
+Column height                    402.84 um             469.80 um
+Die                              103.464 x 416.610 um  132.948 x 481.680 um
+Die area                         43,104.1 um2          64,038.4 um2
+Rows and sites                   1,535 and 1,876       1,776 and 2,422
+===============================  ====================  ====================
+
+The channels depend only on the halos and the M6 straps, so they stay
+5.40 um. The taller bands of 118.8 um need a narrower east strip for the
+same cells. The 1,140 descriptor pins stand on the west edge level with the
+partition pins that they feed. Each group's 33 result pins stand on the
+east edge level with its partition and below its bank, and the 230 north
+pins are release 1.4's.
+
+``clk`` and ``rst_n`` stand on the east edge at the column's mid-height,
+0.5 um above and below it, opposite the channel between ``u_partition1``
+and ``u_partition2``. The trunk reaches 179.5 um north and 176.9 um south
+to the partitions' clock pins as placed, against 153.6 and 152.6 um in
+release 1.4. With release 1.4's trunk structure the insertion is 342.3 ps
+against the limit of 595 ps, and the skew across the hierarchy 42.2 ps
+(run S35). The flat hold from each group's descriptor pins into its
+partition's input register is read by ``check-flat-timing`` for each
+partition, as in section 14.3.
+
+The bumps stay on the 40 um pitch, which the package sets, in columns and
+rows centred on the die. The bump-site step of section 14.4 writes the
+derivative's sites from its grid into ``signoff/meter_top_1024.bumps.toml``,
+which its configuration includes, and ``check-bump-sites`` compares the two.
+The ``scan_en`` step of section 14.5 runs on the derivative's top with its
+target of 240 ps, and on its partition too, where the general repair left
+one inverter driving eleven loads at 351.8 ps at the slow corner, over the
+kit's 320 ps. Spare groups are placed at both levels by the rules of
+section 10, about 2% of the cell area with every flop within 25 um of a
+group.
+
+15.9 Scan port budgets
+----------------------
+
+The scan budgets of section 9 hold 200 ps for the top's buffered wire over
+up to 430 um. The derivative's top is taller, so they are derived again
+from its placed layout (review case DV-8). Partition 3's scan pins stand
+428 to 435 um from their ports on the north edge, on the path that failed
+by 51.9 ps in release 1.1 (section 12.1), as the table below gives.
+
+==========================  ===========  ==========================================
+Port                        Budget       Derivation for the derivative
+==========================  ===========  ==========================================
+``scan_in``, ``scan_out``,  450 ps       the top's 250 ps and 199 to 202 ps of wire
+function                                 ask for 449 to 452 ps
+``scan_in``, ``scan_out``,  3,200 ps     the top's 3,000 ps and the same wire ask
+shift                                    for 3,199 to 3,202 ps
+==========================  ===========  ==========================================
+
+The derivative keeps release 1.4's budgets and constraints, which leave the
+partition 769 - 25 - 450 = 294 ps in function. The 2 ps that the farthest
+pin asks beyond them are left to the flat path, which
+``check-flat-timing`` reads from the scan ports through partition 3's
+first and last scan flops on the derivative's routed top
+(+63.7 ps into and +28.1 ps out of partition 3 in function at the slow
+corner, run S35).
+
+15.10 Power and static drop
+---------------------------
+
+Sign-off adds a fixed figure for each macro, 2.0 mW for a state bank and
+1.5 mW for a rate table, so the macro figure of a partition doubles from
+11.0 mW to 22.0 mW (16 + 6). The top's counter banks keep 4.0 mW. Added to
+release 1.4's full load, as the table below gives, the derivative stays
+within the budgets of section 8.4. The idle targets of section 8.4 hold as
+well.
+
+===================================  ===============  ==================  ==============
+Figure                               Release 1.4      Derivative          Budget
+                                     (run S33)        (estimate)
+===================================  ===============  ==================  ==============
+Fixed macro figure, partition        11.0 mW          22.0 mW
+Full load, partition                 24.32 mW         about 35.3 mW       at most 41.0 mW
+Full load, top                       122.65 mW        about 166.7 mW      at most 192.1 mW
+Power density over a partition       3.11 uW/um2      about 2.76 uW/um2
+===================================  ===============  ==================  ==============
+
+The grids of both levels and the 40 um bump pitch stay. Over a partition
+the power density falls from 24.32 mW over 7,808.6 um2 to about 35.3 mW over
+12,761.6 um2, but the top's worst drop is not over a partition. In release
+1.4 it was on the VSS rails of a clock leaf buffer in the east strip,
+beside the counter bank of group 0, and it rose from 0.942% to 1.079%
+(7.55 mV at 0.7 V) because the narrower strip put the same 24.8 mW of
+east-strip load into 18.4 um instead of 40 um, beside a bump column that
+now also feeds 13 um of each partition. The grid level there rose from
+4.45 to 5.41 mV, and the rail part of about 2.1 mV stayed. The bump count
+was 33 in both releases.
+
+On the derivative's die, 132.948 um wide, the grid gives 36 sites in three
+columns of twelve, at x = 26.47, 66.47 and 106.47 um. The east column
+feeds 27% of the partitions' width and the east strip, about 62.9 mW
+against 40.9 mW in release 1.4, so each of its sites carries about 15 mA
+against 9.7 (VDD) and 11.7 mA (VSS). Scaling the grid level by that and
+keeping the rail part gives 1.26% for VDD and 1.30% for VSS, within the
+1.5% share. The estimate leaves out that the east strip now stands 11.5 to
+25.4 um east of the nearest column, where in release 1.4 a column ran
+inside it, so sign-off's figure on the placed derivative decides. A die of
+at least 136 um would take a fourth column. The shares of 0.5% and 1.5%
+stay (section 8.3), and only the grids change if sign-off's figure asks for
+it (review case DV-7). The table below gives sign-off's figures for the
+derivative (run S35).
+
+=========================  ===========  ====================  ======
+Level                      Release 1.4  Derivative            Share
+=========================  ===========  ====================  ======
+Partition                  0.198%       0.159%                0.5%
+Top                        1.079%       1.417%                1.5%
+Both levels                1.278%       1.575%                2%
+=========================  ===========  ====================  ======
+
+The top's worst drop, 9.92 mV on VDD, lies at a clock leaf buffer in the
+north-east corner of the east strip (118.5, 473.3 um), beyond the estimate
+by 0.12 points, which leaves 0.08 points of the share. Both levels are
+within their shares and the sum within 2%, so the grids stay as they are.
+
+15.11 Overdraw rule
+-------------------
+
+The derivative keeps revision A2's function, the overdraw rule included,
+and no register bit turns the rule off. With ``tc`` and ``tp`` at 50 bytes,
+no credit due and a frame of 84 bytes, release 1.4's A0 marks red and keeps 50 bytes,
+while the derivative marks green and stores -34 bytes. Revisions A1 and A2
+ship the rule, and no revision offers A0's marking with their other
+features. A bit for it would add a select beside the loop and its own
+verification (review case DV-3).
+
+15.12 Verification and sign-off
+-------------------------------
+
+The derivative's bench is the locked bench with revision A1's and A2's
+patches and one patch of the derivative's own, locked at its RTL freeze.
+That patch covers the locked bench and the extra bench of the paced sweep
+alike. Both take 10-bit meters, spans of 1,024 meters, the new map and the
+sweep pointer modulo 1,024, and their windows scale with the stored tick,
+so that ``test=sweep`` runs 1,054,976 cycles at the shortest tick of 16
+(review case DV-1). Sign-off's bench check runs only the design's own
+runs, so the locked bench's ``test=sweep_hold`` follows the paced pointer
+slot by slot and aims its RATE writes at it, and fails unless at least four
+of them met the pointer held. The sweep tests add slow meters 512 above the
+old ones (813 to 832 in the locked bench, 812 to 895 in the paced one), so
+that a pointer that never passes 511 turns their frames red. The run
+``test=derivative`` holds A1's overdraw tests, A2's packet tests and the
+following cases.
+
+- Meters that differ only in bit 9 follow each other at every distance
+  from 1 to 6 cycles, with and without an operation on the same meter
+  between, so that every in-flight compare and the bank select must tell
+  them apart.
+- STATE and RATE are written and read at meters 0, 511, 512 and 1,023.
+- Accesses to ``0x0000 + m`` and ``0x0200 + m`` read zero, and no meter's
+  word, PORT, CONTROL or LENGTH changes after writes there.
+- CONTROL writes of 0, 8, 15, 16, 17, 255, 256, 257 and 511 read back 16,
+  16, 16, 16, 17, 255, 256, 256 and 256, and the meters credit at the
+  stored tick.
+
+Each planted fault of the table below must be caught by the bench or an
+own check.
+
+=========================  ==========================================  ==============================================
+Fault                      Change                                      What shows it
+=========================  ==========================================  ==============================================
+``d1024_bank_select``      the state bank select drops ``meter[9]``    meters m and 512 + m share a state word
+``d1024_tick_min_8``       the shortest tick stays 8 cycles            a CONTROL write of 8 reads back 8, and meters
+                                                                       credit twice as fast
+``d1024_rate_hold``        the sweep may refresh a meter between the   the ticks between the two operations are
+                           two operations of its RATE write            credited at the old rates
+``d1024_pointer_512``      the sweep pointer wraps at 512              meters 512 to 1,023 are never refreshed, and an
+                                                                       idle one sees its elapsed time wrap
+``d1024_window_compare``   the window compare five ahead drops         a meter takes the in-flight word of its twin
+                           ``meter[9]``                                512 away, five operations ahead
+=========================  ==========================================  ==============================================
+
+Spares, full scan, clock gating (at least 95% of flops behind a gate, with
+the free-clock flops of section 15.3), the SLVT share, insertion, skew,
+clock-path slew, port registers, flat timing, the ``scan_en`` tree, the bump
+sites, the sweep bound, the four-state run, idle power and the summed drop
+are checked as in release 1.4, for the derivative's two levels. Sign-off and
+the equivalence checker prove each level's netlist equal to the derivative's
+RTL. The checks of a metal-only revision (``check-a1-margins``,
+``check-base-layers``) and ``check-rebuilt`` do not apply to it. Sign-off's
+cell ceilings stay at twice each level's estimate, 44,000 for the partition
+and 28,000 for the top.
+
+15.13 Continuous integration
+----------------------------
+
+CI keeps release 1.4's jobs of revision A0 and adds the derivative's beside
+them, in five streams that run side by side, as the table below gives.
+Release 1.4's function runs of revision A1 move to ``make signoff``, since
+its layouts rebuild with recorded digests.
+
+===============================================  =====================  =========================
+Job                                              Release 1.4, A0        Derivative
+===============================================  =====================  =========================
+Lock, design, bench and coverage                 both levels            both levels
+Mutants                                          both levels            in ``make signoff``
+Partition flow through global placement, with    yes                    yes
+its floorplan and scan check
+Equivalence of that netlist with the RTL         yes                    yes
+Early sign-off (``--early``)                     placed partition,      placed partition,
+                                                 synthesized top        synthesized top
+===============================================  =====================  =========================
+
+With the derivative's mutants in CI, ``make ci`` took 23.7 minutes in a clean
+clone (run S36), beside other runs on the same machine. The derivative's
+bench and coverage of one level took about 16 minutes there, since each run
+of its bench carries the doubled sweep window, and its mutants ran the
+bench again for each mutant, another 7 minutes. The derivative's mutants therefore run in ``make
+signoff``. Without them ``make ci`` took 11.2 minutes in a clean clone of
+commit fd3569a (run S37), within the 20 minutes aimed at (review cases
+DV-2 and DR-10).
+
+15.14 RTL freeze
+----------------
+
+The derivative's RTL is frozen. It is release 1.4's RTL with revision A1's
+and A2's patches and the derivative's patch as written at commit c3615c6,
+which the first full pass of both levels (run S35) signed off unchanged,
+so the runs called for no RTL change. Its bench patch is locked with this
+section. A later change of the derivative's RTL needs a reason from a
+report, a review or a failing test.
+
+The outline goals of both levels follow from the partition's first
+synthesis at 53% starting utilization (section 15.7) and from the top's
+derived strips (section 15.8), as the table below gives. The derivative's
+sign-off configurations hold them as goals.
+
+=========================  ======================  ==========================
+Level                      Die                     Die area, the outline goal
+=========================  ======================  ==========================
+``meter_partition_1024``   112.536 x 113.400 um    12,761.6 um2
+``meter_top_1024``         132.948 x 481.680 um    64,038.4 um2
+=========================  ======================  ==========================

@@ -64,6 +64,15 @@ V2     ab105d2   top         sign-off trial   +43.0     0       +9.9    0       
 T4     f1c3bcd   top         final            +36.3     0       +10.5   0         0      --            ``release_1_4.rst``
 S33    95baafd   all six     make signoff     +36.1     0       +9.9    0         0      43,104 (die)  ``release_1_4.rst``
 S34    f730ae7   all six     release          +36.3     0       +9.9    0         0      --            ``release_1_4.rst``
+D1     c3615c6   part. 1024  synthesis        -233.8    -8,791  --      --        --     6,246.5       ``release_1_5.rst``
+D1     c3615c6   top 1024    synthesis        +29.0     0       --      --        --     1,906.0       ``release_1_5.rst``
+D2     7673537   part. 1024  detail place     +29.2     0       --      --        --     6,656.6       ``release_1_5.rst``
+D3     7673537   part. 1024  final            +43.5     0       +11.5   0         0      12,762 (die)  ``release_1_5.rst``
+D4     7673537   top 1024    final            +17.4     0       +9.5    0         0      64,038 (die)  ``release_1_5.rst``
+R1     7673537   all six     rebuild, 1.4     --        --      --      --        --     --            ``release_1_5.rst``
+S35    2e8b3eb   both 1024   sign-off         +27.3     0       +7.9    0         0      64,038 (die)  ``release_1_5.rst``
+S36    2e8b3eb   CI          make ci          --        --      --      --        --     --            ``release_1_5.rst``
+S37    fd3569a   CI          make ci          --        --      --      --        --     --            ``release_1_5.rst``
 =====  ========  ==========  ===============  ========  ======  ======  ========  =====  ============  ==============================
 
 (\*) The top's design area counts the four partitions as macros.
@@ -74,3 +83,7 @@ A2 patch script; their figures are in the flow's extraction.
 T1 to T4 give the flow's own final timing with the partitions' views, V1 and V2
 sign-off's on the top, S33 the flat timing of the own check, and S34 the worst of
 sign-off's six runs.
+
+D1 gives synthesis's own timing without placement, D2 to D4 the flow's
+own timing (the top with the partition's views), and S35 the flat timing
+of the own check with sign-off's extraction of both levels.

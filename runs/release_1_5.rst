@@ -1,0 +1,324 @@
+..
+   ==========================================================================
+   release_1_5.rst : runs of release 1.5, the 1,024-meter derivative
+   ==========================================================================
+
+===============================================================
+Runs D1 to S36: release 1.5, the derivative of 1,024 meters
+===============================================================
+
+Release 1.5 starts a derivative with 1,024 meters a partition
+(specification section 15). The runs below synthesized it, laid its
+partition and top out for the first time, rebuilt release 1.4 after the
+shared scripts changed, tried its bench and planted faults, signed both
+levels off from a clean checkout and timed CI. Release 1.4 stays the
+released design.
+
+Run D1: first synthesis
+=======================
+
+``make d1024-synth`` on commit c3615c6 (derivative RTL, release 1.4's
+synthesis settings). The table below compares it with release 1.4.
+
+===================  ===============  ===============  ===============
+Figure               Partition 1.4    Partition 1024   Top 1024
+===================  ===============  ===============  ===============
+Cells                8,110            8,615            6,659 (6,639)
+Cell area            1,235.0 um2      1,293.1 um2      988.7 um2
+Macro area           2,476.7 um2      4,953.4 um2      917.3 um2
+Flops                2,060            2,073            1,994
+Clock gates          53               63               40
+SLVT share           20.1%            17.7%            11.0%
+Worst slack          -56.7 ps         -233.8 ps        +29.0 ps
+===================  ===============  ===============  ===============
+
+Synthesis times the netlist without placement or buffering. Its worst
+paths in the derivative run from ``p0_valid`` through the slot select to
+the address pins of the four rate tables (``addr_in[6]``, -233.8 ps), where
+one unbuffered inverter drives 44.6 fF at 633 ps of slew. The address
+fans out to four tables and eight banks, twice release 1.4's load, and
+synthesis's own estimate with wires and buffers gives +2 ps. The path was
+read again at placement before any RTL change (run D2).
+
+Run D2: the partition's floorplan and placement
+===============================================
+
+The outline derivation of ``flow/partition_1024/floorplan.tcl`` (commit
+7673537), from ``floorplan.log``::
+
+   cells               1293.1 um2 (8615)
+   scan twins           151.1 um2
+   macros              5056.1 um2 (4 tables, 8 banks)
+   core area          12264.9 um2
+   least width         105.76 um, height / width at most 1.097
+   least height         97.26 um, height / width at least 0.771
+   height / width       1.000
+   core               110.376 x 111.240 um (412 rows, 2044 sites)
+   die                112.536 x 113.400 um
+
+Placed at the slow corner with scan flops, clock gates, OCV and
+uncertainty, the worst setup slack was +29.2 ps, within 5% of the period
+(-38.5 ps) with room to spare, so no RTL change was made. The table below
+gives the worst placed paths by kind.
+
+=====================  ==============================================  =======
+Kind                   Path                                            Slack
+=====================  ==============================================  =======
+Loop                   ``p5_select_near`` to ``loop_tp[21]``           +29.2 ps
+Path S                 ``p4_newer`` to ``p5_full_tc[15]``              +34.8 ps
+Credit product         ``p2_tick[4]`` to ``partial[78]``               +37.6 ps
+Table address          ``running`` to ``g_table[2]/addr_in[7]``        +138.2 ps
+Read select            ``g_table[0]/rd_out[1]`` to ``rate_word[1]``    +154.9 ps
+Ports                  ``rst_n`` to ``init_count[8]``                  +86.9 ps
+=====================  ==============================================  =======
+
+The rate table address that synthesis put at -233.8 ps keeps +138.2 ps
+once repair has buffered it, and the eight-way read select +154.9 ps.
+
+Two trials decided the floorplan. With the northern tables and banks in
+release 1.4's orientations (R0 and MY), their clock pins faced the core's
+north edge, and the tree builder moved their clock gates out of the
+channels, up to 33 um away. Mirroring the northern row about the x axis
+(R180 and MX) turned every memory clock pin toward the middle.
+
+=================================  ==================  ==================
+Clock tree                         North row R0, MY    North row MX, R180
+=================================  ==================  ==================
+Skew                               37.9 ps             16.0 ps
+Largest slew at a register         96.2 ps             44.6 ps
+Worst memory clock-pin slew        72.1 ps             44.8 ps
+Latest memory against the mean     +31.4 ps            +11.2 ps at most
+Clock wire                         5,030 um            4,603 um
+=================================  ==================  ==================
+
+A first sign-off reading of the routed partition
+(``--only slack,electrical,clocks``) failed electrical on the ``scan_en``
+tree: one inverter fed 11 pins at 351.8 ps at the slow corner, over the
+kit's 320 ps, which the flow's report did not see because the enable is
+held constant there. The partition now takes the top's scan enable step at
+240 ps, and the worst ``scan_en`` slew became 198.6 ps.
+
+Run D3: the partition to stream
+===============================
+
+The table below gives the partition's stages on commit 7673537, each in
+the flow's own timing at the slow corner with OCV.
+
+=============  ===============  ========  =============================  ===============
+Stage          Setup WNS / TNS  Hold      Other                          Cells (area)
+=============  ===============  ========  =============================  ===============
+Scan           --               --        2,073 flops swapped            8,615 (1,444.3)
+Global place   +27.5 / 0        --        8 chains (7 x 260, 253)        9,225 (1,521.4)
+Detail place   +29.2 / 0        --        ``scan_en`` 202 ps             10,279 (1,600.5)
+Clock tree     +46.2 / 0        +14.9     skew 16.0 ps, 764 hold buf.    11,087 (1,709.6)
+Global route   +30.9 / 0        +12.8     overflow 0 after the router's  --
+                                          own iterations, peak 93%
+Detail route   --               --        856 violations at the first    11,144 (1,716.0)
+                                          iteration, then 0
+Final          +43.5 / 0        +11.5     115,131 um of wire, 56%        11,144 (1,716.0)
+=============  ===============  ========  =============================  ===============
+
+The views were written one corner a session. A layout from the floorplan
+to the views took under a minute with eight threads, and a second build
+gave a byte-equal final DEF.
+
+Run D4: the top
+===============
+
+``flow/top/floorplan.tcl`` derived the top from the derivative's
+partition and strips (commit 7673537), from ``floorplan.log``::
+
+   partition          112.536 x 113.400 um
+   column             469.800 um, 4 partitions and 3 channels
+   band cells           410.4 um2 = 237.2 synthesized x 1.73, in 118.800 um bands
+   east rows           13.932 um = (410.4 / 0.30 + 284.7 bank and halo) / 118.800
+   north cells          207.2 um2 = 103.6 synthesized x 2.00
+   width              132.948 um = 4.32 west + partition + 1.08 channel + 15.012 east strip
+   height             481.680 um = 474.120 to the column's top on the pitch + 7.560 north strip
+   die                132.948 x 481.680 um, 64038.4 um2 (1776 rows, 2422 sites)
+
+The grid gave 36 bump sites, three columns of twelve. The floorplan check
+passed, with ``clk`` and ``rst_n`` at the column's mid-height and the trunk
+reaching 179.5 um north and 176.9 um south. In the flow's timing with the
+partition's views the top placed at +20.7 ps (release 1.4's T4: -7.9 ps),
+kept +12.5 / +15.0 ps after the tree and ended at +17.4 ps setup and
++9.5 ps hold, with one routing violation at the first iteration and none
+at the end. The flat check in the flow's extraction of both levels gave
++17.4 ps setup and +9.5 ps hold, and descriptor hold into the partitions of
+12.3, 11.1, 16.9 and 17.5 ps at the fast corner.
+
+A sign-off reading of the top's layout (``--only`` every layout check,
+run ``d1024_t_layout1``) passed 22 of 22 checks, drc among them, before the
+partition was signed off.
+
+Run R1: release 1.4 rebuilt after the shared scripts changed
+============================================================
+
+The derivative changed four scripts that release 1.4 runs: the partition's
+grid takes its memory orientations from the flow, the top's floorplan its
+strips' areas, the bump-site step names its own file, and the floorplan
+check finds a level by its design name. ``make views a1 a2 partition-check
+top-check`` on the working build rebuilt every stage whose stamp changed
+(3.5 min with four threads), and ``check-rebuilt`` compared the six final
+layouts with run S33's digests::
+
+   PASS meter_partition      DEF equal, stream equal but for dates
+   PASS meter_top            DEF equal, stream equal but for dates
+   PASS meter_top_a1         DEF equal, stream equal but for dates
+   REBUILT PASS: 6 of 6 layouts as recorded
+
+Runs B1 to B3: the derivative's bench
+=====================================
+
+The bench patch was written from the specification by another author than
+the RTL's. Its first full pass found that sign-off's bench check runs only
+the design's own runs, so the paced extra bench alone could not make a
+removed RATE hold fail ``bench``: the locked bench's ``test=sweep_hold``
+still aimed at the pointer as release 1.0 moved it, and passed with the
+hold removed. The patch now tracks the paced pointer slot by slot in the
+locked bench, and the run fails unless at least four RATE writes saw the
+pointer held. Each run's time (``--only lock,design,bench``, four jobs):
+
+======================  =======
+Run                     Time
+======================  =======
+``test=sweep``          23.2 s
+``test=derivative``     6.4 s
+``test=reset_reg``      1.6 s
+``test=distance``       1.6 s
+``test=registers``      1.3 s
+the other seven         4.0 s
+======================  =======
+
+The runs summed 35 to 43 s in five sign-off runs, against the design's
+40 s, mainly because the sweep window doubled. Sign-off noted it once (``the
+runs took 43 s in all; over 40 s makes gatesim and mutants slow``).
+
+The planted faults were caught as the table below gives, each also by hand
+on a copy of the patched sources.
+
+=========================  ===================  ==========================================
+Fault                      Caught by            Runs that fail
+=========================  ===================  ==========================================
+``d1024_bank_select``      ``test=workload``    every run but ``counters``
+``d1024_tick_min_8``       ``test=registers``   ``registers``, ``sweep``, ``derivative``
+``d1024_rate_hold``        ``test=sweep_hold``  ``sweep_hold``
+``d1024_pointer_512``      ``test=sweep``       ``sweep`` (meter 813 turns red)
+=========================  ===================  ==========================================
+
+Mutants (run B3, ``mutants_2``): 28 of 30 and 19 of 20, from the design's
+own bench. The survivors only add read clock edges or refresh more often,
+as release 1.4's do:
+
+- 6, ``test_enable`` inverted on state bank 4's read clock gate: read clock
+  edges are added, and the macro reads only while its read enable is high.
+- 15, ``pace_end`` inverted, and 99, ``pace_count[1]`` stuck at 1: the
+  sweep refreshes more often, and a result never depends on a refresh.
+
+Run S35: both levels from a clean checkout
+==========================================
+
+Commit 2e8b3eb was cloned into an empty folder with an empty build folder.
+``make d1024 d1024-views equiv-d1024`` built both derivative levels from the
+committed files to GDS and views in 88 s with eight threads, and their
+final DEFs were byte-equal to the working build's (D3 and D4). Then
+``signoff run`` with ``--record`` judged the partition (34 min) and the top
+(27 min), each with eight jobs, and ``make checks-1024`` ran every own
+check of the derivative (3 min)::
+
+   SIGNOFF PASS meter_partition_1024: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, record
+   figures: ... die_area_um2=12762 ... power_mw=33.698 ... setup_slack_ns=0.049953 hold_slack_ns=0.011407
+   SIGNOFF PASS meter_top_1024: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... die_area_um2=64038 ... power_mw=155.03 ... setup_slack_ns=0.030582 hold_slack_ns=0.011942
+
+The records of both levels in ``runs/signoff.csv`` are S35's. An earlier
+whole run of the partition on the working build had failed only
+``record``, since the file had no row for the derivative. Every miss would
+have gone into ``signoff/pending``; there was none. Some lines of the own
+checks::
+
+   PASS insertion                    342.3 ps  limit 595.0 ps  from the top's clk pin, 10372 sinks, slow
+   PASS skew                          42.2 ps  limit 100.0 ps  across the hierarchy, 300.1 to 342.3 ps, slow
+   PASS flat setup slack     27.3 ps  limit 0.0 ps  mode func, slow, 0 unannotated drivers
+   PASS flat hold  slack      7.9 ps  limit 0.0 ps  mode func, fast, 0 unannotated drivers
+   PASS flat setup scan_in through u_partition3     63.7 ps  limit 0.0 ps  at u_partition3/u_control.request_data[60]$_DFF_P_/SI
+   PASS flat setup scan_out through u_partition3     28.1 ps  limit 0.0 ps  at scan_out[24]
+   PASS scan_en slew   76.5 ps  limit 240.0 ps  2135 loads on 274 nets, 0 over, 0 not walked
+   PASS IR drop sum 1.575%  limit 2.0%
+   PASS idle power 3.1706 mW  limit 7.6545 mW
+   PASS idle power 15.0631 mW  limit 36.6323 mW
+   PASS gated share of meter_partition: 2019 of 2073 flops behind a gate (97.4%, limit 95.0%), 54 on the free clock (limit 54)
+   SCAN SHIFT PASS: 40 chains, 10286 flops
+
+The table below compares the derivative with release 1.4's A0 (run S33).
+
+===================================  ===============  ===============
+Figure                               1.4 (S33)        1.5 (S35)
+===================================  ===============  ===============
+Partition die                        7,808.6 um2      12,761.6 um2
+Top die                              43,104.1 um2     64,038.4 um2
+Setup, partition and top             +36.3, +43.3 ps  +50.0, +30.6 ps
+Hold, partition and top              +11.4, +9.9 ps   +11.4, +11.9 ps
+Flat setup and hold                  +36.1, +9.9 ps   +27.3, +7.9 ps
+Insertion and skew, top              306.2, 26.2 ps   342.3, 42.2 ps
+Full-load power, partition and top   24.32, 122.65    33.70, 155.03
+                                     mW               mW
+Static drop, partition and top       0.198%, 1.079%   0.159%, 1.417%
+Drop summed                          1.278%           1.575%
+Mutants, partition and top           28 of 30, 30 of  28 of 30, 30 of
+                                     30               30
+===================================  ===============  ===============
+
+The top's drop came out 0.12 points above the estimate of section 15.10,
+at a clock leaf buffer in the north-east corner of the east strip (9.92 mV
+on VDD), and stays within the 1.5% share, so no grid was changed. The
+estimate had left out the strip's distance from the east bump column.
+The top's flat hold inside the partitions (+7.9 ps at the fast corner) is
+the thinnest margin, 2 ps under release 1.4's.
+
+Run S36: CI with the derivative's mutants
+=========================================
+
+``.ci/run`` with an empty ``HOME`` in a clean clone of commit 2e8b3eb
+(``make ci``, five streams side by side, four jobs each) passed in 1,419 s,
+23.7 minutes, over the 20 aimed at. Release 1.4's function runs ended by
+491 s and the partitions' flows and early runs sooner, while the
+derivative's streams took 1,004 s to their bench and coverage and 1,415 s
+with their mutants. Sign-off noted that the derivative's bench runs took
+42 s in all. Commit fd3569a moves the derivative's mutants to ``make
+signoff`` and adds the derivative partition's flow through global
+placement, its equivalence and its early run on the placed DEF to CI.
+
+Run S37: CI as it stands
+========================
+
+``.ci/run`` with an empty ``HOME`` in a clean clone of commit fd3569a
+passed in 672 s, 11.2 minutes. The derivative's streams ended last, at
+664 and 670 s with their bench and coverage; release 1.4's function runs
+ended at 460 and 500 s. The derivative's placed partition passed its
+floorplan check and was proved equal to its RTL, and all four early runs
+passed. S36 and S37 both ran beside other work on the machine (S36 beside
+the own checks of S35 and a bench run of four jobs), so their times are not
+those of an idle machine. With the derivative's mutants added back to
+S37's streams the run would end between 18 and 23 minutes, too near the
+20 aimed at, so they stay in ``make signoff``.
+
+Run B4: the bench after the review of section 15
+================================================
+
+The review of section 15 found that twin meters back to back reached only
+the compare one ahead (DR-2) and that the tick cases left out 255 and 257
+(DR-3). The bench patch now places meters m and m + 512 at every distance
+from 1 to 6 cycles, with and without an operation on the same meter
+between, and writes ticks of 255 and 257. A fifth planted fault drops
+``meter[9]`` from the P4 window's compare five ahead
+(``d1024_window_compare``). ``signoff run --only lock,design,bench,faults``
+with four jobs on the final patch (18 min, beside other runs)::
+
+   PASS  bench        15 of 15 items passed, 317 s
+   PASS  faults       5 of 5 items passed, 778 s
+   window_compare_without_bit_9 pass caught by bench:run/test=workload: BENCH FAIL group 0 result of edge 8990 (meter 310 port 15 length 1518): observed red 1538 bytes, model green 1538 bytes
+
+The other four faults were caught by the same runs as in B1 to B3. The
+derivative's RTL did not change, so S35's sign-off of both levels stands
+for it; its bench runs with the new cases again in ``make signoff``.

@@ -9,7 +9,9 @@ The top level holds the register port on a 200 MHz register clock, the
 configuration fan-out, the reset synchronizers and four byte counter
 units. Revision A1 adds an overdraw rule and FCS removal, and revision A2
 packet-mode metering (a fixed cost of 64 a frame), each by a metal-only
-patch on the revision before. The design is in ASAP7.
+patch on the revision before. A derivative of release 1.5 holds 1,024
+meters a partition in twice the memories, with revision A2's function in
+its RTL. The design is in ASAP7.
 
 ![Routed top level](doc/meter_top_routed.png)
 
@@ -20,6 +22,11 @@ to the left, the partitions along the west edge at the bottom. The placed
 partition is in `doc/meter_partition_placed.png`.
 
 ## Status
+
+Release 1.4 is the released design. Release 1.5's derivative of 1,024
+meters is at its RTL freeze, with a first full pass of both levels signed
+off (section "Derivative of 1,024 meters" below); its closure and release
+follow.
 
 Release 1.4 lays the top level out again in a smaller outline around
 release 1.3's partitions, for a chip floorplan that gives the meter less
@@ -112,11 +119,83 @@ extra bench does not count, they are 18 of 20 (run S34). Release 1.3's
 figures are in `runs/release_1_3.rst`, release 1.1's in
 `runs/release_1_1.rst`, and release 1.0's in `runs/signoff_revisions.rst`.
 
+## Derivative of 1,024 meters
+
+Release 1.5 adds a derivative for line cards that meter more subscribers
+(specification section 15). Each partition holds 1,024 meters in eight
+128x64 state banks and four 256x64 rate tables, 12 macros, and the design
+52. The derivative is a new tape-out with revision A2's function in its
+RTL, which make builds from release 1.4's RTL with A1's, A2's and the
+derivative's own patches (`derivative/`). STATE moves to `0x0800 + m` and
+RATE to `0x0C00 + m`, the shortest tick is 16 cycles, and the meter index
+has 10 bits at both levels' ports (interface section 7). Its levels are
+`meter_partition_1024` and `meter_top_1024`, built by `make d1024` and
+checked by `make checks-1024`.
+
+![Placed derivative partition](doc/meter_partition_1024_placed.png)
+
+The picture shows the derivative's placed partition (drawn by `make
+d1024-partition-picture` from the layout of commit 7673537, which run S35
+rebuilt byte for byte): the rate tables in pairs in the west half, the
+state banks in two rows of four flush with the east edge, the northern row
+mirrored. The routed top is in `doc/meter_top_1024_routed.png`.
+
+The partition's outline is derived at 53% starting utilization from its
+first synthesis (112.536 x 113.400 um, 12,761.6 um2), and the top's from
+its strips by release 1.4's derivation (132.948 x 481.680 um,
+64,038.4 um2). The RTL is frozen at the commit that declares it in the
+specification (section 15.14). Both levels were built by make in a clean
+checkout of commit 2e8b3eb and each judged by a whole sign-off run (run
+S35). Both passed, and so did every own check of the derivative, so
+`signoff/pending` holds nothing for it. The table gives the derivative's
+figures from S35 unless another run is named.
+
+| Target | Limit | Partition | Top |
+|---|---|---|---|
+| Setup, func, SS, extracted | no violation | +50.0 ps | +30.6 ps |
+| Hold, every corner | no violation | +11.4 ps | +11.9 ps |
+| Flat timing across the hierarchy (own check) | no violation | -- | setup +27.3 ps, hold +7.9 ps |
+| Flat hold, descriptor pins into partitions 0 to 3, fast (own check) | no violation | -- | +11.0, +9.2, +13.4, +15.3 ps |
+| Flat setup of the scan paths through partition 3, func (own check) | no violation | -- | in +63.7 ps, out +28.1 ps |
+| Insertion (own check) | 350 ps, 595 ps | 164.8 ps | 342.3 ps |
+| Skew (own check) | 80 ps, 100 ps | 19.7 ps | 42.2 ps across the hierarchy |
+| Port registers from the mean (own check) | within 30 ps | 9.1 ps | 9.5 ps |
+| Clock-path slew, every tree pin (own check) | at most 60 ps | 53.7 ps | 56.7 ps |
+| `scan_en` slew at the top, slow (own check) | 240 ps | -- | 76.5 ps |
+| SLVT share (own check) | at most 35% | 15.4% | 10.5% |
+| Starting utilization (own check) | 53% | 52.94% | -- |
+| Plain channels (own check) | at most 12 um | -- | 5.400 um |
+| Full-load power, sign-off's workload | 41.0 mW, 192.1 mW | 33.70 mW | 155.03 mW |
+| Idle power, own stimulus (own check) | 7.65 mW, 36.63 mW | 3.17 mW | 15.06 mW |
+| Partial load, `test=idle` | none, reported | 8.63 mW | 47.29 mW |
+| Flops behind a clock gate (own check) | at least 95% | 97.4% (54 free) | 96.6% |
+| Static IR drop | 0.5%, 1.5%, 2% in all | 0.159% | 1.417%, sum 1.575% |
+| Spare cells (own check) | about 2%, flop within 25 um | 1.88% | 1.97% |
+| Scan chains (own check) | every chain shifts | 8 chains, 2,073 flops | 40 chains, 10,286 flops |
+| Four-state run (own check) | no control output unknown | pass | pass |
+| Throughput, latency | 1,289 Mpps; 12 cycles | 1,290 Mpps, 9 cycles | 1,290 Mpps, 9 cycles |
+| Coverage, mutants | 90%; 85% and 70% | 100%; 28 of 30, 19 of 20 | 100%; 30 of 30, 19 of 20 |
+| Planted faults of the bench (run B4) | each caught | 5 of 5 | -- |
+| DRC and LVS | no marker beyond a stock block's | pass | pass |
+| Outline | goals at the RTL freeze | 12,761.6 um2 | 64,038.4 um2 |
+| Cells (sign-off's synthesized cells) | 44,000 and 28,000 | 8,615 | 6,659 (41,119 in all) |
+
+The top's drop reads 1.417% against its share of 1.5%, above the estimate
+of 1.26% to 1.30% (specification section 15.10), at a clock leaf buffer in
+the north-east corner of the east strip; the grid was not changed, since
+the figure is within the share. The figures rest on typical-only memory
+views and the specification's macro power, so power and drop are
+estimates. Runs are in `runs/release_1_5.rst`.
+
 ## Open items
 
 - The plan splits the byte counters' forwarded add. Synthesized for
   0.769 ns it kept +27.6 ps in release 1.3 and keeps more in the smaller
   top, so it was not split (specification section 12.2).
+- The derivative is not released: its release runs, hand-off folders and
+  release notes follow with its closure. Its outline goals stand in its
+  sign-off configurations and are not yet in the locked limits.
+- The derivative's mutants run in `make signoff`, not in CI (run S36).
 
 ## Known weaknesses
 
@@ -172,12 +251,23 @@ figures are in `runs/release_1_3.rst`, release 1.1's in
   against the 240 ps target in this layout, so it is caught by 4 ps; the
   tree stage's repair removes part of the first pass's buffers, and only the
   second pass keeps the tree well inside the kit's limit.
-- `check-scan-enable` follows the tree through buffers and inverters only,
-  and reads the final loads, not the inputs of the tree's own buffers.
-- The figures of the flow's own checks prefer sign-off's extraction where a
-  sign-off report is in the build folder, so a check run on a layout newer
-  than that report reads stale parasitics (this voided one trial reading,
-  `runs/release_1_4.rst`).
+- `check-scan-enable` reads the final loads, not the inputs of the tree's
+  own buffers. It now fails on any cell of the tree that it cannot walk
+  through.
+- The own checks tie the flow's extraction to its layout by folder and file
+  date, since the flow records no digest of its DEF; a copy of the build
+  that does not keep dates fails them (sign-off's extraction is tied by the
+  DEF digest in its report).
+- The derivative's top drop (1.417%) leaves 0.08 points of its 1.5% share,
+  at the north-east corner of the east strip, 11.5 to 25.4 um east of the
+  nearest bump column; a die of 136 um would take a fourth column.
+- The derivative's bench runs sum 35 to 43 s against the design's 40 s,
+  mostly its doubled sweep window; sign-off noted it once.
+- The derivative's flat hold inside the partitions is +7.9 ps at the fast
+  corner, and its descriptor pins keep +9.2 ps into partition 1.
+- The derivative's floorplan script repeats about 24 lines of release
+  1.4's partition script (pin and memory placement helpers), which stays
+  as it is so that release 1.4 rebuilds unchanged.
 
 ## Layout of the repository
 
@@ -194,6 +284,7 @@ figures are in `runs/release_1_3.rst`, release 1.1's in
 | `signoff/` | sign-off configurations and the locked limits |
 | `doc/` | specification, interface, integration notes, design review, pictures |
 | `eco/` | revisions A1 and A2: RTL, model and bench patches, the net patches, the spare and endpoint tables, their make rules |
+| `derivative/` | the 1,024-meter derivative: its RTL, model and bench patches and their make rules |
 | `runs/` | run table and run records |
 
 ## Building and testing
@@ -202,21 +293,27 @@ The project needs the implementation tools named in `tools/README.rst` and
 the `signoff` command, which is the project's sign-off. `make` builds every
 result from the committed files into `build/`: both levels of revision A0,
 revision A1 from A0's final databases (`make a1`) and revision A2 from
-A1's (`make a2`). `make views` writes
+A1's (`make a2`). `make d1024` lays out
+both levels of the derivative. `make views` writes
 the hand-off views of each level and revision into `build/handoff/`
-(`doc/integration.rst`). `make signoff` builds every revision, runs the
-whole sign-off of all six configurations and the own checks of each
-revision, and fails at the end if any of them failed; an item on
+(`doc/integration.rst`). `make signoff` builds every revision and the
+derivative, runs the whole sign-off of all eight configurations and the
+own checks of each revision and of the derivative, and fails at the end if
+any of them failed; an item on
 `signoff/pending` leaves its run open (SIGNOFF OPEN) without failing it.
 
 The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants,coverage` on both
-levels of A0 (mutants and coverage with the extra bench) and `--only
-lock,design,bench` on both levels of A1, the
+It runs five streams side by side: `signoff run --only
+lock,design,bench,mutants,coverage` on both levels of release 1.4's A0
+(mutants and coverage with the extra bench), `--only
+lock,design,bench,coverage` on both levels of the derivative, and each
 partition's flow through global placement with the floorplan and scan
-check, the equivalence of that netlist with the RTL, and `signoff run
---early` on both levels. CI leaves A2's configurations to `make signoff`,
-as it was before release 1.3.
+check, the equivalence of that netlist with the RTL and `signoff run
+--early` on all four levels (the partitions placed, the tops on their
+synthesized netlists). The derivative's mutants, and the function runs of
+A1 and A2, run in `make signoff`, since CI with the derivative's mutants
+took 23.7 minutes in a clean clone (run S36). `make ci` took 11.2 minutes in
+a clean clone of commit fd3569a (run S37).
