@@ -266,7 +266,7 @@ estimates. Runs are in `runs/release_1_5.rst`.
 - The derivative's flat hold inside the partitions is +7.9 ps at the fast
   corner, and its descriptor pins keep +9.2 ps into partition 1.
 - The derivative's floorplan script repeats about 24 lines of release
-  1.4's partition script (pin and memory placement helpers), which stays
+  1.4's partition script (pin and memory placement procedures), which stays
   as it is so that release 1.4 rebuilds unchanged.
 
 ## Layout of the repository
