@@ -1996,8 +1996,9 @@ bench and coverage of one level took about 16 minutes there, since each run
 of its bench carries the doubled sweep window, and its mutants ran the
 bench again for each mutant, another 7 minutes. The derivative's mutants therefore run in ``make
 signoff``. Without them ``make ci`` took 11.2 minutes in a clean clone of
-commit fd3569a (run S37), within the 20 minutes aimed at (review cases
-DV-2 and DR-10).
+commit fd3569a (run S37), and 11.0 minutes on commit 219092d with the
+bench's final cases (run S38), within the 20 minutes aimed at (review
+cases DV-2 and DR-10).
 
 15.14 RTL freeze
 ----------------

@@ -322,3 +322,11 @@ with four jobs on the final patch (18 min, beside other runs)::
 The other four faults were caught by the same runs as in B1 to B3. The
 derivative's RTL did not change, so S35's sign-off of both levels stands
 for it; its bench runs with the new cases again in ``make signoff``.
+
+Run S38: CI on the final bench
+==============================
+
+``.ci/run`` with an empty ``HOME`` in a clean clone of commit 219092d,
+which holds the bench of run B4 and the derivative's outline goals, passed
+in 661 s, 11.0 minutes. The derivative's bench and coverage ended at 652
+to 658 s.

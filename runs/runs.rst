@@ -73,6 +73,7 @@ R1     7673537   all six     rebuild, 1.4     --        --      --      --      
 S35    2e8b3eb   both 1024   sign-off         +27.3     0       +7.9    0         0      64,038 (die)  ``release_1_5.rst``
 S36    2e8b3eb   CI          make ci          --        --      --      --        --     --            ``release_1_5.rst``
 S37    fd3569a   CI          make ci          --        --      --      --        --     --            ``release_1_5.rst``
+S38    219092d   CI          make ci          --        --      --      --        --     --            ``release_1_5.rst``
 =====  ========  ==========  ===============  ========  ======  ======  ========  =====  ============  ==============================
 
 (\*) The top's design area counts the four partitions as macros.

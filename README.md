@@ -316,4 +316,5 @@ check, the equivalence of that netlist with the RTL and `signoff run
 synthesized netlists). The derivative's mutants, and the function runs of
 A1 and A2, run in `make signoff`, since CI with the derivative's mutants
 took 23.7 minutes in a clean clone (run S36). `make ci` took 11.2 minutes in
-a clean clone of commit fd3569a (run S37).
+a clean clone of commit fd3569a (run S37), and 11.0 minutes on commit
+219092d with the bench's final cases (run S38).
