@@ -428,49 +428,50 @@ DV-8    the scan budgets were derived for 430 um,     minor     scan budgets der
 
 Specification section 15 was then given to a reviewer who had no part in
 it, with the requirements and sections 1 to 15. The reviewer recomputed its
-derivations and found the faults in the table below (rows DR), all fixed
+derivations and found the faults in the table below (rows DS), all fixed
 in the section before its RTL freeze.
 
 ======  ============================================  ========  ====================================================  ===================================
 Case    Failing case                                  Severity  Fix                                                   Cover
 ======  ============================================  ========  ====================================================  ===================================
-DR-1    the scan budgets had three answers (release   serious   one answer in sections 15.1 and 15.9 and row DV-8:    ``check-flat-timing`` reads the
+DS-1    the scan budgets had three answers (release   serious   one answer in sections 15.1 and 15.9 and row DV-8:    ``check-flat-timing`` reads the
         1.4's in the constraints, 461 ps derived,               450 and 3,200 ps kept, derived from the placed top's  scan paths through
         470 ps in row DV-8), and a partition that               428 to 435 um, with the residue of 2 ps on the flat   ``u_partition3`` (run S35)
         met 294 ps with a top at 461 ps missed the              path
         flat path by 11 ps
-DR-2    meters m and m + 512 back to back test only   serious   twin meters at every distance from 1 to 6, with and   ``test=derivative``, planted fault
-        the compare one ahead, so bit 9 dropped from            without an operation on the same meter between, and   ``d1024_window_compare``
-        the compare five ahead passed every case                a planted fault in one window compare                 (run B4)
-DR-3    the tick cases had no 255 or 257, so a clamp  minor     tick writes of 255 and 257 added                      ``test=derivative``
+DS-2    meters m and m + 512 "back to back" in the    serious   the text names every distance from 1 to 6, and a      ``test=derivative`` (case
+        text test only the compare one ahead, so bit            case places twins at each distance alone and beside   ``twin_window``), planted fault
+        9 dropped from the compare five ahead would             a real match; the bench's alternating twin stretches  ``d1024_window_compare``, caught
+        pass what the text required                             already caught such a fault, and still do             by ``test=workload`` (run B4)
+DS-3    the tick cases had no 255 or 257, so a clamp  minor     tick writes of 255 and 257 added                      ``test=derivative``
         written as above 257 passed
-DR-4    the rail part of release 1.4's worst drop     minor     section 15.10 gives 2.1 mV and names VSS              sign-off's IR check of the
+DS-4    the rail part of release 1.4's worst drop     minor     section 15.10 gives 2.1 mV and names VSS              sign-off's IR check of the
         was given as 3 mV where the figures leave                                                                     derivative (run S35)
         2.14 mV, which moved the estimate by 0.1
         point
-DR-5    the drop estimate averaged the current over   minor     the estimate is made for the east column (about       the same
+DS-5    the drop estimate averaged the current over   minor     the estimate is made for the east column (about       the same
         all 36 sites, where the east column carries             15 mA a site, 1.26% and 1.30%), says that it leaves
         1.54 times release 1.4's load, and the east             out the strip's distance from the column, and names
         strip now stands 11.5 to 25.4 um beyond it              the fourth column as the remedy
-DR-6    the aspect table claimed the logic between    minor     the width rule's purpose, 0.336 um as a floor above   section 15.7
+DS-6    the aspect table claimed the logic between    minor     the width rule's purpose, 0.336 um as a floor above   section 15.7
         the halves had a half's width (it has 4.96              the mean, and 1.008 as built are stated
         to 9.58 um), release 1.4's pin spacing as
         0.336 um (its mean is 0.327 um) and an
         aspect of 1.000 where 1.008 was built
-DR-7    an approximate die of 134 x 483 um            minor     the sentence is removed, and section 15.1 says that   section 15.14
+DS-7    an approximate die of 134 x 483 um            minor     the sentence is removed, and section 15.1 says that   section 15.14
         contradicted the derived 132.948 x                      the 46,000 um2 goal of section 14 does not apply
         481.680 um, and release 1.4's 46,000 um2
         top goal was never lifted
-DR-8    the partition's share under a 450 ps budget   minor     294 ps                                                section 15.9
+DS-8    the partition's share under a 450 ps budget   minor     294 ps                                                section 15.9
         was given as 319 ps, leaving out the 25 ps
         of setup uncertainty
-DR-9    ``d1024_pointer_512`` shows only through a    minor     the sweep tests add slow meters 813 to 832 (locked    planted fault ``d1024_pointer_512``,
+DS-9    ``d1024_pointer_512`` shows only through a    minor     the sweep tests add slow meters 813 to 832 (locked    planted fault ``d1024_pointer_512``,
         slow meter at 512 or above, and the locked              bench) and 812 to 895 (paced bench)                   caught by ``test=sweep``
         bench's slow meters were 301 to 320
-DR-10   the CI table decided in advance which jobs    minor     the table follows the timed run, names each job left  ``make ci`` timed in a clean clone
+DS-10   the CI table decided in advance which jobs    minor     the table follows the timed run, names each job left  ``make ci`` timed in a clean clone
         would not fit, named A2 runs that CI never              out with its reason, and the Makefile follows it      (run S37)
         had, and differed from the Makefile
-DR-11   figures were left to be measured              minor     each is filled from its run before the section lands  section 15
+DS-11   figures were left to be measured              minor     each is filled from its run before the section lands  section 15
 ======  ============================================  ========  ====================================================  ===================================
 
 Release 1.4's records were read again as the derivative started, and three

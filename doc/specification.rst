@@ -1998,7 +1998,7 @@ bench again for each mutant, another 7 minutes. The derivative's mutants therefo
 signoff``. Without them ``make ci`` took 11.2 minutes in a clean clone of
 commit fd3569a (run S37), and 11.0 minutes on commit 219092d with the
 bench's final cases (run S38), within the 20 minutes aimed at (review
-cases DV-2 and DR-10).
+cases DV-2 and DS-10).
 
 15.14 RTL freeze
 ----------------

@@ -307,8 +307,8 @@ Run B4: the bench after the review of section 15
 ================================================
 
 The review of section 15 found that twin meters back to back reached only
-the compare one ahead (DR-2) and that the tick cases left out 255 and 257
-(DR-3). The bench patch now places meters m and m + 512 at every distance
+the compare one ahead (DS-2) and that the tick cases left out 255 and 257
+(DS-3). The bench patch now places meters m and m + 512 at every distance
 from 1 to 6 cycles, with and without an operation on the same meter
 between, and writes ticks of 255 and 257. A fifth planted fault drops
 ``meter[9]`` from the P4 window's compare five ahead
@@ -320,8 +320,21 @@ with four jobs on the final patch (18 min, beside other runs)::
    window_compare_without_bit_9 pass caught by bench:run/test=workload: BENCH FAIL group 0 result of edge 8990 (meter 310 port 15 length 1518): observed red 1538 bytes, model green 1538 bytes
 
 The other four faults were caught by the same runs as in B1 to B3. The
-derivative's RTL did not change, so S35's sign-off of both levels stands
-for it; its bench runs with the new cases again in ``make signoff``.
+new fault, applied to a copy with B3's bench, failed every run but
+``counters`` as well, since ``twin_meters`` already ran alternating
+stretches of 1 to 7 frames on m and m + 512, so a twin stood at every
+distance. The review's failing case was in the specification's text, not
+in the bench. The new case ``twin_window`` tests each compare alone: with
+the fault switched on at any one distance from 1 to 6 in a scratch copy it
+fails. Ticks of 255 and 257 are needed: with a clamp above 257 or from 255
+on, B3's tick case passed and B4's fails (257 read back as 0x101).
+
+A second run with mutants (``--only lock,design,bench,mutants``, 18 min)
+gave 28 of 30 and 19 of 20, with the survivors of B3. The bench runs summed
+39.2 and 36.2 s in the two runs, under the design's 40 s, the sweep run
+alone 23.8 to 24.6 s. The derivative's RTL did not change, so S35's
+sign-off of both levels stands for it. The bench with the new cases has
+not yet run in a whole sign-off run; it runs in ``make signoff``.
 
 Run S38: CI on the final bench
 ==============================
