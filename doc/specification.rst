@@ -2012,8 +2012,9 @@ report, a review or a failing test.
 
 The outline goals of both levels follow from the partition's first
 synthesis at 53% starting utilization (section 15.7) and from the top's
-derived strips (section 15.8), as the table below gives. The derivative's
-sign-off configurations hold them as goals.
+derived strips (section 15.8), as the table below gives. The locked
+limits of both derivative levels hold them as ``die_area_um2`` goals of
+at most 12,762.0 and 64,039.0 um2, each once.
 
 =========================  ======================  ==========================
 Level                      Die                     Die area, the outline goal

@@ -26,3 +26,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at the specification's 53% starting utilization (112.536 x 113.400 um)
+[[goal]]
+figure = "die_area_um2"
+max = 12762.0

@@ -189,12 +189,3 @@ names  = [
   "desc_header[246]", "desc_header[247]", "desc_header[248]", "desc_header[249]", "desc_header[250]", "desc_header[251]",
   "desc_header[252]", "desc_header[253]", "desc_header[254]", "desc_header[255]",
 ]
-
-# -----------------------------------------------------------------------------
-# Outline
-# -----------------------------------------------------------------------------
-# The outline derived at the derivative's RTL freeze (specification section
-# 15.14), rounded up to the whole square micron
-[[goal]]
-figure = "die_area_um2"
-max    = 12762.0

@@ -59,3 +59,8 @@ min = 1289.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# Outline of the partition column with strips sized by their contents (132.948 x 481.680 um)
+[[goal]]
+figure = "die_area_um2"
+max = 64039.0

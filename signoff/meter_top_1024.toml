@@ -152,12 +152,3 @@ scheme = "qualified"
 from   = ["u_register_port.access_write", "u_register_port.access_wdata", "u_register_port.access_address"]
 to     = ["g_group[*].u_fanout.write", "g_group[*].u_fanout.wdata", "g_group[*].u_fanout.address"]
 reason = "access captured on reg_clk and held until the synchronized request starts it on clk"
-
-# -----------------------------------------------------------------------------
-# Outline
-# -----------------------------------------------------------------------------
-# The outline derived at the derivative's RTL freeze (specification section
-# 15.14), rounded up to the whole square micron
-[[goal]]
-figure = "die_area_um2"
-max    = 64039.0
