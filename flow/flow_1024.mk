@@ -87,6 +87,7 @@ meter_top_1024_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=meter_top \
 meter_top_1024_PICTURE_LEF := $(PARTITION_1024)/views/meter_partition.lef
 
 meter_top_1024_floorplan_ENV    := BAND_SYNTH_AREA=237.2
+meter_top_1024_pdn_ENV          := EAST_STRIP_STRAP=1
 meter_top_1024_global_place_ENV := $(meter_top_global_place_ENV)
 meter_top_1024_detail_place_ENV := $(meter_top_detail_place_ENV)
 meter_top_1024_cts_ENV          := $(filter-out PARTITION_CLOCK_REPORT=%,$(meter_top_cts_ENV)) \

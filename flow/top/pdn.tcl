@@ -25,6 +25,32 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 1.062 -pitch 2.700  -o
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.800 -offset 2.000
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 5.200  -offset 2.000
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 5.200  -offset 2.000
+
+# The rails of the east strip end at the partitions' halo, and the core's
+# first VDD strap there stands 3.5 um east of it, so the strip's clock leaf
+# buffers at its west edge hang on dead-end rails. Where EAST_STRIP_STRAP
+# is set, one more VDD strap on M5 runs just outside the halo, on the core
+# pattern a quarter pitch from the VSS strap beside it.
+if {[info exists ::env(EAST_STRIP_STRAP)] && $::env(EAST_STRIP_STRAP)} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+  set east   0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "meter_partition"} {
+      set east [expr {max($east, [[$inst getBBox] xMax] / double($dbu))}]
+    }
+  }
+  if {$east == 0} { error "EAST_STRIP_STRAP is set, but the floorplan holds no partition" }
+
+  # The core's VDD straps are centred at core_x + 3.16 + 4.32 k, and this
+  # one a quarter pitch east of one of them
+  set first  [expr {$core_x + 1.000 + 2.160 + 1.080}]
+  set edge   [expr {$east + 0.540 + 0.060}]
+  set offset [expr {$first - $core_x + 4.320 * ceil(($edge - $first) / 4.320)}]
+  puts [format "east strip strap: partitions end at %.3f um, VDD strap at %.3f um" $east [expr {$core_x + $offset}]]
+  add_pdn_stripe -grid core -layer M5 -width 0.120 -pitch 4.320 -offset $offset -nets VDD -number_of_straps 1
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
