@@ -25,3 +25,9 @@ D1024_CHECK_VARS := CHECKS=$(BUILD)/checks_1024 POWER_WORK=$(BUILD)/power_activi
 .PHONY: checks-1024
 checks-1024: d1024-partition-check d1024-top-check
 	$(MAKE) -k $(CHECKS_1024) $(D1024_CHECK_VARS)
+
+# One check of the derivative on the layouts already built, as a planted
+# fault runs it: make check-1024-insertion-partition runs
+# check-insertion-partition.
+check-1024-%:
+	$(MAKE) check-$* $(D1024_CHECK_VARS)

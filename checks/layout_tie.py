@@ -2,11 +2,13 @@
 # layout_tie.py : parasitics and netlists tied to the layout judged
 # =============================================================================
 """Passes only if each file was made from the layout whose DEF is given.
-A file of the flow must lie in the DEF's own stage folder and be no older
-than the DEF, which the stage writes first. A file of sign-off
-(SIGNOFF/parasitics/*.spef, SIGNOFF/layout/final.v) is tied through its
-run: the DEF that the layout export read must have the SHA-256 that
-report.json records for it, equal to the given DEF's.
+A file of the flow must lie in the DEF's own stage folder, whose tie record
+(final.tie.sha256, written by the final stage with the DEF, netlist and
+parasitics) must give the SHA-256 of the DEF judged and of the file itself.
+Dates are not read, so a copy that loses them ties as before. A file of
+sign-off (SIGNOFF/parasitics/*.spef, SIGNOFF/layout/final.v) is tied
+through its run: the DEF that the layout export read must have the SHA-256
+that report.json records for it, equal to the given DEF's.
 
     layout_tie.py DEF FILE...
 """
@@ -47,16 +49,50 @@ def signoff_digest(folder):
     return inputs[keys[0]], keys[0]
 
 
+TIE_RECORD = "final.tie.sha256"
+
+
+def tie_record(folder):
+    """Digests by file name from the stage's tie record, or an error"""
+    path = os.path.join(folder, TIE_RECORD)
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        return None, "its stage folder holds no tie record %s (%s)" % (TIE_RECORD, error)
+    digests = {}
+    for line in lines:
+        if not line.strip() or line.startswith("#"):
+            continue
+        match = re.fullmatch(r"([0-9a-f]{64})  (\S+)", line)
+        if not match:
+            return None, "%s holds a line that can't be read: %r" % (path, line)
+        digests[match.group(2)] = match.group(1)
+    return digests, path
+
+
+def flow_tie(layout, path, layout_digest):
+    digests, record = tie_record(os.path.dirname(os.path.abspath(path)))
+    if digests is None:
+        return "FAIL %s can't be tied to %s: %s" % (path, layout, record)
+    name, written = os.path.basename(layout), os.path.basename(path)
+    if name not in digests or written not in digests:
+        return "FAIL %s can't be tied to %s: %s names no digest of %s" % (
+            path, layout, record, name if name not in digests else written)
+    if digests[name] != layout_digest:
+        return ("FAIL %s is not of the layout judged: it was written with a DEF of SHA-256 %s (%s), and %s has %s"
+                % (path, digests[name][:16], record, layout, layout_digest[:16]))
+    if sha256(path) != digests[written]:
+        return ("FAIL %s is not of the layout judged: it is not the file that the stage wrote with %s (%s)"
+                % (path, layout, record))
+    return "PASS %s was written with %s in one stage (SHA-256 %s, %s)" % (path, layout, layout_digest[:16], record)
+
+
 def tie(layout, path, layout_digest):
     if not os.path.isfile(path):
         return "FAIL %s is missing" % path
     folder = os.path.dirname(os.path.abspath(path))
     if folder == os.path.dirname(os.path.abspath(layout)):
-        late = (os.stat(layout).st_mtime_ns - os.stat(path).st_mtime_ns) / 1e9
-        if late > 0:
-            return ("FAIL %s is not of the layout judged: %s was written %.1f s after it, and the stage writes"
-                    " the DEF first" % (path, layout, late))
-        return "PASS %s was written with %s in one stage" % (path, layout)
+        return flow_tie(layout, path, layout_digest)
 
     signoff = os.path.relpath(os.path.dirname(folder))
     if not os.path.isfile(os.path.join(signoff, "report.json")):

@@ -70,7 +70,7 @@ $(eval $(call layout_stage,meter_partition_a2,final,flow/final.tcl,flow/clock_re
 $(eval $(call stream_layout,meter_partition_a2,,,meter_partition))
 $(eval $(call partition_views,meter_partition_a2))
 
-$(addprefix $(PARTITION_A2)/final/,final.v final.spef final.sdc final.def clock.rpt): $(PARTITION_A2)/final/final.odb
+$(addprefix $(PARTITION_A2)/final/,final.v final.spef final.tie.sha256 final.sdc final.def clock.rpt): $(PARTITION_A2)/final/final.odb
 
 # Equivalence of A2's final netlist with the doubly patched RTL
 $(eval $(call equivalence_rules,meter_partition_a2,final,$(PARTITION_A2)/final/final.v))

@@ -73,7 +73,7 @@ $(eval $(call layout_stage,meter_partition_a1,final,flow/final.tcl,flow/clock_re
 $(eval $(call stream_layout,meter_partition_a1,,,meter_partition))
 $(eval $(call partition_views,meter_partition_a1))
 
-$(addprefix $(PARTITION_A1)/final/,final.v final.spef final.sdc final.def clock.rpt): $(PARTITION_A1)/final/final.odb
+$(addprefix $(PARTITION_A1)/final/,final.v final.spef final.tie.sha256 final.sdc final.def clock.rpt): $(PARTITION_A1)/final/final.odb
 
 # Equivalence of A1's final netlist with the patched RTL
 $(eval $(call equivalence_rules,meter_partition_a1,final,$(PARTITION_A1)/final/final.v))
@@ -83,7 +83,7 @@ $(eval $(call equivalence_rules,meter_partition_a1,final,$(PARTITION_A1)/final/f
 # -----------------------------------------------------------------------------
 # The top needs no change of its own: its A1 is A0's final top database,
 # with A1's partition views and stream merged in.
-TOP_A1_FILES := final.odb final.def final.v final.spef final.sdc clock.rpt
+TOP_A1_FILES := final.odb final.def final.v final.spef final.tie.sha256 final.sdc clock.rpt
 
 $(eval $(call stage_stamp,$(TOP_A1)/final/settings.sha,,meter_top/final,))
 

@@ -30,6 +30,18 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $reports/final.spef
+
+# The netlist and parasitics are tied to the DEF by content: each check that
+# reads them compares this record with the DEF that it judges, so a copy that
+# loses the files' dates still ties them, and parasitics of another DEF fail.
+set here [pwd]
+cd $reports
+set sums [exec sha256sum final.def final.v final.spef]
+cd $here
+set tie [open $reports/final.tie.sha256 w]
+puts $tie "# SHA-256 of the DEF that the final stage wrote and of the netlist and parasitics written from its database"
+puts $tie $sums
+close $tie
 foreach corner $corners {
   read_spef -corner $corner $reports/final.spef
 }

@@ -319,8 +319,8 @@ $(TOP)/final/meter_top.png: $(TOP)/final/picture.sha | $(TOP)/final/final.gds
 # each final database, and the netlist with the global placement.
 LEVEL_VIEWS := $(foreach level,$(PARTITION) $(TOP),$(addprefix $(level)/final/final.,v spef sdc gds))
 
-$(addprefix $(PARTITION)/final/,final.v final.spef final.sdc final.def clock.rpt): $(PARTITION)/final/final.odb
-$(addprefix $(TOP)/final/,final.v final.spef final.sdc final.def clock.rpt): $(TOP)/final/final.odb
+$(addprefix $(PARTITION)/final/,final.v final.spef final.tie.sha256 final.sdc final.def clock.rpt): $(PARTITION)/final/final.odb
+$(addprefix $(TOP)/final/,final.v final.spef final.tie.sha256 final.sdc final.def clock.rpt): $(TOP)/final/final.odb
 $(PARTITION)/global_place/global_place.v: $(PARTITION)/global_place/global_place.odb
 
 .PHONY: views

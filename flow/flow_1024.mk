@@ -66,7 +66,7 @@ $(eval $(call shared_stages,meter_partition_1024))
 $(eval $(call stream_layout,meter_partition_1024,,,meter_partition))
 $(eval $(call partition_views,meter_partition_1024))
 
-$(addprefix $(PARTITION_1024)/final/,final.v final.spef final.sdc final.def clock.rpt): $(PARTITION_1024)/final/final.odb
+$(addprefix $(PARTITION_1024)/final/,final.v final.spef final.tie.sha256 final.sdc final.def clock.rpt): $(PARTITION_1024)/final/final.odb
 $(PARTITION_1024)/global_place/global_place.v: $(PARTITION_1024)/global_place/global_place.odb
 
 # -----------------------------------------------------------------------------
@@ -135,7 +135,7 @@ $(TOP_1024)/final/meter_top.png: $(TOP_1024)/final/picture.sha | $(TOP_1024)/fin
 	  || { tail -20 $(@D)/picture.log; exit 1; }
 	@test -s $@
 
-$(addprefix $(TOP_1024)/final/,final.v final.spef final.sdc final.def clock.rpt): $(TOP_1024)/final/final.odb
+$(addprefix $(TOP_1024)/final/,final.v final.spef final.tie.sha256 final.sdc final.def clock.rpt): $(TOP_1024)/final/final.odb
 
 # -----------------------------------------------------------------------------
 # Both levels

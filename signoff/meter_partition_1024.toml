@@ -144,6 +144,17 @@ name  = "window_compare_without_bit_9"
 patch = "tests/faults/d1024_window_compare.patch"
 fails = "bench"
 
+# The own checks tie the flow's parasitics to the DEF that they judge by
+# the final stage's tie record, not by dates: a DEF laid again after the
+# extraction must fail them.
+[[fault]]
+name    = "older_flow_extraction"
+build   = "${PYTHON_EXE:-python3} tests/faults/relaid_partition.py build/meter_partition_1024/final/final.def"
+command = "make check-1024-insertion-partition CHECK_CORNERS=slow"
+says    = "is not of the layout judged"
+needs   = ["build/meter_partition_1024/final/final.odb", "build/meter_partition_1024/final/final.def",
+           "build/meter_partition_1024/final/final.spef", "build/meter_partition_1024/final/final.tie.sha256"]
+
 # -----------------------------------------------------------------------------
 # Structure
 # -----------------------------------------------------------------------------
