@@ -1,5 +1,5 @@
 # =============================================================================
-# handoff.mk : hand-off views of both levels and every revision
+# handoff.mk : hand-off views of both levels, every revision and the derivative
 # =============================================================================
 
 HANDOFF         := $(BUILD)/handoff
@@ -14,9 +14,10 @@ HANDOFF_CORNERS := slow typical fast
 top_view_files = $(BUILD)/$(1)/views/meter_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/views/meter_top_$(corner).lib)
 partition_libs = $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/views/meter_partition_$(corner).lib)
 
-# $(1) build name of a final top, $(2) build name of its partition
+# $(1) build name of a final top, $(2) build name of its partition, $(3)
+# build name whose settings it takes (default meter_top)
 define top_views
-$(1)_views_ENV = $$(meter_top_ENV) EXTRA_LIBERTY=$(BUILD)/$(2)/views/meter_partition_CORNER.lib
+$(1)_views_ENV = $$($(or $(3),meter_top)_ENV) EXTRA_LIBERTY=$(BUILD)/$(2)/views/meter_partition_CORNER.lib
 
 $(call stage_stamp,$(BUILD)/$(1)/views/settings.sha,flow/top_views.tcl $(LAYOUT_COMMON) $(call partition_libs,$(2)), \
   $(1)/final,$$($(1)_views_ENV))
@@ -30,6 +31,7 @@ endef
 $(eval $(call top_views,meter_top,meter_partition))
 $(eval $(call top_views,meter_top_a1,meter_partition_a1))
 $(eval $(call top_views,meter_top_a2,meter_partition_a2))
+$(eval $(call top_views,meter_top_1024,meter_partition_1024,meter_top_1024))
 
 # -----------------------------------------------------------------------------
 # Hand-off folders
@@ -70,8 +72,13 @@ $(eval $(call handoff_folder,meter_top,a1,meter_top_a1))
 $(eval $(call handoff_folder,meter_partition,a2,meter_partition_a2))
 $(eval $(call handoff_folder,meter_top,a2,meter_top_a2))
 
+# The derivative keeps the module names of release 1.4, so its folders are
+# those of each level under the name d1024.
+$(eval $(call handoff_folder,meter_partition,d1024,meter_partition_1024))
+$(eval $(call handoff_folder,meter_top,d1024,meter_top_1024))
+
 HANDOFF_FILES := $(foreach folder,meter_partition/a0 meter_partition/a1 meter_top/a0 meter_top/a1 \
-                   meter_partition/a2 meter_top/a2,$(HANDOFF)/$(folder)/SHA256SUMS)
+                   meter_partition/a2 meter_top/a2 meter_partition/d1024 meter_top/d1024,$(HANDOFF)/$(folder)/SHA256SUMS)
 
 # -----------------------------------------------------------------------------
 # Targets
@@ -79,5 +86,6 @@ HANDOFF_FILES := $(foreach folder,meter_partition/a0 meter_partition/a1 meter_to
 # views keeps the build folders' own views and adds the hand-off folders.
 .PHONY: views-a0 top-views
 views-a0: $(HANDOFF)/meter_partition/a0/SHA256SUMS $(HANDOFF)/meter_top/a0/SHA256SUMS
-top-views: $(call top_view_files,meter_top) $(call top_view_files,meter_top_a1) $(call top_view_files,meter_top_a2)
+top-views: $(call top_view_files,meter_top) $(call top_view_files,meter_top_a1) $(call top_view_files,meter_top_a2) \
+           $(call top_view_files,meter_top_1024)
 views: $(HANDOFF_FILES)
