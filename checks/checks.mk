@@ -237,20 +237,24 @@ fault-sweep-from-last:
 # The final DEFs of both levels in revisions A0, A1 and A2 must have run
 # S33's SHA-256, and their streams its digest but for the writer's dates.
 # The partitions' rows are those of release 1.3 (run S31), whose partitions
-# release 1.4 keeps. make rebuilt-digests REBUILT_RUN=... writes the table
-# from a release run's build folder.
-REBUILT_DIGESTS := checks/release_1_4.digests
-REBUILT_LAYOUTS := meter_partition meter_partition_a1 meter_partition_a2 meter_top meter_top_a1 meter_top_a2
+# release 1.4 keeps. The derivative's two final layouts are held by release
+# 1.5's own table. Every table is compared, and the check fails if any
+# layout differs. make rebuilt-digests REBUILT_RUN=... writes a table
+# (REBUILT_TABLE, of REBUILT_LAYOUTS) from a run's build folder.
+REBUILT_DIGESTS ?= checks/release_1_4.digests checks/release_1_5.digests
+REBUILT_TABLE   ?= checks/release_1_4.digests
+REBUILT_LAYOUTS ?= meter_partition meter_partition_a1 meter_partition_a2 meter_top meter_top_a1 meter_top_a2
 REBUILT_RUN     ?=
 
 .PHONY: check-rebuilt rebuilt-digests
 check-rebuilt:
 	@$(call run_check,$(CHECKS)/rebuilt.log, \
-	  $(PYTHON_EXE) checks/stream_digest.py --check $(REBUILT_DIGESTS) $(BUILD))
+	  sh -c 'status=0; for table in $(REBUILT_DIGESTS); do \
+	    $(PYTHON_EXE) checks/stream_digest.py --check $$table $(BUILD) || status=1; done; exit $$status')
 
 rebuilt-digests:
 	@test -n "$(REBUILT_RUN)" || { echo "FAIL $@: REBUILT_RUN names no release run"; false; }
-	$(PYTHON_EXE) checks/stream_digest.py --write $(REBUILT_DIGESTS) $(BUILD) $(REBUILT_RUN) $(REBUILT_LAYOUTS)
+	$(PYTHON_EXE) checks/stream_digest.py --write $(REBUILT_TABLE) $(BUILD) $(REBUILT_RUN) $(REBUILT_LAYOUTS)
 
 # -----------------------------------------------------------------------------
 # Four-state run

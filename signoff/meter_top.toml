@@ -190,7 +190,7 @@ needs   = ["build/meter_partition/final/final.v", "build/meter_partition/final/f
 [[fault]]
 name    = "changed_partition"
 build   = "${PYTHON_EXE:-python3} tests/faults/moved_cell.py build/meter_partition_a2/final/final.gds build/meter_partition_a2/final/final.gds"
-command = "make check-rebuilt"
+command = "make check-rebuilt REBUILT_DIGESTS=checks/release_1_4.digests"
 says    = "REBUILT FAIL"
 needs   = ["build/meter_partition/final/final.def", "build/meter_partition/final/final.gds",
            "build/meter_partition_a1/final/final.def", "build/meter_partition_a1/final/final.gds",
@@ -202,7 +202,7 @@ needs   = ["build/meter_partition/final/final.def", "build/meter_partition/final
 [[fault]]
 name    = "changed_top"
 build   = "${PYTHON_EXE:-python3} tests/faults/moved_cell.py build/meter_top_a1/final/final.gds build/meter_top_a1/final/final.gds"
-command = "make check-rebuilt"
+command = "make check-rebuilt REBUILT_DIGESTS=checks/release_1_4.digests"
 says    = "FAIL meter_top_a1"
 needs   = ["build/meter_partition/final/final.def", "build/meter_partition/final/final.gds",
            "build/meter_partition_a1/final/final.def", "build/meter_partition_a1/final/final.gds",
