@@ -83,8 +83,8 @@ AR-1    A1 floor: a 16,458-byte frame on empty        none      the A1 rule of s
         buckets is green and stores -4,213,248;                 stored buckets stay within 24 bits signed
         SR-1 stores -34 bytes
 AR-2    the first frame on a meter without rates is   minor     stated in specification section 11.1 as a             A1 ``test=revision_a1``
-        green in A1, since meters are zero after                property of the rule; listed in the README
-        reset
+        green in A1, since meters are zero after                property of the rule; listed in the release notes,
+        reset                                                   section 6.1
 AR-3    clamp at zero with the FCS bit: frames of     none      the A0 clamp, reached in A1; the adjustment           A1 ``test=revision_a1``,
         length + gap at most 3 without a push                   of -4 to 3 fits its 3 signed bits                     A1 coverage with no exclusion
 AR-4    a LENGTH write in mid-traffic and around      minor     the write governs later slots, as a PORT              A1 ``test=revision_a1``,
@@ -357,8 +357,8 @@ TS-11   "no point farther than 20 um" read as a       minor     distances to any
 TS-12   where the step runs, that it fails its        minor     section 14.5                                          none (text)
         stage, and that hold repair still buffers
         the scan inputs were not stated
-TS-13   the tree walk ends at any cell but a buffer   minor     kept: every load today is an SE pin or a partition's  listed as a weakness in the README
-        or inverter, and the check reads only the               ``scan_en``
+TS-13   the tree walk ends at any cell but a buffer   minor     kept: every load today is an SE pin or a partition's  listed as a weakness in the release
+        or inverter, and the check reads only the               ``scan_en``                                           notes, section 6.3
         final loads
 TS-14   344 ps in the specification against 354 ps    minor     two events: 354 ps before the placement repair took   none (text)
         in a flow comment                                       the enable in (release 1.1), 344 ps in a trial top

@@ -336,12 +336,13 @@ stage whose inputs changed.
 ========================  ============================================================================
 Target                    Result
 ========================  ============================================================================
-``make views``            all six folders, and the build folders' own views that ``make signoff``
+``make views``            all eight folders, release 1.4's six and the derivative's two
+                          (section 8.5), and the build folders' own views that ``make signoff``
                           reads
 ``make views-a0``         the two folders of revision A0
-``make top-views``        the top's abstract and timing models of every revision, in
-                          ``build/meter_top/views``, ``build/meter_top_a1/views`` and
-                          ``build/meter_top_a2/views``
+``make top-views``        the top's abstract and timing models of every revision and of the
+                          derivative, in ``build/meter_top/views``, ``build/meter_top_a1/views``,
+                          ``build/meter_top_a2/views`` and ``build/meter_top_1024/views``
 ``make partition-views``  the abstract and timing models of the A0 partition
 ``make a1``               the A1 layouts of both levels
 ``make a2``               the A2 layouts of both levels
@@ -405,30 +406,273 @@ or A2 takes the partition's netlist of that revision with it.
 8 Derivative of 1,024 meters
 ============================
 
-The derivative of release 1.5 (specification section 15) is a separate
-tape-out with revision A2's function. Its hard block keeps the module name
-``meter_partition``, so a chip must not link it with release 1.4's views.
-The table below gives what differs for integration. Everything else in
-sections 1 to 6 holds for it.
+The derivative of release 1.5 (specification, section 15) holds 1,024
+meters in each partition. It is a tape-out of its own, not a revision of
+release 1.4. It carries revision A2's function and takes no metal patch,
+so it is delivered at one revision, named ``d1024`` in its hand-off
+folders. Both levels keep the module names ``meter_top`` and
+``meter_partition``, so a chip must not link the derivative's views with
+those of release 1.4. This section gives every item in which the
+derivative differs. Where it cites one of sections 1 to 7, that section
+holds for the derivative as written.
 
-================================  ==============================================
-Item                              Derivative
-================================  ==============================================
-Partition outline                 112.536 x 113.400 um, 12 macros inside
-Top outline                       132.948 x 481.680 um, partitions at x = 4.32 um
-                                  and y = 360.72, 241.92, 123.12 and 4.32 um
-Meter fields                      10 bits (``descg_meter``, ``resg_meter``)
-Top pins                          1,140 west, 134 east, 230 north
-Bump sites                        36, three columns of twelve
-                                  (``signoff/meter_top_1024.bumps.toml``)
-Views                             ``build/meter_partition_1024/views`` and the
-                                  ``final`` folders of both derivative levels
-Registers                         interface section 7
-================================  ==============================================
+The figures come from run S35, in which commit 2e8b3eb was built from a
+clean checkout (``make d1024 d1024-views equiv-d1024``), signed off at
+both levels and checked with ``make checks-1024``. Outlines, placements
+and pins are read from the final DEF of each level and the partition's
+abstract. The open items of section 9 hold for the derivative as well.
 
-The views are written as for release 1.4, each corner in a session of its
-own, by ``make d1024-views``. No hand-off folder is packed for the
-derivative before its release.
+8.1 Design
+----------
+
+The top measures 132.948 x 481.680 um and holds four instances of the
+partition, which measures 112.536 x 113.400 um, in a column 4.32 um from
+its west edge. Each partition contains 12 memory macros, eight state banks
+(``fakeregfile_128x64``, 8.36 x 33.6 um) and four rate tables
+(``fakeram_256x64``, 16.72 x 42 um). With the top's four counter banks
+(``fakeregfile_64x64``, 8.36 x 28 um) the design holds 52 macros.
+Coordinates and pin shapes follow section 1.
+
+The partitions and the counter banks are placed at the origins in the
+table below, all in orientation N.
+
+===============================================  ========================  ===================
+Instance                                         Cell                      Origin (x, y)
+===============================================  ========================  ===================
+``u_partition0``                                 ``meter_partition``       4.320, 360.720
+``u_partition1``                                 ``meter_partition``       4.320, 241.920
+``u_partition2``                                 ``meter_partition``       4.320, 123.120
+``u_partition3``                                 ``meter_partition``       4.320, 4.320
+``g_group[0].u_counter.u_bank.u_macro``          ``fakeregfile_64x64``     123.508, 444.144
+``g_group[1].u_counter.u_bank.u_macro``          ``fakeregfile_64x64``     123.508, 325.344
+``g_group[2].u_counter.u_bank.u_macro``          ``fakeregfile_64x64``     123.508, 206.544
+``g_group[3].u_counter.u_bank.u_macro``          ``fakeregfile_64x64``     123.508, 87.744
+===============================================  ========================  ===================
+
+8.2 Pins
+--------
+
+Both levels keep the pin layers, shapes, edges and bit order of section 2.
+The pin list changes only in the meter fields, which take 10 bits
+(``descg_meter`` and ``resg_meter`` at the top, ``desc_meter`` and
+``res_meter`` at the partition). The pins of release 1.4's abstract and
+final DEF were compared by script with those of the derivative, and the
+table below gives the counts by edge.
+
+=========  =====  =====  ===========  ==========  ======================================
+Level      Edge   Layer  Release 1.4  Derivative  Pins added
+=========  =====  =====  ===========  ==========  ======================================
+Top        west   M4     1,136        1,140       ``descg_meter[9]`` of each group
+Top        east   M4     130          134         ``resg_meter[9]`` of each group
+Top        north  M5     230          230
+Partition  west   M4     284          285         ``desc_meter[9]``
+Partition  east   M4     196          197         ``res_meter[9]``
+=========  =====  =====  ===========  ==========  ======================================
+
+Most pins stand at new positions, so both levels are listed in full. The
+pin groups of the top are given in the table below, in the order of
+section 2.1.
+
+=================================  =====  ===================================================  ======================
+Pins                               Edge   Order                                                Span
+=================================  =====  ===================================================  ======================
+``desc0_*``                        west   north to south: valid, meter, port, length, header   y 472.140 to 362.700
+``desc1_*``                        west   as ``desc0_*``                                       y 353.340 to 243.900
+``desc2_*``                        west   as ``desc0_*``                                       y 234.540 to 125.100
+``desc3_*``                        west   as ``desc0_*``                                       y 115.740 to 6.300
+``res0_*``                         east   north to south: valid, color, meter, port, bytes     y 442.140 to 362.700
+``res1_*``                         east   as ``res0_*``                                        y 323.340 to 243.900
+``res2_*``                         east   as ``res0_*``                                        y 204.540 to 125.100
+``res3_*``                         east   as ``res0_*``                                        y 85.740 to 6.300
+``clk``                            east                                                        y 239.724
+``rst_n``                          east                                                        y 238.716
+``reg_clk``                        north                                                       x 3.996
+``reg_rst_n``                      north                                                       x 4.524
+``reg_req``, ``reg_write``         north  west to east                                         x 5.100 and 5.628
+``reg_addr``                       north  west to east                                         x 6.204 to 14.364
+``reg_wdata``                      north  west to east                                         x 14.892 to 49.308
+``reg_ack``                        north                                                       x 49.836
+``reg_rdata``                      north  west to east                                         x 50.364 to 84.732
+``scan_en``                        north                                                       x 85.308
+``scan_in``                        north  west to east                                         x 85.836 to 107.100
+``scan_out``                       north  west to east                                         x 107.676 to 128.940
+=================================  =====  ===================================================  ======================
+
+The descriptor pins of each group stand level with the partition pins that
+they feed, and the result pins level with the partition and below its
+counter bank, as in section 2.1. ``clk`` and ``rst_n`` stand about 0.5 um
+above and below the column's mid-height, opposite the channel between
+``u_partition1`` and ``u_partition2``.
+
+The partition pins are listed in the table below. The abstract and the
+final DEF of the partition place them alike.
+
+=====  ====================  ======================================================================
+Edge   Span                  Pins, north to south
+=====  ====================  ======================================================================
+west   y 111.420 to 1.980    ``desc_valid``, ``desc_meter``, ``desc_port``, ``desc_length``,
+                             ``desc_header``
+east   y 76.716 to 60.588    ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+east   y 60.396 to 58.764    ``scan_en``, ``scan_in``
+east   y 58.524              ``clk``
+east   y 58.332              ``rst_n``
+east   y 58.140 to 43.452    ``scan_out``, ``cfg_ack``, ``cfg_rdata``
+east   y 43.212 to 36.684    ``res_valid``, ``res_color``, ``res_meter``, ``res_port``, ``res_bytes``
+=====  ====================  ======================================================================
+
+8.3 Clocks and port budgets
+---------------------------
+
+The clocks, their periods in both modes and the rate settings at 1.3 GHz
+are those of section 3.1, with a ``tick_cycles`` of at least 16 (section
+8.6). ``clk`` enters on M4 at y 239.724 of the east edge and ``reg_clk``
+on M5 at x 3.996 of the north edge. The ``clk`` trunk keeps release 1.4's
+structure, one tap buffer at the ``clk`` pin of each partition, and reaches
+179.5 um north and 176.9 um south to the partitions' clock pins
+(specification, section 15.8). ``reg_clk`` stays in the north strip.
+
+The table below gives the clock figures at the slow corner and 769 ps,
+from run S35. As in section 3.2, the insertion, skew and port register
+figures are those of ``check-insertion``, and the latency and the
+clock-pin slew those of sign-off. The clock-path slew is that of
+``check-clock-slew``.
+
+================================  ==============  ==========  ====================
+Figure                            Limit           Partition   Top
+================================  ==============  ==========  ====================
+Insertion, clock pin to any sink  350 and 595 ps  164.8 ps    342.3 ps
+Mean latency of the registers                     140.0 ps    302.0 ps
+Skew                              80 and 100 ps   19.7 ps     42.2 ps
+Port registers from the mean      30 ps           9.1 ps      8.7 ps
+Clock-path slew, every tree pin   60 ps           53.7 ps     56.7 ps
+Clock-pin slew, typical corner    60 ps           31.9 ps     24.8 ps
+================================  ==============  ==========  ====================
+
+The top's figures count over the whole design timed flat, as in section
+3.2. Its skew across the hierarchy spans arrivals of 300.1 to 342.3 ps,
+against 26.2 ps of skew in release 1.4. The clock gating of section 3.2
+holds for both levels.
+
+The derivative keeps release 1.4's constraints, so the port budgets of
+section 4 hold at the top's pins and the partition's budgets remain those
+of the specification, section 9. The wire to the farthest scan pins of
+``u_partition3`` asks up to 2 ps beyond the partition's scan budget,
+which is left to the flat path (specification, section 15.9).
+``check-flat-timing`` timed that path in run S35 with +63.7 ps into and
++28.1 ps out of the partition in function at the slow corner.
+
+8.4 Supply
+----------
+
+The top is fed at 36 bump sites on M9, on the 40 um pitch in three columns
+and twelve rows centred on the die, as the table below gives. The bumps,
+the straps under them and their use in sign-off are as in section 5.1,
+with ``signoff/meter_top_1024.bumps.toml`` in place of release 1.4's file.
+The drop figures below hold only for a chip that places its bumps at these
+sites.
+
+========================  ===================================  ========  ========  =========
+Rows                      y                                    x 26.47   x 66.47   x 106.47
+========================  ===================================  ========  ========  =========
+0, 2, 4, 6, 8, 10         20.84 + 80 k, k = 0 to 5             VDD       VSS       VDD
+1, 3, 5, 7, 9, 11         60.84 + 80 k, k = 0 to 5             VSS       VDD       VSS
+========================  ===================================  ========  ========  =========
+
+This gives 18 VDD and 18 VSS bumps.
+
+The supply pins keep the layers, widths and pitches of section 5.2 and
+cover the larger outlines, as the table below gives. The grids under them
+are release 1.4's, from the M1 and M2 rails up, with the top's M8 straps
+under its M9 straps and its M7 straps over the partitions' M6 straps.
+
+=========  =====  ========  =============  ===========  ================================================
+Block      Layer  Width     Pitch per net  Direction    Straps, from the west or south edge
+=========  =====  ========  =============  ===========  ================================================
+Top        M9     1.6 um    5.2 um         vertical     25 VSS from x 2.28, 25 VDD from x 4.88
+Partition  M6     0.576 um  5.4 um         horizontal   21 VSS from y 2.042, 20 VDD from y 4.742
+=========  =====  ========  =============  ===========  ================================================
+
+The shares of section 5.3, 0.5% in the partition and 1.5% at the top,
+hold. Sign-off measured a static drop of 0.159% in the partition in run
+S35. The top's static drop of run S35 is 1.417%, 9.92 mV on VDD at a clock
+leaf buffer in the north-east corner of the east strip (118.5, 473.3 um),
+and ``check-ir`` summed the two to 1.575% against 2%. As for release 1.4, the figures rest on the specification's
+power for each memory macro, so they are estimates.
+
+The table below gives the power at the typical corner and 769 ps (run
+S35). Full load is sign-off's figure for the bench's workload, with the
+specification's fixed macro figures, 22.0 mW a partition and 4.0 mW for
+the top's counter banks. Partial load and idle are the project's own
+measurements as in section 5.4, without the fixed figures. The top's
+figures include its four partitions.
+
+==================  ==============  ==============
+Load                Partition       Top
+==================  ==============  ==============
+Full                33.70 mW        155.03 mW
+Partial             8.63 mW         47.29 mW
+Idle                3.17 mW         15.06 mW
+==================  ==============  ==============
+
+Full load stays within the budgets of the specification, section 15.10.
+
+8.5 Views
+---------
+
+``make views`` writes one hand-off folder for each derivative level beside
+release 1.4's, ``build/handoff/meter_partition/d1024/`` and
+``build/handoff/meter_top/d1024/``. Each holds the files of section 6.1
+with L for its level, as the table below gives.
+
+==============================================  ====================================================================
+Kind                                            Files, L being ``meter_partition`` or ``meter_top``
+==============================================  ====================================================================
+Layout and netlist                              ``L.gds``, ``L.v``
+Parasitics                                      ``L_slow.spef``, ``L_typical.spef``, ``L_fast.spef``
+Abstract and timing models                      ``L.lef``, ``L_slow.lib``, ``L_typical.lib``, ``L_fast.lib``
+Constraints                                     ``L.func.timed.sdc``, and copies of ``L.func.sdc``, ``L.shift.sdc``,
+                                                ``L.ports.sdc`` and ``derates.sdc``
+Checksums                                       ``SHA256SUMS``
+==============================================  ====================================================================
+
+The file names are those of release 1.4's folders, and so are the cell
+and module names inside them, so a chip must take the folders of one
+release and not mix them with the other's. The corners, the single
+extraction, the memory derates and the committed constraints are those of
+section 6.2, and the top's models are timed on the derivative partition's
+models. The copies
+of the committed constraints are the same files as in release 1.4's
+folders, and every other file differs. ``make d1024-views`` rebuilds the
+derivative's layouts and the build folders' own views that
+``make signoff`` reads.
+
+8.6 Software
+------------
+
+Software written for release 1.4 must change to drive the derivative, as
+the interface document gives in section 7. The table below summarizes the
+changes.
+
+======================================  ==============================  ======================================
+Item                                    Release 1.4                     Derivative
+======================================  ==============================  ======================================
+Meter index                             9 bits, 0 to 511                10 bits, 0 to 1,023
+STATE of meter ``m``                    ``0x0000 + m``                  ``0x0800 + m``
+RATE of meter ``m``                     ``0x0200 + m``                  ``0x0C00 + m``
+Addresses ``0x0000`` to ``0x03FF``      STATE and RATE                  reserved
+Shortest ``tick_cycles``                8                               16
+Largest rate of a meter at 1.3 GHz      332.8 Gb/s at a tick of 8       166.4 Gb/s at a tick of 16
+Overdraw rule and LENGTH                by revision                     revision A2's
+======================================  ==============================  ======================================
+
+PORT, CONTROL and LENGTH keep their addresses, and the top's decode and
+the counter registers do not change. A reserved address reads zero and
+ignores writes, and every access to it is acknowledged. A driver that is
+not changed therefore reads zero buckets and rates, and its STATE and RATE
+writes are lost without an error. CONTROL stores a written value below 16
+as 16, so rates set for a shorter tick must be computed again for the
+stored one, which software can read back. The bits of LENGTH other than
+``fcs`` and ``packets`` must be written as zero.
 
 9 Open items
 ============
@@ -442,3 +686,7 @@ derivative before its release.
 - The view writer leaves out the exceptions between ``clk`` and
   ``reg_clk``, which bound only paths between registers of the top. No
   comparison of the top's models with flat timing has been run.
+- The derivative's top takes one more VDD strap on M5 beside the
+  partitions' east halo (specification section 15.10). This moves no
+  supply pin or bump site (section 8.4), but the top's static drop given
+  there is that of run S35, on the grid before it.

@@ -985,7 +985,7 @@ The flat path is mended at its cause: the partition gives its scan ports
 ``scan_out[7]`` at the speed that the top's wire needs.
 
 The slacks that result on the final layouts of release 1.2 are given with
-its sign-off run in the README and in the run records.
+its sign-off run in the run records.
 
 12.3 Margins of revision A1
 ---------------------------
@@ -1887,7 +1887,7 @@ inside it, so sign-off's figure on the placed derivative decides. A die of
 at least 136 um would take a fourth column. The shares of 0.5% and 1.5%
 stay (section 8.3), and only the grids change if sign-off's figure asks for
 it (review case DV-7). The table below gives sign-off's figures for the
-derivative (run S35).
+derivative on the first grid (run S35).
 
 =========================  ===========  ====================  ======
 Level                      Release 1.4  Derivative            Share
@@ -1897,10 +1897,20 @@ Top                        1.079%       1.417%                1.5%
 Both levels                1.278%       1.575%                2%
 =========================  ===========  ====================  ======
 
-The top's worst drop, 9.92 mV on VDD, lies at a clock leaf buffer in the
-north-east corner of the east strip (118.5, 473.3 um), beyond the estimate
-by 0.12 points, which leaves 0.08 points of the share. Both levels are
-within their shares and the sum within 2%, so the grids stay as they are.
+The top's worst drop of run S35, 9.92 mV on VDD, lay at a clock leaf
+buffer in the north-east corner of the east strip (118.5, 473.3 um),
+beyond the estimate by 0.12 points, which left 0.08 points of the share.
+In the drop map, six of the eight worst places, taken 3 um apart, were
+clock buffers at the strip's west edge, 1.1 to 2.1 um east of the
+partitions' halo. The rails
+there end at the halo, and the core's M5 pattern puts the first VDD strap
+of the strip 3.5 um east of it (the one before falls over the partition),
+so those buffers hang on dead-end rails, while VSS has a strap 1.3 um from
+the halo. The derivative's top therefore takes one more VDD strap on M5,
+0.18 um outside the halo on the core's pattern, a quarter pitch from the
+VSS strap beside it. Its rails then have a VDD tap at most 1.6 um away.
+Release 1.4's grids stay as they are. The figures of the grid as changed
+are given in the run records of release 1.5.
 
 15.11 Overdraw rule
 -------------------

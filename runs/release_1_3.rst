@@ -285,8 +285,8 @@ Not run or not met
   path into each endpoint; the path from the flop itself was not listed
   apart.
 - The A2 bench was written by another author from the specification; its
-  own weaknesses are listed in the README (one run for A1's and A2's
-  tests, refreshes invisible at the pins).
+  own weaknesses are listed in the release notes, section 6.1 (one run
+  for A1's and A2's tests, refreshes invisible at the pins).
 - A0 was not laid out again, so the slew risk on the top's scan enable
   pins stays without a preventing step.
 - The patch was judged on one layout, A1's final one, as a metal-only
