@@ -124,7 +124,7 @@ model = ["rtl/macro/fakeregfile_64x64.sv"]
 # -----------------------------------------------------------------------------
 [[fault]]
 name    = "slow_clock_leaf"
-build   = "tclsh tests/faults/slow_clock_leaf.tcl build/meter_partition/final/final.spef"
+build   = "tclsh tests/faults/slow_clock_leaf.tcl build/meter_partition/final/final.spef && ${PYTHON_EXE:-python3} tests/faults/retie.py build/meter_partition/final/final.spef"
 command = "make check-insertion-partition PARTITION_CHECK_SPEF=build/meter_partition/final/final.spef"
 says    = "FAIL port_offset"
 needs   = ["build/meter_partition/final/final.odb", "build/meter_partition/final/final.spef",
@@ -132,7 +132,7 @@ needs   = ["build/meter_partition/final/final.odb", "build/meter_partition/final
 
 [[fault]]
 name    = "slow_clock_leaf_slew"
-build   = "tclsh tests/faults/slow_clock_leaf.tcl build/meter_partition/final/final.spef"
+build   = "tclsh tests/faults/slow_clock_leaf.tcl build/meter_partition/final/final.spef && ${PYTHON_EXE:-python3} tests/faults/retie.py build/meter_partition/final/final.spef"
 command = "make check-clock-slew-partition PARTITION_CHECK_SPEF=build/meter_partition/final/final.spef"
 says    = "FAIL slew clk"
 needs   = ["build/meter_partition/final/final.odb", "build/meter_partition/final/final.spef",

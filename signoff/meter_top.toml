@@ -141,7 +141,7 @@ needs   = ["build/meter_top/final/final.odb"]
 
 [[fault]]
 name    = "heavy_wires"
-build   = "tclsh tests/faults/heavy_wires.tcl build/meter_partition/final/final.spef"
+build   = "tclsh tests/faults/heavy_wires.tcl build/meter_partition/final/final.spef && ${PYTHON_EXE:-python3} tests/faults/retie.py build/meter_partition/final/final.spef"
 command = """make check-flat-timing FLAT_MODES=func \
   PARTITION_CHECK_NETLIST=build/meter_partition/final/final.v PARTITION_FLAT_SPEF=build/meter_partition/final/final.spef \
   TOP_CHECK_NETLIST=build/meter_top/final/final.v TOP_FLAT_SPEF=build/meter_top/final/final.spef"""
@@ -152,7 +152,7 @@ needs   = ["build/meter_partition/final/final.v", "build/meter_partition/final/f
 
 [[fault]]
 name    = "slow_clock_leaf_flat"
-build   = "tclsh tests/faults/slow_clock_leaf.tcl build/meter_partition/final/final.spef"
+build   = "tclsh tests/faults/slow_clock_leaf.tcl build/meter_partition/final/final.spef && ${PYTHON_EXE:-python3} tests/faults/retie.py build/meter_partition/final/final.spef"
 command = """make check-insertion-top \
   PARTITION_CHECK_NETLIST=build/meter_partition/final/final.v PARTITION_FLAT_SPEF=build/meter_partition/final/final.spef \
   TOP_CHECK_NETLIST=build/meter_top/final/final.v TOP_FLAT_SPEF=build/meter_top/final/final.spef"""
