@@ -562,10 +562,14 @@ The items below are open at the commits named in section 2.
 - ``check-scan-enable`` reads the final loads, not the inputs of the tree's
   own buffers. It fails on any cell of the tree that it cannot walk
   through.
-- The own checks tie the flow's extraction to its layout by folder and file
-  date, since the flow records no digest of its DEF. A copy of the build
-  that does not keep dates fails them. Sign-off's extraction is tied by the
-  DEF digest in its report.
+- Up to run S38 the own checks tied the flow's extraction to its layout by
+  folder and file date, so a copy of the build that did not keep dates
+  failed them. The final stage now records the SHA-256 of the DEF that it
+  wrote and of the netlist and parasitics written from the same database,
+  and the checks compare that record (run C1). The record is written by
+  the stage, so it ties the files to the DEF of the same session, not to a
+  DEF read back from disk. Sign-off's extraction is tied by the DEF digest
+  in its report.
 
 6.4 Derivative
 --------------
@@ -578,6 +582,12 @@ The items below are open at the commits named in section 2.
   and sign-off noted it once. On the final bench of run B4 they summed 36.2 and 39.2 s.
 - The flat hold inside the partitions is +7.9 ps at the fast corner, and
   the descriptor pins keep +9.2 ps into partition 1.
+- The top's clock balance step can only delay the top's own tree. In run
+  P1 a grid with a second M5 set across the east strip gave a tree three
+  levels deeper, the top's registers came 41 ps after the partitions', and
+  the scan inputs into partition 3 missed setup by 23.4 ps. The grid kept
+  (run P2) gives S35's tree depth, but why the tree builder went deeper
+  was not traced, and a later change in the strip could do it again.
 - The floorplan script repeats about 24 lines of release 1.4's partition
   script (pin and memory placement procedures), which stays as it is so
   that release 1.4 rebuilds unchanged.

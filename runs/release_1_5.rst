@@ -343,3 +343,107 @@ Run S38: CI on the final bench
 which holds the bench of run B4 and the derivative's outline goals, passed
 in 661 s, 11.0 minutes. The derivative's bench and coverage ended at 652
 to 658 s.
+
+==============================================================
+Runs P1 to S41: release 1.5 closed and released
+==============================================================
+
+The runs below changed the derivative top's grid for its drop, tied the
+own checks to the flow's extraction by content, built the derivative's
+hand-off folders and digests, and signed off and released every
+configuration from one clean checkout.
+
+Runs P1 and P2: the derivative top's grid
+=========================================
+
+Sign-off's drop map of run S35 (``ir/VDD.voltage.csv``) put the worst
+point, 9.92 mV (1.417%), on ``clkbuf_leaf_9_clk`` at (118.5, 473.3 um).
+The voltage along its row rose from 0.69008 V there to 0.69232 V at
+x = 120.0 and 0.69466 V at the strip's east end, a rail drop of about
+4.6 mV on top of a grid level of about 5.4 mV. Six of the eight worst
+places, taken 3 um apart, were clock buffers 1.1 to 2.1 um east of the
+partitions' halo (117.396 um). The query of the top's grid found the cause:
+the core's M5 pattern puts its VDD straps at x = 116.50 um (cut by the
+partition), 120.82 and 125.14 um and its VSS straps at 118.66 and
+122.98 um, so the rails of the strip's west edge end at the halo and reach
+VDD only at 120.82 um, 3.4 um away. The M6 straps there began at 120.82 um
+for the same reason.
+
+Two grids were laid out in the working build with the flow's own stages
+from the power grid on, and judged with ``signoff run --only
+slack,electrical,ir`` of the derivative's top. The table below gives the
+figures.
+
+==========================  =================  =================  ==================
+Figure                      Run S35            P1: second M5 set  P2: one VDD strap
+==========================  =================  =================  ==================
+Added straps                none               VDD and VSS every  VDD at 117.58 um
+                                               4.32 um from
+                                               117.58 um
+VDD drop                    1.417% (9.92 mV)   0.89% (6.23 mV)    1.16% (8.09 mV)
+VSS drop                    1.10% (7.67 mV)    0.88% (6.13 mV)    1.01% (7.10 mV)
+Setup, slow corner          +30.6 ps           -23.4 ps           +35.8 ps
+Hold                        +11.9 ps           +8.1 ps            +12.0 ps
+Tree of clk: levels         5                  8                  5
+Tree latency (builder)      187.3 to 210.0 ps  262.7 to 278.2 ps  197.2 to 217.4 ps
+Delay buffers to balance    2                  0                  2
+==========================  =================  =================  ==================
+
+P1 put a second M5 set a quarter pitch east of the core's across the whole
+strip. Its drop fell to 0.89%, but the tree builder made the top's register
+tree three levels deeper, and its registers came 41 ps after the
+partitions' (``Balance: 0 delay buffers, the top's registers at 331.2 ps
+against 289.8``). The balance step can only delay the top's tree, so the
+input budgets, which count from its mean arrival, left the scan inputs into
+partition 3 short::
+
+   FAIL  slack        35 of 36 items passed, 38 s
+           fail setup/func/SS: -0.023388 ns (at least 0), scan_in[24] to u_partition3/scan_in[0]; 4 of 5095 endpoints miss, by 0.04636 ns in all
+
+P2 adds only the strap that the map calls for, one VDD strap just outside
+the halo, and was kept (commit 40a75d0). Its tree is as in S35, and its
+worst VDD point is again a clock leaf buffer at the strip's west edge,
+(118.7, 459.8 um), 1.1 um from the new strap, at 8.09 mV. The figure is
+0.1 point under section 15.10's estimate of about 1.3%. The deeper tree of
+P1 was not traced to its cause, and the balance step's one-sided delay is
+listed as a weakness.
+
+Run C1: the flow's extraction tied by content
+=============================================
+
+The final stage now writes ``final.tie.sha256`` with the SHA-256 of its
+DEF, netlist and parasitics (commit f144194). On the derivative's
+partition, ``make check-1024-insertion-partition CHECK_CORNERS=slow`` was
+run three times: on the build (pass), on a copy whose DEF had one cell
+moved by ``tests/faults/relaid_partition.py`` after extraction, and on a
+copy made without dates, its parasitics dated 2020 and its DEF newer. The
+second fails and the third passes, where the date tie would have failed
+it::
+
+   moved _09687_ (INVx1_ASAP7_75t_R) 54 DEF units east in .../ft/meter_partition_1024/final/final.def
+   FAIL .../ft/meter_partition_1024/final/final.spef is not of the layout judged: it was written with a DEF of SHA-256 4b48a72d1536d670 (.../final.tie.sha256), and .../final.def has 18c12b0d7f853118
+   PASS .../ft2/meter_partition_1024/final/final.spef was written with .../ft2/meter_partition_1024/final/final.def in one stage (SHA-256 4b48a72d1536d670, ...)
+
+The same fault is planted in the derivative partition's configuration
+(``older_flow_extraction``) and runs in every whole sign-off run of it.
+
+Run L1: the layouts of the release commit
+=========================================
+
+In the working build at LAYOUT_THREADS = 8, ``make views d1024 d1024-views
+a1 a2`` reran every stage whose inputs changed: the final stage of every
+level (its script now writes the tie record), release 1.4's top from the
+power grid on (its script gained the strap step, unused there), the A1 and
+A2 partitions' ECOs and all views. Release 1.4's six final DEFs and streams
+stayed equal to run S33's (``REBUILT PASS: 6 of 6``). The derivative's two
+final layouts were written to ``checks/release_1_5.digests`` by ``make
+rebuilt-digests REBUILT_TABLE=checks/release_1_5.digests REBUILT_RUN=L1``
+(commit 16c5cd2), and with one cell of the derivative's top moved in a copy
+of its stream by ``tests/faults/moved_cell.py`` the check fails::
+
+   PASS meter_partition_1024 DEF equal, stream equal but for dates
+   FAIL meter_top_1024       DEF equal, stream differs
+   REBUILT FAIL: 1 of 2 layouts as recorded
+
+That fault is planted as ``changed_top_1024`` in the derivative top's
+configuration.

@@ -74,6 +74,10 @@ S35    2e8b3eb   both 1024   sign-off         +27.3     0       +7.9    0       
 S36    2e8b3eb   CI          make ci          --        --      --      --        --     --            ``release_1_5.rst``
 S37    fd3569a   CI          make ci          --        --      --      --        --     --            ``release_1_5.rst``
 S38    219092d   CI          make ci          --        --      --      --        --     --            ``release_1_5.rst``
+P1     30e642b+  top 1024    sign-off trial   -23.4     -46.4   +8.1    0         --     64,038 (die)  ``release_1_5.rst``
+P2     30e642b+  top 1024    sign-off trial   +35.8     0       +12.0   0         --     64,038 (die)  ``release_1_5.rst``
+C1     f144194   part. 1024  own check        --        --      --      --        --     --            ``release_1_5.rst``
+L1     16c5cd2   all eight   rebuild          --        --      --      --        --     --            ``release_1_5.rst``
 =====  ========  ==========  ===============  ========  ======  ======  ========  =====  ============  ==============================
 
 (\*) The top's design area counts the four partitions as macros.
@@ -87,4 +91,7 @@ sign-off's six runs.
 
 D1 gives synthesis's own timing without placement, D2 to D4 the flow's
 own timing (the top with the partition's views), and S35 the flat timing
-of the own check with sign-off's extraction of both levels.
+of the own check with sign-off's extraction of both levels. P1 and P2
+give sign-off's slack check of the derivative's top on working trees of
+commit 30e642b with each grid (30e642b+), and C1 and L1 ran on the working
+build.
