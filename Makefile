@@ -133,12 +133,17 @@ ci-early: ci-flow synth-top d1024-synth
 SIGNOFF_CONFIGS := meter_partition meter_top meter_partition_a1 meter_top_a1 meter_partition_a2 meter_top_a2 \
                    meter_partition_1024 meter_top_1024
 
+# Each planted bench fault of the derivative's partition compiles the bench
+# in about 9 GB, so its run takes four jobs: at six, a compile ran out of
+# memory.
+SIGNOFF_JOBS_meter_partition_1024 ?= 4
+signoff_jobs = $(or $(SIGNOFF_JOBS_$(1)),$(SIGNOFF_JOBS))
+
 .PHONY: signoff
 signoff: views a1 a2 equiv-partition-a1 equiv-partition-a2 d1024 d1024-views equiv-d1024
 	@status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	done; \
+	$(foreach config,$(SIGNOFF_CONFIGS), \
+	  $(SIGNOFF) run signoff/$(config).toml -j $(call signoff_jobs,$(config)) $(SIGNOFF_FLAGS) || status=1;) \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k checks-a1 || status=1; \
 	$(MAKE) -k checks-a2 || status=1; \
