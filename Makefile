@@ -130,20 +130,33 @@ ci-early: ci-flow synth-top d1024-synth
 # of each, then the project's own checks of each
 # revision. Every step runs, and the target fails at the end if any one
 # failed.
-SIGNOFF_CONFIGS := meter_partition meter_top meter_partition_a1 meter_top_a1 meter_partition_a2 meter_top_a2 \
-                   meter_partition_1024 meter_top_1024
+SIGNOFF_CONFIGS_1_4  := meter_partition meter_top meter_partition_a1 meter_top_a1 meter_partition_a2 meter_top_a2
+SIGNOFF_CONFIGS_1024 := meter_partition_1024 meter_top_1024
+SIGNOFF_CONFIGS      := $(SIGNOFF_CONFIGS_1_4) $(SIGNOFF_CONFIGS_1024)
 
-# Each planted bench fault of the derivative's partition compiles the bench
-# in about 9 GB, so its run takes four jobs: at six, a compile ran out of
-# memory.
-SIGNOFF_JOBS_meter_partition_1024 ?= 4
+# Release 1.4's configurations and the derivative's run in two lanes side by
+# side, each level's partition ahead of its tops. Each planted bench fault
+# of the derivative's partition compiles the bench in about 9 GB, so that
+# run takes three jobs: at six, beside another sign-off run, a compile ran
+# out of memory.
+SIGNOFF_JOBS_meter_partition_1024 ?= 3
 signoff_jobs = $(or $(SIGNOFF_JOBS_$(1)),$(SIGNOFF_JOBS))
 
-.PHONY: signoff
+# $(1) configurations, run in turn; the lane fails at its end if any failed
+signoff_lane = status=0; \
+  $(foreach config,$(1),$(SIGNOFF) run signoff/$(config).toml -j $(call signoff_jobs,$(config)) $(SIGNOFF_FLAGS) || status=1;) \
+  exit $$status
+
+.PHONY: signoff signoff-1-4 signoff-1024
+signoff-1-4:
+	@$(call signoff_lane,$(SIGNOFF_CONFIGS_1_4))
+
+signoff-1024:
+	@$(call signoff_lane,$(SIGNOFF_CONFIGS_1024))
+
 signoff: views a1 a2 equiv-partition-a1 equiv-partition-a2 d1024 d1024-views equiv-d1024
 	@status=0; \
-	$(foreach config,$(SIGNOFF_CONFIGS), \
-	  $(SIGNOFF) run signoff/$(config).toml -j $(call signoff_jobs,$(config)) $(SIGNOFF_FLAGS) || status=1;) \
+	$(MAKE) -k -j 2 signoff-1-4 signoff-1024 || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k checks-a1 || status=1; \
 	$(MAKE) -k checks-a2 || status=1; \
