@@ -1886,31 +1886,38 @@ keeping the rail part gives 1.26% for VDD and 1.30% for VSS, within the
 inside it, so sign-off's figure on the placed derivative decides. A die of
 at least 136 um would take a fourth column. The shares of 0.5% and 1.5%
 stay (section 8.3), and only the grids change if sign-off's figure asks for
-it (review case DV-7). The table below gives sign-off's figures for the
-derivative on the first grid (run S35).
-
-=========================  ===========  ====================  ======
-Level                      Release 1.4  Derivative            Share
-=========================  ===========  ====================  ======
-Partition                  0.198%       0.159%                0.5%
-Top                        1.079%       1.417%                1.5%
-Both levels                1.278%       1.575%                2%
-=========================  ===========  ====================  ======
+it (review case DV-7).
 
 The top's worst drop of run S35, 9.92 mV on VDD, lay at a clock leaf
 buffer in the north-east corner of the east strip (118.5, 473.3 um),
 beyond the estimate by 0.12 points, which left 0.08 points of the share.
 In the drop map, six of the eight worst places, taken 3 um apart, were
 clock buffers at the strip's west edge, 1.1 to 2.1 um east of the
-partitions' halo. The rails
-there end at the halo, and the core's M5 pattern puts the first VDD strap
-of the strip 3.5 um east of it (the one before falls over the partition),
-so those buffers hang on dead-end rails, while VSS has a strap 1.3 um from
-the halo. The derivative's top therefore takes one more VDD strap on M5,
-0.18 um outside the halo on the core's pattern, a quarter pitch from the
-VSS strap beside it. Its rails then have a VDD tap at most 1.6 um away.
-Release 1.4's grids stay as they are. The figures of the grid as changed
-are given in the run records of release 1.5.
+partitions' halo. The core's M5 pattern puts the strip's first VDD strap
+3.5 um east of the halo (the one before falls over the partition), while
+VSS has a strap 1.3 um from it. The derivative's top therefore takes one
+more VDD strap on M5, 0.18 um outside the halo on the core's pattern.
+Release 1.4's grids stay as they are.
+
+The strap did not gain, because it lies west of the strip's rows, which
+start at 117.936 um, 0.54 um east of the halo's edge, so it reaches the
+rails only in the ten channel rows between the partitions. The table below
+gives sign-off's figures of both grids.
+
+=========================  ===========  ===================  ===================  ======
+Level                      Release 1.4  Derivative, run S35  Derivative, run S44  Share
+=========================  ===========  ===================  ===================  ======
+Partition                  0.198%       0.159%               0.159%               0.5%
+Top                        1.079%       1.417%               1.408%               1.5%
+Both levels                1.278%       1.575%               1.567%               2%
+=========================  ===========  ===================  ===================  ======
+
+The top's worst point moved to a clock leaf buffer at (118.7, 459.8 um),
+9.86 mV on VDD, and VSS rose from 1.10% to 1.22% with the changed
+placement. Both levels are within their shares and the sum within 2%,
+with 0.09 points of the top's share left. A strap over the rows (from
+117.936 um) is the change that the drop map supports, and the next layout
+of the derivative's top should make it.
 
 15.11 Overdraw rule
 -------------------

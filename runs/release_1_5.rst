@@ -372,7 +372,10 @@ for the same reason.
 Two grids were laid out in the working build with the flow's own stages
 from the power grid on, and judged with ``signoff run --only
 slack,electrical,ir`` of the derivative's top. The table below gives the
-figures.
+figures. The drop figures of P1 and P2 are not sign-off's figure of a
+whole run: without the power check, the IR check took 20.7 and 20.2 mW in
+all against 155 mW, so they understate the drop and do not compare with
+S35's. Run S44 gives P2's grid with the whole power.
 
 ==========================  =================  =================  ==================
 Figure                      Run S35            P1: second M5 set  P2: one VDD strap
@@ -400,13 +403,13 @@ partition 3 short::
    FAIL  slack        35 of 36 items passed, 38 s
            fail setup/func/SS: -0.023388 ns (at least 0), scan_in[24] to u_partition3/scan_in[0]; 4 of 5095 endpoints miss, by 0.04636 ns in all
 
-P2 adds only the strap that the map calls for, one VDD strap just outside
-the halo, and was kept (commit 40a75d0). Its tree is as in S35, and its
-worst VDD point is again a clock leaf buffer at the strip's west edge,
-(118.7, 459.8 um), 1.1 um from the new strap, at 8.09 mV. The figure is
-0.1 point under section 15.10's estimate of about 1.3%. The deeper tree of
-P1 was not traced to its cause, and the balance step's one-sided delay is
-listed as a weakness.
+P2 adds one VDD strap just outside the halo and was kept (commit 40a75d0),
+since its tree is as in S35 and its timing passed. Its worst VDD point at
+the reduced power was again a clock leaf buffer at the strip's west edge,
+(118.7, 459.8 um). With the whole power, run S44 showed that the strap
+did not gain, for a cause found only then: it lies west of the strip's
+rows. The deeper tree of P1 was not traced to its cause, and the balance
+step's one-sided delay is listed as a weakness.
 
 Run C1: the flow's extraction tied by content
 =============================================
@@ -447,3 +450,169 @@ of its stream by ``tests/faults/moved_cell.py`` the check fails::
 
 That fault is planted as ``changed_top_1024`` in the derivative top's
 configuration.
+
+Runs S39 to S41: clean runs stopped
+===================================
+
+``make signoff SIGNOFF_FLAGS=--record LAYOUT_THREADS=8`` in a clean clone
+of commit 425882f (run S39) rebuilt every level in about a minute each and
+then failed the first configuration's planted faults::
+
+   FAIL  faults       7 of 9 items passed, 58 s
+           fail slow_clock_leaf: the command exited with 2 and did not print 'FAIL port_offset'
+           fail slow_clock_leaf_slew: the command exited with 2 and did not print 'FAIL slew clk'
+
+Both faults change the partition's parasitics in place, and the content
+tie of run C1 now rejected them before the check that the fault is for
+could run. The faults that stand for a bad extraction now renew the
+stage's tie record (commit c48fc86), and in the working build
+``signoff run --only faults`` passed 9 of 9 at both levels of release 1.4
+and 1 of 1 at the derivative's top. S39 was stopped.
+
+``.ci/run`` with an empty ``HOME`` in a clean clone of 425882f (run S40),
+beside S39, passed in 658 s, 11.0 minutes.
+
+S41, on commit 6466493, was stopped after 17 minutes. Beside it, a faults
+run of the derivative's partition in the working build with six jobs lost
+``rate_hold_removed`` to the kernel's out-of-memory killer, one bench
+compile holding 9.3 GB when it was killed::
+
+   fail rate_hold_removed: no item of bench went from pass to fail (error run: make exited with 2: c++: fatal error: Killed signal terminated program cc1plus; ...)
+
+Five such compiles side by side would take the whole 47 GB, so the
+derivative partition's run now takes three jobs (commit ab91e67), and the
+eight runs go in two lanes, release 1.4's and the derivative's, to fit the
+session (commit cdd8bb9). The other faults of that run passed, among them
+``older_flow_extraction``.
+
+Run S42: make signoff from a clean checkout
+===========================================
+
+``make signoff SIGNOFF_FLAGS=--record LAYOUT_THREADS=8`` in a clean clone
+of commit cdd8bb9 rebuilt every level, revision and the derivative, ran
+the eight whole sign-off runs in two lanes, then every own check (113 min,
+exit 2). The table below gives the
+verdicts.
+
+=========================  ==================================================================
+Configuration              Verdict
+=========================  ==================================================================
+``meter_partition``        SIGNOFF PASS, 29 passed
+``meter_top``              SIGNOFF PASS, 30 passed
+``meter_partition_a1``     SIGNOFF PASS, 30 passed
+``meter_top_a1``           SIGNOFF PASS, 30 passed
+``meter_partition_a2``     SIGNOFF PASS, 30 passed
+``meter_top_a2``           SIGNOFF PASS, 30 passed
+``meter_partition_1024``   SIGNOFF FAIL, 28 passed, faults 5 of 6
+``meter_top_1024``         stopped at its start (run S44 took its place)
+=========================  ==================================================================
+
+Release 1.4's figures equal run S33's in every column of the README's
+table. The derivative partition's figures equal S35's (setup +50.0 ps,
+hold +11.4 ps, 33.70 mW, drop 0.159%), and its bench passed 15 of 15 with
+the cases of run B4, so the final bench has now run in a whole sign-off
+run. Mutants were caught 28 of 30 and 19 of 20, with the survivors of B4,
+and coverage was 100%. One planted fault was lost to memory, not caught
+wrongly::
+
+   FAIL  faults       5 of 6 items passed, 776 s
+           fail pointer_wraps_at_512: no item of bench went from pass to fail (error run: make exited with 2: c++: fatal error: Killed signal terminated program cc1plus; ...)
+
+At 22:28 the release 1.4 lane's A2 partition compiled its three planted
+faults' benches while the derivative's partition compiled its own, beside a
+release run in a second clone, and the kernel killed one compile (9.7 GB).
+The fault was caught in runs B4 and S43. The derivative's top run would have
+read that failed partition report in its levels check, so it was stopped
+at its start.
+
+The own checks of release 1.4, A1 and A2 passed, ``check-rebuilt``
+included (``REBUILT PASS: 6 of 6`` against run S33 and ``2 of 2`` against
+release 1.5's table, so the clean checkout rebuilt the derivative's layouts
+of run L1 exactly). ``checks-1024`` failed only the three checks that read
+the top's sign-off folder (insertion at the top, flat timing and the drop
+sum), since the top's run had been stopped. Run S45 ran them again.
+
+Run S43: release runs
+=====================
+
+``signoff run --release`` ran on release 1.4's six configurations in a
+second clean clone of cdd8bb9 beside S42, five jobs each, after ``make
+views a1 a2`` (258 s), and on the derivative's partition in S42's clone
+with three jobs and its own output folder. The record check of release
+1.4's runs compared with run S33's rows, which S42 renewed unchanged::
+
+   meter_partition release exit 0 at 1048 s: SIGNOFF PASS meter_partition: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   meter_top release exit 0 at 1923 s: SIGNOFF PASS meter_top: 31 passed; not applicable: frozen, antenna, rebuilt
+   meter_partition_a1 release exit 0 at 2948 s: SIGNOFF PASS meter_partition_a1: 31 passed; not applicable: antenna, rebuilt, levels
+   meter_top_a1 release exit 0 at 4103 s: SIGNOFF PASS meter_top_a1: 32 passed; not applicable: antenna, rebuilt
+   meter_partition_a2 release exit 0 at 6161 s: SIGNOFF PASS meter_partition_a2: 31 passed; not applicable: antenna, rebuilt, levels
+   meter_top_a2 release exit 0 at 7736 s: SIGNOFF PASS meter_top_a2: 32 passed; not applicable: antenna, rebuilt
+
+The derivative partition's release run passed every check up to and
+including its mutants and goals, and was stopped in its planted faults: at
+23:32 the CI run S47 compiled the derivative's bench beside it, and the
+kernel killed the compile of ``rate_hold_removed`` (9.9 GB). Run S46 made
+the release run again with nothing beside it.
+
+The derivative top's release run was not made: it needs the top's
+figures of a whole run in ``runs/signoff.csv`` and a passed partition
+report, and both came too late for a release run of about 30 minutes
+before the session ended.
+
+Run S44: the derivative's top
+=============================
+
+``signoff run --record`` of the derivative's top in S42's clone, with
+every check but ``levels`` (``--only``), since the partition's report of
+S42 had failed: 29 passed, ``SIGNOFF PARTIAL`` (38 min, beside S43). The
+table below compares it with run S35.
+
+===============================  ==============  ==============
+Figure                           Run S35         Run S44
+===============================  ==============  ==============
+Setup, slow corner               +30.6 ps        +35.8 ps
+Hold                             +11.9 ps        +12.0 ps
+Full load                        155.03 mW       154.98 mW
+Drop on VDD                      1.417%          1.408%
+Drop on VSS                      1.10%           1.22%
+Cell area                        1,776.2 um2     1,765.7 um2
+Wire length                      156,575 um      157,435 um
+===============================  ==============  ==============
+
+The added VDD strap did not gain. Sign-off's worst VDD point moved to
+``clkbuf_leaf_9_clk`` at (118.7, 459.8 um), 1.1 um east of the new strap,
+at 9.86 mV, and the row there still rises by 3.4 mV over 2.3 um toward the
+old strap. A query of the routed top found why: the strap (117.58 to
+117.70 um) lies west of the east strip's rows, which start at 117.936 um,
+so it meets the rails only in the ten channel rows between partitions (ten
+via stacks from M2 to M5, against 177 vias to M6). It was placed from the
+partitions' halo, not from the rows. The figures of runs P1 and P2 came
+from ``--only ir`` runs, whose power without the power check was 20.2 mW
+against 155 mW, so they do not show the grids' effect either. The VSS
+worst point, 8.57 mV at ``clkbuf_leaf_15_clk`` (121.8, 90.7 um), lies
+between VSS straps 4.3 um apart.
+
+Run S45: the derivative's own checks
+====================================
+
+With S44's folder in place of the stopped top run, ``make -k checks-1024``
+in S42's clone passed every check (178 s): insertion 341.6 ps and skew
+44.4 ps at the top at the slow corner, flat timing +28.2 ps setup and
++12.0 ps hold (+33.4 and +12.0 ps in shift), scan paths through partition
+3 +56.8 ps in and +28.2 ps out, the drop sum 1.567% against 2%, idle power
+3.17 and 15.03 mW, scan shift through every chain, bump sites, Vt mix,
+channels, spares, gated share, the sweep bound and the four-state run.
+
+Run S46: the derivative partition's release run alone
+=====================================================
+
+With S42's failed folder and S43's stopped one kept aside, ``signoff run
+--release -j 4`` of the derivative's partition ran in S42's clone with no
+other run on the machine, into the folder that the top's configuration
+reads. It had not ended when this record was written, and its result is not part of this record.
+
+Run S47: CI
+===========
+
+``.ci/run`` with an empty ``HOME`` in a clean clone of commit cdd8bb9,
+beside S43's runs, passed in 684 s, 11.4 minutes.

@@ -78,6 +78,15 @@ P1     30e642b+  top 1024    sign-off trial   -23.4     -46.4   +8.1    0       
 P2     30e642b+  top 1024    sign-off trial   +35.8     0       +12.0   0         --     64,038 (die)  ``release_1_5.rst``
 C1     f144194   part. 1024  own check        --        --      --      --        --     --            ``release_1_5.rst``
 L1     16c5cd2   all eight   rebuild          --        --      --      --        --     --            ``release_1_5.rst``
+S39    425882f   all eight   make signoff     --        --      --      --        --     --            ``release_1_5.rst``
+S40    425882f   CI          make ci          --        --      --      --        --     --            ``release_1_5.rst``
+S41    6466493   all eight   make signoff     --        --      --      --        --     --            ``release_1_5.rst``
+S42    cdd8bb9   all eight   make signoff     +36.3     0       +9.9    0         0      --            ``release_1_5.rst``
+S43    cdd8bb9   all six     release          +36.3     0       +9.9    0         0      --            ``release_1_5.rst``
+S44    cdd8bb9   top 1024    sign-off         +35.8     0       +12.0   0         0      64,038 (die)  ``release_1_5.rst``
+S45    cdd8bb9   both 1024   own checks       +28.2     0       +12.0   --        --     --            ``release_1_5.rst``
+S46    cdd8bb9   part. 1024  release          --        --      --      --        --     --            ``release_1_5.rst``
+S47    cdd8bb9   CI          make ci          --        --      --      --        --     --            ``release_1_5.rst``
 =====  ========  ==========  ===============  ========  ======  ======  ========  =====  ============  ==============================
 
 (\*) The top's design area counts the four partitions as macros.
@@ -94,4 +103,6 @@ own timing (the top with the partition's views), and S35 the flat timing
 of the own check with sign-off's extraction of both levels. P1 and P2
 give sign-off's slack check of the derivative's top on working trees of
 commit 30e642b with each grid (30e642b+), and C1 and L1 ran on the working
-build.
+build. S39 and S41 were stopped, S42 and S43 give the worst of sign-off's
+runs of release 1.4, S44 sign-off's run of the derivative's top and S45
+the flat timing of the own check.

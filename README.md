@@ -18,21 +18,22 @@ revision A2's function in its RTL (specification section 15).
 
 The picture shows the derivative's routed top with its four partitions,
 north to the left and the partition column at the bottom, drawn by `make
-d1024-top-final-picture` from the merged stream of the layout that run S35
-signed off.
+d1024-doc-pictures` from the merged stream of run L1's layout, which the
+clean checkout of run S42 rebuilt byte for byte.
 
 ## Targets and results
 
 The table gives the main targets of the specification against every
 configuration of both designs, each row with the run that measured it. The
 clock is 0.769 ns in function throughout. Release 1.4's rows are from run
-S33 (`make signoff --record` in a clean checkout of commit 95baafd) and the
-derivative's from run S35 (commit 2e8b3eb). Setup is read at the slow
-corner on extracted parasitics and hold at every corner. Flat timing,
-insertion and skew are own checks, read across the hierarchy at a top and
-inside a partition at a partition. The second die limit of each level is
-the derivative's outline goal. All targets are in the release notes,
-sections 3 and 4.
+S33 (`make signoff --record` in a clean checkout of commit 95baafd); run
+S42, a clean checkout of commit cdd8bb9, gave the same figures. The
+derivative's partition row is from S42 and its top row from runs S44 and
+S45 in the same checkout. Setup is read at the slow corner on extracted
+parasitics and hold at every corner. Flat timing, insertion and skew are
+own checks, read across the hierarchy at a top and inside a partition at a
+partition. The second die limit of each level is the derivative's outline
+goal. All targets are in the release notes, sections 3 and 4.
 
 | Design | Level | Run | Setup (ps) | Hold (ps) | Flat setup, hold (ps) | Insertion, skew (ps) | Full load (mW) | Static drop | Die (um2) | Sign-off |
 |---|---|---|---|---|---|---|---|---|---|---|
@@ -44,32 +45,40 @@ sections 3 and 4.
 | 1.4 A1 | top | S33 | +43.3 | +9.9 | +33.6, +9.9 | 306.4, 26.2 | 123.06 | 1.080%, 1.278% | 43,104.1 | PASS |
 | 1.4 A2 | partition | S33 | +36.3 | +11.4 | -- | 157.6, 22.2 | 24.43 | 0.198% | 7,808.6 | PASS |
 | 1.4 A2 | top | S33 | +43.3 | +9.9 | +33.4, +9.9 | 306.3, 26.2 | 123.08 | 1.080%, 1.278% | 43,104.1 | PASS |
-| 1.5 derivative | partition | S35 | +50.0 | +11.4 | -- | 164.8, 19.7 | 33.70 | 0.159% | 12,761.6 | PASS |
-| 1.5 derivative | top | S35 | +30.6 | +11.9 | +27.3, +7.9 | 342.3, 42.2 | 155.03 | 1.417%, 1.575% | 64,038.4 | PASS |
+| 1.5 derivative | partition | S42 | +50.0 | +11.4 | -- | 164.8, 19.7 | 33.70 | 0.159% | 12,761.6 | FAIL, one planted fault lost to memory (S42) |
+| 1.5 derivative | top | S44, S45 | +35.8 | +12.0 | +28.2, +12.0 | 341.6, 44.4 | 154.98 | 1.408%, 1.567% | 64,038.4 | PARTIAL, every check but levels (S44) |
 
 ## Status
 
+Release 1.4 is the released design of 512 meters, at revisions A0, A1 and
+A2. Release 1.5, the derivative of 1,024 meters, is made from commit
+cdd8bb9 and is not signed off.
+
 Closed:
 
-- All six configurations of release 1.4 ended in SIGNOFF PASS in run S33
-  on commit 95baafd, and every own check passed. The release is made from
-  commit f730ae7, and its release runs (run S34) pass for all six.
-- Both levels of the derivative ended in SIGNOFF PASS in run S35 on commit
-  2e8b3eb, and every own check passed. Its RTL is frozen (specification
-  section 15.14), and its outline goals stand in its locked limits since
-  commit 30e642b.
+- All six configurations of release 1.4 ended in SIGNOFF PASS in run S42,
+  `make signoff --record` in a clean checkout of commit cdd8bb9, with
+  every own check of A0, A1 and A2 passing, and their six final layouts
+  equal to run S33's. Their release runs (run S43) pass for all six.
+- The derivative's top passed every sign-off check but `levels` (run S44)
+  and every own check (run S45), in the same checkout. Its bench with the
+  cases of run B4 passed in whole runs of both levels (S42 and S44).
+- `make views` writes the hand-off folders of both derivative levels, and
+  `check-rebuilt` holds their final layouts to release 1.5's table (2 of 2
+  in S42).
 
 Open:
 
-- The derivative is not released. `make views` writes its hand-off
-  folders, and its clean sign-off and release runs follow.
-- The derivative's bench with the cases of run B4 (commit 219092d) has not
-  run in a whole sign-off run, and its mutants run in `make signoff`, not
-  in CI (run S36).
-- The derivative's top drop of run S35 (1.417%) left 0.08 points of its
-  1.5% share. The top now takes one more VDD strap beside the partitions
-  (specification section 15.10), which read 1.16% in the working build;
-  the clean run measures it again.
+- The derivative is not signed off. Its partition passed every check of
+  S42 but one planted fault, whose bench compile the kernel killed for
+  memory, and its release run alone is run S46. The top's `levels` check
+  needs a whole passing run of the partition, and the top has no release
+  run.
+- The top's drop is 1.408% (run S44) against its 1.5% share. The VDD strap
+  added beside the partitions does not reach the strip's rows and did not
+  gain (specification section 15.10).
+- `make signoff`'s two lanes ran out of memory once in S42, when two
+  partitions compiled their planted faults' benches at once.
 
 Every open item, miss and known weakness is listed in the release notes,
 sections 5 and 6.
@@ -82,11 +91,12 @@ signed off only when its run ends in SIGNOFF PASS. `make` builds every
 result from the committed files into `build/`: both levels of revision A0,
 revision A1 from A0's final databases (`make a1`) and revision A2 from
 A1's (`make a2`). `make d1024` lays out both levels of the derivative.
-`make views` writes the hand-off views of each level and revision into
-`build/handoff/` (integration notes, section 6). `make signoff` builds
-every revision and the derivative, runs the whole sign-off of all eight
-configurations and the own checks of each revision and of the derivative,
-and fails at the end if any of them failed. An item on `signoff/pending`
+`make views` writes the hand-off views of each level, revision and the
+derivative into `build/handoff/` (integration notes, sections 6 and 8.5).
+`make signoff` builds every revision and the derivative, runs the whole
+sign-off of all eight configurations in two lanes (release 1.4's and the
+derivative's), then the own checks of each revision and of the
+derivative, and fails at the end if any of them failed. An item on `signoff/pending`
 leaves its run open (SIGNOFF OPEN) without failing it.
 
 The test command, which CI runs, is
