@@ -84,7 +84,7 @@ whose bench compile the kernel killed for memory, and its top run was
 stopped, since its levels check would have read that failed report. The
 partition's release run and the top's whole run without levels followed in
 the same checkout (runs S43 and S44), and the derivative's own checks
-passed (run S45). The derivative partition's release run alone is run S46. The figures are given in section 4.
+passed (run S45). The derivative partition's release run alone (run S46) had passed 24 of its checks when the session ended and stopped it. The figures are given in section 4.
 
 .. image:: meter_partition_1024_placed.png
    :alt: Placed partition of the derivative

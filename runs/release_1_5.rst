@@ -609,7 +609,13 @@ Run S46: the derivative partition's release run alone
 With S42's failed folder and S43's stopped one kept aside, ``signoff run
 --release -j 4`` of the derivative's partition ran in S42's clone with no
 other run on the machine, into the folder that the top's configuration
-reads. It had not ended when this record was written, and its result is not part of this record.
+reads. By 00:16, 37 minutes in, it had passed 24 checks (lock, size, structure,
+design, placement, lvs, parasitics, slack, electrical, corners, equiv,
+grid, crossings, rtl, routing, bench, clocks, constrained, exceptions,
+sdc, power, coverage, macros and ir) and was still running drc, gatesim,
+mutants and the planted faults. The session had to end before it did,
+which stops it, so release 1.5's partition has no whole run that passed,
+and the top's ``levels`` check was not run again.
 
 Run S47: CI
 ===========

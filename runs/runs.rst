@@ -85,7 +85,7 @@ S42    cdd8bb9   all eight   make signoff     +36.3     0       +9.9    0       
 S43    cdd8bb9   all six     release          +36.3     0       +9.9    0         0      --            ``release_1_5.rst``
 S44    cdd8bb9   top 1024    sign-off         +35.8     0       +12.0   0         0      64,038 (die)  ``release_1_5.rst``
 S45    cdd8bb9   both 1024   own checks       +28.2     0       +12.0   --        --     --            ``release_1_5.rst``
-S46    cdd8bb9   part. 1024  release          --        --      --      --        --     --            ``release_1_5.rst``
+S46    cdd8bb9   part. 1024  release stopped  --        --      --      --        --     --            ``release_1_5.rst``
 S47    cdd8bb9   CI          make ci          --        --      --      --        --     --            ``release_1_5.rst``
 =====  ========  ==========  ===============  ========  ======  ======  ========  =====  ============  ==============================
 

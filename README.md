@@ -71,7 +71,8 @@ Open:
 
 - The derivative is not signed off. Its partition passed every check of
   S42 but one planted fault, whose bench compile the kernel killed for
-  memory, and its release run alone is run S46. The top's `levels` check
+  memory, and its release run alone (run S46) had passed 24 of its checks
+  when the session ended and stopped it. The top's `levels` check
   needs a whole passing run of the partition, and the top has no release
   run.
 - The top's drop is 1.408% (run S44) against its 1.5% share. The VDD strap
