@@ -521,7 +521,7 @@ wrongly::
 At 22:28 the release 1.4 lane's A2 partition compiled its three planted
 faults' benches while the derivative's partition compiled its own, beside a
 release run in a second clone, and the kernel killed one compile (9.7 GB).
-The fault was caught in runs B4 and S43. The derivative's top run would have
+The fault was caught in run B4. The derivative's top run would have
 read that failed partition report in its levels check, so it was stopped
 at its start.
 
