@@ -29,8 +29,9 @@ add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 5.200  -o
 # The rails of the east strip end at the partitions' halo, and the core's
 # first VDD strap there stands 3.5 um east of it, so the strip's clock leaf
 # buffers at its west edge hang on dead-end rails. Where EAST_STRIP_STRAP
-# is set, one more VDD strap on M5 runs just outside the halo, on the core
-# pattern a quarter pitch from the VSS strap beside it.
+# is set, one more VDD strap on M5 runs over the strip's westmost sites,
+# three sites in from the rows' west end, where each rail of the strip
+# meets it; the VSS strap of the core pattern beside it stands 0.44 um east.
 if {[info exists ::env(EAST_STRIP_STRAP)] && $::env(EAST_STRIP_STRAP)} {
   set block  [ord::get_db_block]
   set dbu    [$block getDbUnitsPerMicron]
@@ -43,12 +44,19 @@ if {[info exists ::env(EAST_STRIP_STRAP)] && $::env(EAST_STRIP_STRAP)} {
   }
   if {$east == 0} { error "EAST_STRIP_STRAP is set, but the floorplan holds no partition" }
 
-  # The core's VDD straps are centred at core_x + 3.16 + 4.32 k, and this
-  # one a quarter pitch east of one of them
-  set first  [expr {$core_x + 1.000 + 2.160 + 1.080}]
-  set edge   [expr {$east + 0.540 + 0.060}]
-  set offset [expr {$first - $core_x + 4.320 * ceil(($edge - $first) / 4.320)}]
-  puts [format "east strip strap: partitions end at %.3f um, VDD strap at %.3f um" $east [expr {$core_x + $offset}]]
+  # West end of the rows that begin east of the partitions
+  set rows_west {}
+  foreach row [$block getRows] {
+    set x [expr {[[$row getBBox] xMin] / double($dbu)}]
+    if {$x >= $east && ($rows_west eq "" || $x < $rows_west)} { set rows_west $x }
+  }
+  if {$rows_west eq ""} { error "EAST_STRIP_STRAP is set, but no row begins east of the partitions" }
+
+  set site   [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+  set centre [expr {$rows_west + 3 * $site}]
+  set offset [expr {$centre - $core_x}]
+  puts [format "east strip strap: partitions end at %.3f um, rows at %.3f um, VDD strap centred at %.3f um" \
+    $east $rows_west $centre]
   add_pdn_stripe -grid core -layer M5 -width 0.120 -pitch 4.320 -offset $offset -nets VDD -number_of_straps 1
 }
 add_pdn_connect -grid core -layers {M1 M2}
