@@ -613,7 +613,7 @@ The items below are open at the commits named in section 2.
   not gain (1.417% in run S35), since it reaches the rails only in the ten
   channel rows. A die of 136 um would take a fourth bump column.
 - The drop figures of runs P1 and P2 came from sign-off runs without the
-  power check, at about 20 mW in all, and so could not judge the grids.
+  partitions' power, at about 20 mW in all, and so could not judge the grids.
   The strap was kept on them, and only the whole run S44 showed that it
   did not gain.
 - ``make signoff`` runs release 1.4's and the derivative's sign-off in two

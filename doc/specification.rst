@@ -1896,28 +1896,33 @@ clock buffers at the strip's west edge, 1.1 to 2.1 um east of the
 partitions' halo. The core's M5 pattern puts the strip's first VDD strap
 3.5 um east of the halo (the one before falls over the partition), while
 VSS has a strap 1.3 um from it. The derivative's top therefore takes one
-more VDD strap on M5, 0.18 um outside the halo on the core's pattern.
-Release 1.4's grids stay as they are.
+more VDD strap on M5. Release 1.4's grids stay as they are.
 
-The strap did not gain, because it lies west of the strip's rows, which
-start at 117.936 um, 0.54 um east of the halo's edge, so it reaches the
-rails only in the ten channel rows between the partitions. The table below
-gives sign-off's figures of both grids.
+The strap was first placed 0.18 um outside the halo on the core's pattern
+(117.58 to 117.70 um). It did not gain, because it lies west of the strip's
+rows, which start at 117.936 um, 0.54 um east of the halo's edge, so it
+reaches the rails only in the ten channel rows between the partitions. The
+strap now stands over the strip's westmost sites, centred three sites in
+from the rows' west end (118.098 um), where it takes a via stack from every
+VDD rail of the strip. The table below gives sign-off's figures of the
+grids; the last column is the layout of the release commit.
 
-=========================  ===========  ===================  ===================  ======
-Level                      Release 1.4  Derivative, run S35  Derivative, run S44  Share
-=========================  ===========  ===================  ===================  ======
-Partition                  0.198%       0.159%               0.159%               0.5%
-Top                        1.079%       1.417%               1.408%               1.5%
-Both levels                1.278%       1.575%               1.567%               2%
-=========================  ===========  ===================  ===================  ======
+=========================  ===========  ===================  ===================  ===================  ======
+Level                      Release 1.4  Derivative, run S35  Strap by the halo,   Strap over the rows  Share
+                                                             run S44              (run S49)
+=========================  ===========  ===================  ===================  ===================  ======
+Partition                  0.198%       0.159%               0.159%               not yet measured     0.5%
+Top                        1.079%       1.417%               1.408%               not yet measured     1.5%
+Both levels                1.278%       1.575%               1.567%               not yet measured     2%
+=========================  ===========  ===================  ===================  ===================  ======
 
-The top's worst point moved to a clock leaf buffer at (118.7, 459.8 um),
-9.86 mV on VDD, and VSS rose from 1.10% to 1.22% with the changed
-placement. Both levels are within their shares and the sum within 2%,
-with 0.09 points of the top's share left. A strap over the rows (from
-117.936 um) is the change that the drop map supports, and the next layout
-of the derivative's top should make it.
+With the strap by the halo, the top's worst point moved to a clock leaf
+buffer at (118.7, 459.8 um), 9.86 mV on VDD, and VSS rose from 1.10% to
+1.22% with the changed placement. In sign-off runs that left out the
+partitions' power (about 20 mW in all), the worst VDD drop was 1.16% with
+the strap by the halo and 0.74% with the strap over the rows, and the
+worst VSS drop 1.01% and 1.06%; the VSS worst point lies between VSS
+straps 4.3 um apart, away from the strip's edge.
 
 15.11 Overdraw rule
 -------------------

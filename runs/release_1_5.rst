@@ -373,8 +373,9 @@ Two grids were laid out in the working build with the flow's own stages
 from the power grid on, and judged with ``signoff run --only
 slack,electrical,ir`` of the derivative's top. The table below gives the
 figures. The drop figures of P1 and P2 are not sign-off's figure of a
-whole run: without the power check, the IR check took 20.7 and 20.2 mW in
-all against 155 mW, so they understate the drop and do not compare with
+whole run: the IR check took 20.7 and 20.2 mW in all against 155 mW, since
+the partitions' power enters only where the ``levels`` check judges a
+passing run of the partition on the same stream (found in run P3), so they understate the drop and do not compare with
 S35's. Run S44 gives P2's grid with the whole power.
 
 ==========================  =================  =================  ==================
@@ -587,7 +588,7 @@ old strap. A query of the routed top found why: the strap (117.58 to
 so it meets the rails only in the ten channel rows between partitions (ten
 via stacks from M2 to M5, against 177 vias to M6). It was placed from the
 partitions' halo, not from the rows. The figures of runs P1 and P2 came
-from ``--only ir`` runs, whose power without the power check was 20.2 mW
+from ``--only`` runs, whose power without the partitions' was 20.2 mW
 against 155 mW, so they do not show the grids' effect either. The VSS
 worst point, 8.57 mV at ``clkbuf_leaf_15_clk`` (121.8, 90.7 um), lies
 between VSS straps 4.3 um apart.
@@ -622,3 +623,56 @@ Run S47: CI
 
 ``.ci/run`` with an empty ``HOME`` in a clean clone of commit cdd8bb9,
 beside S43's runs, passed in 684 s, 11.4 minutes.
+
+Run P3: the strap over the rows
+===============================
+
+On a working tree of commit eaed1fa, ``flow/top/pdn.tcl`` placed the added
+VDD strap from the rows instead of from the halo: centred three sites in
+from the west end of the rows that begin east of the partitions. The
+flow's power grid stage logged::
+
+   east strip strap: partitions end at 116.856 um, rows at 117.936 um, VDD strap centred at 118.098 um
+
+The strap (118.038 to 118.158 um) takes 2,664 vias from the strip's VDD
+rails, as many as each core strap, against ten via stacks for the strap by
+the halo, and the core's M6 straps now begin at 118.038 um. The top was
+laid out again from the power grid on (47 s with four threads), and
+``signoff run --only slack,electrical,power,ir`` judged it (7.8 min, four
+jobs): setup +19.3 ps at the slow corner against +35.8 ps in S44, hold
++10.6 ps at the fast corner against +12.0 ps. The worst setup path is the
+byte counters' forwarded add of group 0 (``word3[5]`` to
+``sum_far[63]``), in the north of the east strip; the flow's own final
+report gives it +4.8 ps against +28.0 ps before.
+
+That run gave 20.4 mW in all, and a second one with ``levels,power,ir``
+(8.3 min) gave the same: its ``levels`` check failed (``no run of its own
+has judged this GDS``), and the partitions' power, 4 x 33.7 mW, enters the
+IR check only where that check judges a passing run of the partition on
+the same stream. The power check itself was in both runs, so the cause
+given for P1 and P2 above was corrected. At the same reduced power the
+worst VDD drop was 0.74% (5.18 mV, at the counter bank of group 0,
+127.7 and 458.1 um) against 1.16% with the strap by the halo, and the
+worst VSS drop 1.06% (7.4 mV at ``clkbuf_leaf_18_clk``, 121.6 and
+333.2 um) against 1.01%. The figure with the whole power comes from the
+clean run of the release commit.
+
+Run L2: the release commit's derivative top
+===========================================
+
+In the working build at LAYOUT_THREADS = 8, the derivative's top was laid
+out again from the power grid on; its final DEF equals P3's, made with four
+threads. ``make check-rebuilt`` showed release 1.4's six layouts equal to
+run S33's (release 1.4's top reran its power grid stage, whose script had
+changed in a branch that it does not take), and ``make rebuilt-digests
+REBUILT_TABLE=checks/release_1_5.digests REBUILT_RUN=L2 REBUILT_LAYOUTS=...``
+wrote the derivative's two layouts (commit e381870). The partition's
+digest is unchanged from L1. The picture ``doc/meter_top_1024_routed.png``
+was drawn again from L2's stream by ``make d1024-doc-pictures``.
+
+Run S48: a clean run stopped
+============================
+
+``make signoff --record`` from a clean checkout of cdd8bb9 ran from 00:29
+to 00:51 (release 1.4's partition had passed) and was stopped once P3 had
+shown the gain, so that the clean run is made of commit e381870 instead.

@@ -87,6 +87,9 @@ S44    cdd8bb9   top 1024    sign-off         +35.8     0       +12.0   0       
 S45    cdd8bb9   both 1024   own checks       +28.2     0       +12.0   --        --     --            ``release_1_5.rst``
 S46    cdd8bb9   part. 1024  release stopped  --        --      --      --        --     --            ``release_1_5.rst``
 S47    cdd8bb9   CI          make ci          --        --      --      --        --     --            ``release_1_5.rst``
+P3     eaed1fa+  top 1024    sign-off trial   +19.3     0       +10.6   0         --     64,038 (die)  ``release_1_5.rst``
+L2     e381870   top 1024    rebuild          --        --      --      --        --     --            ``release_1_5.rst``
+S48    cdd8bb9   all eight   make signoff     --        --      --      --        --     --            ``release_1_5.rst``
 =====  ========  ==========  ===============  ========  ======  ======  ========  =====  ============  ==============================
 
 (\*) The top's design area counts the four partitions as macros.
@@ -103,6 +106,8 @@ own timing (the top with the partition's views), and S35 the flat timing
 of the own check with sign-off's extraction of both levels. P1 and P2
 give sign-off's slack check of the derivative's top on working trees of
 commit 30e642b with each grid (30e642b+), and C1 and L1 ran on the working
-build. S39 and S41 were stopped, S42 and S43 give the worst of sign-off's
+build. P3 gives sign-off's slack check of the strap over the rows on a
+working tree of commit eaed1fa, and L2 rebuilt it as commit e381870.
+S39, S41 and S48 were stopped, S42 and S43 give the worst of sign-off's
 runs of release 1.4, S44 sign-off's run of the derivative's top and S45
 the flat timing of the own check.
