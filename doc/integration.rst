@@ -418,10 +418,10 @@ holds for the derivative as written.
 
 The figures come from run S35, in which commit 2e8b3eb was built from a
 clean checkout (``make d1024 d1024-views equiv-d1024``), signed off at
-both levels and checked with ``make checks-1024``, except where runs S42
-to S45 of the release (commit cdd8bb9) are named. The release's top
-carries one more supply strap and was laid out again, and its partition
-is S35's. Outlines, placements and pins are read from the final DEF of
+both levels and checked with ``make checks-1024``, except where runs S49
+to S56 of the release (commit 01b34b0) are named. The release's top
+carries one more supply strap and two clock repeaters and was laid out
+again, and its partition is S35's. Outlines, placements and pins are read from the final DEF of
 each level and the partition's abstract, and are the same in both. The open items of section 9 hold for the derivative as well.
 
 8.1 Design
@@ -534,7 +534,7 @@ structure, one tap buffer at the ``clk`` pin of each partition, and reaches
 (specification, section 15.8). ``reg_clk`` stays in the north strip.
 
 The table below gives the clock figures at the slow corner and 769 ps,
-the partition's from run S35 and the top's from runs S44 and S45 of the
+the partition's from run S35 and the top's from runs S53b and S56 of the
 release, whose top was laid out again. As in section 3.2, the insertion, skew and port register
 figures are those of ``check-insertion``, and the latency and the
 clock-pin slew those of sign-off. The clock-path slew is that of
@@ -543,17 +543,19 @@ clock-pin slew those of sign-off. The clock-path slew is that of
 ================================  ==============  ==========  ====================
 Figure                            Limit           Partition   Top
 ================================  ==============  ==========  ====================
-Insertion, clock pin to any sink  350 and 595 ps  164.8 ps    341.6 ps
-Mean latency of the registers                     140.0 ps    304.4 ps
-Skew                              80 and 100 ps   19.7 ps     44.4 ps
-Port registers from the mean      30 ps           9.1 ps      7.5 ps
-Clock-path slew, every tree pin   60 ps           53.7 ps     55.7 ps
-Clock-pin slew, typical corner    60 ps           31.9 ps     25.1 ps
+Insertion, clock pin to any sink  350 and 595 ps  164.8 ps    363.0 ps
+Mean latency of the registers                     140.0 ps    325.9 ps
+Skew                              80 and 100 ps   19.7 ps     67.5 ps
+Port registers from the mean      30 ps           9.1 ps      12.8 ps
+Clock-path slew, every tree pin   60 ps           53.7 ps     58.7 ps
+Clock-pin slew, typical corner    60 ps           31.9 ps     27.7 ps
 ================================  ==============  ==========  ====================
 
 The top's figures count over the whole design timed flat, as in section
-3.2. Its skew across the hierarchy spans arrivals of 297.2 to 341.6 ps,
-against 26.2 ps of skew in release 1.4. The clock gating of section 3.2
+3.2. Its skew across the hierarchy spans arrivals of 295.5 to 363.0 ps,
+against 26.2 ps of skew in release 1.4: the top's registers come about
+17 ps after the partitions' because of the repeaters on its tree's first level
+(specification, section 15.8). The clock gating of section 3.2
 holds for both levels.
 
 The derivative keeps release 1.4's constraints, so the port budgets of
@@ -561,8 +563,8 @@ section 4 hold at the top's pins and the partition's budgets remain those
 of the specification, section 9. The wire to the farthest scan pins of
 ``u_partition3`` asks up to 2 ps beyond the partition's scan budget,
 which is left to the flat path (specification, section 15.9).
-``check-flat-timing`` timed that path in run S45 with +56.8 ps into and
-+28.2 ps out of the partition in function at the slow corner.
+``check-flat-timing`` timed that path in run S56 with +46.6 ps into and
++12.6 ps out of the partition in function at the slow corner.
 
 8.4 Supply
 ----------
@@ -597,14 +599,13 @@ Partition  M6     0.576 um  5.4 um         horizontal   21 VSS from y 2.042, 20 
 
 The shares of section 5.3, 0.5% in the partition and 1.5% at the top,
 hold. Sign-off measured a static drop of 0.159% in the partition (runs S35
-and S42). The top's static drop of the release (run S44) is 1.408%,
-9.86 mV on VDD at a clock leaf buffer at the east strip's west edge
-(118.7, 459.8 um), and ``check-ir`` summed the two to 1.567% against 2%
-(run S45). As for release 1.4, the figures rest on the specification's
+and S49). The top's static drop of the release (run S53b) is 1.177%,
+8.24 mV on VSS at (121.4, 333.2 um) in the east strip, and ``check-ir``
+summed the two to 1.336% against 2% (run S56). As for release 1.4, the figures rest on the specification's
 power for each memory macro, so they are estimates.
 
 The table below gives the power at the typical corner and 769 ps, the
-partition's from run S35 and the top's from runs S44 and S45. Full load
+partition's from run S35 and the top's from runs S53b and S56. Full load
 is sign-off's figure for the bench's workload, with the specification's
 fixed macro figures, 22.0 mW a partition and 4.0 mW for
 the top's counter banks. Partial load and idle are the project's own
@@ -614,9 +615,9 @@ figures include its four partitions.
 ==================  ==============  ==============
 Load                Partition       Top
 ==================  ==============  ==============
-Full                33.70 mW        154.98 mW
-Partial             8.63 mW         47.25 mW
-Idle                3.17 mW         15.03 mW
+Full                33.70 mW        155.21 mW
+Partial             8.63 mW         47.49 mW
+Idle                3.17 mW         15.19 mW
 ==================  ==============  ==============
 
 Full load stays within the budgets of the specification, section 15.10.

@@ -41,7 +41,8 @@ Release  Change                            Made from          Sign-off        Re
 1.2      1.3 GHz speed grade (0.769 ns)    0447d0e            S28 (622bc47)   S29       runs S26 to S29
 1.3      revision A2, packet mode          643802c            S31 (65ef33e)   S32       runs F8 to S32
 1.4      smaller top outline               f730ae7            S33 (95baafd)   S34       runs T1 to S34
-1.5      derivative of 1,024 meters        cdd8bb9            S42 (cdd8bb9)   S43       runs D1 to S47
+1.5      derivative of 1,024 meters        01b34b0            S49 (e381870),  S50, S52  runs D1 to S56
+                                                              S53b (7ac750f)  and S55
 =======  ================================  =================  ==============  ========  =====================
 
 In the release runs of releases 1.0 to 1.3 the top of A1 ended in SIGNOFF
@@ -75,16 +76,19 @@ frozen at the commit that declares it in the specification (section
 Both levels were first built by make in a clean checkout of commit
 2e8b3eb and each was judged by a whole sign-off run (run S35). Both ended
 in SIGNOFF PASS, and every own check of the derivative passed. Release 1.5
-is made from commit cdd8bb9, which adds a VDD strap to the top's grid,
-ties the own checks to the flow's extraction by content and writes the
-derivative's hand-off folders. In the clean checkout of run S42 every
-configuration was rebuilt and ``make signoff --record`` ran. The
-derivative's partition passed every check there but one planted fault,
-whose bench compile the kernel killed for memory, and its top run was
-stopped, since its levels check would have read that failed report. The
-partition's release run and the top's whole run without levels followed in
-the same checkout (runs S43 and S44), and the derivative's own checks
-passed (run S45). The derivative partition's release run alone (run S46) had passed 24 of its checks when the session ended and stopped it. The figures are given in section 4.
+is made from commit 01b34b0. Against S35 it moves the top's added VDD strap
+over the east strip's rows, puts repeaters on the two long first-level nets
+of the top's register tree, ties the own checks to the flow's extraction by
+content and writes the derivative's hand-off folders. ``make signoff
+--record`` in a clean checkout of commit e381870 (run S49) rebuilt every
+configuration and gave SIGNOFF PASS for all eight, with every own check of
+release 1.4 and of the derivative's partition passing; the derivative
+top's clock slew check failed there at one pin (61.6 ps against 60 ps).
+Commit 7ac750f fixed it in the top alone, and its top, rebuilt by make in
+S49's build folder from a clean checkout, ended in SIGNOFF PASS (run S53b)
+with every own check of the derivative passing (run S56). The release runs
+are S50 (release 1.4's six), S52 (the derivative's partition) and S55 (the
+derivative's top). The figures are given in section 4.
 
 .. image:: meter_partition_1024_placed.png
    :alt: Placed partition of the derivative
@@ -99,7 +103,8 @@ CI with the derivative's mutants took 23.7 minutes in a clean clone of
 commit 2e8b3eb (run S36), so the mutants were moved to ``make signoff``.
 ``make ci`` then took 11.2 minutes in a clean clone of commit fd3569a (run
 S37) and 11.0 minutes on commit 219092d, with the bench's final cases (run
-S38). It took 11.0 minutes on commit 425882f (run S40) and 11.4 minutes on commit cdd8bb9 (run S47).
+S38). It took 11.0 minutes on commit 425882f (run S40), 11.4 minutes on
+commit cdd8bb9 (run S47) and 12.1 minutes on commit e381870 (run S51).
 
 2.3 Release 1.4, the smaller top outline
 ----------------------------------------
@@ -484,27 +489,30 @@ the figure is within the share. The figures rest on typical-only memory
 views and the specification's macro power, so power and drop are
 estimates. Its runs are described in the record of runs D1 to S36.
 
-Release 1.5 is made from commit cdd8bb9, whose top carries the added VDD
-strap, so its top was laid out again. The partition's layout and figures
-are those of S35 (run S42). The table below gives the top's figures of the
-release (runs S44 and S45 in the clean checkout of run S42) where they
-differ from S35's.
+Release 1.5 is made from commit 01b34b0, whose top carries the added VDD
+strap over the east strip's rows and two clock repeaters, so its top was
+laid out again. The partition's layout and figures are those of S35 (runs
+S49 and S52). The table below gives the top's figures of the release (runs
+S53b and S56) where they differ from S35's, and those of the strap by the
+halo (runs S44 and S45, commit cdd8bb9).
 
-=====================================================  ===================  ===================
-Target                                                 Top (S35)            Top (S44, S45)
-=====================================================  ===================  ===================
-Setup, func, SS, extracted                             +30.6 ps             +35.8 ps
-Hold, every corner                                     +11.9 ps             +12.0 ps
-Flat timing, setup and hold (own check)                +27.3, +7.9 ps       +28.2, +12.0 ps
-Flat hold, descriptor pins into partitions 0 to 3      +11.0, +9.2, +13.4,  +15.8, +14.9, +18.3,
-                                                       +15.3 ps             +19.4 ps
-Flat setup of the scan paths through partition 3       in +63.7, out        in +56.8, out
-                                                       +28.1 ps             +28.2 ps
-Insertion and skew across the hierarchy (own check)    342.3, 42.2 ps       341.6, 44.4 ps
-Full-load power                                        155.03 mW            154.98 mW
-Idle power (own check)                                 15.06 mW             15.03 mW
-Static drop, top and both levels                       1.417%, 1.575%       1.408%, 1.567%
-=====================================================  ===================  ===================
+=====================================================  ======================  ======================  ======================
+Target                                                 Top (S35)               Top (S44, S45)          Top (S53b, S56)
+=====================================================  ======================  ======================  ======================
+Setup, func, SS, extracted                             +30.6 ps                +35.8 ps                +14.1 ps
+Hold, every corner                                     +11.9 ps                +12.0 ps                +13.1 ps
+Flat timing, setup and hold (own check)                +27.3, +7.9 ps          +28.2, +12.0 ps         +12.6, +4.1 ps
+Flat hold, descriptor pins into partitions 0 to 3      +11.0, +9.2, +13.4,     +15.8, +14.9, +18.3,    +17.2, +18.9, +23.8,
+                                                       +15.3 ps                +19.4 ps                +21.8 ps
+Flat setup of the scan paths through partition 3       in +63.7, out           in +56.8, out           in +46.6, out
+                                                       +28.1 ps                +28.2 ps                +12.6 ps
+Insertion and skew across the hierarchy (own check)    342.3, 42.2 ps          341.6, 44.4 ps          363.0, 67.5 ps
+Clock-path slew, every tree pin (own check)            56.7 ps                 55.7 ps                 58.7 ps
+Full-load power                                        155.03 mW               154.98 mW               155.21 mW
+Idle power (own check)                                 15.06 mW                15.03 mW                15.19 mW
+Static drop, top and both levels                       1.417%, 1.575%          1.408%, 1.567%          1.177%, 1.336%
+Mutants, control mutants                               30 of 30, 19 of 20      30 of 30, 19 of 20      30 of 30, 19 of 20
+=====================================================  ======================  ======================  ======================
 
 5 Open items
 ============
@@ -514,16 +522,17 @@ The items below are open at the commits named in section 2.
 - The plan splits the byte counters' forwarded add. Synthesized for
   0.769 ns it kept +27.6 ps in release 1.3 and keeps more in the smaller
   top, so it was not split (specification section 12.2).
-- No single ``make signoff`` run gave SIGNOFF PASS for all eight
-  configurations. In run S42 release 1.4's six passed, the derivative's
-  partition lost one planted fault to the kernel's out-of-memory killer,
-  and its top run was stopped. The derivative's checks were made again in
-  the same checkout (runs S43 to S46), but its top has no whole run with
-  SIGNOFF PASS and no release run.
+- ``make signoff --record`` in a clean checkout (run S49, commit e381870)
+  gave SIGNOFF PASS for all eight configurations, but one own check of the
+  derivative failed there: the top's clock slew, 61.6 ps against 60 ps.
+  The fix (commit 7ac750f) changed only the derivative's top, which was
+  rebuilt by make in S49's build folder from a clean checkout of 7ac750f
+  and judged by a whole sign-off run (S53b, SIGNOFF PASS) and every own
+  check (S56, pass). No single ``make signoff`` ran on the release commit
+  itself; release 1.4's release runs (S50) and the derivative partition's
+  (S52) are of commit e381870, whose files for those configurations equal
+  the release commit's, and CI last ran on e381870 (S51).
 - The derivative's mutants run in ``make signoff``, not in CI (run S36).
-- The derivative top's VDD strap beside the partitions lies west of the
-  east strip's rows (specification section 15.10). A strap over the rows
-  is the next change of the top's grid.
 
 6 Known weaknesses
 ==================
@@ -607,31 +616,48 @@ The items below are open at the commits named in section 2.
 6.4 Derivative
 --------------
 
-- The top's drop of 1.408% (run S44) leaves 0.09 points of its 1.5% share,
-  at a clock leaf buffer at the east strip's west edge, 11.5 to 25.4 um
-  east of the nearest bump column. The VDD strap added in release 1.5 did
-  not gain (1.417% in run S35), since it reaches the rails only in the ten
-  channel rows. A die of 136 um would take a fourth bump column.
+- The top's drop of the release is 1.177% on VSS (run S53b), 0.32 points
+  within its 1.5% share, after the added VDD strap was moved over the east
+  strip's rows (1.408% on VDD in run S44 with the strap by the halo, which
+  did not gain). It rests on typical-only memory views and the
+  specification's macro power. A die of 136 um would take a fourth bump
+  column.
 - The drop figures of runs P1 and P2 came from sign-off runs without the
   partitions' power, at about 20 mW in all, and so could not judge the grids.
   The strap was kept on them, and only the whole run S44 showed that it
-  did not gain.
+  did not gain. A partial sign-off run counts the partitions' power only
+  where its ``levels`` check passes on the same stream, and that check
+  ties the run to the stream's bytes, dates included, so a partition run
+  of another checkout does not count (run S53).
 - ``make signoff`` runs release 1.4's and the derivative's sign-off in two
   lanes to save about 80 minutes, and in run S42 the A2 partition's and the
   derivative partition's planted faults compiled their benches at once, so
-  one compile ran out of memory. Running the lanes in turn avoids it.
+  one compile ran out of memory. Running the lanes in turn avoids it. In
+  run S49, with S50's release runs beside it, free memory fell to 3.4 GB.
+- The first release layout of the top (run S49) kept only +0.7 ps of flat
+  hold at the fast corner, at a scan input of the counter of group 0, and
+  +4.3 ps of flat setup; the released one keeps +4.1 ps and +12.6 ps (run
+  S56), against +10.6 to +13.1 ps of hold in sign-off's top-only timing.
+  The flow's hold margin is not set from the flat figure.
+- The top's worst clock slew is 58.7 ps against 60 ps (run S56), on a
+  101 um tree net with three loads, which the repeater rule (single loads
+  beyond 90 um) leaves alone. The tree builder times its wires as
+  straight, and the router can take a clock wire round, as in run S49.
 - The bench runs summed 35 to 43 s in five sign-off runs of B1 to B3,
   against the design's 40 s, mostly because of the doubled sweep window,
   and sign-off noted it once. On the final bench of run B4 they summed 36.2 and 39.2 s.
-- The flat hold inside the partitions is +12.0 ps at the fast corner (run
-  S45; +7.9 ps in S35), and the descriptor pins keep +14.9 ps into
-  partition 1.
+- The flat hold from the descriptor pins into the partitions is +17.2 to
+  +23.8 ps at the fast corner (run S56; +9.2 ps at the least in S35).
 - The top's clock balance step can only delay the top's own tree. In run
   P1 a grid with a second M5 set across the east strip gave a tree three
   levels deeper, the top's registers came 41 ps after the partitions', and
   the scan inputs into partition 3 missed setup by 23.4 ps. The grid kept
   (run P2) gives S35's tree depth, but why the tree builder went deeper
-  was not traced, and a later change in the strip could do it again.
+  was not traced, and a later change in the strip could do it again. The
+  release's clock repeaters put the top's registers 17 ps after the
+  partitions' (specification section 15.8), which the step can't undo:
+  the skew across the hierarchy is 67.5 ps against 100 ps (run S56), and
+  the scan path out of partition 3 keeps +12.6 ps.
 - The floorplan script repeats about 24 lines of release 1.4's partition
   script (pin and memory placement procedures), which stays as it is so
   that release 1.4 rebuilds unchanged.

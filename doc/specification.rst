@@ -1807,6 +1807,18 @@ against the limit of 595 ps, and the skew across the hierarchy 42.2 ps
 partition's input register is read by ``check-flat-timing`` for each
 partition, as in section 14.3.
 
+The top's own register tree is built by the tree builder below the trunk.
+In the release layout its first level stands 97 um from the second, with
+one wire each, and the router took one of them round by the strip's east
+edge, which left 61.6 ps of slew at the next buffer against the 60 ps
+limit of ``check-clock-slew`` (run S49). The derivative's top therefore
+puts a repeater halfway on each tree net that carries the clock to a
+single buffer over more than 90 um (two nets), ahead of the balance step.
+The worst tree slew is then 58.7 ps, and the top's registers come 17 ps
+after the partitions' (307.1 against 289.8 ps in the builder's timing),
+which the balance step can't undo; the skew across the hierarchy is
+67.5 ps against 100 ps and the insertion 363.0 ps (run S56).
+
 The bumps stay on the 40 um pitch, which the package sets, in columns and
 rows centred on the die. The bump-site step of section 14.4 writes the
 derivative's sites from its grid into ``signoff/meter_top_1024.bumps.toml``,
@@ -1905,15 +1917,16 @@ reaches the rails only in the ten channel rows between the partitions. The
 strap now stands over the strip's westmost sites, centred three sites in
 from the rows' west end (118.098 um), where it takes a via stack from every
 VDD rail of the strip. The table below gives sign-off's figures of the
-grids; the last column is the layout of the release commit.
+grids; the last column is the layout of the release commit, whose top
+also carries the clock repeaters of section 15.8.
 
 =========================  ===========  ===================  ===================  ===================  ======
 Level                      Release 1.4  Derivative, run S35  Strap by the halo,   Strap over the rows  Share
-                                                             run S44              (run S49)
+                                                             run S44              (run S53b)
 =========================  ===========  ===================  ===================  ===================  ======
-Partition                  0.198%       0.159%               0.159%               not yet measured     0.5%
-Top                        1.079%       1.417%               1.408%               not yet measured     1.5%
-Both levels                1.278%       1.575%               1.567%               not yet measured     2%
+Partition                  0.198%       0.159%               0.159%               0.159%               0.5%
+Top                        1.079%       1.417%               1.408%               1.177%               1.5%
+Both levels                1.278%       1.575%               1.567%               1.336%               2%
 =========================  ===========  ===================  ===================  ===================  ======
 
 With the strap by the halo, the top's worst point moved to a clock leaf
@@ -1923,6 +1936,12 @@ partitions' power (about 20 mW in all), the worst VDD drop was 1.16% with
 the strap by the halo and 0.74% with the strap over the rows, and the
 worst VSS drop 1.01% and 1.06%; the VSS worst point lies between VSS
 straps 4.3 um apart, away from the strip's edge.
+
+With the whole power, the strap over the rows took the top's worst VDD
+drop from 1.408% to 0.98%, and the worst drop is now on VSS, 1.18%
+(8.24 mV) at (121.4, 333.2 um), between two VSS straps of the core's
+pattern. The top keeps 0.32 points of its share, and the estimate above
+(1.26% to 1.30%) holds.
 
 15.11 Overdraw rule
 -------------------

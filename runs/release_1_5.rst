@@ -676,3 +676,205 @@ Run S48: a clean run stopped
 ``make signoff --record`` from a clean checkout of cdd8bb9 ran from 00:29
 to 00:51 (release 1.4's partition had passed) and was stopped once P3 had
 shown the gain, so that the clean run is made of commit e381870 instead.
+
+Run S49: make signoff from a clean checkout of e381870
+======================================================
+
+``make signoff SIGNOFF_FLAGS=--record LAYOUT_THREADS=8`` in a clean clone
+of commit e381870 (00:55 to 02:58, 123 min, exit 2) rebuilt every level,
+revision and the derivative, and all eight sign-off runs ended in SIGNOFF
+PASS::
+
+   SIGNOFF PASS meter_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS meter_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   SIGNOFF PASS meter_partition_a1: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS meter_top_a1: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS meter_partition_1024: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS meter_partition_a2: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS meter_top_a2: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS meter_top_1024: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+``--record`` left release 1.4's rows and the derivative partition's rows
+of ``runs/signoff.csv`` as they were; only the derivative top's rows
+changed. Every own check of A0, A1 and A2 passed, and ``check-rebuilt``
+gave 6 of 6 and 2 of 2. The derivative partition's run is the first whole
+passing run of its release layout, with the bench of run B4 and all six
+planted faults caught (the compile that ran out of memory in S42 passed
+here, with no other run's faults stage beside it). Its figures equal
+S42's: setup +50.0 ps, hold +11.4 ps, 33.70 mW, drop 0.159%, mutants 28 of
+30 and control mutants 19 of 20.
+
+The derivative's top, with the strap over the rows (run L2's layout), gave
+setup +19.3 ps, hold +10.6 ps, 155.17 mW and a drop of 1.243% (8.70 mV, on
+VSS; VDD 0.98%, 6.87 mV), against 1.408% on VDD in S44. The sum of both
+levels' drops is 1.402% against 2%.
+
+Of the derivative's own checks, one failed: the top's clock slew at the
+slow corner, 61.6 ps at ``clkbuf_2_1_0_clk/A`` against 60 ps, in both
+modes (58.9 ps at the fast corner)::
+
+   over clkbuf_2_1_0_clk/A                                             61.6 ps
+   FAIL slew clk         61.6 ps  limit  60.0 ps  2286 pins, 1 over, worst clkbuf_2_1_0_clk/A
+
+The others passed: insertion 342.5 ps and skew 42.8 ps across the
+hierarchy at the slow corner, flat timing +4.3 ps setup (``scan_out[31]``
+through partition 3) and +0.7 ps hold at the fast corner
+(``g_group[0].u_counter.sum_far[61]`` at its scan input), the scan paths,
+idle and partial power, bump sites, Vt mix, channels, spares, gated share,
+the sweep bound and the four-state run. The flat margins of S45 on the
+strap by the halo were +28.2 ps and +12.0 ps.
+
+Runs K1 and K2: the top's clock slew
+====================================
+
+The failing pin is the second level of the top's register tree. The tree
+builder put its first level 97 um from the second with one wire each, and
+the router took one of the two (``clknet_1_1_0_clk``) round by the strip's
+east edge on M6 and M7, about 150 um in all, with a jog to x = 117.4 um at
+the channel at y = 359 um. The builder times such a wire as straight.
+
+K1, the builder's slew target lowered from 60 to 54 ps for the
+derivative's top in the working build, gave a byte-equal tree and the same
+61.6 ps, since the builder's own estimate of that wire was well below 54 ps.
+It was not kept.
+
+K2 puts a repeater of its driver's kind halfway on each tree net that
+carries the clock to a single buffer over more than
+``CLOCK_REPEAT_DISTANCE`` (90 um for the derivative's top; unset for
+release 1.4), ahead of the trunk and the balance step
+(``flow/top/cts.tcl``). It took the two first-level nets::
+
+   Clock repeater 0 on clknet_1_0_0_clk, 97.6 um from clkbuf_1_0_0_clk to clkbuf_2_0_0_clk
+   Clock repeater 1 on clknet_1_1_0_clk, 97.9 um from clkbuf_1_1_0_clk to clkbuf_2_1_0_clk
+   Balance: partitions' registers at 289.8 ps, the top's at 307.1 ps
+   Balance: 0 delay buffers, the top's registers at 307.1 ps against 289.8
+
+The worst clock slew at the top fell to 58.7 ps at the slow corner
+(``clkbuf_3_0__f_clk/A``, a 101 um net with three loads), and a partial
+sign-off run (``--only slack,electrical,clocks``) gave setup +14.1 ps and
+hold +13.1 ps. The top's registers now come 17 ps after the partitions',
+which the balance step can't undo, since it can only delay the top's tree.
+
+Run L3: the layouts of commit 7ac750f
+=====================================
+
+In the working build at LAYOUT_THREADS = 8, ``make views a1 a2 d1024
+d1024-views`` reran release 1.4's top from the tree on (its tree script
+had changed in a branch that it does not take) and the derivative's top
+from the tree on. ``check-rebuilt`` gave 6 of 6 against run S33, and
+``make rebuilt-digests ... REBUILT_RUN=L3`` wrote the derivative's two
+layouts (commit 7ac750f). The picture was drawn again from L3's stream. A
+clean clone of 7ac750f rebuilt every level to the same layouts in 278 s
+(``check-rebuilt`` 6 of 6 and 2 of 2).
+
+Run S51: CI
+===========
+
+``.ci/run`` with ``HOME`` set to a new empty folder, in a clean clone of
+commit e381870 beside the first minutes of S49, passed in 724 s, 12.1
+minutes. The commits after it change the derivative top's tree script, its
+digest table and records; CI was not run again on them.
+
+Run S53: a top run whose partition was not its own
+==================================================
+
+In a clean clone of 7ac750f with its own build folder, ``signoff run
+--record --only ...`` of the derivative's top was given S49's partition
+run through a link. Its ``levels`` check failed (``no run of its own has
+judged this GDS``): the partition's stream, rebuilt in that clone, equals
+S49's but for its dates, and the check ties the run to the stream's bytes.
+Without it the power check took 20.4 mW in all, and the figures it wrote
+were thrown away. The clone's build link was then pointed at S49's build
+folder, where ``make d1024 d1024-views`` rebuilt only the derivative's top
+(tree, route and final stages, 47 s) and ``check-rebuilt`` gave 6 of 6 and
+2 of 2; S53b, S55 and S56 ran there. S49's own top folder was kept aside.
+
+Run S50: release runs of release 1.4
+====================================
+
+In S49's checkout, ``signoff run --release -j 4`` ran on each of release
+1.4's six configurations as soon as make signoff's own run of it had ended
+(01:14 to 03:59), beside S49 and, from 03:01, S52. All six passed, and the
+record check passed in each against ``runs/signoff.csv`` (whose release
+1.4 rows S49 had left unchanged)::
+
+   SIGNOFF PASS meter_partition: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS meter_top: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS meter_partition_a1: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS meter_top_a1: 32 passed; not applicable: antenna, rebuilt
+   SIGNOFF PASS meter_partition_a2: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS meter_top_a2: 32 passed; not applicable: antenna, rebuilt
+
+These runs are of commit e381870. The release commit differs from it only
+in the derivative top's tree script (a branch that release 1.4 does not
+take, whose six layouts stayed equal to run S33's in runs L3 and S53), the
+derivative's digest table and top rows of ``runs/signoff.csv``, and
+records; release 1.4's release runs were not made again on it.
+
+Run S52: the derivative partition's release run
+===============================================
+
+In S49's checkout of e381870, ``signoff run --release -j 3`` of the
+derivative's partition ran from 03:01 to 04:12 (72 min), beside S50's
+release runs and S53b, with the bench of run B4 and the locked bench
+patch, and passed::
+
+   PASS  faults       6 of 6 items passed, 1128 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS meter_partition_1024: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The partition's files are the same at the release commit, whose changes
+touch only the derivative's top and records. The lowest free memory seen
+in S49 to S52, sampled every 30 s, was 3.4 GB, while S49's derivative
+partition run compiled its planted faults beside two other runs.
+
+Run S53b: the derivative top of the release
+===========================================
+
+``signoff run --record -j 3`` of the derivative's top, in the clean clone
+of 7ac750f whose build link stood at S49's build folder, ran from 03:26 to
+04:24 (57 min, beside S52) and passed every check, ``levels`` with S49's
+partition run among them::
+
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 17 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS meter_top_1024: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+Setup +14.1 ps, hold +13.1 ps, 155.21 mW, cell area 1,836.1 um2, wire
+159,792 um, mutants 30 of 30 and control mutants 19 of 20. The drop is
+1.177% (8.24 mV on VSS at (121.4, 333.2 um), between VSS straps 4.3 um
+apart); VDD drops 0.98% (6.87 mV) at the counter bank of group 0. Its rows
+of ``runs/signoff.csv`` were committed as commit 01b34b0, the release
+commit, and the clone was moved to it (only that file changed).
+
+The table below gives the top's drop on the three grids with the whole
+power (runs S44, S49 and S53b).
+
+=========================  =================  =================  ==================
+Figure                     Strap by the halo  Strap over the     Strap over the
+                           (S44)              rows (S49, L2)     rows, repeaters
+                                                                 (S53b, L3)
+=========================  =================  =================  ==================
+Worst drop                 1.408%, VDD        1.243%, VSS        1.177%, VSS
+VDD                        1.408% (9.86 mV)   0.98% (6.87 mV)    0.98% (6.87 mV)
+VSS                        1.22% (8.57 mV)    1.24% (8.70 mV)    1.18% (8.24 mV)
+Sum with the partition     1.567%             1.402%             1.336%
+=========================  =================  =================  ==================
+
+Run S56: the derivative's own checks on the release layout
+==========================================================
+
+``make -k checks-1024`` in the same checkout after S53b passed every check
+(exit 0): insertion 363.0 ps and skew 67.5 ps across the hierarchy at the
+slow corner (arrivals 295.5 to 363.0 ps; 42.8 ps in S49), the top's port
+registers 12.8 ps from their mean, clock slew 58.7 ps at the top
+(``clkbuf_3_0__f_clk/A``) and 53.7 ps in the partition, flat timing
++12.6 ps setup (``scan_out[25]`` through partition 3) and +4.1 ps hold at
+the fast corner, the scan paths through partition 3 +46.6 ps in and
++12.6 ps out, the drop sum 1.336% against 2%, idle power 3.17 and
+15.19 mW, partial power of the top 47.49 mW, ``scan_en`` slew 82.5 ps,
+SLVT 15.4% and 11.2%, spares 1.88% and 1.80%, gated share 97.4% and
+96.6%, the sweep bound, bump sites, channels, scan shift of every chain and
+the four-state run.

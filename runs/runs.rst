@@ -90,6 +90,16 @@ S47    cdd8bb9   CI          make ci          --        --      --      --      
 P3     eaed1fa+  top 1024    sign-off trial   +19.3     0       +10.6   0         --     64,038 (die)  ``release_1_5.rst``
 L2     e381870   top 1024    rebuild          --        --      --      --        --     --            ``release_1_5.rst``
 S48    cdd8bb9   all eight   make signoff     --        --      --      --        --     --            ``release_1_5.rst``
+S49    e381870   all eight   make signoff     +19.3     0       +9.9    0         0      64,038 (die)  ``release_1_5.rst``
+S50    e381870   all six     release          +36.3     0       +9.9    0         0      --            ``release_1_5.rst``
+S51    e381870   CI          make ci          --        --      --      --        --     --            ``release_1_5.rst``
+K1     7ac750f-  top 1024    clock trial      +4.8      0       +10.5   0         --     64,038 (die)  ``release_1_5.rst``
+K2     7ac750f-  top 1024    sign-off trial   +14.1     0       +13.1   0         --     64,038 (die)  ``release_1_5.rst``
+L3     7ac750f   all eight   rebuild          --        --      --      --        --     --            ``release_1_5.rst``
+S52    e381870   part. 1024  release          +50.0     0       +11.4   0         0      12,762 (die)  ``release_1_5.rst``
+S53    7ac750f   top 1024    sign-off, part.  +14.1     0       +13.1   0         --     64,038 (die)  ``release_1_5.rst``
+S53b   7ac750f   top 1024    sign-off         +14.1     0       +13.1   0         0      64,038 (die)  ``release_1_5.rst``
+S56    01b34b0   both 1024   own checks       +12.6     0       +4.1    --        --     --            ``release_1_5.rst``
 =====  ========  ==========  ===============  ========  ======  ======  ========  =====  ============  ==============================
 
 (\*) The top's design area counts the four partitions as macros.
@@ -108,6 +118,11 @@ give sign-off's slack check of the derivative's top on working trees of
 commit 30e642b with each grid (30e642b+), and C1 and L1 ran on the working
 build. P3 gives sign-off's slack check of the strap over the rows on a
 working tree of commit eaed1fa, and L2 rebuilt it as commit e381870.
-S39, S41 and S48 were stopped, S42 and S43 give the worst of sign-off's
+K1 gives the flow's own final timing of the derivative's top with a lower
+slew target for the tree builder, on a working tree before commit
+7ac750f (7ac750f-), and K2 sign-off's slack check of the repeaters that
+7ac750f keeps; S49 gives the worst of sign-off's eight runs, S53b
+sign-off's run of the derivative's top on the release layout, and S56 the
+flat timing of the own check on it. S39, S41 and S48 were stopped, S42 and S43 give the worst of sign-off's
 runs of release 1.4, S44 sign-off's run of the derivative's top and S45
 the flat timing of the own check.

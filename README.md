@@ -18,8 +18,8 @@ revision A2's function in its RTL (specification section 15).
 
 The picture shows the derivative's routed top with its four partitions,
 north to the left and the partition column at the bottom, drawn by `make
-d1024-doc-pictures` from the merged stream of run L1's layout, which the
-clean checkout of run S42 rebuilt byte for byte.
+d1024-doc-pictures` from the merged stream of run L3's layout (commit
+7ac750f), which a clean checkout of that commit rebuilt byte for byte.
 
 ## Targets and results
 
@@ -27,9 +27,9 @@ The table gives the main targets of the specification against every
 configuration of both designs, each row with the run that measured it. The
 clock is 0.769 ns in function throughout. Release 1.4's rows are from run
 S33 (`make signoff --record` in a clean checkout of commit 95baafd); run
-S42, a clean checkout of commit cdd8bb9, gave the same figures. The
-derivative's partition row is from S42 and its top row from runs S44 and
-S45 in the same checkout. Setup is read at the slow corner on extracted
+S49, a clean checkout of commit e381870, gave the same figures. The
+derivative's partition row is from S49 and its top row, the release
+layout, from runs S53b and S56 in S49's build folder. Setup is read at the slow corner on extracted
 parasitics and hold at every corner. Flat timing, insertion and skew are
 own checks, read across the hierarchy at a top and inside a partition at a
 partition. The second die limit of each level is the derivative's outline
@@ -45,41 +45,45 @@ goal. All targets are in the release notes, sections 3 and 4.
 | 1.4 A1 | top | S33 | +43.3 | +9.9 | +33.6, +9.9 | 306.4, 26.2 | 123.06 | 1.080%, 1.278% | 43,104.1 | PASS |
 | 1.4 A2 | partition | S33 | +36.3 | +11.4 | -- | 157.6, 22.2 | 24.43 | 0.198% | 7,808.6 | PASS |
 | 1.4 A2 | top | S33 | +43.3 | +9.9 | +33.4, +9.9 | 306.3, 26.2 | 123.08 | 1.080%, 1.278% | 43,104.1 | PASS |
-| 1.5 derivative | partition | S42 | +50.0 | +11.4 | -- | 164.8, 19.7 | 33.70 | 0.159% | 12,761.6 | FAIL, one planted fault lost to memory (S42) |
-| 1.5 derivative | top | S44, S45 | +35.8 | +12.0 | +28.2, +12.0 | 341.6, 44.4 | 154.98 | 1.408%, 1.567% | 64,038.4 | PARTIAL, every check but levels (S44) |
+| 1.5 derivative | partition | S49 | +50.0 | +11.4 | -- | 164.8, 19.7 | 33.70 | 0.159% | 12,761.6 | PASS |
+| 1.5 derivative | top | S53b, S56 | +14.1 | +13.1 | +12.6, +4.1 | 363.0, 67.5 | 155.21 | 1.177%, 1.336% | 64,038.4 | PASS |
 
 ## Status
 
 Release 1.4 is the released design of 512 meters, at revisions A0, A1 and
 A2. Release 1.5, the derivative of 1,024 meters, is made from commit
-cdd8bb9 and is not signed off.
+01b34b0; both its levels are signed off.
 
 Closed:
 
-- All six configurations of release 1.4 ended in SIGNOFF PASS in run S42,
-  `make signoff --record` in a clean checkout of commit cdd8bb9, with
-  every own check of A0, A1 and A2 passing, and their six final layouts
-  equal to run S33's. Their release runs (run S43) pass for all six.
-- The derivative's top passed every sign-off check but `levels` (run S44)
-  and every own check (run S45), in the same checkout. Its bench with the
-  cases of run B4 passed in whole runs of both levels (S42 and S44).
+- `make signoff --record` in a clean checkout of commit e381870 (run S49)
+  rebuilt every level, revision and the derivative and ended in SIGNOFF
+  PASS for all eight configurations, with every own check of A0, A1, A2
+  and the derivative's partition passing. Release 1.4's six final layouts
+  equal run S33's (`check-rebuilt`), and their release runs (S50) pass.
+- The derivative partition's release run passes (S52), with the bench of
+  run B4, the locked bench patch and all six planted faults caught.
+- The derivative's top of S49 failed one own check, its clock slew
+  (61.6 ps against 60 ps). Commit 7ac750f puts repeaters on the tree's two
+  long first-level nets; its top, rebuilt by make from a clean checkout,
+  ended in SIGNOFF PASS (S53b) and passed every own check (S56).
+- The top's added VDD strap now runs over the east strip's rows: its drop
+  fell from 1.408% (S44) to 1.177% (S53b) against its 1.5% share.
 - `make views` writes the hand-off folders of both derivative levels, and
-  `check-rebuilt` holds their final layouts to release 1.5's table (2 of 2
-  in S42).
+  `check-rebuilt` holds their final layouts to release 1.5's table.
 
 Open:
 
-- The derivative is not signed off. Its partition passed every check of
-  S42 but one planted fault, whose bench compile the kernel killed for
-  memory, and its release run alone (run S46) had passed 24 of its checks
-  when the session ended and stopped it. The top's `levels` check
-  needs a whole passing run of the partition, and the top has no release
-  run.
-- The top's drop is 1.408% (run S44) against its 1.5% share. The VDD strap
-  added beside the partitions does not reach the strip's rows and did not
-  gain (specification section 15.10).
-- `make signoff`'s two lanes ran out of memory once in S42, when two
-  partitions compiled their planted faults' benches at once.
+- No single `make signoff` ran on the release commit: the derivative's
+  top of the release was judged in S49's build folder after the fix, and
+  the release runs of release 1.4 (S50) and of the derivative's partition
+  (S52) are of commit e381870, whose files for them equal the release
+  commit's. CI last ran on e381870 (S51, 12.1 min).
+- The derivative top's release run (S55) is recorded in the release notes.
+- Thin margins of the derivative's top: flat hold +4.1 ps, clock slew
+  58.7 ps against 60 ps, and its registers 17 ps after the partitions'.
+- `make signoff`'s two lanes ran out of memory once in S42; in S49, with
+  release runs beside it, free memory fell to 3.4 GB.
 
 Every open item, miss and known weakness is listed in the release notes,
 sections 5 and 6.
@@ -112,8 +116,8 @@ partition's flow through global placement with the floorplan and scan
 check, the equivalence of that netlist with the RTL and `signoff run
 --early` on all four levels (the partitions placed, the tops on their
 synthesized netlists). The derivative's mutants, and the function runs of
-A1 and A2, run in `make signoff`. `make ci` took 11.0 minutes in a clean
-clone of commit 219092d (run S38).
+A1 and A2, run in `make signoff`. `make ci` took 12.1 minutes in a clean
+clone of commit e381870 (run S51).
 
 ## Repository
 
