@@ -494,19 +494,19 @@ LR-3    the top's drop rose by 0.14 points in         minor     the cause is sta
 
 The records of the derivative's first full pass were read as it landed,
 and the four findings in the table below (rows RP) were worked on before
-its release, three of them fixed.
+its release, all four fixed.
 
 ======  ============================================  ========  ====================================================  ===================================
 Case    Failing case                                  Severity  Fix                                                   Cover
 ======  ============================================  ========  ====================================================  ===================================
-RP-1    the top's drop of 1.417% left 0.08 points     minor     not fixed: the strap added beside the halo lies west  sign-off's IR check of the
-        of its share, beyond the estimate, on the               of the strip's rows and read 1.408%; the margin is    derivative's top (run S44)
-        grid of release 1.4                                     listed and a strap over the rows is the next change
-                                                                (specification section 15.10)
+RP-1    the top's drop of 1.417% left 0.08 points     minor     one more VDD strap on M5 over the east strip's        sign-off's IR check of the
+        of its share, beyond the estimate, on the               westmost rows (specification section 15.10): 1.177%,  derivative's top (runs S44, S49,
+        grid of release 1.4                                     now on VSS; the first placement, by the halo, did     S53b)
+                                                                not gain (1.408%)
 RP-2    the own checks tied the flow's extraction     serious   the final stage records the SHA-256 of its DEF,       planted fault
         to its layout by folder and file date, so a             netlist and parasitics, and each check compares the   ``older_flow_extraction`` (run C1)
         copy without dates failed them                          record with the DEF that it judges
-RP-3    the bench of run B4 had not run in a whole    minor     the clean run of the release ran it at both           runs S42 and S44
+RP-3    the bench of run B4 had not run in a whole    minor     the clean run of the release ran it at both           runs S49, S52, S53b and S55
         sign-off run                                            derivative levels (15 of 15 and 16 of 16)
 RP-4    the README held the release history and       minor     the README holds the design, one picture, one table   the release notes hold every item
         every weakness in 21,600 characters and two             and the status, and the release notes the rest        of the former README

@@ -41,7 +41,7 @@ Release  Change                            Made from          Sign-off        Re
 1.2      1.3 GHz speed grade (0.769 ns)    0447d0e            S28 (622bc47)   S29       runs S26 to S29
 1.3      revision A2, packet mode          643802c            S31 (65ef33e)   S32       runs F8 to S32
 1.4      smaller top outline               f730ae7            S33 (95baafd)   S34       runs T1 to S34
-1.5      derivative of 1,024 meters        01b34b0            S49 (e381870),  S50, S52  runs D1 to S56
+1.5      derivative of 1,024 meters        01b34b0            S49 (e381870),  S50, S52  runs D1 to S57
                                                               S53b (7ac750f)  and S55
 =======  ================================  =================  ==============  ========  =====================
 
@@ -104,7 +104,9 @@ commit 2e8b3eb (run S36), so the mutants were moved to ``make signoff``.
 ``make ci`` then took 11.2 minutes in a clean clone of commit fd3569a (run
 S37) and 11.0 minutes on commit 219092d, with the bench's final cases (run
 S38). It took 11.0 minutes on commit 425882f (run S40), 11.4 minutes on
-commit cdd8bb9 (run S47) and 12.1 minutes on commit e381870 (run S51).
+commit cdd8bb9 (run S47), 12.1 minutes on commit e381870 (run S51) and
+10.8 minutes on commit 4eb4f84, the release commit with its records (run
+S57).
 
 2.3 Release 1.4, the smaller top outline
 ----------------------------------------
@@ -531,7 +533,7 @@ The items below are open at the commits named in section 2.
   check (S56, pass). No single ``make signoff`` ran on the release commit
   itself; release 1.4's release runs (S50) and the derivative partition's
   (S52) are of commit e381870, whose files for those configurations equal
-  the release commit's, and CI last ran on e381870 (S51).
+  the release commit's.
 - The derivative's mutants run in ``make signoff``, not in CI (run S36).
 
 6 Known weaknesses

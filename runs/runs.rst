@@ -100,6 +100,8 @@ S52    e381870   part. 1024  release          +50.0     0       +11.4   0       
 S53    7ac750f   top 1024    sign-off, part.  +14.1     0       +13.1   0         --     64,038 (die)  ``release_1_5.rst``
 S53b   7ac750f   top 1024    sign-off         +14.1     0       +13.1   0         0      64,038 (die)  ``release_1_5.rst``
 S56    01b34b0   both 1024   own checks       +12.6     0       +4.1    --        --     --            ``release_1_5.rst``
+S55    01b34b0   top 1024    release          +14.1     0       +13.1   0         0      64,038 (die)  ``release_1_5.rst``
+S57    4eb4f84   CI          make ci          --        --      --      --        --     --            ``release_1_5.rst``
 =====  ========  ==========  ===============  ========  ======  ======  ========  =====  ============  ==============================
 
 (\*) The top's design area counts the four partitions as macros.

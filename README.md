@@ -61,8 +61,9 @@ Closed:
   PASS for all eight configurations, with every own check of A0, A1, A2
   and the derivative's partition passing. Release 1.4's six final layouts
   equal run S33's (`check-rebuilt`), and their release runs (S50) pass.
-- The derivative partition's release run passes (S52), with the bench of
-  run B4, the locked bench patch and all six planted faults caught.
+- The derivative's release runs pass: its partition (S52), with the bench
+  of run B4, the locked bench patch and all six planted faults caught, and
+  its top on the release commit (S55).
 - The derivative's top of S49 failed one own check, its clock slew
   (61.6 ps against 60 ps). Commit 7ac750f puts repeaters on the tree's two
   long first-level nets; its top, rebuilt by make from a clean checkout,
@@ -78,8 +79,7 @@ Open:
   top of the release was judged in S49's build folder after the fix, and
   the release runs of release 1.4 (S50) and of the derivative's partition
   (S52) are of commit e381870, whose files for them equal the release
-  commit's. CI last ran on e381870 (S51, 12.1 min).
-- The derivative top's release run (S55) is recorded in the release notes.
+  commit's.
 - Thin margins of the derivative's top: flat hold +4.1 ps, clock slew
   58.7 ps against 60 ps, and its registers 17 ps after the partitions'.
 - `make signoff`'s two lanes ran out of memory once in S42; in S49, with
@@ -116,8 +116,8 @@ partition's flow through global placement with the floorplan and scan
 check, the equivalence of that netlist with the RTL and `signoff run
 --early` on all four levels (the partitions placed, the tops on their
 synthesized netlists). The derivative's mutants, and the function runs of
-A1 and A2, run in `make signoff`. `make ci` took 12.1 minutes in a clean
-clone of commit e381870 (run S51).
+A1 and A2, run in `make signoff`. `make ci` took 10.8 minutes in a clean
+clone of commit 4eb4f84, the release commit with its records (run S57).
 
 ## Repository
 
