@@ -115,14 +115,14 @@ east   y 40.380 to 36.684    ``res_valid``, ``res_color``, ``res_meter``, ``res_
 The block has two clocks, which are asynchronous to each other and can come
 from unrelated sources. Their pins and trees are given in the table below.
 
-===========  =============  ==========================  ====================================================
-Clock        Period         Pin                         Tree
-===========  =============  ==========================  ====================================================
-``clk``      769 ps         east edge, M4, y 206.268    trunk from the pin with one tap buffer at the
-                                                        ``clk`` pin of each partition (middle of its east
-                                                        edge), and a tree over the top's own registers
-``reg_clk``  5,000 ps       north edge, M5, x 3.996     north strip only
-===========  =============  ==========================  ====================================================
+===========  ==================  ==========================  ====================================================
+Clock        Period in function  Pin                         Tree
+===========  ==================  ==========================  ====================================================
+``clk``      769 to 2,500 ps     east edge, M4, y 206.268    trunk from the pin with one tap buffer at the
+             (1.3 GHz to                                     ``clk`` pin of each partition (middle of its east
+             400 MHz)                                        edge), and a tree over the top's own registers
+``reg_clk``  5,000 ps            north edge, M5, x 3.996     north strip only
+===========  ==================  ==========================  ====================================================
 
 Release 1.2 closes the block at 769 ps (1.3 GHz), and release 1.1 at 833 ps
 (1.2 GHz). A part of the faster speed grade also runs at 833 ps, with more
@@ -134,6 +134,14 @@ interface document gives (section 4.2): 3,938 in place of 4,267 for 10 Gb/s
 at a ``tick_cycles`` of 16. Scaling a word written for 1.2 GHz by 12/13
 instead gives 3,939 (4,267 x 12/13 = 3,938.8), 0.03% more. Bursts do not
 change.
+
+``clk`` must not be slower than 400 MHz. A ``reg_clk`` reset cuts the
+crossing request. The ``clk`` side can still raise the acknowledge of the
+cut access, and lowers it once it sees the request fall, up to 4 ``clk``
+cycles after the cut (10 ns at 400 MHz). After a ``reg_clk`` reset of the
+minimum length, the register port's synchronizer samples the acknowledge for
+the next request 3 ``reg_clk`` cycles (15 ns) after the cut, and a later
+acknowledge would complete that request.
 
 Both clocks run at 10,000 ps in scan shift. The port budgets of section 4
 count from the mean clock arrival at the port registers. The timing models

@@ -42,7 +42,7 @@ The top level has the ports in the table below. ``g`` is the group, 0 to 3.
 =====================  =====  ========  =========================================================
 Port                   Width  Dir       Meaning
 =====================  =====  ========  =========================================================
-``clk``                1      in        packet clock, 1.3 GHz (0.769 ns) at most
+``clk``                1      in        packet clock, 400 MHz to 1.3 GHz (2.5 to 0.769 ns) in function
 ``rst_n``              1      in        reset of the ``clk`` domain, active low, asynchronous
 ``reg_clk``            1      in        register clock, 200 MHz, asynchronous to ``clk``
 ``reg_rst_n``          1      in        reset of the ``reg_clk`` domain, active low, asynchronous
@@ -123,7 +123,8 @@ every other cycle, and the other result pins are then zero, outside reset
 and initialization. There is no back-pressure.
 
 The descriptor source must leave at least one cycle without a descriptor in
-every 128 consecutive cycles of each group. The refresh guarantee of the
+every 128 consecutive cycles of each group. Cycles of reset and
+initialization (section 5.1) do not count. The refresh guarantee of the
 sweep (specification, section 3.5) rests on that.
 
 The color follows the marking of the specification (section 3.4, and
@@ -207,6 +208,7 @@ The fields behave as follows.
 - CONTROL: ``tick_cycles`` is the length of a tick in ``clk`` cycles
   (reset 16). A written value below 8 is stored as 8 and one above 256 as
   256. The new value already governs the divider in the slot of the write.
+  Other bits read as zero.
 - Rates are counted in 1/256 byte per tick and the tick in ``clk``
   cycles, so the byte rate that a setting meters follows the clock. At
   1.3 GHz the same settings meter 8.3% more bytes a second than at
@@ -285,15 +287,19 @@ at least 8 ``clk`` cycles.
 - No register access starts from edge F + 3 until edge E + 262. An access
   that started earlier may still complete and be acknowledged. A request
   that is high at E + 262 and was not acknowledged is served then. A request
-  that was already acknowledged is not served again (section 6).
+  that was already acknowledged is not served again (section 6). A request
+  captured before E + 262 that falls before its acknowledge is performed
+  after the initialization, without an acknowledge.
 - The ``reg_clk`` domain is not reset.
 
 5.2 Reset of the reg_clk domain
 -------------------------------
 
-``reg_rst_n`` must stay low for at least 4 ``reg_clk`` cycles. From the
-third ``reg_clk`` edge that samples it low until 2 ``reg_clk`` cycles after
-it rises, ``reg_ack`` is low, ``reg_rdata`` is zero and no request is taken.
+``reg_rst_n`` must stay low for at least 4 ``reg_clk`` cycles. Let R be the
+first ``reg_clk`` edge that samples ``reg_rst_n`` low and S the first that
+samples it high again. After every edge from R + 2 to S + 1, ``reg_ack`` is
+low and ``reg_rdata`` is zero, and no request is taken at those edges. Edge
+S + 2 can take one. ``reg_req`` must be low at every edge from R to S + 1.
 An access that the ``clk`` domain has already taken is completed there but
 not acknowledged. One that it has not yet taken is dropped. No new request
 is taken until the ``clk`` domain is idle again. The ``clk`` domain,
@@ -316,7 +322,7 @@ The register port is a four-phase handshake.
 1. The requester sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and then
    raises ``reg_req``. They are captured on the first ``reg_clk`` edge that
    samples ``reg_req`` high while the port is idle, and must be held until
-   then.
+   ``reg_ack`` rises or until the requester lowers ``reg_req``.
 2. Once the access has taken effect, ``reg_ack`` rises, with ``reg_rdata``
    valid for a read (zero for a write).
 3. The requester lowers ``reg_req``. ``reg_ack`` stays high until the first
@@ -327,10 +333,23 @@ The register port is a four-phase handshake.
 One request gives exactly one access and one acknowledge. ``reg_req`` must
 be sampled low on at least one ``reg_clk`` edge between two requests. A
 request that falls before its acknowledge has been given is an abandoned
-access. No acknowledge is given for it. It is performed if the ``clk``
-domain had already taken it and dropped otherwise, so the requester must
-take either outcome. The next request is served only after the ``clk``
-domain is idle again.
+access. No acknowledge is given for it. It is still performed, without an
+acknowledge, once the port has captured it; only a reset of the ``reg_clk``
+domain can drop it (section 5.2). No pin shows whether the port captured
+it, so the requester must take either outcome. The next request is served
+only after the ``clk`` domain is idle again.
+
+Outside resets, ``reg_ack`` rises at most 4 ``reg_clk`` cycles plus 525
+``clk`` cycles after the ``reg_clk`` edge that takes the request: 0.42 us
+with ``clk`` at 1.3 GHz and 1.33 us at 400 MHz, with ``reg_clk`` at
+200 MHz. The longest case is a RATE write to group 3 while free cycles
+come only once in 128 (section 3) and the previous free cycle went to
+configuration. Its two operations then take up to 512 cycles from their
+arrival in the partition, four periods of 128, since configuration takes
+at most one free cycle in two (specification, section 3.2). The crossing
+and the launch take up to 4 ``clk`` cycles, the fan-out 4 to group 3 and
+4 back, and the crossing acknowledge 1, and that acknowledge reaches
+``reg_ack`` in up to 4 ``reg_clk`` cycles.
 
 6.2 Order against packets
 -------------------------
