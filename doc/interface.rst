@@ -333,16 +333,16 @@ The register port is a four-phase handshake.
 One request gives exactly one access and one acknowledge. ``reg_req`` must
 be sampled low on at least one ``reg_clk`` edge between two requests. A
 request that falls before its acknowledge has been given is an abandoned
-access. No acknowledge is given for it. It is still performed, without an
-acknowledge, once the port has captured it; only a reset of the ``reg_clk``
-domain can drop it (section 5.2). No pin shows whether the port captured
-it, so the requester must take either outcome. The next request is served
-only after the ``clk`` domain is idle again.
+access. No acknowledge is given for it. Once the port has captured it, it
+is still performed, and only a reset of the ``reg_clk`` domain can drop it
+(section 5.2). No pin shows whether the port captured it, so the requester
+must take either outcome. The next request is served only after the
+``clk`` domain is idle again.
 
 Outside resets, ``reg_ack`` rises at most 4 ``reg_clk`` cycles plus 525
-``clk`` cycles after the ``reg_clk`` edge that takes the request: 0.42 us
-with ``clk`` at 1.3 GHz and 1.33 us at 400 MHz, with ``reg_clk`` at
-200 MHz. The longest case is a RATE write to group 3 while free cycles
+``clk`` cycles after the ``reg_clk`` edge that takes the request. That is
+0.42 us with ``clk`` at 1.3 GHz and 1.33 us at 400 MHz, with ``reg_clk``
+at 200 MHz. The longest case is a RATE write to group 3 while free cycles
 come only once in 128 (section 3) and the previous free cycle went to
 configuration. Its two operations then take up to 512 cycles from their
 arrival in the partition, four periods of 128, since configuration takes
