@@ -288,8 +288,8 @@ at least 8 ``clk`` cycles.
   that started earlier may still complete and be acknowledged. A request
   that is high at E + 262 and was not acknowledged is served then. A request
   that was already acknowledged is not served again (section 6). A request
-  captured before E + 262 that falls before its acknowledge is performed
-  after the initialization, without an acknowledge.
+  captured from edge F + 3 on that falls before its acknowledge is still
+  performed after the initialization, without an acknowledge.
 - The ``reg_clk`` domain is not reset.
 
 5.2 Reset of the reg_clk domain
