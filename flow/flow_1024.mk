@@ -90,8 +90,8 @@ meter_top_1024_floorplan_ENV    := BAND_SYNTH_AREA=237.2
 meter_top_1024_pdn_ENV          := EAST_STRIP_STRAP=1
 meter_top_1024_global_place_ENV := $(meter_top_global_place_ENV)
 meter_top_1024_detail_place_ENV := $(meter_top_detail_place_ENV)
-meter_top_1024_cts_ENV          := $(filter-out PARTITION_CLOCK_REPORT=%,$(meter_top_cts_ENV)) \
-  PARTITION_CLOCK_REPORT=$(PARTITION_1024)/final/clock.rpt CLOCK_REPEAT_DISTANCE=90
+meter_top_1024_cts_ENV          := $(filter-out PARTITION_CLOCK_REPORT=% CTS_MAX_SLEW=%,$(meter_top_cts_ENV)) \
+  PARTITION_CLOCK_REPORT=$(PARTITION_1024)/final/clock.rpt CTS_MAX_SLEW=50 CTS_BUF_DISTANCE=80
 meter_top_1024_route_ENV        := $(meter_top_route_ENV)
 meter_top_1024_final_ENV        := $(meter_top_final_ENV)
 

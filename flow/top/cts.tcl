@@ -58,54 +58,24 @@ foreach iterm $partition_pins {
   $iterm disconnect
 }
 
+# Where CTS_BUF_DISTANCE (um) is set, no wire of the tree runs farther
+# between two of its cells, and the builder balances the tree with the
+# buffers that this takes. The builder times a long wire as straight and
+# aims its slew limit at the sinks alone, so that a long net of an upper
+# level can come out over the limit at the buffer that it feeds.
+set tree_options {}
+if {[info exists ::env(CTS_BUF_DISTANCE)]} {
+  lappend tree_options -distance_between_buffers $::env(CTS_BUF_DISTANCE)
+}
 clock_tree_synthesis \
   -root_buf                     $::env(CTS_ROOT_BUFFER) \
   -buf_list                     $::env(CTS_BUFFERS) \
   -max_skew                     $::env(CTS_MAX_SKEW) \
   -max_slew                     $::env(CTS_MAX_SLEW) \
   -sink_clustering_size         $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  {*}$tree_options
 
-# Where CLOCK_REPEAT_DISTANCE (um) is set, a net of the built tree that
-# carries the clock to a single buffer over more than that distance gets a
-# repeater of its driver's kind halfway. The builder times such a wire as
-# straight, and the router can take it round: on the derivative's top one
-# of the two 97 um nets from the tree's first level ran 150 um and left
-# 61.6 ps at the slow corner at the next buffer against the 60 ps limit.
-if {[info exists ::env(CLOCK_REPEAT_DISTANCE)]} {
-  set long_nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} { continue }
-    set driver ""
-    set loads  {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } elseif {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    if {$driver eq "" || [llength $loads] != 1} { continue }
-    if {![string match clkbuf_* [[$driver getInst] getName]]} { continue }
-    lassign [pin_centre $driver] x0 y0
-    lassign [pin_centre [lindex $loads 0]] x1 y1
-    if {abs($x1 - $x0) + abs($y1 - $y0) > $::env(CLOCK_REPEAT_DISTANCE)} {
-      lappend long_nets [list [$net getName] $driver [lindex $loads 0] $x0 $y0 $x1 $y1]
-    }
-  }
-  set repeaters 0
-  foreach entry [lsort -index 0 $long_nets] {
-    lassign $entry name driver load x0 y0 x1 y1
-    set net [$load getNet]
-    $load disconnect
-    set out [clock_buffer clkbuf_repeater_$repeaters [[[$driver getInst] getMaster] getName] \
-      [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $net]
-    $load connect $out
-    puts [format "Clock repeater %d on %s, %.1f um from %s to %s" $repeaters $name \
-      [expr {abs($x1 - $x0) + abs($y1 - $y0)}] [[$driver getInst] getName] [[$load getInst] getName]]
-    incr repeaters
-  }
-}
 
 # -----------------------------------------------------------------------------
 # Trunk
