@@ -241,7 +241,7 @@ fault-sweep-from-last:
 # 1.5's own table. Every table is compared, and the check fails if any
 # layout differs. make rebuilt-digests REBUILT_RUN=... writes a table
 # (REBUILT_TABLE, of REBUILT_LAYOUTS) from a run's build folder.
-REBUILT_DIGESTS ?= checks/release_1_4.digests checks/release_1_5.digests
+REBUILT_DIGESTS ?= checks/release_1_4.digests checks/release_1_6.digests
 REBUILT_TABLE   ?= checks/release_1_4.digests
 REBUILT_LAYOUTS ?= meter_partition meter_partition_a1 meter_partition_a2 meter_top meter_top_a1 meter_top_a2
 REBUILT_RUN     ?=

@@ -62,12 +62,12 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # -----------------------------------------------------------------------------
 # Planted faults
 # -----------------------------------------------------------------------------
-# check-rebuilt holds the derivative's final layouts to release 1.5's table:
+# check-rebuilt holds the derivative's final layouts to release 1.6's table:
 # a cell moved in the top's stream must fail it.
 [[fault]]
 name    = "changed_top_1024"
 build   = "${PYTHON_EXE:-python3} tests/faults/moved_cell.py build/meter_top_1024/final/final.gds build/meter_top_1024/final/final.gds"
-command = "make check-rebuilt REBUILT_DIGESTS=checks/release_1_5.digests"
+command = "make check-rebuilt REBUILT_DIGESTS=checks/release_1_6.digests"
 says    = "FAIL meter_top_1024"
 needs   = ["build/meter_partition_1024/final/final.def", "build/meter_partition_1024/final/final.gds",
            "build/meter_top_1024/final/final.def", "build/meter_top_1024/final/final.gds"]
