@@ -72,19 +72,19 @@ meter_top,timed_endpoints,10654
 meter_top,wire_length_um,132389
 meter_top_1024,bench_latency_cycles,9
 meter_top_1024,bench_mpps,1290
-meter_top_1024,cell_area_um2,1836.13
+meter_top_1024,cell_area_um2,1789.65
 meter_top_1024,core_area_um2,62715.5
 meter_top_1024,die_area_um2,64038.4
 meter_top_1024,excepted_endpoints,596
 meter_top_1024,exceptions,10
-meter_top_1024,hold_slack_ns,0.013134
+meter_top_1024,hold_slack_ns,0.013173
 meter_top_1024,max_delays_ns,15.769
 meter_top_1024,period_ns,0.769
-meter_top_1024,power_mw,155.208
-meter_top_1024,setup_slack_ns,0.014082
+meter_top_1024,power_mw,155.017
+meter_top_1024,setup_slack_ns,0.025848
 meter_top_1024,synth_cells,6659
 meter_top_1024,timed_endpoints,10656
-meter_top_1024,wire_length_um,159792
+meter_top_1024,wire_length_um,158901
 meter_top_a1,bench_latency_cycles,9
 meter_top_a1,bench_mpps,1290
 meter_top_a1,cell_area_um2,1825.49
