@@ -414,7 +414,7 @@ or A2 takes the partition's netlist of that revision with it.
 8 Derivative of 1,024 meters
 ============================
 
-The derivative of release 1.5 (specification, section 15) holds 1,024
+The derivative of releases 1.5 and 1.6 (specification, section 15) holds 1,024
 meters in each partition. It is a tape-out of its own, not a revision of
 release 1.4. It carries revision A2's function and takes no metal patch,
 so it is delivered at one revision, named ``d1024`` in its hand-off
@@ -426,10 +426,10 @@ holds for the derivative as written.
 
 The figures come from run S35, in which commit 2e8b3eb was built from a
 clean checkout (``make d1024 d1024-views equiv-d1024``), signed off at
-both levels and checked with ``make checks-1024``, except where runs S49
-to S56 of the release (commit 01b34b0) are named. The release's top
-carries one more supply strap and two clock repeaters and was laid out
-again, and its partition is S35's. Outlines, placements and pins are read from the final DEF of
+both levels and checked with ``make checks-1024``, except where runs S59
+to S62 of release 1.6 (commit b963dda) are named. Release 1.6's top
+carries one more supply strap and a register tree built anew and was laid
+out again, and its partition is S35's. Outlines, placements and pins are read from the final DEF of
 each level and the partition's abstract, and are the same in both. The open items of section 9 hold for the derivative as well.
 
 8.1 Design
@@ -541,38 +541,36 @@ structure, one tap buffer at the ``clk`` pin of each partition, and reaches
 179.5 um north and 176.9 um south to the partitions' clock pins
 (specification, section 15.8). ``reg_clk`` stays in the north strip.
 
-The table below gives the clock figures at the slow corner and 769 ps,
-the partition's from run S35 and the top's from runs S53b and S56 of the
-release, whose top was laid out again. As in section 3.2, the insertion, skew and port register
-figures are those of ``check-insertion``, and the latency and the
-clock-pin slew those of sign-off. The clock-path slew is that of
-``check-clock-slew``.
+The table below gives the clock figures at the slow corner and 769 ps
+from runs S59 to S62 of release 1.6, all read on sign-off's extraction.
+As in section 3.2, the insertion, skew and port register figures are those
+of ``check-insertion``, and the latency and the clock-pin slew those of
+sign-off. The clock-path slew is that of ``check-clock-slew``.
 
 ================================  ==============  ==========  ====================
 Figure                            Limit           Partition   Top
 ================================  ==============  ==========  ====================
-Insertion, clock pin to any sink  350 and 595 ps  164.8 ps    363.0 ps
-Mean latency of the registers                     140.0 ps    325.9 ps
-Skew                              80 and 100 ps   19.7 ps     67.5 ps
-Port registers from the mean      30 ps           9.1 ps      12.8 ps
-Clock-path slew, every tree pin   60 ps           53.7 ps     58.7 ps
-Clock-pin slew, typical corner    60 ps           31.9 ps     27.7 ps
+Insertion, clock pin to any sink  350 and 595 ps  165.2 ps    331.3 ps
+Mean latency of the registers                     140.0 ps    298.5 ps
+Skew                              80 and 100 ps   20.2 ps     33.8 ps
+Port registers from the mean      30 ps           9.1 ps      10.3 ps
+Clock-path slew, every tree pin   60 ps           53.7 ps     55.7 ps
+Clock-pin slew, typical corner    60 ps           31.9 ps     25.6 ps
 ================================  ==============  ==========  ====================
 
 The top's figures count over the whole design timed flat, as in section
-3.2. Its skew across the hierarchy spans arrivals of 295.5 to 363.0 ps,
-against 26.2 ps of skew in release 1.4: the top's registers come about
-17 ps after the partitions' because of the repeaters on its tree's first level
-(specification, section 15.8). The clock gating of section 3.2
-holds for both levels.
+3.2. Its skew across the hierarchy spans arrivals of 297.5 to 331.3 ps,
+against 26.2 ps of skew in release 1.4. The top's register tree is built
+with a bound of 80 um between two of its cells (specification, section
+15.8). The clock gating of section 3.2 holds for both levels.
 
 The derivative keeps release 1.4's constraints, so the port budgets of
 section 4 hold at the top's pins and the partition's budgets remain those
 of the specification, section 9. The wire to the farthest scan pins of
 ``u_partition3`` asks up to 2 ps beyond the partition's scan budget,
 which is left to the flat path (specification, section 15.9).
-``check-flat-timing`` timed that path in run S56 with +46.6 ps into and
-+12.6 ps out of the partition in function at the slow corner.
+``check-flat-timing`` timed that path in run S62 with +64.3 ps into and
++6.6 ps out of the partition in function at the slow corner.
 
 8.4 Supply
 ----------
@@ -607,13 +605,13 @@ Partition  M6     0.576 um  5.4 um         horizontal   21 VSS from y 2.042, 20 
 
 The shares of section 5.3, 0.5% in the partition and 1.5% at the top,
 hold. Sign-off measured a static drop of 0.159% in the partition (runs S35
-and S49). The top's static drop of the release (run S53b) is 1.177%,
-8.24 mV on VSS at (121.4, 333.2 um) in the east strip, and ``check-ir``
-summed the two to 1.336% against 2% (run S56). As for release 1.4, the figures rest on the specification's
+and S49). The top's static drop of release 1.6 (run S61) is 0.981%,
+6.87 mV on VDD at the counter bank of group 0 (127.7, 458.1 um), and
+``check-ir`` summed the two to 1.139% against 2% (run S62). As for release 1.4, the figures rest on the specification's
 power for each memory macro, so they are estimates.
 
 The table below gives the power at the typical corner and 769 ps, the
-partition's from run S35 and the top's from runs S53b and S56. Full load
+partition's from run S35 and the top's from runs S61 and S62. Full load
 is sign-off's figure for the bench's workload, with the specification's
 fixed macro figures, 22.0 mW a partition and 4.0 mW for
 the top's counter banks. Partial load and idle are the project's own
@@ -623,9 +621,9 @@ figures include its four partitions.
 ==================  ==============  ==============
 Load                Partition       Top
 ==================  ==============  ==============
-Full                33.70 mW        155.21 mW
-Partial             8.63 mW         47.49 mW
-Idle                3.17 mW         15.19 mW
+Full                33.70 mW        155.02 mW
+Partial             8.63 mW         47.30 mW
+Idle                3.17 mW         15.04 mW
 ==================  ==============  ==============
 
 Full load stays within the budgets of the specification, section 15.10.

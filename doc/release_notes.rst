@@ -16,7 +16,8 @@ partitions and a top level. Release 1.4 is the released design. It holds
 A1 adds an overdraw rule and FCS removal and A2 packet-mode metering (a
 fixed cost of 64 a frame), each by a metal-only patch on the revision
 before. Release 1.5 adds a derivative of 1,024 meters a partition with
-revision A2's function in its RTL. The derivative is signed off at both
+revision A2's function in its RTL, and release 1.6 builds the register
+tree of the derivative's top anew. The derivative is signed off at both
 levels and is not yet released. The function and floorplan are defined in
 the specification, ports and registers in the interface document, and
 every run named below has its record in ``runs/``.
@@ -43,6 +44,8 @@ Release  Change                            Made from          Sign-off        Re
 1.4      smaller top outline               f730ae7            S33 (95baafd)   S34       runs T1 to S34
 1.5      derivative of 1,024 meters        01b34b0            S49 (e381870),  S50, S52  runs D1 to S57
                                                               S53b (7ac750f)  and S55
+1.6      derivative top's register tree    b963dda            S59 (bc3b4e3),  S63       runs S58 to S63
+                                                              S61 (3e06dcb)
 =======  ================================  =================  ==============  ========  =====================
 
 In the release runs of releases 1.0 to 1.3 the top of A1 ended in SIGNOFF
@@ -51,7 +54,35 @@ A2, since sign-off measured no movement of their cells then. Those tops
 were not signed off. Release 1.4 is the first release in which every
 configuration ends in SIGNOFF PASS.
 
-2.2 Release 1.5, the derivative of 1,024 meters
+2.2 Release 1.6, the derivative top's register tree
+---------------------------------------------------
+
+Release 1.6 changes only the derivative's top, whose register tree is
+built anew. In release 1.5 one pin of that tree, ``clkbuf_3_0__f_clk/A``,
+reached 63.4 ps at the slow corner on sign-off's extraction against the
+SDC's clock path limit of 60 ps, in both modes (run S58). The project's
+clock slew check had read the flow's extraction there and passed it at
+58.7 ps, and sign-off's electrical check holds clock pins to the
+Liberty's limit alone. The pin is the far end of a 101 um net of the tree's
+second level, which the repeater rule of release 1.5 (single loads only)
+left alone.
+
+The tree builder is now given a bound of 80 um between two cells of the
+top's tree and an aim of 50 ps at the sinks, and the repeater rule is
+gone (specification section 15.8). Of six trial builds, four were judged
+by sign-off's timing and clock checks (runs W1 to W6, record of runs S58
+to S63). The derivative's own clock checks now read sign-off's extraction
+at both levels, as release 1.4's do. The partition, release 1.4 and the derivative's RTL, constraints and
+limits are unchanged.
+
+Release 1.6 is made from commit b963dda. The partition's whole sign-off
+run (S59) and the top's (S61, with ``--record``) ran in one build folder,
+on commits whose files for each level equal the release commit's, and
+both ended in SIGNOFF PASS. Every own check of the derivative passed
+(run S62), a clean clone rebuilt both layouts byte for byte (run L4), and
+the top's release run (S63) passed. The figures are given in section 4.
+
+2.3 Release 1.5, the derivative of 1,024 meters
 -----------------------------------------------
 
 Release 1.5 adds a derivative for line cards that meter more subscribers
@@ -108,7 +139,7 @@ commit cdd8bb9 (run S47), 12.1 minutes on commit e381870 (run S51) and
 10.8 minutes on commit 4eb4f84, the release commit with its records (run
 S57).
 
-2.3 Release 1.4, the smaller top outline
+2.4 Release 1.4, the smaller top outline
 ----------------------------------------
 
 Release 1.4 lays the top level out again in a smaller outline around
@@ -150,7 +181,7 @@ counterclockwise, north to the left and the partitions along the west edge
 at the bottom. The placed partition is in
 ``doc/meter_partition_placed.png``.
 
-2.4 Releases 1.0 to 1.3
+2.5 Releases 1.0 to 1.3
 -----------------------
 
 Release 1.3 is made from commit 643802c and rebuilds from it, and its
@@ -516,6 +547,39 @@ Static drop, top and both levels                       1.417%, 1.575%          1
 Mutants, control mutants                               30 of 30, 19 of 20      30 of 30, 19 of 20      30 of 30, 19 of 20
 =====================================================  ======================  ======================  ======================
 
+Release 1.6 is made from commit b963dda, whose top has the new register
+tree and was laid out again from the tree stage on. The partition is
+release 1.5's (run S59). The table below gives the top's figures of
+release 1.6 (runs S61 and S62) beside release 1.5's. From release 1.6 on,
+the own clock checks read sign-off's extraction, so the release 1.5
+column gives the clock-path slew both ways; on it the partition's
+insertion and skew read 165.2 and 20.2 ps, and its clock-path slew stays
+53.7 ps.
+
+=====================================================  ============================  ======================
+Target                                                 Top 1.5 (S53b, S56, S58)      Top 1.6 (S61, S62)
+=====================================================  ============================  ======================
+Setup, func, SS, extracted                             +14.1 ps                      +25.8 ps
+Hold, every corner                                     +13.1 ps                      +13.2 ps
+Flat timing, setup and hold (own check)                +12.6, +4.1 ps                +6.6, +12.5 ps
+Flat hold, descriptor pins into partitions 0 to 3      +17.2, +18.9, +23.8,          +18.0, +14.8, +18.3,
+                                                       +21.8 ps                      +16.7 ps
+Flat setup of the scan paths through partition 3       in +46.6, out +12.6 ps        in +64.3, out +6.6 ps
+Insertion and skew across the hierarchy (own check)    363.0, 67.5 ps                331.3, 33.8 ps
+Clock-path slew, every tree pin (own check)            58.7 ps (flow's extraction),  55.7 ps (sign-off's)
+                                                       63.4 ps (sign-off's)
+Mean latency, port registers from the mean             325.9 ps, 12.8 ps             298.5 ps, 10.3 ps
+Full-load power                                        155.21 mW                     155.02 mW
+Idle power, partial load (own check)                   15.19 mW, 47.49 mW            15.04 mW, 47.30 mW
+Static drop, top and both levels                       1.177%, 1.336%                0.981%, 1.139%
+Mutants, control mutants                               30 of 30, 19 of 20            30 of 30, 19 of 20
+=====================================================  ============================  ======================
+
+The thinnest margin of release 1.6 is the flat setup of the scan path out
+of partition 3 in function (+6.6 ps at ``scan_out[27]``), whose chain of
+buffers the top's repair sized differently in this layout (eight BUFx3
+cells, against six BUFx6f in trial W3). Sign-off's own top-only timing of that port gives +50.5 ps.
+
 5 Open items
 ============
 
@@ -524,16 +588,16 @@ The items below are open at the commits named in section 2.
 - The plan splits the byte counters' forwarded add. Synthesized for
   0.769 ns it kept +27.6 ps in release 1.3 and keeps more in the smaller
   top, so it was not split (specification section 12.2).
-- ``make signoff --record`` in a clean checkout (run S49, commit e381870)
-  gave SIGNOFF PASS for all eight configurations, but one own check of the
-  derivative failed there: the top's clock slew, 61.6 ps against 60 ps.
-  The fix (commit 7ac750f) changed only the derivative's top, which was
-  rebuilt by make in S49's build folder from a clean checkout of 7ac750f
-  and judged by a whole sign-off run (S53b, SIGNOFF PASS) and every own
-  check (S56, pass). No single ``make signoff`` ran on the release commit
-  itself; release 1.4's release runs (S50) and the derivative partition's
-  (S52) are of commit e381870, whose files for those configurations equal
-  the release commit's.
+- No single ``make signoff`` ran on release 1.6's commit. Its two
+  derivative levels were judged by whole sign-off runs in one build folder
+  (S59 on commit bc3b4e3, S61 on 3e06dcb), whose files for each level equal
+  the release commit's, and release 1.4's six layouts, rebuilt there,
+  equal run S33's (run L4). The last whole runs of release 1.4 are S49 and
+  S50, on commit e381870. In release 1.5 likewise, ``make signoff
+  --record`` in a clean checkout (run S49) gave SIGNOFF PASS for all eight
+  configurations but failed one own check of the derivative's top, which
+  was then rebuilt by make in S49's build folder and judged by a whole
+  run (S53b) and every own check (S56).
 - The derivative's mutants run in ``make signoff``, not in CI (run S36).
 
 6 Known weaknesses
@@ -596,6 +660,13 @@ The items below are open at the commits named in section 2.
 6.3 Checks and flow
 -------------------
 
+- The own clock checks of revisions A1 and A2 read the flow's extraction
+  of their layouts, where A0's and the derivative's read sign-off's. On
+  release 1.5's derivative top the flow's extraction gave 58.7 ps at the
+  pin where sign-off's gave 63.4 ps (run S58). A1 and A2 keep A0's trees,
+  which read 53.5 ps in the partition and 53.4 ps at the top on sign-off's
+  extraction (run S33), and 53.1 to 53.4 ps in A1 and A2 on the flow's.
+  Their clock slew on sign-off's extraction was not measured.
 - The equivalence checker proves the partition from a reset with its
   control rule off, since copies of one clock gate may power up apart, and
   A1's and A2's netlists keep two cover-flag registers that the patched RTL
@@ -618,11 +689,19 @@ The items below are open at the commits named in section 2.
 6.4 Derivative
 --------------
 
-- The top's drop of the release is 1.177% on VSS (run S53b), 0.32 points
-  within its 1.5% share, after the added VDD strap was moved over the east
-  strip's rows (1.408% on VDD in run S44 with the strap by the halo, which
-  did not gain). It rests on typical-only memory views and the
-  specification's macro power. A die of 136 um would take a fourth bump
+- Release 1.5's top misses the SDC's clock path limit at one pin on
+  sign-off's extraction, in the items ``slew/func/SS`` and
+  ``slew/shift/SS`` of ``meter_top_1024:electrical`` as an outside check
+  of that limit names them: ``clkbuf_3_0__f_clk/A`` at 63.41 ps against
+  0.06 ns (run S58). Sign-off's own electrical check passes it, since it
+  holds clock pins to the Liberty's limit. Release 1.6's top meets the
+  limit with 55.7 ps (run S62).
+- The top's drop of release 1.6 is 0.981% on VDD (run S61), 0.52 points
+  within its 1.5% share. Release 1.5's, on the same grid with the added
+  VDD strap over the east strip's rows, was 1.177% on VSS (run S53b), and
+  1.408% on VDD in run S44 with the strap by the halo, which did not gain.
+  It rests on typical-only memory views and the specification's macro
+  power. A die of 136 um would take a fourth bump
   column.
 - The drop figures of runs P1 and P2 came from sign-off runs without the
   partitions' power, at about 20 mW in all, and so could not judge the grids.
@@ -636,30 +715,32 @@ The items below are open at the commits named in section 2.
   derivative partition's planted faults compiled their benches at once, so
   one compile ran out of memory. Running the lanes in turn avoids it. In
   run S49, with S50's release runs beside it, free memory fell to 3.4 GB.
-- The first release layout of the top (run S49) kept only +0.7 ps of flat
-  hold at the fast corner, at a scan input of the counter of group 0, and
-  +4.3 ps of flat setup; the released one keeps +4.1 ps and +12.6 ps (run
-  S56), against +10.6 to +13.1 ps of hold in sign-off's top-only timing.
-  The flow's hold margin is not set from the flat figure.
-- The top's worst clock slew is 58.7 ps against 60 ps (run S56), on a
-  101 um tree net with three loads, which the repeater rule (single loads
-  beyond 90 um) leaves alone. The tree builder times its wires as
-  straight, and the router can take a clock wire round, as in run S49.
+- The first release layout of release 1.5's top (run S49) kept only
+  +0.7 ps of flat hold at the fast corner; release 1.6's keeps +12.5 ps
+  of flat hold and +6.6 ps of flat setup (run S62), the latter at the scan
+  path out of partition 3, against +13.2 ps of hold and +50.5 ps at that
+  port in sign-off's top-only timing. The flow's margins are not set from
+  the flat figures.
+- The top's worst clock slew is 55.7 ps against 60 ps on sign-off's
+  extraction (run S62), at a clock gate among the sinks. The tree builder
+  aims at 50 ps, and its sinks reach up to 55.7 ps on sign-off's
+  extraction (57.8 ps at an aim of 60 ps in trial W3), so the aim was set
+  from these two trials, not derived.
 - The bench runs summed 35 to 43 s in five sign-off runs of B1 to B3,
   against the design's 40 s, mostly because of the doubled sweep window,
   and sign-off noted it once. On the final bench of run B4 they summed 36.2 and 39.2 s.
-- The flat hold from the descriptor pins into the partitions is +17.2 to
-  +23.8 ps at the fast corner (run S56; +9.2 ps at the least in S35).
+- The flat hold from the descriptor pins into the partitions is +14.8 to
+  +18.3 ps at the fast corner (run S62; +9.2 ps at the least in S35).
 - The top's clock balance step can only delay the top's own tree. In run
   P1 a grid with a second M5 set across the east strip gave a tree three
   levels deeper, the top's registers came 41 ps after the partitions', and
   the scan inputs into partition 3 missed setup by 23.4 ps. The grid kept
   (run P2) gives S35's tree depth, but why the tree builder went deeper
-  was not traced, and a later change in the strip could do it again. The
-  release's clock repeaters put the top's registers 17 ps after the
-  partitions' (specification section 15.8), which the step can't undo:
-  the skew across the hierarchy is 67.5 ps against 100 ps (run S56), and
-  the scan path out of partition 3 keeps +12.6 ps.
+  was not traced, and a later change in the strip could do it again. In
+  trial W5 a bound of 60 um between the tree's cells put the top's
+  registers 62 ps after the partitions'. Release 1.6's tree puts them
+  3.3 ps after, in the builder's timing, with one delay buffer of the
+  step; the skew across the hierarchy is 33.8 ps against 100 ps (run S62).
 - The floorplan script repeats about 24 lines of release 1.4's partition
   script (pin and memory placement procedures), which stays as it is so
   that release 1.4 rebuilds unchanged.

@@ -1808,16 +1808,20 @@ partition's input register is read by ``check-flat-timing`` for each
 partition, as in section 14.3.
 
 The top's own register tree is built by the tree builder below the trunk.
-In the release layout its first level stands 97 um from the second, with
-one wire each, and the router took one of them round by the strip's east
-edge, which left 61.6 ps of slew at the next buffer against the 60 ps
-limit of ``check-clock-slew`` (run S49). The derivative's top therefore
-puts a repeater halfway on each tree net that carries the clock to a
-single buffer over more than 90 um (two nets), ahead of the balance step.
-The worst tree slew is then 58.7 ps, and the top's registers come 17 ps
-after the partitions' (307.1 against 289.8 ps in the builder's timing),
-which the balance step can't undo; the skew across the hierarchy is
-67.5 ps against 100 ps and the insertion 363.0 ps (run S56).
+The builder is given a bound of 80 um on the wire between two cells of
+the tree and aims at 50 ps of slew at its sinks, against no bound and
+60 ps in release 1.4's top. The farthest load of any net of the tree
+stands 80.5 um from its driver by cell origins. The builder times a long
+wire as straight and aims at the sinks alone. Without the bound, a 101 um
+net of the tree's second level left 63.4 ps at the buffer at its far end
+on sign-off's extraction (run S58), against the 60 ps limit of
+``check-clock-slew``. With the bound and a 60 ps aim, clock gates among
+the sinks reached 57.8 ps (run W3). With the 50 ps aim the worst
+clock-path slew is 55.7 ps, at a clock gate (run S62). The top's
+registers come 3.3 ps after the partitions' in the builder's timing
+(293.3 against 290.0 ps) with one delay buffer of the balance step. The
+skew across the hierarchy is 33.8 ps against 100 ps and the insertion
+331.3 ps (run S62).
 
 The bumps stay on the 40 um pitch, which the package sets, in columns and
 rows centred on the die. The bump-site step of section 14.4 writes the
@@ -1917,8 +1921,8 @@ reaches the rails only in the ten channel rows between the partitions. The
 strap now stands over the strip's westmost sites, centred three sites in
 from the rows' west end (118.098 um), where it takes a via stack from every
 VDD rail of the strip. The table below gives sign-off's figures of the
-grids; the last column is the layout of the release commit, whose top
-also carries the clock repeaters of section 15.8.
+grids; the last column is release 1.5's layout, whose top carried clock
+repeaters in place of the tree of section 15.8.
 
 =========================  ===========  ===================  ===================  ===================  ======
 Level                      Release 1.4  Derivative, run S35  Strap by the halo,   Strap over the rows  Share
@@ -1942,6 +1946,11 @@ drop from 1.408% to 0.98%, and the worst drop is now on VSS, 1.18%
 (8.24 mV) at (121.4, 333.2 um), between two VSS straps of the core's
 pattern. The top keeps 0.32 points of its share, and the estimate above
 (1.26% to 1.30%) holds.
+
+Release 1.6's top, the same grid with the tree of section 15.8 and the
+placement that it leaves, gives 0.981% (6.87 mV) on VDD at the counter
+bank of group 0 and 0.866% on VSS (run S61), and 1.139% for both levels
+(run S62).
 
 15.11 Overdraw rule
 -------------------

@@ -102,6 +102,17 @@ S53b   7ac750f   top 1024    sign-off         +14.1     0       +13.1   0       
 S56    01b34b0   both 1024   own checks       +12.6     0       +4.1    --        --     --            ``release_1_5.rst``
 S55    01b34b0   top 1024    release          +14.1     0       +13.1   0         0      64,038 (die)  ``release_1_5.rst``
 S57    4eb4f84   CI          make ci          --        --      --      --        --     --            ``release_1_5.rst``
+S58    bc3b4e3   top 1024    sign-off, part.  +14.1     0       +13.1   --        --     64,038 (die)  ``release_1_6.rst``
+W1     d2dce8a-  top 1024    sign-off trial   +37.2     0       +11.2   --        --     64,038 (die)  ``release_1_6.rst``
+W2     d2dce8a-  top 1024    sign-off trial   +35.9     0       +9.5    --        --     64,038 (die)  ``release_1_6.rst``
+W3     d2dce8a-  top 1024    sign-off trial   +34.7     0       +12.4   --        --     64,038 (die)  ``release_1_6.rst``
+W6     d2dce8a-  top 1024    sign-off trial   +25.8     0       +13.2   --        --     64,038 (die)  ``release_1_6.rst``
+S59    bc3b4e3   part. 1024  sign-off         +50.0     0       +11.4   0         0      12,762 (die)  ``release_1_6.rst``
+L4     d2dce8a   all eight   rebuild          --        --      --      --        --     --            ``release_1_6.rst``
+S60    d2dce8a   CI          make ci          --        --      --      --        --     --            ``release_1_6.rst``
+S61    3e06dcb   top 1024    sign-off         +25.8     0       +13.2   0         0      64,038 (die)  ``release_1_6.rst``
+S62    3e06dcb   both 1024   own checks       +6.6      0       +12.5   --        --     --            ``release_1_6.rst``
+S63    b963dda   top 1024    release          +25.8     0       +13.2   0         0      64,038 (die)  ``release_1_6.rst``
 =====  ========  ==========  ===============  ========  ======  ======  ========  =====  ============  ==============================
 
 (\*) The top's design area counts the four partitions as macros.
@@ -125,6 +136,10 @@ slew target for the tree builder, on a working tree before commit
 7ac750f (7ac750f-), and K2 sign-off's slack check of the repeaters that
 7ac750f keeps; S49 gives the worst of sign-off's eight runs, S53b
 sign-off's run of the derivative's top on the release layout, and S56 the
-flat timing of the own check on it. S39, S41 and S48 were stopped, S42 and S43 give the worst of sign-off's
+flat timing of the own check on it. S58 gives sign-off's slack check of
+the release 1.5 top, W1 to W6 the same check of trial trees of the
+derivative's top on working trees before commit d2dce8a (d2dce8a-), S61
+sign-off's run of the new top and S62 the flat timing of the own check on
+it. S39, S41 and S48 were stopped, S42 and S43 give the worst of sign-off's
 runs of release 1.4, S44 sign-off's run of the derivative's top and S45
 the flat timing of the own check.

@@ -10,16 +10,17 @@ register port on a 200 MHz register clock, the configuration fan-out, the
 reset synchronizers and four byte counter units. Release 1.4 is the
 released design at revisions A0, A1 and A2. A1 adds an overdraw rule and
 FCS removal and A2 packet-mode metering (a fixed cost of 64 a frame), each
-by a metal-only patch on the revision before. The derivative of release 1.5
-is a new tape-out with 1,024 meters a partition in twice the memories and
-revision A2's function in its RTL (specification section 15).
+by a metal-only patch on the revision before. The derivative, released as
+1.5 and again as 1.6 with its top's register tree built anew, is a new
+tape-out with 1,024 meters a partition in twice the memories and revision
+A2's function in its RTL (specification section 15).
 
 ![Routed top of the derivative](doc/meter_top_1024_routed.png)
 
 The picture shows the derivative's routed top with its four partitions,
 north to the left and the partition column at the bottom, drawn by `make
-d1024-doc-pictures` from the merged stream of run L3's layout (commit
-7ac750f), which a clean checkout of that commit rebuilt byte for byte.
+d1024-doc-pictures` from the merged stream of run L4's layout (commit
+d2dce8a), which a clean checkout of that commit rebuilt byte for byte.
 
 ## Targets and results
 
@@ -28,8 +29,9 @@ configuration of both designs, each row with the run that measured it. The
 clock is 0.769 ns in function throughout. Release 1.4's rows are from run
 S33 (`make signoff --record` in a clean checkout of commit 95baafd); run
 S49, a clean checkout of commit e381870, gave the same figures. The
-derivative's partition row is from S49 and its top row, the release
-layout, from runs S53b and S56 in S49's build folder. Setup is read at the slow corner on extracted
+derivative's rows are release 1.6's, from the whole sign-off runs S59
+(partition) and S61 (top) and the own checks of run S62, all in one build
+folder; the partition's sign-off figures equal S49's. Setup is read at the slow corner on extracted
 parasitics and hold at every corner. Flat timing, insertion and skew are
 own checks, read across the hierarchy at a top and inside a partition at a
 partition. The second die limit of each level is the derivative's outline
@@ -45,43 +47,47 @@ goal. All targets are in the release notes, sections 3 and 4.
 | 1.4 A1 | top | S33 | +43.3 | +9.9 | +33.6, +9.9 | 306.4, 26.2 | 123.06 | 1.080%, 1.278% | 43,104.1 | PASS |
 | 1.4 A2 | partition | S33 | +36.3 | +11.4 | -- | 157.6, 22.2 | 24.43 | 0.198% | 7,808.6 | PASS |
 | 1.4 A2 | top | S33 | +43.3 | +9.9 | +33.4, +9.9 | 306.3, 26.2 | 123.08 | 1.080%, 1.278% | 43,104.1 | PASS |
-| 1.5 derivative | partition | S49 | +50.0 | +11.4 | -- | 164.8, 19.7 | 33.70 | 0.159% | 12,761.6 | PASS |
-| 1.5 derivative | top | S53b, S56 | +14.1 | +13.1 | +12.6, +4.1 | 363.0, 67.5 | 155.21 | 1.177%, 1.336% | 64,038.4 | PASS |
+| 1.6 derivative | partition | S59, S62 | +50.0 | +11.4 | -- | 165.2, 20.2 | 33.70 | 0.159% | 12,761.6 | PASS |
+| 1.6 derivative | top | S61, S62 | +25.8 | +13.2 | +6.6, +12.5 | 331.3, 33.8 | 155.02 | 0.981%, 1.139% | 64,038.4 | PASS |
 
 ## Status
 
 Release 1.4 is the released design of 512 meters, at revisions A0, A1 and
-A2. Release 1.5, the derivative of 1,024 meters, is made from commit
-01b34b0; both its levels are signed off.
+A2. Release 1.6, the derivative of 1,024 meters with its top's register
+tree built anew, is made from commit b963dda; both its levels are signed
+off. It replaces release 1.5 (commit 01b34b0), whose top misses the SDC's
+60 ps clock path limit at one pin on sign-off's extraction.
 
 Closed:
 
+- Release 1.5's derivative top reaches 63.4 ps at `clkbuf_3_0__f_clk/A`
+  at the slow corner on sign-off's extraction, in both modes (run S58),
+  which the own clock slew check had passed at 58.7 ps on the flow's
+  extraction. The derivative's own clock checks now read sign-off's
+  extraction (commit 179a61c), and the top's tree builder is given a
+  bound of 80 um between two tree cells and an aim of 50 ps (commit
+  d2dce8a, trials W1 to W6). Release 1.6's worst clock-path slew is
+  55.7 ps.
+- Release 1.6's top and partition ended in SIGNOFF PASS in whole runs
+  (S61, S59), every own check of the derivative passed (S62), and its
+  top's release run (S63) passed. A clean clone rebuilt both layouts byte
+  for byte, and `check-rebuilt` holds them to release 1.6's table (run
+  L4).
 - `make signoff --record` in a clean checkout of commit e381870 (run S49)
   rebuilt every level, revision and the derivative and ended in SIGNOFF
-  PASS for all eight configurations, with every own check of A0, A1, A2
-  and the derivative's partition passing. Release 1.4's six final layouts
-  equal run S33's (`check-rebuilt`), and their release runs (S50) pass.
-- The derivative's release runs pass: its partition (S52), with the bench
-  of run B4, the locked bench patch and all six planted faults caught, and
-  its top on the release commit (S55).
-- The derivative's top of S49 failed one own check, its clock slew
-  (61.6 ps against 60 ps). Commit 7ac750f puts repeaters on the tree's two
-  long first-level nets; its top, rebuilt by make from a clean checkout,
-  ended in SIGNOFF PASS (S53b) and passed every own check (S56).
-- The top's added VDD strap now runs over the east strip's rows: its drop
-  fell from 1.408% (S44) to 1.177% (S53b) against its 1.5% share.
-- `make views` writes the hand-off folders of both derivative levels, and
-  `check-rebuilt` holds their final layouts to release 1.5's table.
+  PASS for all eight configurations. Release 1.4's six final layouts equal
+  run S33's (`check-rebuilt`, last in L4), and their release runs (S50)
+  pass.
 
 Open:
 
-- No single `make signoff` ran on the release commit: the derivative's
-  top of the release was judged in S49's build folder after the fix, and
-  the release runs of release 1.4 (S50) and of the derivative's partition
-  (S52) are of commit e381870, whose files for them equal the release
-  commit's.
-- Thin margins of the derivative's top: flat hold +4.1 ps, clock slew
-  58.7 ps against 60 ps, and its registers 17 ps after the partitions'.
+- No single `make signoff` ran on release 1.6's commit: its two derivative
+  levels were judged in one build folder on commits whose files for them
+  equal the release commit's, and release 1.4's last whole runs (S49, S50)
+  are of commit e381870.
+- Thin margins of the derivative's top: flat setup +6.6 ps on the scan
+  path out of partition 3, and clock slew 55.7 ps against 60 ps.
+- The own clock checks of A1 and A2 still read the flow's extraction.
 - `make signoff`'s two lanes ran out of memory once in S42; in S49, with
   release runs beside it, free memory fell to 3.4 GB.
 
@@ -117,7 +123,8 @@ check, the equivalence of that netlist with the RTL and `signoff run
 --early` on all four levels (the partitions placed, the tops on their
 synthesized netlists). The derivative's mutants, and the function runs of
 A1 and A2, run in `make signoff`. `make ci` took 10.8 minutes in a clean
-clone of commit 4eb4f84, the release commit with its records (run S57).
+clone of commit 4eb4f84 (run S57), and 19.8 minutes on commit d2dce8a
+beside a sign-off run (run S60).
 
 ## Repository
 
@@ -134,7 +141,7 @@ clone of commit 4eb4f84, the release commit with its records (run S57).
 
 ## Documents
 
-- [Release notes](doc/release_notes.rst): releases 1.0 to 1.5 with their
+- [Release notes](doc/release_notes.rst): releases 1.0 to 1.6 with their
   commits and runs, every target and figure, open items and known
   weaknesses.
 - [Specification](doc/specification.rst), [interface](doc/interface.rst),
