@@ -44,7 +44,7 @@ Release  Change                            Made from          Sign-off        Re
 1.4      smaller top outline               f730ae7            S33 (95baafd)   S34       runs T1 to S34
 1.5      derivative of 1,024 meters        01b34b0            S49 (e381870),  S50, S52  runs D1 to S57
                                                               S53b (7ac750f)  and S55
-1.6      derivative top's register tree    b963dda            S59 (bc3b4e3),  S63       runs S58 to S63
+1.6      derivative top's register tree    b963dda            S59 (bc3b4e3),  S63       runs S58 to S64
                                                               S61 (3e06dcb)
 =======  ================================  =================  ==============  ========  =====================
 
@@ -71,9 +71,9 @@ The tree builder is now given a bound of 80 um between two cells of the
 top's tree and an aim of 50 ps at the sinks, and the repeater rule is
 gone (specification section 15.8). Of six trial builds, four were judged
 by sign-off's timing and clock checks (runs W1 to W6, record of runs S58
-to S63). The derivative's own clock checks now read sign-off's extraction
-at both levels, as release 1.4's do. The partition, release 1.4 and the derivative's RTL, constraints and
-limits are unchanged.
+to S64). The derivative's own clock checks now read sign-off's extraction
+at both levels, as release 1.4's do. The partition, release 1.4 and the
+derivative's RTL, constraints and limits are unchanged.
 
 Release 1.6 is made from commit b963dda. The partition's whole sign-off
 run (S59) and the top's (S61, with ``--record``) ran in one build folder,
@@ -81,6 +81,10 @@ on commits whose files for each level equal the release commit's, and
 both ended in SIGNOFF PASS. Every own check of the derivative passed
 (run S62), a clean clone rebuilt both layouts byte for byte (run L4), and
 the top's release run (S63) passed. The figures are given in section 4.
+CI passed on commit d2dce8a in 19.8 minutes (run S60) and on commit
+42b1316, the release commit with its records, in 19.9 minutes (run S64),
+against 10.8 minutes in run S57; the derivative's bench streams took
+about twice as long, for a reason not traced.
 
 2.3 Release 1.5, the derivative of 1,024 meters
 -----------------------------------------------

@@ -4,7 +4,7 @@
    ==========================================================================
 
 =====================================================================
-Runs S58 to S63: release 1.6, the derivative top's register tree
+Runs S58 to S64: release 1.6, the derivative top's register tree
 =====================================================================
 
 A check of the SDC's clock path limit on sign-off's extraction found one
@@ -206,3 +206,16 @@ release only the design's own bench counts for the mutants: 30 of 30, and
 18 of 20 control mutants, where the refresh condition
 ``sweep_slot && !pace_end`` inverted survives beside ``pace_end`` inverted
 (release notes, section 6.1).
+
+Run S64: CI on the records of the release
+=========================================
+
+``.ci/run`` under ``env -i`` with ``HOME`` set to a new empty folder, in a
+clean clone of commit 42b1316 (the release commit b963dda with its
+records), with no other run on the machine, passed in 1,195 s, 19.9
+minutes. The streams of release 1.4's A0 ended their mutants at 682 and
+739 s, and the derivative's bench and coverage at 1,170 to 1,193 s, where
+they had ended at 652 to 658 s in run S38 and the whole of run S57 took 647 s.
+Sign-off noted that the derivative's bench runs took 56 and 58 s in all.
+Neither the bench, the RTL nor the CI targets changed since S57, and why
+the derivative's streams now take about twice as long was not traced.

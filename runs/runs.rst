@@ -113,6 +113,7 @@ S60    d2dce8a   CI          make ci          --        --      --      --      
 S61    3e06dcb   top 1024    sign-off         +25.8     0       +13.2   0         0      64,038 (die)  ``release_1_6.rst``
 S62    3e06dcb   both 1024   own checks       +6.6      0       +12.5   --        --     --            ``release_1_6.rst``
 S63    b963dda   top 1024    release          +25.8     0       +13.2   0         0      64,038 (die)  ``release_1_6.rst``
+S64    42b1316   CI          make ci          --        --      --      --        --     --            ``release_1_6.rst``
 =====  ========  ==========  ===============  ========  ======  ======  ========  =====  ============  ==============================
 
 (\*) The top's design area counts the four partitions as macros.

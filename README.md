@@ -123,8 +123,10 @@ check, the equivalence of that netlist with the RTL and `signoff run
 --early` on all four levels (the partitions placed, the tops on their
 synthesized netlists). The derivative's mutants, and the function runs of
 A1 and A2, run in `make signoff`. `make ci` took 10.8 minutes in a clean
-clone of commit 4eb4f84 (run S57), and 19.8 minutes on commit d2dce8a
-beside a sign-off run (run S60).
+clone of commit 4eb4f84 (run S57), and 19.9 minutes in a clean clone of
+commit 42b1316 with nothing beside it (run S64), where the derivative's
+bench streams took about twice as long as in S57 for a reason not
+traced.
 
 ## Repository
 
